@@ -1,0 +1,229 @@
+# Floorplan, scan flip-flops, macros, pins and taps
+
+set flow_dir $::env(FLOW_DIR)
+set kit $::env(KIT_DIR)
+set lef_dir $::env(PLATFORM_DIR)/lef
+
+read_lef $kit/asap7_tech_1x_201209.lef
+foreach vt $::env(PLACE_VT) {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+  read_lef $lef_dir/$macro.lef
+}
+source [file join [file dirname [info script]] libs.tcl]
+
+read_verilog $flow_dir/synth.v
+link_design $::env(TOP)
+source [file join [file dirname [info script]] sdc_check.tcl]
+
+# Outline
+# The core is fixed at RTL freeze. flow/outline.tcl derives it from the first synthesis.
+set core_width $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
+set margin $::env(CORE_MARGIN_UM)
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $kit/make_tracks.tcl
+
+# Scan flip-flops
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# Macro grid
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# Macros go on the site grid in x and on row boundaries in y, counted from the core's corner.
+proc snap {value origin step} {
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+# Macros by role
+set context {}
+set staging {}
+set descriptor {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram_256x128" && [regexp {^u_ctx_pipe\.u_ctx_bank([0-3])\.u_macro$} $name -> bank]} {
+    dict set context $bank $inst
+  } elseif {$master eq "fakeram7_64x256" && [regexp {^u_stage_fifo\.u_stage_bank([0-3])\.u_macro$} $name -> bank]} {
+    dict set staging $bank $inst
+  } elseif {$master eq "fakeram_256x64" && $name eq "u_desc_queue.u_desc_ram.u_macro"} {
+    set descriptor $inst
+  } else {
+    utl::error FLW 10 "macro $name ($master) has no place in the floorplan"
+  }
+}
+if {[dict size $context] != 4 || [dict size $staging] != 4 || $descriptor eq ""} {
+  utl::error FLW 11 "expected four context banks, four staging banks and one descriptor macro"
+}
+
+# Keep-outs
+# Every macro keeps 2 um clear all round, which also cuts the rows there. The pin edge gets
+# 4 um so that each M4 pin can step up to M5 before the first cell.
+set halo 2.0
+set pin_halo 4.0
+set keepouts {}
+
+proc place_block {inst x y orient} {
+  global dbu keepouts halo pin_halo
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set left [expr {$orient in {R0 MX} ? $pin_halo : $halo}]
+  set right [expr {$orient in {MY R180} ? $pin_halo : $halo}]
+  lappend keepouts [list $inst $left $halo $right $halo]
+}
+
+# Context banks
+# A row along the south edge in the west half. Each pair faces its pins into a shared channel,
+# and the pairs stand back to back. Read data comes out at the top, next to the window and the
+# boundary logic north of the row.
+set context_width 16.72
+set context_channel 22.0
+set west_margin 16.2
+set x [snap [expr {$core_x + $west_margin}] $core_x $site_width]
+foreach bank {0 1 2 3} orient {R180 MX R180 MX} {
+  place_block [dict get $context $bank] $x $core_y $orient
+  set x [expr {$x + $context_width}]
+  if {$bank % 2 == 0} {
+    set x [snap [expr {$x + $context_channel}] $core_x $site_width]
+  }
+}
+set context_right $x
+
+# Staging banks
+# A 2 x 2 block toward the east, left column mirrored so that all pins face the central channel.
+# The upper row is flipped, so the control pins of all four meet in the middle of the channel.
+# The east column stays free for the egress register.
+set staging_width 33.25
+set staging_height 46.8
+set staging_channel [expr {20.0 + 2 * $pin_halo}]
+set east_column 20.0
+set right_column [snap [expr {$core_right - $east_column - $staging_width}] $core_x $site_width]
+set left_column [snap [expr {$right_column - $staging_channel - $staging_width}] $core_x $site_width]
+set upper_row [snap [expr {$core_y + $staging_height + 2 * $halo}] $core_y $row_height]
+if {$upper_row < $core_y + $staging_height + 2 * $halo} {
+  set upper_row [expr {$upper_row + $row_height}]
+}
+place_block [dict get $staging 0] $left_column $core_y MY
+place_block [dict get $staging 1] $right_column $core_y R0
+place_block [dict get $staging 2] $left_column $upper_row R180
+place_block [dict get $staging 3] $right_column $upper_row MX
+
+# Rows between the context row and the staging block need room for taps.
+set middle_gap [expr {$left_column - $context_right - 2 * $halo}]
+if {$middle_gap < 14.0} {
+  utl::error FLW 12 "only [format %.1f $middle_gap] um of rows between the context and staging macros"
+}
+
+# Descriptor macro
+# At the north edge under the descriptor pins, pins facing west and read data at the top.
+set descriptor_height 42.0
+set descriptor_x [snap [expr {$core_x + 0.56 * $core_width}] $core_x $site_width]
+set descriptor_y [snap [expr {$core_top - $descriptor_height}] $core_y $row_height]
+if {$descriptor_y + $descriptor_height > $core_top} {
+  set descriptor_y [expr {$descriptor_y - $row_height}]
+}
+place_block $descriptor $descriptor_x $descriptor_y MX
+
+foreach keepout $keepouts {
+  lassign $keepout inst left bottom right top
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create $block \
+    [expr {[$box xMin] - round($left * $dbu)}] [expr {[$box yMin] - round($bottom * $dbu)}] \
+    [expr {[$box xMax] + round($right * $dbu)}] [expr {[$box yMax] + round($top * $dbu)}] $inst]
+}
+
+# Pins
+# Evenly spread over the given stretch of an edge, in the order listed. West and east pins are on
+# M4, north and south pins on M5.
+proc place_edge {names side from to} {
+  global dbu
+  set die [[ord::get_db_block] getDieArea]
+  set die_right [expr {double([$die xMax]) / $dbu}]
+  set die_top [expr {double([$die yMax]) / $dbu}]
+  set count [llength $names]
+  set step [expr {($to - $from) / max($count, 1)}]
+  set position [expr {$from + $step / 2}]
+  foreach name $names {
+    switch $side {
+      west {
+        place_pin -pin_name $name -layer M4 -location [list 0 $position] -pin_size {0.2 0.024} -force_to_die_boundary
+      }
+      east {
+        place_pin -pin_name $name -layer M4 -location [list $die_right $position] -pin_size {0.2 0.024} -force_to_die_boundary
+      }
+      south {
+        place_pin -pin_name $name -layer M5 -location [list $position 0] -pin_size {0.024 0.2} -force_to_die_boundary
+      }
+      north {
+        place_pin -pin_name $name -layer M5 -location [list $position $die_top] -pin_size {0.024 0.2} -force_to_die_boundary
+      }
+    }
+    set position [expr {$position + $step}]
+  }
+}
+
+# Byte lanes run upwards from the south end of each side edge, each lane's enable beside its byte,
+# with the handshake and stream ID below lane 0.
+set ingress [list in_valid in_ready in_last]
+set egress [list out_valid out_ready out_sor out_eor]
+for {set bit 0} {$bit < 10} {incr bit} {
+  lappend ingress "in_sid\[$bit\]"
+  lappend egress "out_sid\[$bit\]"
+}
+for {set lane 0} {$lane < 32} {incr lane} {
+  lappend ingress "in_keep\[$lane\]"
+  lappend egress "out_keep\[$lane\]"
+  for {set bit [expr {8 * $lane}]} {$bit < 8 * $lane + 8} {incr bit} {
+    lappend ingress "in_data\[$bit\]"
+    lappend egress "out_data\[$bit\]"
+  }
+}
+place_edge $ingress west [expr {$core_y + 2.0}] [expr {$core_top - 2.0}]
+place_edge $egress east [expr {$core_y + 2.0}] [expr {$core_top - 2.0}]
+
+# North edge: the reference clock and reset over the west quarter, where the reference logic
+# stands, then the descriptor port centred on its macro.
+place_edge {ref_clk ref_rst_n} north [expr {$core_x + 0.10 * $core_width}] [expr {$core_x + 0.20 * $core_width}]
+set descriptor_port [list desc_credit desc_valid]
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend descriptor_port "desc_data\[$bit\]"
+}
+place_edge $descriptor_port north [expr {$descriptor_x - 0.22 * $core_width}] [expr {$descriptor_x + 0.30 * $core_width}]
+
+# South edge: clock, reset and test controls in the gap between the context row and the staging
+# block, the scan ports spread to either side.
+set south_west {}
+set south_east {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  lappend south_west "scan_in\[$chain\]" "scan_out\[$chain\]"
+  lappend south_east "scan_in\[[expr {$chain + 4}]\]" "scan_out\[[expr {$chain + 4}]\]"
+}
+place_edge $south_west south [expr {$core_x + 2.0}] [expr {$context_right - 4.0}]
+place_edge {core_rst_n core_clk scan_en test_mode} south [expr {$context_right + $halo}] [expr {$left_column - $halo}]
+place_edge $south_east south [expr {$left_column + 4.0}] [expr {$core_right - 2.0}]
+
+# Taps
+# Rows inside the 2 um keep-out go, so no row segment is left short beside a macro.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+source [file join [file dirname [info script]] floorplan_checks.tcl]
+
+write_db $flow_dir/2_floorplan.odb

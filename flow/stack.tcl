@@ -1,0 +1,135 @@
+# Seven-metal copies of the kit's layer files
+
+set removed {M8 M9 V7 V8}
+set platform $::env(PLATFORM_DIR)
+set kit $::env(KIT_DIR)
+file mkdir $kit
+
+proc read_text {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_text {path text} {
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+proc names_removed {text} {
+  foreach layer $::removed {
+    if {[regexp "(^|\[^A-Za-z0-9_\])${layer}(\$|\[^A-Za-z0-9_\])" $text]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Technology LEF
+# Top-level LAYER, VIA and VIARULE blocks go whole when they name a removed layer.
+set output {}
+set block {}
+set block_name {}
+foreach line [split [read_text $platform/lef/asap7_tech_1x_201209.lef] "\n"] {
+  if {$block_name eq {} && [regexp {^(LAYER|VIA|VIARULE)\s+(\S+)} $line -> kind name]} {
+    set block_name $name
+    set block [list $line]
+    continue
+  }
+  if {$block_name ne {}} {
+    lappend block $line
+    if {[regexp "^END\\s+[string map {. \\.} $block_name]\\s*\$" $line]} {
+      if {![names_removed [join $block "\n"]]} {
+        lappend output {*}$block
+      }
+      set block_name {}
+    }
+    continue
+  }
+  lappend output $line
+}
+write_text $kit/asap7_tech_1x_201209.lef [join $output "\n"]
+
+# KLayout technology
+# The layer map loses the removed layers' entries, and connectivity loses each line naming one.
+set output {}
+foreach line [split [read_text $platform/KLayout/asap7.lyt] "\n"] {
+  if {[regexp {^(\s*<layer-map>layer_map\()(.*)(\)</layer-map>.*)$} $line -> head entries tail]} {
+    set kept {}
+    foreach entry [split $entries {;}] {
+      regexp {^'([A-Za-z0-9]+)} $entry -> layer
+      if {[lsearch -exact $removed $layer] < 0} {
+        lappend kept $entry
+      }
+    }
+    lappend output "$head[join $kept {;}]$tail"
+    continue
+  }
+  if {[regexp {<connection>|<symbols>} $line] && [names_removed $line]} {
+    continue
+  }
+  lappend output $line
+}
+write_text $kit/asap7.lyt [join $output "\n"]
+
+# KLayout layer properties
+set output {}
+set block {}
+set inside 0
+foreach line [split [read_text $platform/KLayout/asap7.lyp] "\n"] {
+  if {[regexp {^\s*<properties>\s*$} $line]} {
+    set inside 1
+    set block [list $line]
+    continue
+  }
+  if {$inside} {
+    lappend block $line
+    if {[regexp {^\s*</properties>\s*$} $line]} {
+      set name {}
+      regexp {<name>([^<]*)</name>} [join $block "\n"] -> name
+      if {![names_removed $name]} {
+        lappend output {*}$block
+      }
+      set inside 0
+    }
+    continue
+  }
+  lappend output $line
+}
+write_text $kit/asap7.lyp [join $output "\n"]
+
+# Layer RC and routing tracks
+foreach file {setRC.tcl openRoad/make_tracks.tcl} {
+  set output {}
+  foreach line [split [read_text $platform/$file] "\n"] {
+    if {![names_removed $line]} {
+      lappend output $line
+    }
+  }
+  write_text $kit/[file tail $file] [join $output "\n"]
+}
+
+# Extraction rules
+# Tables are paragraphs headed "Metal N ..."; a table goes when N or a layer that it
+# lies over or under is M8 or M9.
+set removed_levels {8 9}
+set kept {}
+foreach paragraph [split [regsub -all {\n\n} [read_text $platform/rcx_patterns.rules] "\x01"] "\x01"] {
+  set head [lindex [split $paragraph "\n"] 0]
+  set drop 0
+  if {[regexp {^Metal\s+(\d+)(.*)$} $head -> level rest]} {
+    foreach number [concat $level [regexp -all -inline {\d+} $rest]] {
+      if {[lsearch -exact $removed_levels $number] >= 0} {
+        set drop 1
+      }
+    }
+  }
+  if {!$drop} {
+    lappend kept $paragraph
+  }
+}
+write_text $kit/rcx_patterns.rules [join $kept "\n\n"]
+
+puts "stack: wrote [llength [glob $kit/*]] files to $kit without [join $removed {, }]"

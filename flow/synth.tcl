@@ -1,0 +1,89 @@
+# Synthesis at the slow corner
+yosys -import
+
+set top $::env(TOP)
+set out $::env(FLOW_DIR)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+file mkdir $out/reports
+
+# Slow-corner libraries
+# The first threshold voltage named gives the flip-flops, ties and buffers.
+set liberty {}
+foreach vt $::env(SYNTH_VT) {
+  lappend liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
+  lappend liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+  lappend liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
+  lappend liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+  lappend liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+set primary [lindex $::env(SYNTH_VT) 0]
+set flop_liberty $lib_dir/asap7sc7p5t_SEQ_${primary}VT_SS_nldm_220123.lib
+set macro_liberty {}
+foreach macro $::env(MACROS) {
+  lappend macro_liberty $lib_dir/$macro.lib
+}
+
+# Cells kept out of mapping
+# Flip-flops without a scan twin are barred, so every register maps to DFFHQN, which SDFH replaces.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+set liberty_args {}
+foreach file $liberty {
+  lappend liberty_args -liberty $file
+}
+
+# Cells and macros as black boxes
+foreach file [concat $liberty $macro_liberty] {
+  read_liberty -lib $file
+}
+
+# Elaboration
+read_slang --top $top --keep-hierarchy --compat=vcs --ignore-assertions {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# Units of the top keep their boundary until mapping, for the per-unit count
+foreach module [tee -q -s result.string select -list-mod *] {
+  if {[regexp "^\[^\$\]+\\\$${top}\\.u_\[A-Za-z0-9_\]+\$" $module]} {
+    setattr -mod -set keep_hierarchy 1 $module
+  }
+}
+flatten
+synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run :check
+opt -purge
+
+# Register names
+# Each flip-flop takes the name of the bit that it drives, so equivalence matches by name.
+splitnets
+yosys rename -wire t:*DFF*
+
+# Flip-flops
+dfflibmap -liberty $flop_liberty {*}$dont_use_args
+opt
+setundef -zero
+
+# Logic
+set constraints $out/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell BUFx2_ASAP7_75t_$primary"
+puts $channel "set_load 3.0"
+close $channel
+abc -D $::env(CLOCK_PERIOD_PS) -script $::env(FLOW_HOME)/scripts/abc_speed.script -constr $constraints {*}$liberty_args {*}$dont_use_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$primary H -locell TIELOx1_ASAP7_75t_$primary L
+insbuf -buf BUFx2_ASAP7_75t_$primary A Y
+
+# Per-unit count
+tee -o $out/reports/synth_units.txt stat {*}$liberty_args {*}[concat {*}[lmap file $macro_liberty {list -liberty $file}]]
+
+# Flat netlist
+setattr -mod -unset keep_hierarchy *
+flatten
+opt_clean -purge
+tee -o $out/reports/synth_check.txt check -assert -mapped
+tee -o $out/reports/synth_stat.txt stat {*}$liberty_args {*}[concat {*}[lmap file $macro_liberty {list -liberty $file}]]
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v.tmp
+file rename -force $out/synth.v.tmp $out/synth.v
