@@ -327,16 +327,16 @@ module rae_ctx_pipe
   a_depth_range : assert property (@(posedge clk) FWD_DEPTH >= 4 && FWD_DEPTH <= 16);
 
   a_quiet_during_sweep : assert property (@(posedge clk) disable iff (!rst_n)
-    sweep_busy |-> !req_valid && !wb_valid);
+    !sweep_busy || (!req_valid && !wb_valid));
 
   a_no_read_of_held_stream : assert property (@(posedge clk) disable iff (!rst_n)
-    read_issue |-> !(|window_hit) && !out_hit);
+    !read_issue || !held);
 
   a_insert_has_room : assert property (@(posedge clk) disable iff (!rst_n)
-    window_insert |-> (|out_match) || !window_full);
+    !window_insert || (|out_match) || !window_full);
 
   a_hold_only_when_full : assert property (@(posedge clk) disable iff (!rst_n)
-    req_hold |-> window_full && collide);
+    !req_hold || (window_full && collide));
 
   a_drain_not_inserted : assert property (@(posedge clk) disable iff (!rst_n)
     (insert_entry & drained) == '0);

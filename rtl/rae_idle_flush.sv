@@ -1,0 +1,289 @@
+// Idle flush with an open bit and a 3-bit age for every stream, aged by reference ticks
+// The array is 32 groups of 32 streams that rotate past a fixed head. A tick sweep ages the head group, queues the
+// streams that reach the limit one a cycle, and moves the group to the tail, so after 32 moves every stream is
+// back in its place. A sweep waits at a group while it has more streams to queue and the queue has room. Updates
+// from B3 are written where the stream sits in that cycle.
+module rae_idle_flush
+  import rae_pkg::*;
+(
+  input  logic       clk_free,
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+  input  logic       tick_toggle,
+  input  logic [2:0] flush_limit,
+  input  logic       upd_valid,
+  input  logic [9:0] upd_sid,
+  input  logic       upd_open,
+  output logic       flush_valid,
+  output logic [9:0] flush_sid,
+  input  logic       flush_take,
+  output logic       tick_seen,
+  output logic       busy
+);
+
+  localparam int GROUPS = 32;
+  localparam int WIDTH = AGE_SWEEP_STREAMS;
+
+  // Four queued flushes let a sweep keep queueing one stream a cycle from a group with several due streams while the
+  // ingress waits for a gap between PDUs. A stream that finds the queue full waits for the next tick.
+  localparam int QUEUE_DEPTH = 4;
+
+  // Tick edges on the free clock
+  logic tick_level;
+  logic tick_previous;
+
+  rae_sync u_tick_sync (
+    .clk   (clk_free),
+    .rst_n (rst_n),
+    .d     (tick_toggle),
+    .q     (tick_level)
+  );
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n) begin
+      tick_previous <= 1'b0;
+    end else begin
+      tick_previous <= tick_level;
+    end
+  end
+
+  assign tick_seen = tick_level ^ tick_previous;
+
+  // The gated side compares the level with the last one it swept for, so a tick is not lost while the root gate
+  // is still closed.
+  logic       tick_taken;
+  logic       tick_pending;
+  logic [2:0] limit;
+  logic       sweep_active;
+  logic [4:0] sweep_step;
+  logic       head_aged;
+  logic       shift;
+  logic       stall;
+
+  assign tick_pending = tick_level != tick_taken;
+  assign limit = (flush_limit == 3'd7) ? 3'd6 : flush_limit;
+
+  // Stream array, physical group 0 is the head
+  logic [WIDTH-1:0]      open_q [GROUPS];
+  logic [WIDTH-1:0][2:0] age_q [GROUPS];
+
+  // Head group
+  logic [4:0]            upd_group;
+  logic [4:0]            upd_position;
+  logic [WIDTH-1:0]      upd_at_head;
+  logic [WIDTH-1:0][2:0] aged;
+  logic [WIDTH-1:0]      eligible;
+  logic [WIDTH-1:0]      pick;
+  logic [WIDTH-1:0][2:0] head_age;
+  logic [4:0]            pick_position;
+  logic [2:0]            queue_count;
+  logic                  queue_room;
+  logic                  insert;
+  logic                  take;
+
+  assign upd_group = upd_sid[9:5];
+  assign upd_position = upd_sid[4:0];
+
+  always_comb begin
+    for (int p = 0; p < WIDTH; p++) begin
+      upd_at_head[p] = upd_valid && sweep_active && upd_group == sweep_step && upd_position == 5'(p);
+      if (!head_aged && open_q[0][p] && age_q[0][p] < limit) begin
+        aged[p] = age_q[0][p] + 3'd1;
+      end else begin
+        aged[p] = age_q[0][p];
+      end
+      eligible[p] = open_q[0][p] && limit != 3'd0 && aged[p] != AGE_QUEUED && aged[p] >= limit && !upd_at_head[p];
+    end
+  end
+
+  assign pick = eligible & (~eligible + 1'b1);
+  assign queue_room = queue_count != 3'(QUEUE_DEPTH);
+  assign insert = sweep_active && queue_room && (|eligible);
+
+  always_comb begin
+    pick_position = '0;
+    for (int p = 0; p < WIDTH; p++) begin
+      if (pick[p]) begin
+        pick_position = 5'(p);
+      end
+    end
+    for (int p = 0; p < WIDTH; p++) begin
+      head_age[p] = (insert && pick[p]) ? AGE_QUEUED : aged[p];
+    end
+  end
+
+  // Count of set bits, saturating at 3
+  function automatic logic [1:0] count_to_three(input logic [WIDTH-1:0] bits);
+    logic [2:0] level [WIDTH];
+    for (int i = 0; i < WIDTH; i++) begin
+      level[i] = {2'b0, bits[i]};
+    end
+    for (int width = WIDTH / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        level[i] = level[2 * i] + level[2 * i + 1];
+        if (level[i] > 3'd3) begin
+          level[i] = 3'd3;
+        end
+      end
+    end
+    return level[0][1:0];
+  endfunction
+
+  // Streams of a group that reach the limit when it is aged
+  function automatic logic [WIDTH-1:0] due(input logic [WIDTH-1:0] open, input logic [WIDTH-1:0][2:0] age,
+                                           input logic [2:0] bound);
+    logic [WIDTH-1:0] result;
+    for (int p = 0; p < WIDTH; p++) begin
+      result[p] = open[p] && bound != 3'd0 && age[p] != AGE_QUEUED && age[p] + 3'd1 >= bound;
+    end
+    return result;
+  endfunction
+
+  // Whether to wait at the next head is decided a cycle ahead and registered, because the move that it controls
+  // reaches every flip-flop of the array. A stale decision costs a cycle or leaves a stream for the next tick.
+  logic       stall_q;
+  logic       starting;
+  logic [2:0] queue_next;
+  logic [1:0] next_due;
+  logic       stall_next;
+
+  assign shift = sweep_active && !stall_q;
+  assign stall = sweep_active && stall_q;
+  assign take = flush_take && flush_valid;
+  assign starting = !sweep_active && tick_pending && limit != 3'd0;
+  assign queue_next = queue_count + 3'(insert) - 3'(take);
+
+  always_comb begin
+    if (stall) begin
+      next_due = count_to_three(eligible);
+      stall_next = next_due >= 2'd2 + 2'(insert);
+    end else if (shift) begin
+      next_due = count_to_three(due(open_q[1], age_q[1], limit));
+      stall_next = sweep_step != 5'd31 && next_due >= 2'd2;
+    end else begin
+      next_due = count_to_three(due(open_q[0], age_q[0], limit));
+      stall_next = starting && next_due >= 2'd2;
+    end
+  end
+
+  // Sweep control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_taken <= 1'b0;
+      sweep_active <= 1'b0;
+      sweep_step <= '0;
+      head_aged <= 1'b0;
+      stall_q <= 1'b0;
+    end else begin
+      stall_q <= stall_next && queue_next <= 3'(QUEUE_DEPTH - 2);
+      if (!sweep_active) begin
+        if (tick_pending) begin
+          tick_taken <= tick_level;
+          sweep_active <= limit != 3'd0;
+        end
+        head_aged <= 1'b0;
+      end else if (shift) begin
+        sweep_step <= sweep_step + 5'd1;
+        head_aged <= 1'b0;
+        if (sweep_step == 5'd31) begin
+          sweep_active <= 1'b0;
+        end
+      end else begin
+        head_aged <= 1'b1;
+      end
+    end
+  end
+
+  // Updates land where the stream will sit after this cycle's move
+  logic [4:0] upd_destination;
+
+  assign upd_destination = upd_group - sweep_step - 5'(shift);
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic                  group_clk;
+    logic [WIDTH-1:0]      open_local;
+    logic [WIDTH-1:0][2:0] age_local;
+    logic                  group_update;
+    logic                  group_load;
+    logic [WIDTH-1:0]      source_open;
+    logic [WIDTH-1:0][2:0] source_age;
+
+    assign group_update = upd_valid && upd_destination == 5'(g);
+
+    if (g == 0) begin : g_head
+      assign group_load = shift || stall || group_update || !rst_n;
+      assign source_open = shift ? open_q[1] : open_q[0];
+      assign source_age = shift ? age_q[1] : (stall ? head_age : age_q[0]);
+    end else if (g == GROUPS - 1) begin : g_tail
+      assign group_load = shift || group_update || !rst_n;
+      assign source_open = shift ? open_q[0] : open_q[g];
+      assign source_age = shift ? head_age : age_q[g];
+    end else begin : g_body
+      assign group_load = shift || group_update || !rst_n;
+      assign source_open = shift ? open_q[g + 1] : open_q[g];
+      assign source_age = shift ? age_q[g + 1] : age_q[g];
+    end
+
+    rae_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (group_load),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    // Ages need no reset, because a closed stream's age is never read and an update that opens it clears it.
+    always_ff @(posedge group_clk) begin
+      for (int p = 0; p < WIDTH; p++) begin
+        if (group_update && upd_position == 5'(p)) begin
+          open_local[p] <= rst_n && upd_open;
+          age_local[p] <= '0;
+        end else begin
+          open_local[p] <= rst_n && source_open[p];
+          age_local[p] <= source_age[p];
+        end
+      end
+    end
+
+    assign open_q[g] = open_local;
+    assign age_q[g] = age_local;
+  end
+
+  // Flush queue
+  logic [9:0] queue_sid [QUEUE_DEPTH];
+  logic [1:0] queue_head;
+  logic [1:0] queue_tail;
+
+  assign queue_tail = queue_head + queue_count[1:0];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (insert && queue_tail == 2'(i)) begin
+        queue_sid[i] <= {sweep_step, pick_position};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_head <= queue_head + 2'(take);
+      queue_count <= queue_count + 3'(insert) - 3'(take);
+    end
+  end
+
+  assign flush_valid = queue_count != 3'd0;
+  assign flush_sid = queue_sid[queue_head];
+
+  assign busy = sweep_active || tick_pending || queue_count != 3'd0;
+
+  // Queue use
+  a_take_only_valid : assert property (@(posedge clk) disable iff (!rst_n)
+    !flush_take || flush_valid);
+
+  a_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !insert || queue_count != 3'(QUEUE_DEPTH));
+
+endmodule
