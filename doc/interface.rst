@@ -96,7 +96,10 @@ already been forwarded.
 
 On a framing error the stream's open record closes with the error flag in its descriptor. When the stream has no
 open record, a descriptor of length 0 with the error flag is sent instead, and the sequence number does not
-advance. The stream then enters the error state. Every PDU of a stream in the error state is dropped whole, with no
+advance. Records that a split closed earlier in the same PDU keep their descriptors without the error flag, and a
+split that falls exactly at the end of the last good beat leaves no record open, so the error then gives the
+length-0 descriptor. The checks of a first beat come before rule 2, so an open record that a bad PDU would not fit
+closes with the error flag and not as a rule-2 close. The stream then enters the error state. Every PDU of a stream in the error state is dropped whole, with no
 descriptor, until a stream configuration write clears the state.
 
 Records
