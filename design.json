@@ -24,24 +24,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ref_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ref_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ref_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ref_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "catamarca_rae_tb",
-    "files": ["model/rae_model.sv", "tb/catamarca_rae_tb.sv"],
-    "inc": [],
+    "files": [
+      "model/rae_model.sv",
+      "tb/rae_stimulus.sv",
+      "tb/rae_scoreboard.sv",
+      "tb/rae_bench.sv",
+      "tb/catamarca_rae_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload", "+test=idle"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=long",
+      "+test=config",
+      "+test=reset",
+      "+test=flush",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=insertion",
+      "+test=banks",
+      "+test=reset +seed=2",
+      "+test=backpressure +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rae_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_egress_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_egress_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

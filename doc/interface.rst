@@ -50,7 +50,8 @@ Ingress
 
 PDUs of one stream arrive whole and in order. Streams interleave only between PDUs, so the beats of a PDU are
 consecutive transfers. A PDU starts at lane 0, and every beat of it but the last has all 32 byte enables set. The
-byte count of a beat is the number of ones in ``in_keep``. A mask that is not contiguous from lane 0 is outside
+byte count of a beat is the number of ones in ``in_keep``. A PDU's first beat holds at least the eight bytes of the
+common header. A mask that is not contiguous from lane 0 is outside
 this interface. Streams 0 to 1022 carry PDUs, and stream 1023 carries configuration packets.
 
 The ingress carries each PDU without its digests. The engine reads the common header from lanes 0 to 7 of the
@@ -92,13 +93,14 @@ A PDU has a framing error when its first beat fails any of these checks:
 It also has one when a beat ends short or late: a beat with ``in_last`` that leaves the count of ingress bytes
 below ``L``, a beat that takes the count past ``L``, or a beat that reaches ``L`` without ``in_last``. The beat
 that shows the error and every later beat of the PDU up to ``in_last`` are dropped. The bytes of earlier beats have
-already been forwarded.
+already been forwarded, with HDGST when they reach HLEN. DDGST is never sent for a PDU with an error.
 
 On a framing error the stream's open record closes with the error flag in its descriptor. When the stream has no
 open record, a descriptor of length 0 with the error flag is sent instead, and the sequence number does not
 advance. Records that a split closed earlier in the same PDU keep their descriptors without the error flag, and a
 split that falls exactly at the end of the last good beat leaves no record open, so the error then gives the
-length-0 descriptor. The checks of a first beat come before rule 2, so an open record that a bad PDU would not fit
+length-0 descriptor. A length-0 descriptor carries the sequence number that the stream's next record will use. The
+checks of a first beat come before rule 2, so an open record that a bad PDU would not fit
 closes with the error flag and not as a rule-2 close. The stream then enters the error state. Every PDU of a stream in the error state is dropped whole, with no
 descriptor, until a stream configuration write clears the state.
 
@@ -175,7 +177,7 @@ Bits     Field       Record descriptor (kind 0)
 =======  ==========  ===================================================================
 Bits     Field       Counter descriptor (kind 1)
 =======  ==========  ===================================================================
-7:0      index       counter index
+7:0      index       counter index, the target's low eight bits
 15:8     reserved    0
 25:16    sid         1023
 27:26    kind        1
@@ -249,14 +251,14 @@ caused by beats taken before the configuration packet.
 =====  ================  =======================================================
 Index  Counter           Counts
 =====  ================  =======================================================
-0      pdus              PDU first beats on streams 0 to 1022
+0      pdus              PDU first beats on streams 0 to 1022, dropped ones included
 1      records           record descriptors (zero-length error descriptors too)
 2      splits            records closed at the limit (rule 3)
 3      flushes           records closed by an idle flush (not by a stream write)
 4      framing_errors    framing errors
 5      config_packets    well-formed configuration packets
 6      config_errors     configuration errors
-7      dropped_beats     ingress beats dropped (errors and streams in the error state)
+7      dropped_beats     ingress beats dropped (framing and configuration errors, streams in the error state)
 =====  ================  =======================================================
 
 Idle flush

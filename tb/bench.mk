@@ -1,0 +1,71 @@
+# Testbench build and runs with Verilator
+
+BUILD ?= build
+BENCH_BUILD := $(BUILD)/tb
+BENCH_THREADS ?= 3
+BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
+
+# Sign-off takes the clock gate cell from the kit's Liberty. Here the unit tests' model stands in.
+BENCH_CELLS := tests/unit/icg_model.sv
+BENCH_SOURCES := model/rae_model.sv tb/rae_stimulus.sv tb/rae_scoreboard.sv tb/rae_bench.sv
+BENCH_DEPENDS := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_SOURCES) tb/rae_tests.svh tb/catamarca_rae_tb.sv tb/depth_study_tb.sv
+
+# The runs of design.json, one word each, fields joined by commas
+BENCH_RUNS := test=workload test=idle test=long test=config test=reset test=flush test=backpressure test=framing \
+              test=insertion test=banks test=reset,seed=2 test=backpressure,seed=3
+
+# As sign-off builds the bench
+BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Itb -j $(BENCH_THREADS)
+
+.PHONY: bench depth-study
+
+$(BENCH_BUILD)/bench/bench: $(BENCH_DEPENDS)
+	mkdir -p $(BENCH_BUILD)
+	$(BENCH_VERILATOR) --Mdir $(BENCH_BUILD)/bench -o bench --top-module catamarca_rae_tb \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_SOURCES) tb/catamarca_rae_tb.sv > $(BENCH_BUILD)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(BENCH_BUILD)/build.log; exit 1; }
+
+# A run passes when its last line is BENCH PASS and nothing failed on the way
+bench: $(BENCH_BUILD)/bench/bench
+	@failed=0; total=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_BUILD)/run.$$run.log; \
+	  $(BENCH_BUILD)/bench/bench $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=1 > $$log 2>&1; \
+	  code=$$?; \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $$log | tail -n 1); \
+	  cpu=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
+	  total=$$(awk "BEGIN { print $$total + $${cpu:-0} }"); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log; then \
+	    echo "PASS $$run ($${cpu} s) $$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  else \
+	    echo "FAIL $$run ($${cpu} s): $$last"; \
+	    grep -m 5 -e 'BENCH ERROR' -e '%Error' $$log; \
+	    failed=1; \
+	  fi; \
+	done; \
+	echo "bench: $$total s of simulation in all"; \
+	exit $$failed
+
+# Throughput at the two ends of the forwarding window's range, outside sign-off's bench
+DEPTH_STUDY := 4 16
+
+$(BENCH_BUILD)/depth%/bench: $(BENCH_DEPENDS)
+	mkdir -p $(BENCH_BUILD)
+	$(BENCH_VERILATOR) --Mdir $(BENCH_BUILD)/depth$* -o bench --top-module depth_study_tb -GDEPTH=$* \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_SOURCES) tb/depth_study_tb.sv > $(BENCH_BUILD)/depth$*.log 2>&1 \
+	  || { grep -m 5 '%Error' $(BENCH_BUILD)/depth$*.log; exit 1; }
+
+depth-study: $(foreach depth,$(DEPTH_STUDY),$(BENCH_BUILD)/depth$(depth)/bench)
+	@failed=0; \
+	for depth in $(DEPTH_STUDY); do \
+	  for test in workload banks; do \
+	    log=$(BENCH_BUILD)/depth$$depth.$$test.log; \
+	    $(BENCH_BUILD)/depth$$depth/bench +test=$$test +period_ns=1 > $$log 2>&1; \
+	    last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $$log | tail -n 1); \
+	    [ "$$last" = "BENCH PASS" ] || { echo "FWD_DEPTH $$depth $$test: $$last"; failed=1; }; \
+	    grep '^FIGURE' $$log | grep -v -e idle_ -e latency | sed "s/^FIGURE/FWD_DEPTH $$depth $$test/"; \
+	  done; \
+	done; \
+	exit $$failed
