@@ -1,0 +1,364 @@
+// Staging FIFO of 256 beats in four single-port banks, entry i in bank i mod 4
+// The aligner's output queue offers up to three beats a cycle. When the FIFO is empty the first of them goes
+// straight to the egress, and up to two more are written. A two-entry register head in front of the banks is
+// filled from writes while the banks are empty and from bank reads otherwise, so the egress can take a beat every
+// cycle. A write whose bank is being read waits one cycle in that bank's holding register. The sideband of each
+// entry (byte count, stream, record flags) is kept in flip-flops behind a clock gate per entry.
+module rae_stage_fifo (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic [2:0]   queue_valid,
+  input  logic [2:0][255:0] queue_data,
+  input  logic [2:0][5:0] queue_count,
+  input  logic [2:0][9:0] queue_sid,
+  input  logic [2:0]   queue_sor,
+  input  logic [2:0]   queue_eor,
+  output logic [1:0]   queue_pop,
+
+  output logic         head_valid,
+  output logic [255:0] head_data,
+  output logic [5:0]   head_count,
+  output logic [9:0]   head_sid,
+  output logic         head_sor,
+  output logic         head_eor,
+  input  logic         head_take,
+
+  output logic [8:0]   free_count,
+  output logic         busy
+);
+
+  localparam int SIDEBAND_BITS = 18;
+
+  typedef logic [SIDEBAND_BITS-1:0] sideband_t;
+
+  // Bank pointers and occupancy
+  logic [7:0]   write_pointer;
+  logic [7:0]   read_pointer;
+  logic [8:0]   bank_count;
+
+  // Register head
+  logic [1:0]   head_fill;
+  logic [1:0][255:0] head_word;
+  sideband_t [1:0] head_side;
+
+  // Bank read in flight
+  logic         fetch_valid;
+  logic [1:0]   fetch_bank;
+  sideband_t    fetch_side;
+
+  // Holding registers
+  logic [3:0]   hold_valid;
+  logic [3:0][5:0] hold_address;
+  logic [3:0][255:0] hold_data;
+
+  // Banks
+  logic [3:0]   bank_enable;
+  logic [3:0]   bank_write;
+  logic [3:0][5:0] bank_address;
+  logic [3:0][255:0] bank_write_data;
+  logic [3:0][255:0] bank_read_data;
+
+  // Sideband array
+  sideband_t [255:0] side_store;
+
+  sideband_t [2:0] queue_side;
+  logic         fifo_empty;
+  logic         bypass;
+  logic         head_pop;
+  logic [1:0]   first_write;
+  logic         write0_valid;
+  logic         write1_valid;
+  logic [255:0] write0_data;
+  logic [255:0] write1_data;
+  sideband_t    write0_side;
+  sideband_t    write1_side;
+  logic [1:0]   head_after_pop;
+  logic         direct_ok;
+  logic         write0_direct;
+  logic         write1_direct;
+  logic [1:0]   bank_writes;
+  logic         bank_a_valid;
+  logic         bank_b_valid;
+  logic [255:0] bank_a_data;
+  sideband_t    bank_a_side;
+  logic [7:0]   bank_b_entry;
+  logic [3:0]   hold_load;
+  sideband_t    even_side;
+  sideband_t    odd_side;
+  logic         fetch_issue;
+  logic [1:0]   read_bank;
+  logic [255:0] fetch_data;
+  logic [2:0][255:0] arrival_data;
+  sideband_t [2:0] arrival_side;
+  logic [1:0]   arrivals;
+
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      queue_side[index] = {queue_count[index], queue_sid[index], queue_sor[index], queue_eor[index]};
+    end
+  end
+
+  // Egress head, from the register head or straight from the output queue
+  assign fifo_empty = (head_fill == 2'd0) && !fetch_valid && (bank_count == 9'd0);
+  assign head_valid = fifo_empty ? queue_valid[0] : (head_fill != 2'd0);
+  assign head_data = fifo_empty ? queue_data[0] : head_word[0];
+  assign {head_count, head_sid, head_sor, head_eor} = fifo_empty ? queue_side[0] : head_side[0];
+  assign bypass = fifo_empty && queue_valid[0] && head_take;
+  assign head_pop = !fifo_empty && (head_fill != 2'd0) && head_take;
+
+  // Writes, in queue order after a bypassed beat
+  assign first_write = bypass ? 2'd1 : 2'd0;
+  assign write0_valid = queue_valid[first_write];
+  assign write1_valid = write0_valid && queue_valid[first_write + 2'd1];
+  assign write0_data = queue_data[first_write];
+  assign write1_data = queue_data[first_write + 2'd1];
+  assign write0_side = queue_side[first_write];
+  assign write1_side = queue_side[first_write + 2'd1];
+  assign queue_pop = 2'(bypass) + 2'(write0_valid) + 2'(write1_valid);
+
+  // A write joins the register head only while nothing older waits in the banks
+  assign head_after_pop = head_fill - 2'(head_pop);
+  assign direct_ok = (bank_count == 9'd0);
+  assign write0_direct = write0_valid && direct_ok && ((head_after_pop + 2'(fetch_valid)) < 2'd2);
+  assign write1_direct = write1_valid && direct_ok && ((head_after_pop + 2'(fetch_valid)) == 2'd0);
+  assign bank_writes = 2'(bank_a_valid) + 2'(bank_b_valid);
+
+  // Bank read for the register head
+  assign fetch_issue = (bank_count != 9'd0) && ((head_after_pop + 2'(fetch_valid)) <= 2'd1);
+  assign read_bank = read_pointer[1:0];
+
+  // Bank writes A and B go to the next two entries
+  assign bank_a_valid = (write0_valid && !write0_direct) || (write1_valid && !write1_direct);
+  assign bank_b_valid = write0_valid && !write0_direct && write1_valid && !write1_direct;
+  assign bank_a_data = write0_direct ? write1_data : write0_data;
+  assign bank_a_side = write0_direct ? write1_side : write0_side;
+  assign bank_b_entry = write_pointer + 8'd1;
+
+  // Bank ports: a read wins, a held write commits, a new write goes straight in or waits
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_enable[bank] = 1'b0;
+      bank_write[bank] = 1'b0;
+      bank_address[bank] = hold_address[bank];
+      bank_write_data[bank] = hold_data[bank];
+      hold_load[bank] = 1'b0;
+      if (fetch_issue && (read_bank == 2'(bank))) begin
+        bank_enable[bank] = 1'b1;
+        bank_address[bank] = read_pointer[7:2];
+        hold_load[bank] = (bank_a_valid && (write_pointer[1:0] == 2'(bank))) ||
+                          (bank_b_valid && (bank_b_entry[1:0] == 2'(bank)));
+      end else if (hold_valid[bank]) begin
+        bank_enable[bank] = 1'b1;
+        bank_write[bank] = 1'b1;
+      end else if (bank_a_valid && (write_pointer[1:0] == 2'(bank))) begin
+        bank_enable[bank] = 1'b1;
+        bank_write[bank] = 1'b1;
+        bank_address[bank] = write_pointer[7:2];
+        bank_write_data[bank] = bank_a_data;
+      end else if (bank_b_valid && (bank_b_entry[1:0] == 2'(bank))) begin
+        bank_enable[bank] = 1'b1;
+        bank_write[bank] = 1'b1;
+        bank_address[bank] = bank_b_entry[7:2];
+        bank_write_data[bank] = write1_data;
+      end
+    end
+  end
+
+  // Holding registers catch a write that meets a read of its bank. The next read of that bank comes at least
+  // three reads later, so a held write always commits in the following cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 4'd0;
+    end else begin
+      hold_valid <= hold_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (hold_load[bank]) begin
+        if (bank_a_valid && (write_pointer[1:0] == 2'(bank))) begin
+          hold_address[bank] <= write_pointer[7:2];
+          hold_data[bank] <= bank_a_data;
+        end else begin
+          hold_address[bank] <= bank_b_entry[7:2];
+          hold_data[bank] <= write1_data;
+        end
+      end
+    end
+  end
+
+  rae_stage_ram u_stage_bank0 (
+    .clk        (clk),
+    .enable     (bank_enable[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (bank_write_data[0]),
+    .read_data  (bank_read_data[0])
+  );
+
+  rae_stage_ram u_stage_bank1 (
+    .clk        (clk),
+    .enable     (bank_enable[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (bank_write_data[1]),
+    .read_data  (bank_read_data[1])
+  );
+
+  rae_stage_ram u_stage_bank2 (
+    .clk        (clk),
+    .enable     (bank_enable[2]),
+    .write      (bank_write[2]),
+    .address    (bank_address[2]),
+    .write_data (bank_write_data[2]),
+    .read_data  (bank_read_data[2])
+  );
+
+  rae_stage_ram u_stage_bank3 (
+    .clk        (clk),
+    .enable     (bank_enable[3]),
+    .write      (bank_write[3]),
+    .address    (bank_address[3]),
+    .write_data (bank_write_data[3]),
+    .read_data  (bank_read_data[3])
+  );
+
+  // Sideband, written through an even and an odd port and read with the bank read
+  assign even_side = write_pointer[0] ? write1_side : bank_a_side;
+  assign odd_side = write_pointer[0] ? bank_a_side : write1_side;
+
+  for (genvar entry = 0; entry < 256; entry++) begin : gen_side
+    logic side_write;
+    logic side_clk;
+
+    assign side_write = (bank_a_valid && (write_pointer == 8'(entry))) ||
+                        (bank_b_valid && (bank_b_entry == 8'(entry)));
+
+    rae_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (side_write),
+      .test_enable (scan_en),
+      .gated_clk   (side_clk)
+    );
+
+    sideband_t side_value;
+
+    always_ff @(posedge side_clk) begin
+      side_value <= (entry % 2 == 0) ? even_side : odd_side;
+    end
+
+    assign side_store[entry] = side_value;
+  end
+
+  // Bank occupancy and pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      bank_count <= '0;
+      fetch_valid <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + 8'(bank_writes);
+      read_pointer <= read_pointer + 8'(fetch_issue);
+      bank_count <= bank_count + 9'(bank_writes) - 9'(fetch_issue);
+      fetch_valid <= fetch_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_issue) begin
+      fetch_bank <= read_bank;
+      fetch_side <= side_store[read_pointer];
+    end
+  end
+
+  // Register head: arrivals in order after the survivors of a pop
+  assign fetch_data = bank_read_data[fetch_bank];
+
+  always_comb begin
+    arrivals = 2'd0;
+    for (int index = 0; index < 3; index++) begin
+      arrival_data[index] = fetch_data;
+      arrival_side[index] = fetch_side;
+    end
+    // A bank read in flight is older than any write that joins the head directly in the same cycle
+    if (fetch_valid) begin
+      arrivals = 2'd1;
+      if (write0_direct) begin
+        arrival_data[1] = write0_data;
+        arrival_side[1] = write0_side;
+        arrivals = 2'd2;
+      end
+    end else begin
+      if (write0_direct) begin
+        arrival_data[0] = write0_data;
+        arrival_side[0] = write0_side;
+        arrivals = 2'd1;
+      end
+      if (write1_direct) begin
+        arrival_data[1] = write1_data;
+        arrival_side[1] = write1_side;
+        arrivals = 2'd2;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_fill <= 2'd0;
+    end else begin
+      head_fill <= head_after_pop + arrivals;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_after_pop == 2'd0) begin
+      if (arrivals != 2'd0) begin
+        head_word[0] <= arrival_data[0];
+        head_side[0] <= arrival_side[0];
+      end
+      if (arrivals == 2'd2) begin
+        head_word[1] <= arrival_data[1];
+        head_side[1] <= arrival_side[1];
+      end
+    end else begin
+      if (head_pop) begin
+        head_word[0] <= head_word[1];
+        head_side[0] <= head_side[1];
+      end
+      if (arrivals != 2'd0) begin
+        head_word[1] <= arrival_data[0];
+        head_side[1] <= arrival_side[0];
+      end
+    end
+  end
+
+  // Free entries, registered for the ingress room check
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 9'd256;
+    end else begin
+      free_count <= 9'd256 - (bank_count + 9'(bank_writes) - 9'(fetch_issue)) - 9'(head_after_pop + arrivals)
+                    - 9'(fetch_issue);
+    end
+  end
+
+  assign busy = !fifo_empty || (hold_valid != 4'd0);
+
+  // Structure checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (bank_count + 9'(bank_writes) <= 9'd256);
+      assert (!(head_after_pop == 2'd2 && arrivals != 2'd0));
+      for (int bank = 0; bank < 4; bank++) begin
+        assert (!(hold_valid[bank] && hold_load[bank]));
+        assert (!(hold_valid[bank] && bank_a_valid && (write_pointer[1:0] == 2'(bank))));
+        assert (!(hold_valid[bank] && bank_b_valid && (bank_b_entry[1:0] == 2'(bank))));
+      end
+    end
+  end
+
+endmodule
