@@ -11,6 +11,7 @@ SIGNOFF_CONFIG := signoff/catamarca_rae.toml
 -include tb/bench.mk
 -include tests/unit/unit.mk
 -include model/murphi/model.mk
+-include scripts/checks.mk
 
 .PHONY: help lint quick early ci
 
