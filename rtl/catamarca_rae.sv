@@ -72,7 +72,6 @@ module catamarca_rae
   logic [7:0]   hx_hlen;
   logic [7:0]   hx_pdo;
   logic [31:0]  hx_plen;
-  logic [31:0]  hx_length;
   logic         hx_header_ok;
   logic         hx_config_ok;
   logic [7:0]   hx_config_opcode;
@@ -131,6 +130,7 @@ module catamarca_rae
   logic         c1_data_crc_first;
   logic         c1_data_crc_last;
   logic         c1_config_ok;
+  logic         c1_stream_write;
   logic [2:0]   c1_cost;
 
   logic         egress_stalled;
@@ -165,7 +165,6 @@ module catamarca_rae
     .hx_hlen             (hx_hlen),
     .hx_pdo              (hx_pdo),
     .hx_plen             (hx_plen),
-    .hx_length           (hx_length),
     .hx_header_ok        (hx_header_ok),
     .hx_config_ok        (hx_config_ok),
     .hx_config_opcode    (hx_config_opcode),
@@ -219,6 +218,7 @@ module catamarca_rae
     .c1_data_crc_first   (c1_data_crc_first),
     .c1_data_crc_last    (c1_data_crc_last),
     .c1_config_ok        (c1_config_ok),
+    .c1_stream_write     (c1_stream_write),
     .c1_cost             (c1_cost),
     .others_busy         (others_busy),
     .clk_enable          (clk_enable)
@@ -234,7 +234,6 @@ module catamarca_rae
     .hlen          (hx_hlen),
     .pdo           (hx_pdo),
     .plen          (hx_plen),
-    .length        (hx_length),
     .header_ok     (hx_header_ok),
     .config_ok     (hx_config_ok),
     .config_opcode (hx_config_opcode),
@@ -348,6 +347,7 @@ module catamarca_rae
     .c1_data_crc_first   (c1_data_crc_first),
     .c1_data_crc_last    (c1_data_crc_last),
     .c1_config_ok        (c1_config_ok),
+    .c1_stream_write     (c1_stream_write),
     .c1_cost             (c1_cost),
     .b3_ctx              (b3_ctx),
     .wb_valid            (wb_valid),
@@ -460,12 +460,12 @@ module catamarca_rae
   );
 
   // Aligner
-  logic [2:0]   queue_valid;
-  logic [2:0][255:0] queue_data;
-  logic [2:0][5:0] queue_count;
-  logic [2:0][9:0] queue_sid;
-  logic [2:0]   queue_sor;
-  logic [2:0]   queue_eor;
+  logic [1:0]   queue_valid;
+  logic [1:0][255:0] queue_data;
+  logic [1:0][5:0] queue_count;
+  logic [1:0][9:0] queue_sid;
+  logic [1:0]   queue_sor;
+  logic [1:0]   queue_eor;
   logic [1:0]   queue_pop;
 
   rae_aligner u_aligner (

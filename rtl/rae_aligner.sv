@@ -3,12 +3,12 @@
 // in it, behind the bytes carried from the stream's previous beat, and frames the result with trailers. A4 opens
 // the gaps, A5 and A6 shift the beat by bytes (coarse then fine) to its position behind the carry, and A7 merges
 // the carry, writes the digests from the CRC engines into their gaps and queues the beats. The queue holds trailer
-// beats as flags and data beats in a separate store, and the staging FIFO drains up to three beats a cycle.
+// beats as flags and data beats in a separate store, and the staging FIFO drains two beats a cycle.
 module rae_aligner
   import rae_pkg::*;
 #(
   parameter int QUEUE_DEPTH = 8,
-  parameter int STORE_DEPTH = 6
+  parameter int STORE_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -60,12 +60,12 @@ module rae_aligner
   input  logic [31:0]  data_crc_result,
 
   // Output queue head, three beats
-  output logic [2:0]   queue_valid,
-  output logic [2:0][255:0] queue_data,
-  output logic [2:0][5:0] queue_count,
-  output logic [2:0][9:0] queue_sid,
-  output logic [2:0]   queue_sor,
-  output logic [2:0]   queue_eor,
+  output logic [1:0]   queue_valid,
+  output logic [1:0][255:0] queue_data,
+  output logic [1:0][5:0] queue_count,
+  output logic [1:0][9:0] queue_sid,
+  output logic [1:0]   queue_sor,
+  output logic [1:0]   queue_eor,
   input  logic [1:0]   queue_pop,
 
   output logic         busy
@@ -125,6 +125,9 @@ module rae_aligner
     logic       data_gap;
     logic [7:0] header_at;
     logic [7:0] data_at;
+    logic [1:0] data_beats;
+    logic [1:0] pre_beats;
+    logic [1:0] post_beats;
   } control_t;
 
   control_t     a4_control;
@@ -149,6 +152,9 @@ module rae_aligner
     a4_control.data_gap = op_data_gap && op_data_enable;
     a4_control.header_at = 8'(op_shift) + 8'(op_header_position) - 8'd40;
     a4_control.data_at = 8'(op_shift) + 8'(op_count) + (op_header_gap ? 8'd4 : 8'd0) - 8'd40;
+    a4_control.data_beats = op_emit_all ? 2'((7'(op_take) + 7'd31) >> 5) : op_take[6:5];
+    a4_control.pre_beats = (op_pre_length == 6'd0) ? 2'd0 : ((op_pre_length > 6'd32) ? 2'd2 : 2'd1);
+    a4_control.post_beats = (op_post_length == 6'd0) ? 2'd0 : ((op_post_length > 6'd32) ? 2'd2 : 2'd1);
   end
 
   always_ff @(posedge clk) begin
@@ -230,7 +236,6 @@ module rae_aligner
   logic [31:0]  data_digest;
   logic [WINDOW-1:0][7:0] filled;
   logic [1:0]   data_beats;
-  logic [6:0]   take_rounded;
   logic [5:0]   last_keep;
   logic [1:0]   pre_beats;
   logic [1:0]   post_beats;
@@ -270,11 +275,10 @@ module rae_aligner
   end
 
   // Beats of this operation
-  assign take_rounded = a7_control.take + 7'd31;
-  assign data_beats = a7_control.emit_all ? take_rounded[6:5] : a7_control.take[6:5];
+  assign data_beats = a7_control.data_beats;
   assign last_keep = (a7_control.take[4:0] == 5'd0) ? 6'd32 : {1'b0, a7_control.take[4:0]};
-  assign pre_beats = (a7_control.pre_length == 6'd0) ? 2'd0 : ((a7_control.pre_length > 6'd32) ? 2'd2 : 2'd1);
-  assign post_beats = (a7_control.post_length == 6'd0) ? 2'd0 : ((a7_control.post_length > 6'd32) ? 2'd2 : 2'd1);
+  assign pre_beats = a7_control.pre_beats;
+  assign post_beats = a7_control.post_beats;
   assign entries_new = a7_control.valid ? (3'(pre_beats) + 3'(data_beats) + 3'(post_beats)) : 3'd0;
 
   // A record that opens inside the carry marks the first beat that leaves
@@ -373,7 +377,7 @@ module rae_aligner
   // Store pops: data beats among the entries that leave
   always_comb begin
     store_pops = 2'd0;
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < 2; index++) begin
       if (index < int'(queue_pop) && !queue[QUEUE_BITS'((int'(queue_head) + index) % QUEUE_DEPTH)].trailer) begin
         store_pops = store_pops + 2'd1;
       end
@@ -418,7 +422,7 @@ module rae_aligner
   // Queue head for the staging FIFO
   always_comb begin
     entry_t entry;
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < 2; index++) begin
       entry = queue[QUEUE_BITS'((int'(queue_head) + index) % QUEUE_DEPTH)];
       queue_valid[index] = (QUEUE_BITS + 1)'(index) < queue_fill;
       queue_data[index] = entry.trailer ? {248'h0, entry.type_byte ? CONTENT_TYPE : 8'h00} : store[entry.slot];

@@ -2,9 +2,9 @@
 // Each item (a PDU beat, the tail of a split beat, a configuration packet or an idle flush) meets its stream's
 // context here. A PDU's first beat and every slot take the context from the context pipeline, and the later beats
 // of the PDU take it from the running registers below, so that back-to-back beats of one stream close in one
-// cycle on a 15-bit record count. The result is one aligner operation, up to two descriptors, the context
-// write-back, the counter events and the idle-flush update. B3 also keeps the exact count of egress beats owed
-// beyond one a cycle, which the ingress reads for its pacing.
+// cycle on a 15-bit record count. The result is one aligner operation, at most one descriptor (its length is
+// completed a cycle later), the context write-back, the counter events and the idle-flush update. B3 also keeps
+// the exact count of egress beats owed beyond one a cycle, which the ingress reads for its pacing.
 module rae_boundary
   import rae_pkg::*;
 (
@@ -43,6 +43,7 @@ module rae_boundary
   input  logic          c1_data_crc_first,
   input  logic          c1_data_crc_last,
   input  logic          c1_config_ok,
+  input  logic          c1_stream_write,
   input  logic [2:0]    c1_cost,
 
   // Context
@@ -153,6 +154,7 @@ module rae_boundary
     logic         data_crc_first;
     logic         data_crc_last;
     logic         config_ok;
+    logic         stream_write;
     logic [2:0]   cost;
   } item_t;
 
@@ -193,6 +195,7 @@ module rae_boundary
     c1_item.data_crc_first = c1_data_crc_first;
     c1_item.data_crc_last = c1_data_crc_last;
     c1_item.config_ok = c1_config_ok;
+    c1_item.stream_write = c1_stream_write;
     c1_item.cost = c1_cost;
   end
 
@@ -234,15 +237,17 @@ module rae_boundary
   logic [4:0]   run_carry;
   logic [8:0]   run_excess;
 
-  // Trailer length for a record of content bytes, with the granule in force now
-  function automatic logic [5:0] trailer_length(input logic [14:0] content, input logic [1:0] granule);
+  // Trailer length for a record of content bytes, with the granule in force now. It needs only the content's
+  // low bits and whether the record is exactly full.
+  function automatic logic [5:0] trailer_length(input logic [4:0] content_low, input logic full,
+                                                input logic [1:0] granule);
     logic [4:0] padding;
     case (granule)
       GRANULE_1: padding = 5'd0;
-      GRANULE_16: padding = {1'b0, ~content[3:0]};
-      default: padding = ~content[4:0];
+      GRANULE_16: padding = {1'b0, ~content_low[3:0]};
+      default: padding = ~content_low;
     endcase
-    if (content == 15'(RECORD_LIMIT)) begin
+    if (full) begin
       padding = 5'd0;
     end
     return 6'd17 + 6'(padding);
@@ -278,8 +283,11 @@ module rae_boundary
   logic         stream_write;
 
   logic [15:0]  room;
+  logic [15:0]  memory_room;
   logic         split_now;
-  logic [14:0]  close_count;
+  logic [31:0]  seq_plus_one;
+  logic [4:0]   sum_low;
+  logic         ctx_full;
   logic [5:0]   close_length;
 
   // Results
@@ -306,10 +314,12 @@ module rae_boundary
 
   logic         desc_a_valid;
   logic [63:0]  desc_a_data;
-  logic         desc_b_valid;
-  logic [63:0]  desc_b_data;
+  logic [5:0]   desc_a_trailer;
   logic         write_back;
   logic         update_idle;
+  logic         desc_stage_valid;
+  logic [63:0]  desc_stage_data;
+  logic [5:0]   desc_stage_trailer;
 
   logic [6:0]   take_rounded;
   logic [1:0]   data_beats;
@@ -317,11 +327,15 @@ module rae_boundary
   logic [1:0]   post_beats;
   logic [3:0]   produced;
   logic [9:0]   excess_sum;
+  logic [8:0]   excess_now;
+  logic [3:0]   counted_beats;
+  logic         counted_carry;
+  logic         counted_carry_before;
 
   assign config_opcode = b3_data[8 * CFG_OPCODE_LANE +: 8];
   assign config_target = b3_data[8 * CFG_TARGET_LANE +: 16];
   assign config_value = b3_data[8 * CFG_VALUE_LANE +: 32];
-  assign stream_write = b3_item.config_packet && b3_item.config_ok && (config_opcode == OP_STREAM_WRITE);
+  assign stream_write = b3_item.config_packet && b3_item.stream_write;
 
   // A PDU's first beat and every slot read the context pipeline, later beats the running registers
   assign from_memory = (b3_item.beat && b3_item.first) || b3_item.flush || stream_write;
@@ -334,6 +348,13 @@ module rae_boundary
   // Room in the record: the one-cycle subtract and compare of back-to-back beats
   assign room = LIMIT - 16'(run_count);
   assign split_now = 16'(b3_item.egress) > room;
+
+  // Side terms computed in parallel with the decision: the room of a context read from memory (rule 2 compares
+  // PLEN with it), the next sequence number, and the low bits of the count after this beat
+  assign memory_room = LIMIT - 16'(ctx_count);
+  assign seq_plus_one = ctx_seq + 32'd1;
+  assign sum_low = ctx_count[4:0] + b3_item.egress[4:0];
+  assign ctx_full = (ctx_count == 15'(RECORD_LIMIT));
 
   always_comb begin
     next_active = run_active;
@@ -359,13 +380,11 @@ module rae_boundary
 
     desc_a_valid = 1'b0;
     desc_a_data = '0;
-    desc_b_valid = 1'b0;
-    desc_b_data = '0;
+    desc_a_trailer = 6'd0;
     write_back = 1'b0;
     update_idle = 1'b0;
 
-    close_count = ctx_count;
-    close_length = trailer_length(ctx_count, granule_code);
+    close_length = trailer_length(ctx_count[4:0], ctx_full, granule_code);
 
     cmd_valid = 1'b0;
     inc_pdus = 2'd0;
@@ -412,8 +431,9 @@ module rae_boundary
         inc_records = 2'd1;
         if (ctx_open) begin
           new_post_length = close_length;
-          desc_a_data = record_desc(15'(ctx_count + 15'(close_length)), 1'b1, b3_item.sid, 1'b0, 1'b0, ctx_seq);
-          next_seq = ctx_seq + 32'd1;
+          desc_a_data = record_desc(ctx_count, 1'b1, b3_item.sid, 1'b0, 1'b0, ctx_seq);
+          desc_a_trailer = close_length;
+          next_seq = seq_plus_one;
         end else begin
           desc_a_data = record_desc(15'd0, 1'b1, b3_item.sid, 1'b0, 1'b0, ctx_seq);
         end
@@ -434,13 +454,13 @@ module rae_boundary
         next_count = 15'(b3_item.egress - b3_item.split);
         next_carry = b3_item.last ? 5'd0 : 5'(b3_item.egress - b3_item.split);
         if (b3_item.last && !ctx_coalesce) begin
-          close_count = next_count;
-          close_length = trailer_length(next_count, granule_code);
+          close_length = trailer_length(5'(b3_item.egress - b3_item.split), 1'b0, granule_code);
           new_post_length = close_length;
           desc_a_valid = 1'b1;
-          desc_a_data = record_desc(15'(next_count + 15'(close_length)), 1'b0, b3_item.sid, 1'b0, 1'b0, ctx_seq);
+          desc_a_data = record_desc(next_count, 1'b0, b3_item.sid, 1'b0, 1'b0, ctx_seq);
+          desc_a_trailer = close_length;
           inc_records = 2'd1;
-          next_seq = ctx_seq + 32'd1;
+          next_seq = seq_plus_one;
           next_open = 1'b0;
           next_count = 15'd0;
         end
@@ -452,12 +472,13 @@ module rae_boundary
         new_take = 7'(b3_item.egress);
         new_emit_all = b3_item.last;
         next_carry = b3_item.last ? 5'd0 : 5'(b3_item.egress);
-        if (ctx_open && (16'(ctx_count) + 16'(b3_item.plen) > LIMIT)) begin
+        if (ctx_open && (16'(b3_item.plen) > memory_room)) begin
           new_pre_length = close_length;
           desc_a_valid = 1'b1;
-          desc_a_data = record_desc(15'(ctx_count + 15'(close_length)), 1'b0, b3_item.sid, 1'b0, 1'b0, ctx_seq);
+          desc_a_data = record_desc(ctx_count, 1'b0, b3_item.sid, 1'b0, 1'b0, ctx_seq);
+          desc_a_trailer = close_length;
           inc_records = 2'd1;
-          next_seq = ctx_seq + 32'd1;
+          next_seq = seq_plus_one;
           new_sor = 1'b1;
           next_count = 15'(b3_item.egress);
         end else begin
@@ -466,20 +487,15 @@ module rae_boundary
         end
         next_open = 1'b1;
         if (b3_item.last && !ctx_coalesce) begin
-          close_count = next_count;
-          close_length = trailer_length(next_count, granule_code);
+          // Rule 2 and this close never meet, since only a coalescing stream keeps a record open
+          close_length = ctx_open ? trailer_length(sum_low, memory_room == 16'(b3_item.egress), granule_code)
+                                  : trailer_length(b3_item.egress[4:0], 1'b0, granule_code);
           new_post_length = close_length;
-          if (desc_a_valid) begin
-            desc_b_valid = 1'b1;
-            desc_b_data = record_desc(15'(next_count + 15'(close_length)), 1'b0, b3_item.sid, 1'b0, 1'b0,
-                                      next_seq);
-          end else begin
-            desc_a_valid = 1'b1;
-            desc_a_data = record_desc(15'(next_count + 15'(close_length)), 1'b0, b3_item.sid, 1'b0, 1'b0,
-                                      next_seq);
-          end
-          inc_records = inc_records + 2'd1;
-          next_seq = next_seq + 32'd1;
+          desc_a_valid = 1'b1;
+          desc_a_data = record_desc(next_count, 1'b0, b3_item.sid, 1'b0, 1'b0, ctx_seq);
+          desc_a_trailer = close_length;
+          inc_records = 2'd1;
+          next_seq = seq_plus_one;
           next_open = 1'b0;
           next_count = 15'd0;
         end
@@ -492,13 +508,14 @@ module rae_boundary
         new_merge = run_carry;
         new_take = 7'(run_carry) + 7'(room);
         new_emit_all = 1'b1;
-        close_length = trailer_length(15'(RECORD_LIMIT), granule_code);
+        close_length = trailer_length(5'd0, 1'b1, granule_code);
         new_post_length = close_length;
         desc_a_valid = 1'b1;
-        desc_a_data = record_desc(15'(RECORD_LIMIT + 17), 1'b0, b3_item.sid, 1'b1, 1'b0, ctx_seq);
+        desc_a_data = record_desc(15'(RECORD_LIMIT), 1'b0, b3_item.sid, 1'b1, 1'b0, ctx_seq);
+        desc_a_trailer = close_length;
         inc_records = 2'd1;
         inc_splits = 2'd1;
-        next_seq = ctx_seq + 32'd1;
+        next_seq = seq_plus_one;
         next_open = 1'b0;
         next_count = 15'd0;
         next_carry = 5'd0;
@@ -514,13 +531,14 @@ module rae_boundary
         next_count = run_count + 15'(b3_item.egress);
         next_carry = b3_item.last ? 5'd0 : 5'(7'(run_carry) + 7'(b3_item.egress));
         if (b3_item.last && !ctx_coalesce) begin
-          close_count = next_count;
-          close_length = trailer_length(next_count, granule_code);
+          close_length = trailer_length(run_count[4:0] + b3_item.egress[4:0], room == 16'(b3_item.egress),
+                                        granule_code);
           new_post_length = close_length;
           desc_a_valid = 1'b1;
-          desc_a_data = record_desc(15'(next_count + 15'(close_length)), 1'b0, b3_item.sid, 1'b0, 1'b0, ctx_seq);
+          desc_a_data = record_desc(next_count, 1'b0, b3_item.sid, 1'b0, 1'b0, ctx_seq);
+          desc_a_trailer = close_length;
           inc_records = 2'd1;
-          next_seq = ctx_seq + 32'd1;
+          next_seq = seq_plus_one;
           next_open = 1'b0;
           next_count = 15'd0;
         end
@@ -556,10 +574,10 @@ module rae_boundary
               new_valid = 1'b1;
               new_post_length = close_length;
               desc_a_valid = 1'b1;
-              desc_a_data = record_desc(15'(ctx_count + 15'(close_length)), 1'b0, config_target[9:0], 1'b0,
-                                        1'b1, ctx_seq);
+              desc_a_data = record_desc(ctx_count, 1'b0, config_target[9:0], 1'b0, 1'b1, ctx_seq);
+              desc_a_trailer = close_length;
               inc_records = 2'd1;
-              next_seq = ctx_seq + 32'd1;
+              next_seq = seq_plus_one;
             end
             next_open = 1'b0;
             next_count = 15'd0;
@@ -582,10 +600,11 @@ module rae_boundary
         new_valid = 1'b1;
         new_post_length = close_length;
         desc_a_valid = 1'b1;
-        desc_a_data = record_desc(15'(ctx_count + 15'(close_length)), 1'b0, b3_item.sid, 1'b0, 1'b1, ctx_seq);
+        desc_a_data = record_desc(ctx_count, 1'b0, b3_item.sid, 1'b0, 1'b1, ctx_seq);
+        desc_a_trailer = close_length;
         inc_records = 2'd1;
         inc_flushes = 2'd1;
-        next_seq = ctx_seq + 32'd1;
+        next_seq = seq_plus_one;
       end
       next_open = 1'b0;
       next_count = 15'd0;
@@ -645,22 +664,35 @@ module rae_boundary
   assign pre_beats = (new_pre_length == 6'd0) ? 2'd0 : ((new_pre_length > 6'd32) ? 2'd2 : 2'd1);
   assign post_beats = (new_post_length == 6'd0) ? 2'd0 : ((new_post_length > 6'd32) ? 2'd2 : 2'd1);
   assign produced = new_valid ? (4'(pre_beats) + 4'(data_beats) + 4'(post_beats)) : 4'd0;
+
+  // The cycle's beats are registered with the A4 operation and counted one cycle later, off the decision's path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counted_beats <= 4'd0;
+      counted_carry <= 1'b0;
+      counted_carry_before <= 1'b0;
+    end else begin
+      counted_beats <= produced;
+      counted_carry <= (next_carry != 5'd0);
+      counted_carry_before <= (run_carry != 5'd0);
+    end
+  end
+
   // A cycle in which the egress held a beat for out_ready adds one, so that a backlog left by backpressure
   // holds the ingress back until it has drained
-  assign excess_sum = 10'(run_excess) + 10'(produced) + 10'(next_carry != 5'd0) - 10'(run_carry != 5'd0) +
+  assign excess_sum = 10'(run_excess) + 10'(counted_beats) + 10'(counted_carry) - 10'(counted_carry_before) +
                       10'(egress_stalled);
+  assign excess_now = (excess_sum > 10'd512) ? 9'd511 : ((excess_sum == 10'd0) ? 9'd0 : 9'(excess_sum - 10'd1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_excess <= '0;
-    end else if (excess_sum > 10'd511) begin
-      run_excess <= 9'd511;
-    end else if (excess_sum != 10'd0) begin
-      run_excess <= 9'(excess_sum - 10'd1);
+    end else begin
+      run_excess <= excess_now;
     end
   end
 
-  assign excess = run_excess;
+  assign excess = excess_now;
 
   // Outputs registered into A4
   always_ff @(posedge clk) begin
@@ -668,16 +700,16 @@ module rae_boundary
       op_valid <= 1'b0;
       op_header_crc_valid <= 1'b0;
       op_data_crc_valid <= 1'b0;
+      desc_stage_valid <= 1'b0;
       desc_wr0_valid <= 1'b0;
-      desc_wr1_valid <= 1'b0;
       upd_valid <= 1'b0;
       room_valid <= 1'b0;
     end else begin
       op_valid <= new_valid;
       op_header_crc_valid <= b3_valid && new_crc && b3_item.header_crc_valid;
       op_data_crc_valid <= b3_valid && new_crc && b3_item.data_crc_valid;
-      desc_wr0_valid <= b3_valid && (desc_a_valid || desc_b_valid);
-      desc_wr1_valid <= b3_valid && desc_a_valid && desc_b_valid;
+      desc_stage_valid <= b3_valid && desc_a_valid;
+      desc_wr0_valid <= desc_stage_valid;
       upd_valid <= b3_valid && update_idle;
       room_valid <= b3_valid && (b3_item.beat || b3_item.tail || b3_item.flush || stream_write);
     end
@@ -705,17 +737,36 @@ module rae_boundary
     op_data_crc_high <= b3_item.data_crc_high;
     op_data_crc_first <= b3_item.data_crc_first;
     op_data_crc_last <= b3_item.data_crc_last;
-    desc_wr0_data <= desc_a_valid ? desc_a_data : desc_b_data;
-    desc_wr1_data <= desc_b_data;
+    desc_stage_data <= desc_a_data;
+    desc_stage_trailer <= desc_a_trailer;
     upd_sid <= item_sid;
     upd_open <= next_open;
     room_sid <= item_sid;
     room_near_full <= next_open && (next_count > 15'(RECORD_LIMIT - 1024));
   end
 
-  assign busy = c2_valid || b3_valid || run_active || (run_excess != 9'd0) || op_valid;
+  // Descriptors take one more cycle, in which the trailer length is added to the content
+  always_ff @(posedge clk) begin
+    desc_wr0_data <= {desc_stage_data[63:DESC_LENGTH_HI+1],
+                      desc_stage_data[DESC_LENGTH_HI:DESC_LENGTH_LO] + 15'(desc_stage_trailer)};
+  end
 
-  // The decision for a later beat of the stream uses only the B3 count register and the beat's egress bytes
+  // An item closes at most one record: rule 2 needs an open record, which only a coalescing stream keeps, and
+  // such a stream does not close after its PDU
+  assign desc_wr1_valid = 1'b0;
+  assign desc_wr1_data = '0;
+
+  assign busy = desc_stage_valid || c2_valid || b3_valid || run_active || (excess_now != 9'd0) || op_valid;
+
+  // Back-to-back beats of one stream: the count that B3 holds for a later beat is the one it computed for the
+  // beat before, in the previous cycle, so the decision closes in one cycle on registers alone
+  always_ff @(posedge clk) begin
+    if (rst_n && b3_valid && b3_item.beat && !b3_item.first && $past(b3_valid && b3_item.beat && rst_n)) begin
+      assert (run_count == $past(next_count));
+    end
+  end
+
+  // The split that I0 planned for a later beat is the one the count gives
   always_ff @(posedge clk) begin
     if (rst_n && b3_valid && b3_item.beat && !b3_item.first && !run_drop && !b3_item.frame_error) begin
       assert (b3_item.head == split_now);

@@ -12,7 +12,6 @@ module rae_hdr_extract
   output logic [7:0]  hlen,
   output logic [7:0]  pdo,
   output logic [31:0] plen,
-  output logic [31:0] length,
   output logic        header_ok,
 
   output logic        config_ok,
@@ -32,7 +31,6 @@ module rae_hdr_extract
 
   assign header_digest = flags[FLAG_HDGSTF];
   assign data_digest = flags[FLAG_DDGSTF] && (pdo != 8'd0);
-  assign length = plen - (header_digest ? 32'd4 : 32'd0) - (data_digest ? 32'd4 : 32'd0);
 
   // Header checks
   assign header_end = 9'(hlen) + (header_digest ? 9'd4 : 9'd0);

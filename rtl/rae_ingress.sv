@@ -1,9 +1,9 @@
 // Ingress port, pacing reserve and slot insertion, I0, with the C1 item register
-// The port register and a one-beat skid run on the free clock, and in_ready is a register. A tracker follows the
-// PDU in progress in ingress order (bytes left, digest positions, carry and record room as the aligner will see
-// them) and gives each item issued into C1 its count of egress beats. in_ready rises only when the beats already
-// owed (the exact count from B3 plus the estimates of the items between I0 and B3), the worst case of the beats
-// not yet issued and the lead of the next beat's bytes in its own beats leave every byte within the latency
+// The port register and a one-beat skid run on the free clock. A tracker follows the PDU in progress in ingress
+// order (bytes left, digest positions, carry and record room as the aligner will see them), gives each item
+// issued into C1 its count of egress beats and looks three beats ahead. in_ready rises only when the beats already
+// owed (the exact count from B3 carried through the estimates of the items between I0 and B3), the bounds of the
+// beats not yet issued and the lead of the next beat's bytes in its own beats leave every byte within the latency
 // bound. Idle flushes enter as slots between PDUs, and a split beat enters twice, as head and tail.
 module rae_ingress
   import rae_pkg::*;
@@ -31,7 +31,6 @@ module rae_ingress
   input  logic [7:0]   hx_hlen,
   input  logic [7:0]   hx_pdo,
   input  logic [31:0]  hx_plen,
-  input  logic [31:0]  hx_length,
   input  logic         hx_header_ok,
   input  logic         hx_config_ok,
   input  logic [7:0]   hx_config_opcode,
@@ -93,6 +92,7 @@ module rae_ingress
   output logic         c1_data_crc_first,
   output logic         c1_data_crc_last,
   output logic         c1_config_ok,
+  output logic         c1_stream_write,
   output logic [2:0]   c1_cost,
 
   // Root clock gate enable
@@ -109,16 +109,16 @@ module rae_ingress
   // ------------------------------------------------------------------
   // Port register and skid
 
-  logic         p_valid;
-  logic [255:0] p_data;
-  logic [5:0]   p_count;
-  logic [9:0]   p_sid;
-  logic         p_last;
-  logic         s_valid;
-  logic [255:0] s_data;
-  logic [5:0]   s_count;
-  logic [9:0]   s_sid;
-  logic         s_last;
+  logic         i0_valid;
+  logic [255:0] i0_data;
+  logic [5:0]   i0_count;
+  logic [9:0]   i0_sid;
+  logic         i0_last;
+  logic         skid_valid;
+  logic [255:0] skid_data;
+  logic [5:0]   skid_count;
+  logic [9:0]   skid_sid;
+  logic         skid_last;
 
   logic         in_ready_q;
 
@@ -128,18 +128,18 @@ module rae_ingress
   logic         room_ok;
   logic         slot_issue;
   logic         tail_issue;
-  logic         p_issue;
-  logic         p_done;
+  logic         i0_issue;
+  logic         i0_done;
   logic         pause;
-  logic         p_stream_write;
+  logic         i0_stream_write;
   logic [5:0]   in_count;
   logic         transfer;
-  logic         p_free;
-  logic         p_load;
-  logic         s_load;
-  logic         s_valid_next;
-  logic         p_clk;
-  logic         s_clk;
+  logic         i0_free;
+  logic         i0_load;
+  logic         skid_load;
+  logic         skid_valid_next;
+  logic         i0_clk;
+  logic         skid_clk;
 
   // Lane enables are contiguous from lane 0, so the count is one past the highest enabled lane
   always_comb begin
@@ -152,56 +152,56 @@ module rae_ingress
   end
 
   assign transfer = in_valid && in_ready_q;
-  assign p_load = p_free && (s_valid || transfer);
-  assign s_load = transfer && (s_valid || !p_free);
-  assign s_valid_next = (s_valid && !p_free) || s_load;
+  assign i0_load = i0_free && (skid_valid || transfer);
+  assign skid_load = transfer && (skid_valid || !i0_free);
+  assign skid_valid_next = (skid_valid && !i0_free) || skid_load;
 
   rae_clock_gate u_port_gate (
     .clk         (clk_free),
-    .enable      (in_valid || s_valid),
+    .enable      (in_valid || skid_valid),
     .test_enable (scan_en),
-    .gated_clk   (p_clk)
+    .gated_clk   (i0_clk)
   );
 
   rae_clock_gate u_skid_gate (
     .clk         (clk_free),
     .enable      (in_valid),
     .test_enable (scan_en),
-    .gated_clk   (s_clk)
+    .gated_clk   (skid_clk)
   );
 
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
-      p_valid <= 1'b0;
-      s_valid <= 1'b0;
+      i0_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      p_valid <= p_load || (p_valid && !p_free);
-      s_valid <= s_valid_next;
+      i0_valid <= i0_load || (i0_valid && !i0_free);
+      skid_valid <= skid_valid_next;
     end
   end
 
-  always_ff @(posedge p_clk) begin
-    if (p_load) begin
-      p_data <= s_valid ? s_data : in_data;
-      p_count <= s_valid ? s_count : in_count;
-      p_sid <= s_valid ? s_sid : in_sid;
-      p_last <= s_valid ? s_last : in_last;
+  always_ff @(posedge i0_clk) begin
+    if (i0_load) begin
+      i0_data <= skid_valid ? skid_data : in_data;
+      i0_count <= skid_valid ? skid_count : in_count;
+      i0_sid <= skid_valid ? skid_sid : in_sid;
+      i0_last <= skid_valid ? skid_last : in_last;
     end
   end
 
-  always_ff @(posedge s_clk) begin
-    if (s_load) begin
-      s_data <= in_data;
-      s_count <= in_count;
-      s_sid <= in_sid;
-      s_last <= in_last;
+  always_ff @(posedge skid_clk) begin
+    if (skid_load) begin
+      skid_data <= in_data;
+      skid_count <= in_count;
+      skid_sid <= in_sid;
+      skid_last <= in_last;
     end
   end
 
-  assign hdr_lanes = p_data[63:0];
-  assign hdr_count = p_count;
-  assign hdr_sid = p_sid;
-  assign hdr_last = p_last;
+  assign hdr_lanes = i0_data[63:0];
+  assign hdr_count = i0_count;
+  assign hdr_sid = i0_sid;
+  assign hdr_last = i0_last;
 
   // ------------------------------------------------------------------
   // Settings as the items already issued leave them
@@ -214,6 +214,7 @@ module rae_ingress
   logic         near_full_lookup;
 
   assign trailer_max = (granule_local == GRANULE_1 || granule_local == GRANULE_16) ? 2'd1 : 2'd2;
+
   // Each beat looks up its stream as it enters the port register or the skid, so that its cost is known in
   // the cycle it waits there. A stream write issued in the same cycle is forwarded.
   logic         port_coalesce;
@@ -223,36 +224,39 @@ module rae_ingress
   logic         skid_coalesce_now;
   logic         write_now;
 
-  assign write_now = p_issue && p_stream_write;
+  assign write_now = i0_issue && i0_stream_write;
   assign port_coalesce = (write_now && (hx_config_target[9:0] == in_sid)) ? hx_config_value[SCFG_COALESCE]
                                                                          : coalesce_table[in_sid];
   assign port_near_full = near_full_table[in_sid];
-  assign skid_coalesce_now = (write_now && (hx_config_target[9:0] == s_sid)) ? hx_config_value[SCFG_COALESCE]
+  assign skid_coalesce_now = (write_now && (hx_config_target[9:0] == skid_sid)) ? hx_config_value[SCFG_COALESCE]
                                                                             : skid_coalesce;
 
-  always_ff @(posedge s_clk) begin
-    if (s_load) begin
+  always_ff @(posedge skid_clk) begin
+    if (skid_load) begin
       skid_coalesce <= port_coalesce;
       skid_near_full <= port_near_full;
     end
   end
 
-  always_ff @(posedge p_clk) begin
-    if (p_load) begin
-      coalesce_lookup <= s_valid ? skid_coalesce_now : port_coalesce;
-      near_full_lookup <= s_valid ? skid_near_full : port_near_full;
+  always_ff @(posedge i0_clk) begin
+    if (i0_load) begin
+      coalesce_lookup <= skid_valid ? skid_coalesce_now : port_coalesce;
+      near_full_lookup <= skid_valid ? skid_near_full : port_near_full;
     end
   end
 
-  // Trailer beats for a record of content bytes
-  function automatic logic [1:0] trailer_beats(input logic [14:0] content, input logic [1:0] granule);
+  // Trailer beats for a record with this much room left. The padding depends on the content modulo the
+  // granule, and the content is the limit less the room, so no full subtraction is needed.
+  function automatic logic [1:0] trailer_beats(input logic [14:0] room, input logic [1:0] granule);
     logic [4:0] padding;
+    logic [4:0] room_less_one;
+    room_less_one = room[4:0] - 5'd1;
     case (granule)
       GRANULE_1: padding = 5'd0;
-      GRANULE_16: padding = {1'b0, ~content[3:0]};
-      default: padding = ~content[4:0];
+      GRANULE_16: padding = {1'b0, room_less_one[3:0]};
+      default: padding = room_less_one;
     endcase
-    if (content == LIMIT) begin
+    if (room == 15'd0) begin
       padding = 5'd0;
     end
     return (padding >= 5'd16) ? 2'd2 : 2'd1;
@@ -261,30 +265,30 @@ module rae_ingress
   // ------------------------------------------------------------------
   // Tracker of the PDU in progress, as left by the items issued so far
 
-  logic         t_in_pdu;
-  logic         t_config;
-  logic         t_drop;
-  logic [31:0]  t_rem;
-  logic [7:0]   t_offset;
-  logic         t_header_pending;
-  logic [7:0]   t_hlen;
-  logic         t_data_digest;
-  logic [7:0]   t_data_start;
-  logic         t_data_started;
-  logic         t_big;
-  logic [14:0]  t_eg;
-  logic [4:0]   t_carry;
-  logic         t_coalesce;
-  logic [2:0][2:0] t_full_excess;
-  logic [2:0]   t_full_drain;
-  logic [2:0][2:0] t_full_lead;
-  logic [2:0]   t_full_ok;
-  logic [2:0][2:0] t_last_excess;
-  logic [2:0]   t_last_drain;
-  logic [2:0][2:0] t_last_lead;
-  logic [2:0]   t_last_ok;
-  logic [2:0][5:0] t_last_count;
-  logic         t_paused;
+  logic         track_in_pdu;
+  logic         track_config;
+  logic         track_drop;
+  logic [31:0]  track_rem;
+  logic [7:0]   track_offset;
+  logic         track_header_pending;
+  logic [7:0]   track_hlen;
+  logic         track_data_digest;
+  logic [7:0]   track_data_start;
+  logic         track_data_started;
+  logic         track_big;
+  logic [14:0]  track_room;
+  logic [4:0]   track_carry;
+  logic         track_coalesce;
+  logic [2:0][2:0] track_full_excess;
+  logic [2:0]   track_full_drain;
+  logic [2:0][2:0] track_full_lead;
+  logic [2:0]   track_full_ok;
+  logic [2:0][2:0] track_last_excess;
+  logic [2:0]   track_last_drain;
+  logic [2:0][2:0] track_last_lead;
+  logic [2:0]   track_last_ok;
+  logic [2:0][5:0] track_last_count;
+  logic         track_paused;
 
   // Tail of a split beat, issued in the cycle after its head
   logic         tail_pending;
@@ -295,53 +299,54 @@ module rae_ingress
   logic [2:0]   tail_cost;
 
   // Item from the port register
-  logic         p_first;
-  logic         p_config;
-  logic         p_header_pending;
-  logic [7:0]   p_hlen;
-  logic [7:0]   p_offset;
-  logic         p_data_digest;
-  logic [7:0]   p_data_start;
-  logic         p_data_started;
-  logic [31:0]  p_rem;
-  logic         p_big;
-  logic [14:0]  p_eg;
-  logic [4:0]   p_carry;
-  logic         p_prior_drop;
-  logic         p_frame_error;
-  logic         p_drop;
-  logic [8:0]   p_reach;
-  logic         p_header_gap;
-  logic [5:0]   p_header_position;
-  logic         p_data_gap;
-  logic [5:0]   p_egress;
-  logic         p_header_crc;
-  logic         p_data_crc;
-  logic [5:0]   p_data_crc_low;
-  logic [14:0]  p_room;
-  logic         p_split;
-  logic [5:0]   p_split_at;
-  logic [5:0]   p_tail_egress;
-  logic [14:0]  p_eg_next;
-  logic [4:0]   p_carry_next;
-  logic [2:0]   p_cost;
-  logic [2:0]   p_tail_cost;
+  logic         i0_first;
+  logic         i0_config;
+  logic         i0_header_pending;
+  logic [7:0]   i0_hlen;
+  logic [7:0]   i0_offset;
+  logic         i0_data_digest;
+  logic [7:0]   i0_data_start;
+  logic         i0_data_started;
+  logic [31:0]  i0_length_base;
+  logic [6:0]   i0_length_need;
+  logic         i0_big;
+
+  logic [4:0]   i0_carry;
+  logic         i0_prior_drop;
+  logic         i0_frame_error;
+  logic         i0_drop;
+  logic [8:0]   i0_reach;
+  logic         i0_header_gap;
+  logic [5:0]   i0_header_position;
+  logic         i0_data_gap;
+  logic [5:0]   i0_egress;
+  logic         i0_header_crc;
+  logic         i0_data_crc;
+  logic [5:0]   i0_data_crc_low;
+  logic [14:0]  i0_room;
+  logic         i0_split;
+  logic [5:0]   i0_split_at;
+  logic [5:0]   i0_tail_egress;
+  logic [14:0]  i0_room_next;
+  logic [4:0]   i0_carry_next;
+  logic [2:0]   i0_cost;
+  logic [2:0]   i0_tail_cost;
 
   // Next tracker state
-  logic [31:0]  n_rem;
-  logic [7:0]   n_offset;
-  logic         n_header_pending;
-  logic [2:0][2:0] n_full_excess;
-  logic [2:0]   n_full_drain;
-  logic [2:0][2:0] n_full_lead;
-  logic [2:0]   n_full_ok;
-  logic [2:0][2:0] n_last_excess;
-  logic [2:0]   n_last_drain;
-  logic [2:0][2:0] n_last_lead;
-  logic [2:0]   n_last_ok;
-  logic [2:0][5:0] n_last_count;
-  logic         p_coalesce;
-  logic         p_rule2;
+  logic [31:0]  next_rem;
+  logic [7:0]   next_offset;
+  logic         next_header_pending;
+  logic [2:0][2:0] next_full_excess;
+  logic [2:0]   next_full_drain;
+  logic [2:0][2:0] next_full_lead;
+  logic [2:0]   next_full_ok;
+  logic [2:0][2:0] next_last_excess;
+  logic [2:0]   next_last_drain;
+  logic [2:0][2:0] next_last_lead;
+  logic [2:0]   next_last_ok;
+  logic [2:0][5:0] next_last_count;
+  logic         i0_coalesce;
+  logic         i0_rule2;
 
   function automatic logic [2:0] ceil_beats(input logic [6:0] bytes);
     logic [6:0] rounded;
@@ -355,87 +360,89 @@ module rae_ingress
 
     total = '0;
     beats = '0;
-    p_first = !t_in_pdu;
-    p_config = p_first ? (p_sid == CONFIG_SID) : t_config;
-    p_header_pending = p_first ? hx_header_digest : t_header_pending;
-    p_hlen = p_first ? hx_hlen : t_hlen;
-    p_offset = p_first ? 8'd0 : t_offset;
-    p_data_digest = p_first ? hx_data_digest : t_data_digest;
-    p_data_start = p_first ? (hx_pdo - (hx_header_digest ? 8'd4 : 8'd0)) : t_data_start;
-    p_data_started = p_first ? 1'b0 : t_data_started;
-    p_rem = p_first ? hx_length : t_rem;
-    p_big = p_first ? (hx_plen > 32'(RECORD_LIMIT)) : t_big;
-    p_eg = p_first ? 15'd0 : t_eg;
-    p_carry = p_first ? 5'd0 : t_carry;
-    p_stream_write = p_config && p_first && hx_config_ok && (hx_config_opcode == OP_STREAM_WRITE);
-    p_coalesce = p_first ? coalesce_lookup : t_coalesce;
+    i0_first = !track_in_pdu;
+    i0_config = i0_first ? (i0_sid == CONFIG_SID) : track_config;
+    i0_header_pending = i0_first ? hx_header_digest : track_header_pending;
+    i0_hlen = i0_first ? hx_hlen : track_hlen;
+    i0_offset = i0_first ? 8'd0 : track_offset;
+    i0_data_digest = i0_first ? hx_data_digest : track_data_digest;
+    i0_data_start = i0_first ? (hx_pdo - (hx_header_digest ? 8'd4 : 8'd0)) : track_data_start;
+    i0_data_started = i0_first ? 1'b0 : track_data_started;
+    i0_length_base = i0_first ? hx_plen : track_rem;
+    i0_length_need = 7'(i0_count) + ((i0_first && hx_header_digest) ? 7'd4 : 7'd0) +
+                     ((i0_first && hx_data_digest) ? 7'd4 : 7'd0);
+    i0_big = i0_first ? (hx_plen > 32'(RECORD_LIMIT)) : track_big;
+    i0_room = i0_first ? LIMIT : track_room;
+    i0_carry = i0_first ? 5'd0 : track_carry;
+    i0_stream_write = i0_config && i0_first && hx_config_ok && (hx_config_opcode == OP_STREAM_WRITE);
+    i0_coalesce = i0_first ? coalesce_lookup : track_coalesce;
 
     // Rule 2 can close a record ahead of this PDU only on a coalescing stream whose record may be near its limit
-    p_rule2 = coalesce_lookup && (near_full_lookup || (hx_plen > 32'(RULE2_SMALL_PDU)));
+    i0_rule2 = coalesce_lookup && (near_full_lookup || (hx_plen > 32'(RULE2_SMALL_PDU)));
 
     // Framing checks: header, and the beat's bytes against the length
-    p_prior_drop = !p_first && t_drop;
-    if (p_config) begin
-      p_frame_error = 1'b0;
-      p_drop = !(p_first && hx_config_ok);
+    i0_prior_drop = !i0_first && track_drop;
+    if (i0_config) begin
+      i0_frame_error = 1'b0;
+      i0_drop = !(i0_first && hx_config_ok);
     end else begin
-      p_frame_error = !p_prior_drop && ((p_first && !hx_header_ok) ||
-                                        (p_last ? (p_rem != 32'(p_count)) : (p_rem <= 32'(p_count))));
-      p_drop = p_prior_drop || p_frame_error;
+      i0_frame_error = !i0_prior_drop && ((i0_first && !hx_header_ok) ||
+                                          (i0_last ? (i0_length_base != 32'(i0_length_need))
+                                                   : (i0_length_base <= 32'(i0_length_need))));
+      i0_drop = i0_prior_drop || i0_frame_error;
     end
 
     // Digest gaps
-    p_reach = 9'(p_offset) + 9'(p_count);
-    p_header_gap = !p_drop && !p_config && p_header_pending && (p_reach >= 9'(p_hlen));
-    p_header_position = 6'(p_hlen - p_offset);
-    p_data_gap = !p_drop && !p_config && p_last && p_data_digest;
-    p_egress = p_count + (p_header_gap ? 6'd4 : 6'd0) + (p_data_gap ? 6'd4 : 6'd0);
-    p_header_crc = !p_drop && !p_config && p_header_pending;
-    p_data_crc = !p_drop && !p_config && p_data_digest && (p_reach > 9'(p_data_start));
-    p_data_crc_low = p_data_started ? 6'd0 : 6'(p_data_start - p_offset);
+    i0_reach = 9'(i0_offset) + 9'(i0_count);
+    i0_header_gap = !i0_config && i0_header_pending && (i0_reach >= 9'(i0_hlen));
+    i0_header_position = 6'(i0_hlen - i0_offset);
+    i0_data_gap = !i0_config && i0_last && i0_data_digest;
+    i0_egress = i0_count + (i0_header_gap ? 6'd4 : 6'd0) + (i0_data_gap ? 6'd4 : 6'd0);
+    i0_header_crc = !i0_drop && !i0_config && i0_header_pending;
+    i0_data_crc = !i0_drop && !i0_config && i0_data_digest && (i0_reach > 9'(i0_data_start));
+    i0_data_crc_low = i0_data_started ? 6'd0 : 6'(i0_data_start - i0_offset);
 
     // Record room as a fresh record sees it: only a PDU longer than a record can split, and it starts one
-    p_room = LIMIT - p_eg;
-    p_split = !p_drop && !p_config && p_big && (15'(p_egress) > p_room);
-    p_split_at = 6'(p_room);
-    p_tail_egress = p_egress - p_split_at;
-    if (p_split) begin
-      p_eg_next = 15'(p_tail_egress);
-      p_carry_next = p_last ? 5'd0 : 5'(p_tail_egress);
+    i0_split = !i0_drop && !i0_config && i0_big && (15'(i0_egress) > i0_room);
+    i0_split_at = 6'(i0_room);
+    i0_tail_egress = i0_egress - i0_split_at;
+    if (i0_split) begin
+      i0_room_next = LIMIT - 15'(i0_tail_egress);
+      i0_carry_next = i0_last ? 5'd0 : 5'(i0_tail_egress);
     end else begin
-      p_eg_next = p_eg + 15'(p_egress);
-      p_carry_next = p_last ? 5'd0 : 5'(7'(p_carry) + 7'(p_egress));
+      i0_room_next = i0_room - 15'(i0_egress);
+      i0_carry_next = i0_last ? 5'd0 : 5'(7'(i0_carry) + 7'(i0_egress));
     end
-    if (p_drop) begin
-      p_carry_next = 5'd0;
+    if (i0_drop) begin
+      i0_carry_next = 5'd0;
     end
 
     // Egress beats of the item, the carry counted as one
-    p_tail_cost = 3'd0;
-    if (p_config) begin
-      p_cost = p_stream_write ? 3'(trailer_max) : 3'd0;
-    end else if (p_drop) begin
-      p_cost = p_frame_error ? 3'(trailer_max) : 3'd0;
-    end else if (p_first) begin
-      beats = p_last ? ceil_beats(7'(p_egress)) : {2'b00, p_egress[5]};
-      p_cost = (p_rule2 ? 3'(trailer_max) : 3'd0) + beats + 3'(p_carry_next != 5'd0);
-      if (p_last && !coalesce_lookup) begin
-        p_cost = p_cost + 3'(trailer_beats(15'(p_egress), granule_local));
+    i0_tail_cost = 3'd0;
+    if (i0_config) begin
+      i0_cost = i0_stream_write ? 3'(trailer_max) : 3'd0;
+    end else if (i0_drop) begin
+      i0_cost = i0_frame_error ? 3'(trailer_max) : 3'd0;
+    end else if (i0_first) begin
+      beats = i0_last ? ceil_beats(7'(i0_egress)) : {2'b00, i0_egress[5]};
+      i0_cost = (i0_rule2 ? 3'(trailer_max) : 3'd0) + beats + 3'(i0_carry_next != 5'd0);
+      if (i0_last && !coalesce_lookup) begin
+        i0_cost = i0_cost + 3'(trailer_beats(LIMIT - 15'(i0_egress), granule_local));
       end
-    end else if (!p_split) begin
-      total = 7'(p_carry) + 7'(p_egress);
-      beats = p_last ? ceil_beats(total) : {1'b0, total[6:5]};
-      p_cost = beats + 3'(p_carry_next != 5'd0) - 3'(p_carry != 5'd0);
-      if (p_last && !t_coalesce) begin
-        p_cost = p_cost + 3'(trailer_beats(p_eg_next, granule_local));
+    end else if (!i0_split) begin
+      total = 7'(i0_carry) + 7'(i0_egress);
+      beats = i0_last ? ceil_beats(total) : {1'b0, total[6:5]};
+      i0_cost = beats + 3'(i0_carry_next != 5'd0) - 3'(i0_carry != 5'd0);
+      if (i0_last && !track_coalesce) begin
+        i0_cost = i0_cost + 3'(trailer_beats(i0_room_next, granule_local));
       end
     end else begin
-      total = 7'(p_carry) + 7'(p_split_at);
-      p_cost = ceil_beats(total) + 3'd1 - 3'(p_carry != 5'd0);
-      p_tail_cost = (p_last ? ceil_beats(7'(p_tail_egress)) : {2'b00, p_tail_egress[5]}) +
-                    3'(p_carry_next != 5'd0);
-      if (p_last && !t_coalesce) begin
-        p_tail_cost = p_tail_cost + 3'(trailer_beats(p_eg_next, granule_local));
+      total = 7'(i0_carry) + 7'(i0_split_at);
+      i0_cost = ceil_beats(total) + 3'd1 - 3'(i0_carry != 5'd0);
+      i0_tail_cost = (i0_last ? ceil_beats(7'(i0_tail_egress)) : {2'b00, i0_tail_egress[5]}) +
+                    3'(i0_carry_next != 5'd0);
+      if (i0_last && !track_coalesce) begin
+        i0_tail_cost = i0_tail_cost + 3'(trailer_beats(i0_room_next, granule_local));
       end
     end
   end
@@ -448,18 +455,17 @@ module rae_ingress
     logic        drain;
     logic [2:0]  lead;
     logic [4:0]  carry;
-    logic [14:0] eg;
+    logic [14:0] room;
   } outcome_t;
 
   function automatic logic [2:0] max3(input logic [2:0] a, input logic [2:0] b);
     return (a > b) ? a : b;
   endfunction
 
-  function automatic outcome_t beat_outcome(input logic [4:0] carry, input logic [14:0] eg, input logic [6:0] egress,
+  function automatic outcome_t beat_outcome(input logic [4:0] carry, input logic [14:0] room, input logic [6:0] egress,
                                             input logic last, input logic big, input logic coalesce,
                                             input logic [1:0] granule);
     outcome_t   result;
-    logic [14:0] room;
     logic [6:0]  total;
     logic [6:0]  tail;
     logic [2:0]  beats;
@@ -468,7 +474,6 @@ module rae_ingress
     logic signed [4:0] cost;
     logic signed [4:0] head_cost;
     logic signed [4:0] lead;
-    room = LIMIT - eg;
     if (big && (15'(egress) > room)) begin
       total = 7'(carry) + 7'(room);
       head_beats = ceil_beats(total);
@@ -478,9 +483,9 @@ module rae_ingress
       result.carry = last ? 5'd0 : tail[4:0];
       cost = 5'(tail_beats) + 5'(result.carry != 5'd0);
       if (last && !coalesce) begin
-        cost = cost + 5'(trailer_beats(15'(tail), granule));
+        cost = cost + 5'(trailer_beats(LIMIT - 15'(tail), granule));
       end
-      result.eg = 15'(tail);
+      result.room = LIMIT - 15'(tail);
       lead = 5'(head_beats) - 5'sd1 - 5'(carry != 5'd0);
       if (head_cost + 5'(tail_beats) - 5'sd1 > lead) begin
         lead = head_cost + 5'(tail_beats) - 5'sd1;
@@ -495,9 +500,9 @@ module rae_ingress
       result.carry = last ? 5'd0 : total[4:0];
       cost = 5'(beats) + 5'(result.carry != 5'd0) - 5'(carry != 5'd0);
       if (last && !coalesce) begin
-        cost = cost + 5'(trailer_beats(eg + 15'(egress), granule));
+        cost = cost + 5'(trailer_beats(room - 15'(egress), granule));
       end
-      result.eg = eg + 15'(egress);
+      result.room = room - 15'(egress);
       lead = 5'(beats) - 5'sd1 - 5'(carry != 5'd0);
       if (result.carry != 5'd0 && cost > lead) begin
         lead = cost;
@@ -517,67 +522,60 @@ module rae_ingress
     logic        pending;
     logic        lands;
     logic [4:0]  carry;
-    logic [14:0] eg;
+    logic [14:0] room;
     logic [6:0]  count;
     outcome_t    full;
     outcome_t    final_beat;
 
-    n_rem = p_rem - 32'(p_count);
-    n_offset = (p_reach > 9'd255) ? 8'd255 : 8'(p_reach);
-    n_header_pending = p_header_pending && !p_header_gap;
+    next_rem = i0_length_base - 32'(i0_length_need);
+    next_offset = (i0_reach > 9'd255) ? 8'd255 : 8'(i0_reach);
+    next_header_pending = i0_header_pending && !i0_header_gap;
 
-    // Bytes left after this beat against 0, 32, 64 and 96, from the header for a first beat
+    // Bytes left after this beat against 0, 32, 64 and 96, as compares of the length with small constants
     for (int step = 0; step <= 3; step++) begin
-      if (p_first) begin
-        at_most[step] = (hx_plen <= 32'(32 * step) + 32'(p_count) + (hx_header_digest ? 32'd4 : 32'd0) +
-                                    (hx_data_digest ? 32'd4 : 32'd0));
-      end else begin
-        at_most[step] = (t_rem <= 32'(32 * step) + 32'(p_count));
-      end
+      at_most[step] = (i0_length_base <= 32'(32 * step) + 32'(i0_length_need));
     end
-    rem_low = p_first ? 7'(hx_plen - 32'(p_count) - (hx_header_digest ? 32'd4 : 32'd0) -
-                          (hx_data_digest ? 32'd4 : 32'd0))
-                      : 7'(t_rem - 32'(p_count));
+    rem_low = 7'(i0_length_base[6:0] - i0_length_need);
 
     count = '0;
     lands = 1'b0;
     full = '0;
     final_beat = '0;
-    offset = 9'(n_offset);
-    pending = n_header_pending;
-    carry = p_carry_next;
-    eg = p_eg_next;
+    offset = 9'(next_offset);
+    pending = next_header_pending;
+    carry = i0_carry_next;
+    room = i0_room_next;
     for (int step = 0; step < 3; step++) begin
-      n_full_excess[step] = 3'd0;
-      n_full_drain[step] = 1'b1;
-      n_full_lead[step] = 3'd0;
-      n_full_ok[step] = 1'b1;
-      n_last_excess[step] = 3'd0;
-      n_last_drain[step] = 1'b1;
-      n_last_lead[step] = 3'd0;
-      n_last_ok[step] = 1'b1;
-      n_last_count[step] = 6'(rem_low - 7'(32 * step));
-      if (!(p_drop || p_config || p_last || (step > 0 && at_most[step]))) begin
+      next_full_excess[step] = 3'd0;
+      next_full_drain[step] = 1'b1;
+      next_full_lead[step] = 3'd0;
+      next_full_ok[step] = 1'b1;
+      next_last_excess[step] = 3'd0;
+      next_last_drain[step] = 1'b1;
+      next_last_lead[step] = 3'd0;
+      next_last_ok[step] = 1'b1;
+      next_last_count[step] = 6'(rem_low - 7'(32 * step));
+      if (!(i0_drop || i0_config || i0_last || (step > 0 && at_most[step]))) begin
         // As the last beat, with the count that ends the PDU
-        n_last_ok[step] = at_most[step + 1];
-        count = 7'(n_last_count[step]);
-        lands = pending && (9'(p_hlen) <= offset + 9'(count));
-        final_beat = beat_outcome(carry, eg, count + (lands ? 7'd4 : 7'd0) + (p_data_digest ? 7'd4 : 7'd0),
-                                  1'b1, p_big, p_coalesce, granule_local);
-        n_last_excess[step] = final_beat.excess;
-        n_last_drain[step] = final_beat.drain;
-        n_last_lead[step] = final_beat.lead;
+        next_last_ok[step] = at_most[step + 1];
+        count = 7'(next_last_count[step]);
+        lands = pending && (9'(i0_hlen) <= offset + 9'(count));
+        final_beat = beat_outcome(carry, room, count + (lands ? 7'd4 : 7'd0) + (i0_data_digest ? 7'd4 : 7'd0),
+                                  1'b1, i0_big, i0_coalesce, granule_local);
+        next_last_excess[step] = final_beat.excess;
+        next_last_drain[step] = final_beat.drain;
+        next_last_lead[step] = final_beat.lead;
 
         // As a full beat that is not the last
-        n_full_ok[step] = !at_most[step + 1];
-        lands = pending && (9'(p_hlen) <= offset + 9'd32);
-        full = beat_outcome(carry, eg, lands ? 7'd36 : 7'd32, 1'b0, p_big, p_coalesce, granule_local);
-        n_full_excess[step] = full.excess;
-        n_full_drain[step] = full.drain;
-        n_full_lead[step] = full.lead;
+        next_full_ok[step] = !at_most[step + 1];
+        lands = pending && (9'(i0_hlen) <= offset + 9'd32);
+        full = beat_outcome(carry, room, lands ? 7'd36 : 7'd32, 1'b0, i0_big, i0_coalesce, granule_local);
+        next_full_excess[step] = full.excess;
+        next_full_drain[step] = full.drain;
+        next_full_lead[step] = full.lead;
         pending = pending && !lands;
         carry = full.carry;
-        eg = full.eg;
+        room = full.room;
         offset = offset + 9'd32;
       end
     end
@@ -590,78 +588,78 @@ module rae_ingress
   assign c1_accept = clk_enable_q && (!c1_valid || !req_hold);
   assign room_ok = (fifo_free >= 9'(FIFO_RESERVE)) && (desc_free >= 9'(DESC_RESERVE));
   assign tail_issue = c1_accept && tail_pending;
-  assign slot_issue = c1_accept && !tail_pending && flush_valid && !t_in_pdu && !p_valid && room_ok;
-  assign p_issue = c1_accept && !tail_pending && !slot_issue && p_valid;
-  assign p_done = tail_issue || (p_issue && !p_split);
-  assign p_free = !p_valid || p_done;
-  assign pause = c1_accept && !tail_pending && !slot_issue && !p_issue && t_in_pdu;
+  assign slot_issue = c1_accept && !tail_pending && flush_valid && !track_in_pdu && !i0_valid && room_ok;
+  assign i0_issue = c1_accept && !tail_pending && !slot_issue && i0_valid;
+  assign i0_done = tail_issue || (i0_issue && !i0_split);
+  assign i0_free = !i0_valid || i0_done;
+  assign pause = c1_accept && !tail_pending && !slot_issue && !i0_issue && track_in_pdu;
   assign flush_take = slot_issue;
 
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
-      t_in_pdu <= 1'b0;
-      t_config <= 1'b0;
-      t_drop <= 1'b0;
-      t_carry <= '0;
-      t_paused <= 1'b0;
+      track_in_pdu <= 1'b0;
+      track_config <= 1'b0;
+      track_drop <= 1'b0;
+      track_carry <= '0;
+      track_paused <= 1'b0;
       for (int step = 0; step < 3; step++) begin
-        t_full_excess[step] <= '0;
-        t_full_drain[step] <= 1'b0;
-        t_full_lead[step] <= '0;
-        t_full_ok[step] <= 1'b1;
-        t_last_excess[step] <= '0;
-        t_last_drain[step] <= 1'b0;
-        t_last_lead[step] <= '0;
-        t_last_ok[step] <= 1'b1;
-        t_last_count[step] <= '0;
+        track_full_excess[step] <= '0;
+        track_full_drain[step] <= 1'b0;
+        track_full_lead[step] <= '0;
+        track_full_ok[step] <= 1'b1;
+        track_last_excess[step] <= '0;
+        track_last_drain[step] <= 1'b0;
+        track_last_lead[step] <= '0;
+        track_last_ok[step] <= 1'b1;
+        track_last_count[step] <= '0;
       end
       tail_pending <= 1'b0;
       granule_local <= GRANULE_1;
     end else begin
-      if (p_issue) begin
-        t_in_pdu <= !p_last;
-        t_config <= p_config;
-        t_drop <= p_drop;
-        t_carry <= p_carry_next;
-        t_paused <= 1'b0;
-        t_full_excess <= n_full_excess;
-        t_full_drain <= n_full_drain;
-        t_full_lead <= n_full_lead;
-        t_full_ok <= n_full_ok;
-        t_last_excess <= n_last_excess;
-        t_last_drain <= n_last_drain;
-        t_last_lead <= n_last_lead;
-        t_last_ok <= n_last_ok;
-        t_last_count <= n_last_count;
-        if (p_config && p_first && hx_config_ok && (hx_config_opcode == OP_GLOBAL_WRITE) &&
+      if (i0_issue) begin
+        track_in_pdu <= !i0_last;
+        track_config <= i0_config;
+        track_drop <= i0_drop;
+        track_carry <= i0_carry_next;
+        track_paused <= 1'b0;
+        track_full_excess <= next_full_excess;
+        track_full_drain <= next_full_drain;
+        track_full_lead <= next_full_lead;
+        track_full_ok <= next_full_ok;
+        track_last_excess <= next_last_excess;
+        track_last_drain <= next_last_drain;
+        track_last_lead <= next_last_lead;
+        track_last_ok <= next_last_ok;
+        track_last_count <= next_last_count;
+        if (i0_config && i0_first && hx_config_ok && (hx_config_opcode == OP_GLOBAL_WRITE) &&
             (hx_config_target == 16'(REG_GRANULE))) begin
           granule_local <= hx_config_value[1:0];
         end
       end else if (pause) begin
-        t_carry <= '0;
-        t_paused <= t_paused || (t_carry != 5'd0);
+        track_carry <= '0;
+        track_paused <= track_paused || (track_carry != 5'd0);
       end
-      tail_pending <= p_issue && p_split;
+      tail_pending <= i0_issue && i0_split;
     end
   end
 
   always_ff @(posedge clk_free) begin
-    if (p_issue) begin
-      t_rem <= n_rem;
-      t_offset <= n_offset;
-      t_header_pending <= n_header_pending;
-      t_hlen <= p_hlen;
-      t_data_digest <= p_data_digest;
-      t_data_start <= p_data_start;
-      t_data_started <= p_data_started || p_data_crc;
-      t_big <= p_big;
-      t_eg <= p_eg_next;
-      t_coalesce <= p_coalesce;
-      tail_last <= p_last;
-      tail_egress <= p_egress;
-      tail_split <= p_split_at;
-      tail_data_gap <= p_data_gap;
-      tail_cost <= p_tail_cost;
+    if (i0_issue) begin
+      track_rem <= next_rem;
+      track_offset <= next_offset;
+      track_header_pending <= next_header_pending;
+      track_hlen <= i0_hlen;
+      track_data_digest <= i0_data_digest;
+      track_data_start <= i0_data_start;
+      track_data_started <= i0_data_started || i0_data_crc;
+      track_big <= i0_big;
+      track_room <= i0_room_next;
+      track_coalesce <= i0_coalesce;
+      tail_last <= i0_last;
+      tail_egress <= i0_egress;
+      tail_split <= i0_split_at;
+      tail_data_gap <= i0_data_gap;
+      tail_cost <= i0_tail_cost;
     end
   end
 
@@ -670,7 +668,7 @@ module rae_ingress
     for (int stream = 0; stream < 1024; stream++) begin
       if (!rst_n) begin
         coalesce_table[stream] <= 1'b0;
-      end else if (p_issue && p_stream_write && (hx_config_target[9:0] == 10'(stream))) begin
+      end else if (i0_issue && i0_stream_write && (hx_config_target[9:0] == 10'(stream))) begin
         coalesce_table[stream] <= hx_config_value[SCFG_COALESCE];
       end
     end
@@ -695,54 +693,54 @@ module rae_ingress
     if (!rst_n) begin
       c1_valid <= 1'b0;
     end else if (c1_accept) begin
-      c1_valid <= slot_issue || tail_issue || p_issue;
+      c1_valid <= slot_issue || tail_issue || i0_issue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (c1_accept) begin
-      c1_beat <= p_issue && !p_config;
+      c1_beat <= i0_issue && !i0_config;
       c1_tail <= tail_issue;
-      c1_config <= p_issue && p_config;
+      c1_config <= i0_issue && i0_config;
       c1_flush <= slot_issue;
-      c1_sid <= slot_issue ? flush_sid : p_sid;
-      c1_first <= p_first && !tail_issue;
-      c1_last <= tail_issue ? tail_last : (p_last && !p_split);
-      c1_data <= p_data;
-      c1_count <= p_count;
-      c1_drop <= p_drop && !tail_issue;
-      c1_frame_error <= p_frame_error && !tail_issue;
+      c1_sid <= slot_issue ? flush_sid : i0_sid;
+      c1_first <= i0_first && !tail_issue;
+      c1_last <= tail_issue ? tail_last : (i0_last && !i0_split);
+      c1_data <= i0_data;
+      c1_count <= i0_count;
+      c1_drop <= i0_drop && !tail_issue;
+      c1_frame_error <= i0_frame_error && !tail_issue;
       c1_plen <= (hx_plen > 32'(RECORD_LIMIT)) ? 15'(RECORD_LIMIT + 1) : 15'(hx_plen);
-      c1_egress <= tail_issue ? tail_egress : p_egress;
-      c1_header_gap <= p_header_gap && !tail_issue;
-      c1_header_position <= p_header_position;
-      c1_data_gap <= tail_issue ? tail_data_gap : p_data_gap;
-      c1_carry <= tail_issue ? 5'd0 : p_carry;
-      c1_head <= p_issue && p_split;
-      c1_split <= tail_issue ? tail_split : p_split_at;
-      c1_header_crc_valid <= p_issue && p_header_crc;
-      c1_header_crc_high <= p_header_gap ? p_header_position : p_count;
-      c1_header_crc_first <= p_first;
-      c1_header_crc_last <= p_header_gap;
-      c1_data_crc_valid <= p_issue && p_data_crc;
-      c1_data_crc_low <= p_data_crc_low;
-      c1_data_crc_high <= p_count;
-      c1_data_crc_first <= !p_data_started;
-      c1_data_crc_last <= p_last;
+      c1_egress <= tail_issue ? tail_egress : i0_egress;
+      c1_header_gap <= i0_header_gap && !tail_issue;
+      c1_header_position <= i0_header_position;
+      c1_data_gap <= tail_issue ? tail_data_gap : i0_data_gap;
+      c1_carry <= tail_issue ? 5'd0 : i0_carry;
+      c1_head <= i0_issue && i0_split;
+      c1_split <= tail_issue ? tail_split : i0_split_at;
+      c1_header_crc_valid <= i0_issue && i0_header_crc;
+      c1_header_crc_high <= i0_header_gap ? i0_header_position : i0_count;
+      c1_header_crc_first <= i0_first;
+      c1_header_crc_last <= i0_header_gap;
+      c1_data_crc_valid <= i0_issue && i0_data_crc;
+      c1_data_crc_low <= i0_data_crc_low;
+      c1_data_crc_high <= i0_count;
+      c1_data_crc_first <= !i0_data_started;
+      c1_data_crc_last <= i0_last;
       c1_config_ok <= hx_config_ok;
+      c1_stream_write <= i0_stream_write;
       if (slot_issue) begin
         c1_cost <= 3'(trailer_max);
       end else if (tail_issue) begin
         c1_cost <= tail_cost;
       end else begin
-        c1_cost <= p_cost;
+        c1_cost <= i0_cost;
       end
     end
   end
 
   assign req_valid = c1_valid;
-  assign req_read = (c1_beat && c1_first) || c1_flush ||
-                    (c1_config && c1_config_ok && (c1_data[7:0] == OP_STREAM_WRITE));
+  assign req_read = (c1_beat && c1_first) || c1_flush || (c1_config && c1_stream_write);
   assign req_sid = c1_config ? c1_data[8 * CFG_TARGET_LANE +: 10] : c1_sid;
 
   // ------------------------------------------------------------------
@@ -788,7 +786,7 @@ module rae_ingress
     end
 
     // A cycle in which nothing enters C1 drains a beat ahead of every beat still to come
-    if (clk_enable_q && !p_issue && !tail_issue && !slot_issue) begin
+    if (clk_enable_q && !i0_issue && !tail_issue && !slot_issue) begin
       owed = carry_through(owed, -4'sd1);
     end
   end
@@ -802,10 +800,10 @@ module rae_ingress
   typedef struct packed {
     logic       ok;
     logic       next_first;
-    logic [2:0] first_bound;
+    logic       port_light;
   } check_t;
 
-  function automatic check_t position_check(input logic port_present, input logic port_light);
+  function automatic check_t position_check(input logic port_present, input logic port_guess);
     check_t     result;
     beat_kind_t kind;
     int         step;
@@ -826,32 +824,33 @@ module rae_ingress
     logic       drain;
     logic [2:0] error_excess;
     logic [2:0] one_beat;
+    logic [6:0] one_egress;
     logic [4:0] position_owed;
     logic [2:0] next_lead;
 
     error_excess = 3'(trailer_max) - 3'd1;
-    present[0] = p_valid && !tail_pending;
+    present[0] = i0_valid && !tail_pending;
     known[0] = 1'b1;
-    last[0] = p_last;
-    count[0] = p_count;
-    flags[0] = p_data[8 * HDR_FLAGS_LANE +: 8];
-    hlen[0] = p_data[8 * HDR_HLEN_LANE +: 8];
-    rule2[0] = p_rule2;
-    present[1] = s_valid || port_present;
-    known[1] = s_valid;
-    last[1] = s_valid ? s_last : in_last;
-    count[1] = s_valid ? s_count : in_count;
-    flags[1] = s_valid ? s_data[8 * HDR_FLAGS_LANE +: 8] : in_data[8 * HDR_FLAGS_LANE +: 8];
-    hlen[1] = s_valid ? s_data[8 * HDR_HLEN_LANE +: 8] : in_data[8 * HDR_HLEN_LANE +: 8];
+    last[0] = i0_last;
+    count[0] = i0_count;
+    flags[0] = i0_data[8 * HDR_FLAGS_LANE +: 8];
+    hlen[0] = i0_data[8 * HDR_HLEN_LANE +: 8];
+    rule2[0] = i0_rule2;
+    present[1] = skid_valid || port_present;
+    known[1] = skid_valid;
+    last[1] = skid_valid ? skid_last : in_last;
+    count[1] = skid_valid ? skid_count : in_count;
+    flags[1] = skid_valid ? skid_data[8 * HDR_FLAGS_LANE +: 8] : in_data[8 * HDR_FLAGS_LANE +: 8];
+    hlen[1] = skid_valid ? skid_data[8 * HDR_HLEN_LANE +: 8] : in_data[8 * HDR_HLEN_LANE +: 8];
     rule2[1] = 1'b1;
 
-    kind = t_in_pdu ? KIND_LATER : KIND_FIRST;
+    kind = track_in_pdu ? KIND_LATER : KIND_FIRST;
     step = 0;
     header_digest = 1'b1;
     data_digest = 1'b1;
     first_hlen = 8'd0;
     position_owed = owed;
-    result.first_bound = 3'd0;
+    result.port_light = 1'b0;
     for (int index = 0; index < 2; index++) begin
       if (present[index]) begin
         carry_two = header_digest && (first_hlen <= 8'd32);
@@ -864,12 +863,13 @@ module rae_ingress
             first_hlen = hlen[index];
             one_beat = ((7'(count[index]) + (header_digest ? 7'd4 : 7'd0) + (data_digest ? 7'd4 : 7'd0)) > 7'd32)
                        ? 3'd1 : 3'd0;
+            one_egress = 7'(count[index]) + (hx_header_digest ? 7'd4 : 7'd0) + (hx_data_digest ? 7'd4 : 7'd0);
             if (last[index] && known[index] && index == 0) begin
               // One-beat PDU in the port register: its stream's settings are known
-              if (p_coalesce) begin
+              if (i0_coalesce) begin
                 bound = (rule2[index] ? 3'(trailer_max) : 3'd0) + one_beat;
               end else begin
-                bound = 3'(trailer_beats(15'(p_egress), granule_local)) + one_beat;
+                bound = 3'(trailer_beats(LIMIT - 15'(one_egress), granule_local)) + one_beat;
               end
               bound = max3(bound, error_excess);
             end else if (last[index]) begin
@@ -886,29 +886,35 @@ module rae_ingress
             end
           end
           default: begin
-            if (t_paused) begin
+            if (track_paused) begin
               bound = last[index] ? 3'd4 : 3'd2;
             end else if (last[index]) begin
-              if (known[index] && t_last_ok[step] && (count[index] == t_last_count[step])) begin
-                bound = t_last_excess[step];
-                drain = t_last_drain[step];
+              if (known[index] && track_last_ok[step] && (count[index] == track_last_count[step])) begin
+                bound = track_last_excess[step];
+                drain = track_last_drain[step];
               end else if (known[index]) begin
                 bound = error_excess;
               end else begin
-                bound = max3(t_last_excess[step], error_excess);
+                bound = max3(track_last_excess[step], error_excess);
               end
-            end else if (t_full_ok[step]) begin
-              bound = t_full_excess[step];
-              drain = t_full_drain[step];
+            end else if (track_full_ok[step]) begin
+              bound = track_full_excess[step];
+              drain = track_full_drain[step];
             end else begin
               bound = error_excess;
             end
           end
         endcase
-        if (index == 0) begin
-          result.first_bound = bound;
+        // The port beat adds nothing when it is a later beat of this PDU with the count that the lookahead expects
+        if (index == 1 && !known[index] && kind == KIND_LATER && !track_paused) begin
+          if (last[index]) begin
+            result.port_light = track_last_ok[step] && (count[index] == track_last_count[step]) &&
+                                (track_last_excess[step] == 3'd0);
+          end else begin
+            result.port_light = track_full_ok[step] && (track_full_excess[step] == 3'd0);
+          end
         end
-        if (index == 1 && !known[index] && port_light) begin
+        if (index == 1 && !known[index] && port_guess) begin
           bound = 3'd0;
           drain = 1'b0;
         end
@@ -925,7 +931,8 @@ module rae_ingress
     end
 
     // The next cycle issues nothing when no beat waits and none arrives
-    if (clk_enable_q && (!p_valid || p_done) && !s_valid && !port_present && !flush_valid && !(p_issue && p_split)) begin
+    if (clk_enable_q && (!i0_valid || i0_done) && !skid_valid && !port_present && !flush_valid &&
+        !(i0_issue && i0_split)) begin
       position_owed = carry_through(position_owed, -4'sd1);
     end
 
@@ -939,10 +946,10 @@ module rae_ingress
       KIND_SECOND: next_lead = lands_two ? 3'd2 : 3'd1;
       KIND_THIRD: next_lead = lands_three ? 3'd2 : 3'd1;
       default: begin
-        if (t_paused || step > 2) begin
+        if (track_paused || step > 2) begin
           next_lead = 3'd3;
         end else begin
-          next_lead = max3(t_full_lead[step], t_last_lead[step]);
+          next_lead = max3(track_full_lead[step], track_last_lead[step]);
         end
       end
     endcase
@@ -965,11 +972,12 @@ module rae_ingress
   assign check_heavy = position_check(1'b1, 1'b0);
   assign check_light = position_check(1'b1, 1'b1);
 
-  // The guess made for the beat now in the port register holds when its bound is zero
-  assign guess_held = guess_pending && (check_idle.first_bound == 3'd0);
+  // The guess made for the beat now in the port register holds when, as it arrived, it was a later beat that
+  // adds no egress beat
+  assign guess_held = guess_pending;
   assign in_ready_q = guess_held ? ready_light_q : ready_heavy_q;
 
-  assign ready_base = !sweep_busy && room_ok && !s_valid_next;
+  assign ready_base = !sweep_busy && room_ok && !skid_valid_next;
   assign ready_heavy = ready_base && (transfer ? (check_heavy.ok && !(flush_valid && check_heavy.next_first))
                                                : (check_idle.ok && !(flush_valid && check_idle.next_first)));
   assign ready_light = ready_base && (transfer ? (check_light.ok && !(flush_valid && check_light.next_first))
@@ -983,7 +991,7 @@ module rae_ingress
     end else begin
       ready_heavy_q <= ready_heavy;
       ready_light_q <= ready_light;
-      guess_pending <= transfer && p_free && !s_valid;
+      guess_pending <= transfer && i0_free && !skid_valid && check_light.port_light;
     end
   end
 
@@ -991,7 +999,7 @@ module rae_ingress
 
   // Root clock gate enable, one cycle ahead of the gated stages
   always_ff @(posedge clk_free) begin
-    clk_enable_q <= !rst_n || in_valid || p_valid || s_valid || c1_valid || tail_pending || others_busy;
+    clk_enable_q <= !rst_n || in_valid || i0_valid || skid_valid || c1_valid || tail_pending || others_busy;
   end
 
   assign clk_enable = clk_enable_q;

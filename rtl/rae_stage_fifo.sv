@@ -1,20 +1,20 @@
 // Staging FIFO of 256 beats in four single-port banks, entry i in bank i mod 4
-// The aligner's output queue offers up to three beats a cycle. When the FIFO is empty the first of them goes
-// straight to the egress, and up to two more are written. A two-entry register head in front of the banks is
-// filled from writes while the banks are empty and from bank reads otherwise, so the egress can take a beat every
-// cycle. A write whose bank is being read waits one cycle in that bank's holding register. The sideband of each
-// entry (byte count, stream, record flags) is kept in flip-flops behind a clock gate per entry.
+// The aligner's output queue offers two beats a cycle. When the FIFO is empty the first goes straight to the
+// egress and the second is written; otherwise both are written. A two-entry register head in front of the banks
+// is filled from writes while the banks are empty and from bank reads otherwise, so the egress can take a beat
+// every cycle. A write whose bank is being read waits one cycle in that bank's holding register. The sideband of
+// each entry (byte count, stream, record flags) is kept in flip-flops behind a clock gate per entry.
 module rae_stage_fifo (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
 
-  input  logic [2:0]   queue_valid,
-  input  logic [2:0][255:0] queue_data,
-  input  logic [2:0][5:0] queue_count,
-  input  logic [2:0][9:0] queue_sid,
-  input  logic [2:0]   queue_sor,
-  input  logic [2:0]   queue_eor,
+  input  logic [1:0]   queue_valid,
+  input  logic [1:0][255:0] queue_data,
+  input  logic [1:0][5:0] queue_count,
+  input  logic [1:0][9:0] queue_sid,
+  input  logic [1:0]   queue_sor,
+  input  logic [1:0]   queue_eor,
   output logic [1:0]   queue_pop,
 
   output logic         head_valid,
@@ -63,11 +63,10 @@ module rae_stage_fifo (
   // Sideband array
   sideband_t [255:0] side_store;
 
-  sideband_t [2:0] queue_side;
+  sideband_t [1:0] queue_side;
   logic         fifo_empty;
   logic         bypass;
   logic         head_pop;
-  logic [1:0]   first_write;
   logic         write0_valid;
   logic         write1_valid;
   logic [255:0] write0_data;
@@ -95,7 +94,7 @@ module rae_stage_fifo (
   logic [1:0]   arrivals;
 
   always_comb begin
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < 2; index++) begin
       queue_side[index] = {queue_count[index], queue_sid[index], queue_sor[index], queue_eor[index]};
     end
   end
@@ -109,13 +108,12 @@ module rae_stage_fifo (
   assign head_pop = !fifo_empty && (head_fill != 2'd0) && head_take;
 
   // Writes, in queue order after a bypassed beat
-  assign first_write = bypass ? 2'd1 : 2'd0;
-  assign write0_valid = queue_valid[first_write];
-  assign write1_valid = write0_valid && queue_valid[first_write + 2'd1];
-  assign write0_data = queue_data[first_write];
-  assign write1_data = queue_data[first_write + 2'd1];
-  assign write0_side = queue_side[first_write];
-  assign write1_side = queue_side[first_write + 2'd1];
+  assign write0_valid = bypass ? queue_valid[1] : queue_valid[0];
+  assign write1_valid = !bypass && queue_valid[0] && queue_valid[1];
+  assign write0_data = bypass ? queue_data[1] : queue_data[0];
+  assign write1_data = queue_data[1];
+  assign write0_side = bypass ? queue_side[1] : queue_side[0];
+  assign write1_side = queue_side[1];
   assign queue_pop = 2'(bypass) + 2'(write0_valid) + 2'(write1_valid);
 
   // A write joins the register head only while nothing older waits in the banks
@@ -341,8 +339,7 @@ module rae_stage_fifo (
     if (!rst_n) begin
       free_count <= 9'd256;
     end else begin
-      free_count <= 9'd256 - (bank_count + 9'(bank_writes) - 9'(fetch_issue)) - 9'(head_after_pop + arrivals)
-                    - 9'(fetch_issue);
+      free_count <= free_count - 9'(write0_valid) - 9'(write1_valid) + 9'(head_pop);
     end
   end
 
