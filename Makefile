@@ -13,7 +13,7 @@ SIGNOFF_CONFIG := signoff/catamarca_rae.toml
 -include model/murphi/model.mk
 -include scripts/checks.mk
 
-.PHONY: help lint quick early ci
+.PHONY: help lint quick early ci ci-signoff
 
 help:
 	@echo "make ci          the checks that run on every landing (README)"
@@ -33,5 +33,11 @@ lint:
 quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/quick
 
-early:
+early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out $(BUILD)/signoff/early
+
+# Landing checks: sources, flow through placement, early sign-off, floorplan targets
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+
+ci: ci-signoff place early check-floorplan

@@ -30,7 +30,7 @@ source $kit/make_tracks.tcl
 # Scan flip-flops
 source [file join [file dirname [info script]] scan_swap.tcl]
 
-# Macro grid
+# Site grid
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -43,8 +43,14 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # Macros go on the site grid in x and on row boundaries in y, counted from the core's corner.
+# Positions counted from the west or south round up, so that abutting macros never overlap, and
+# those counted from the east or north round down.
 proc snap {value origin step} {
-  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+  return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
+}
+
+proc snap_down {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
 
 # Macros by role
@@ -72,8 +78,8 @@ if {[dict size $context] != 4 || [dict size $staging] != 4 || $descriptor eq ""}
 }
 
 # Keep-outs
-# Every macro keeps 2 um clear all round, which also cuts the rows there. The pin edge gets
-# 4 um so that each M4 pin can step up to M5 before the first cell.
+# Every macro keeps 2 um clear of cells all round, and 4 um on its pin edge so that each M4 pin
+# can step up to M5 before the first cell.
 set halo 2.0
 set pin_halo 4.0
 set keepouts {}
@@ -83,23 +89,36 @@ proc place_block {inst x y orient} {
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
   set left [expr {$orient in {R0 MX} ? $pin_halo : $halo}]
   set right [expr {$orient in {MY R180} ? $pin_halo : $halo}]
   lappend keepouts [list $inst $left $halo $right $halo]
 }
 
+# Columns along the south edge, west to east
+# Rows stop at each keep-out, and a stretch of rows beside a macro must keep the 14 um that a tap
+# row needs: 16.5 um beside a macro's back, 18.5 um between two backs, 22.5 um between two pin
+# edges. What the macros leave over is split between the west margin and the gap between the
+# context row and the staging block.
+set context_width 16.72
+set context_channel 22.5
+set staging_width 33.25
+set staging_height 46.8
+set staging_channel [expr {20.0 + 2 * $pin_halo}]
+set east_column 16.5
+set spare [expr {$core_width - 4 * $context_width - 2 * $context_channel - 2 * $staging_width - $staging_channel - $east_column - 16.5 - 18.5}]
+if {$spare < 0} {
+  utl::error FLW 12 "the core is [format %.1f [expr {-$spare}]] um too narrow for the macro columns"
+}
+set west_margin [expr {16.5 + $spare / 2}]
+
 # Context banks
-# A row along the south edge in the west half. Each pair faces its pins into a shared channel,
+# A row along the south edge in the west half. Each pair faces its pins into a common channel,
 # and the pairs stand back to back. Read data comes out at the top, next to the window and the
 # boundary logic north of the row.
-set context_width 16.72
-set context_channel 22.0
-set west_margin 16.2
 set x [snap [expr {$core_x + $west_margin}] $core_x $site_width]
 foreach bank {0 1 2 3} orient {R180 MX R180 MX} {
   place_block [dict get $context $bank] $x $core_y $orient
-  set x [expr {$x + $context_width}]
+  set x [snap [expr {$x + $context_width}] $core_x $site_width]
   if {$bank % 2 == 0} {
     set x [snap [expr {$x + $context_channel}] $core_x $site_width]
   }
@@ -110,48 +129,38 @@ set context_right $x
 # A 2 x 2 block toward the east, left column mirrored so that all pins face the central channel.
 # The upper row is flipped, so the control pins of all four meet in the middle of the channel.
 # The east column stays free for the egress register.
-set staging_width 33.25
-set staging_height 46.8
-set staging_channel [expr {20.0 + 2 * $pin_halo}]
-set east_column 20.0
-set right_column [snap [expr {$core_right - $east_column - $staging_width}] $core_x $site_width]
-set left_column [snap [expr {$right_column - $staging_channel - $staging_width}] $core_x $site_width]
+set right_column [snap_down [expr {$core_right - $east_column - $staging_width}] $core_x $site_width]
+set left_column [snap_down [expr {$right_column - $staging_channel - $staging_width}] $core_x $site_width]
 set upper_row [snap [expr {$core_y + $staging_height + 2 * $halo}] $core_y $row_height]
-if {$upper_row < $core_y + $staging_height + 2 * $halo} {
-  set upper_row [expr {$upper_row + $row_height}]
-}
 place_block [dict get $staging 0] $left_column $core_y MY
 place_block [dict get $staging 1] $right_column $core_y R0
 place_block [dict get $staging 2] $left_column $upper_row R180
 place_block [dict get $staging 3] $right_column $upper_row MX
 
-# Rows between the context row and the staging block need room for taps.
-set middle_gap [expr {$left_column - $context_right - 2 * $halo}]
-if {$middle_gap < 14.0} {
-  utl::error FLW 12 "only [format %.1f $middle_gap] um of rows between the context and staging macros"
-}
-
 # Descriptor macro
 # At the north edge under the descriptor pins, pins facing west and read data at the top.
 set descriptor_height 42.0
 set descriptor_x [snap [expr {$core_x + 0.56 * $core_width}] $core_x $site_width]
-set descriptor_y [snap [expr {$core_top - $descriptor_height}] $core_y $row_height]
-if {$descriptor_y + $descriptor_height > $core_top} {
-  set descriptor_y [expr {$descriptor_y - $row_height}]
-}
+set descriptor_y [snap_down [expr {$core_top - $descriptor_height}] $core_y $row_height]
 place_block $descriptor $descriptor_x $descriptor_y MX
 
+# Keep-outs snap outwards to whole sites and rows, so that the rows made below end exactly at them.
 foreach keepout $keepouts {
   lassign $keepout inst left bottom right top
   set box [$inst getBBox]
-  set blockage [odb::dbBlockage_create $block \
-    [expr {[$box xMin] - round($left * $dbu)}] [expr {[$box yMin] - round($bottom * $dbu)}] \
-    [expr {[$box xMax] + round($right * $dbu)}] [expr {[$box yMax] + round($top * $dbu)}] $inst]
+  set x_low [snap_down [expr {double([$box xMin]) / $dbu - $left}] $core_x $site_width]
+  set y_low [snap_down [expr {double([$box yMin]) / $dbu - $bottom}] $core_y $row_height]
+  set x_high [snap [expr {double([$box xMax]) / $dbu + $right}] $core_x $site_width]
+  set y_high [snap [expr {double([$box yMax]) / $dbu + $top}] $core_y $row_height]
+  odb::dbBlockage_create $block [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}] $inst
 }
 
 # Pins
 # Evenly spread over the given stretch of an edge, in the order listed. West and east pins are on
-# M4, north and south pins on M5.
+# M4, north and south pins on M5. place_pin snaps each to a track and says so every time.
+suppress_message PPL 70
+
 proc place_edge {names side from to} {
   global dbu
   set die [[ord::get_db_block] getDieArea]
@@ -219,10 +228,14 @@ place_edge $south_west south [expr {$core_x + 2.0}] [expr {$context_right - 4.0}
 place_edge {core_rst_n core_clk scan_en test_mode} south [expr {$context_right + $halo}] [expr {$left_column - $halo}]
 place_edge $south_east south [expr {$left_column + 4.0}] [expr {$core_right - 2.0}]
 
-# Taps
-# Rows inside the 2 um keep-out go, so no row segment is left short beside a macro.
+# Rows and taps
+# The rows are made again now that the keep-outs exist, so that they stop at each keep-out's edge.
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+make_rows -site asap7sc7p5t -core_area [list $core_x $core_y $core_right $core_top]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x 0 -halo_width_y 0
 
 source [file join [file dirname [info script]] floorplan_checks.tcl]
 

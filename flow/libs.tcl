@@ -1,4 +1,4 @@
-# Slow-corner views, shared by the OpenROAD stages
+# Slow-corner views for the OpenROAD stages
 
 set_thread_count $::env(FLOW_THREADS)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -13,10 +13,3 @@ foreach vt $::env(PLACE_VT) {
 foreach macro $::env(MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
-
-# Cells the optimizer leaves alone
-# Small x1p and xp drives congest, and scan and gating cells come only from the netlist.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
-
-# Layer parasitics from the seven-metal copy
-source $::env(KIT_DIR)/setRC.tcl

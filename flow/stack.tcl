@@ -112,24 +112,10 @@ foreach file {setRC.tcl openRoad/make_tracks.tcl} {
 }
 
 # Extraction rules
-# Tables are paragraphs headed "Metal N ..."; a table goes when N or a layer that it
-# lies over or under is M8 or M9.
-set removed_levels {8 9}
-set kept {}
-foreach paragraph [split [regsub -all {\n\n} [read_text $platform/rcx_patterns.rules] "\x01"] "\x01"] {
-  set head [lindex [split $paragraph "\n"] 0]
-  set drop 0
-  if {[regexp {^Metal\s+(\d+)(.*)$} $head -> level rest]} {
-    foreach number [concat $level [regexp -all -inline {\d+} $rest]] {
-      if {[lsearch -exact $removed_levels $number] >= 0} {
-        set drop 1
-      }
-    }
-  }
-  if {!$drop} {
-    lappend kept $paragraph
-  }
-}
-write_text $kit/rcx_patterns.rules [join $kept "\n\n"]
+# The rules number their layers and hold no names. OpenRCX needs a table for every level up to the
+# file's LayerCount and crashes in calcMinMaxRC when the M8 and M9 tables are taken out, while the
+# whole file reads and extracts on the seven-metal stack, whose levels above M7 carry no wire. So the
+# copy is unchanged.
+file copy -force $platform/rcx_patterns.rules $kit/rcx_patterns.rules
 
-puts "stack: wrote [llength [glob $kit/*]] files to $kit without [join $removed {, }]"
+puts "stack: seven-metal technology LEF, KLayout files, RC and tracks, and the extraction rules, in $kit"

@@ -41,7 +41,9 @@ foreach file [concat $liberty $macro_liberty] {
 }
 
 # Elaboration
-read_slang --top $top --keep-hierarchy --compat=vcs --ignore-assertions {*}$::env(RTL_FILES)
+# Every memory of the block is a macro, so RTL arrays stay registers. Inferred memories with a
+# reset loop get a write port per entry, which stalls Yosys's memory passes.
+read_slang --top $top --keep-hierarchy --compat=vcs --ignore-assertions --no-implicit-memories -j 1 {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # Units of the top keep their boundary until mapping, for the per-unit count
@@ -57,7 +59,7 @@ opt -purge
 # Register names
 # Each flip-flop takes the name of the bit that it drives, so equivalence matches by name.
 splitnets
-yosys rename -wire t:*DFF*
+yosys rename -wire -suffix _reg t:*DFF*
 
 # Flip-flops
 dfflibmap -liberty $flop_liberty {*}$dont_use_args
@@ -85,5 +87,40 @@ flatten
 opt_clean -purge
 tee -o $out/reports/synth_check.txt check -assert -mapped
 tee -o $out/reports/synth_stat.txt stat {*}$liberty_args {*}[concat {*}[lmap file $macro_liberty {list -liberty $file}]]
+# Cell report
+# One line per unit of the top, from the per-unit statistics, then the flat totals.
+proc stat_sections {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  set sections {}
+  foreach section [lrange [split [regsub -all {\n=== } $text "\x01"] "\x01"] 1 end] {
+    set name [lindex [split $section " "] 0]
+    set cells 0
+    set flops 0
+    set area 0.0
+    regexp -line {^\s+(\d+)\s+\S+\s+cells$} $section -> cells
+    foreach {match count} [regexp -all -inline -line {^\s+(\d+)\s+\S+\s+DFF\S+$} $section] {
+      incr flops $count
+    }
+    regexp {Chip area for module '[^']*': ([0-9.]+)} $section -> area
+    lappend sections [list $name $cells $flops $area]
+  }
+  return $sections
+}
+set channel [open $out/reports/synth_cells.txt w]
+puts $channel [format "%-20s %9s %11s %12s" unit cells flip-flops "area um2"]
+foreach section [lsort -index 0 [stat_sections $out/reports/synth_units.txt]] {
+  lassign $section name cells flops area
+  if {[regexp "\\\$${top}\\.(u_\\w+)\$" $name -> unit]} {
+    puts $channel [format "%-20s %9d %11d %12.1f" $unit $cells $flops $area]
+  }
+}
+foreach section [stat_sections $out/reports/synth_stat.txt] {
+  lassign $section name cells flops area
+  puts $channel [format "%-20s %9d %11d %12.1f" total $cells $flops $area]
+}
+close $channel
+
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v.tmp
 file rename -force $out/synth.v.tmp $out/synth.v

@@ -1,0 +1,39 @@
+# Catamarca-RAE functional mode, times in ps and loads in fF
+
+# Core clock
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Reference clock
+create_clock -name ref_clk -period 10000 [get_ports ref_clk]
+set_clock_uncertainty -setup 30 [get_clocks ref_clk]
+set_clock_uncertainty -hold 8 [get_clocks ref_clk]
+
+# Test controls
+# Functional operation holds scan shift off and the reset synchronizers in use.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] block.sdc]
+
+# Core reset
+# The raw reset is asynchronous and enters only the first stage of its synchronizer. A zero input
+# delay gives the path its start, its delay there is bounded to one core period, and hold is not
+# checked across the asynchronous edge.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync.stage1_q_reg/D]
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync.stage1_q_reg/D]
+
+# Reference reset, bounded the same way into its own synchronizer
+set_input_delay {*}$reference_outside 0 [get_ports ref_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports ref_rst_n] -to [get_pins u_ref_reset_sync.stage1_q_reg/D]
+set_false_path -hold -from [get_ports ref_rst_n] -to [get_pins u_ref_reset_sync.stage1_q_reg/D]
+
+# Scan ports
+# With scan_en held low no flip-flop takes scan_in, and scan_out is the last chain flip-flop's
+# output. Both keep the tester's budget, so no exception is needed.
+set_input_delay {*}$core_outside -max 2500 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 2500 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]

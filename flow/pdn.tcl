@@ -1,0 +1,64 @@
+# Power grid
+
+set flow_dir $::env(FLOW_DIR)
+read_db $flow_dir/2_floorplan.odb
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M1 rails under every row, horizontal M6 and vertical M7 straps that signals also use. The rails
+# reach M7 through via stacks at each crossing, since M6 runs parallel to them. Supply enters on
+# the M7 straps, which carry the block pins.
+set m6_pitch $::env(PDN_M6_PITCH_UM)
+set m7_pitch $::env(PDN_M7_PITCH_UM)
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M7}
+
+# An M6 strap lying over a rail blocks that rail's stacks at every crossing, and pdngen then
+# gives up (PDN-0179). The M6 straps are therefore kept narrow and centred between two rails, each
+# net's in its own gap.
+add_pdn_stripe -grid core -layer M6 -width 0.032 -spacing 0.508 -pitch $m6_pitch -offset 0.119
+
+# V6 cuts in a plain array stand 34 nm apart, under the 45 nm that the kit's rules ask for.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Macro grids
+# The SRAMs bring VDD and VSS out as horizontal M4 bars over their whole area. Vertical M5 and
+# horizontal M6 straps over each macro join them to the core's M7 straps, which run on over the
+# macros. The core's narrow M6 straps are too thin to take a V5 cut.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256 fakeram_256x64} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# Every supply pin on its net
+set block [ord::get_db_block]
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $loose]} {
+  utl::error FLW 20 "[llength $loose] supply pins on no net, first [lrange $loose 0 9]"
+}
+
+# Every supply pin reaches the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $flow_dir/reports/pdn_$net.rpt
+}
+
+write_db $flow_dir/3_pdn.odb

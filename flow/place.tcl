@@ -1,0 +1,57 @@
+# Placement and placed timing at the slow corner
+
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
+file mkdir $reports
+source [file join [file dirname [info script]] libs.tcl]
+read_db $flow_dir/3_pdn.odb
+source [file join [file dirname [info script]] sdc_check.tcl]
+
+# Every endpoint constrained in the functional mode
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set setup_messages [utl::teeStringEnd]
+if {[regexp {unconstrained endpoint|no clock|combinational loop|multiple clocks} $setup_messages]} {
+  utl::error FLW 30 "check_setup is not clean, see the log"
+}
+
+# Test controls left free
+# Both modes hold scan_en and test_mode by case analysis, which would hide their nets from repair.
+# Freed here, their fanout trees get buffered and shift paths are seen. The report at the end holds
+# them again.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Optimizer settings
+# Small x1p and xp drives congest, and scan and gating cells come only from the netlist.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
+source $::env(KIT_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# Port buffers
+# buffer_ports leaves out the test controls, so they get theirs by name.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${port}_port_buffer
+}
+
+# Global placement
+# Each timing update inside the placer runs a full virtual repair, about 25 minutes at this size,
+# so timing reweights the nets once, half way through.
+global_placement -timing_driven -timing_driven_net_reweight_overflow {50} -routability_driven \
+  -density $::env(PLACE_DENSITY)
+write_db $flow_dir/4_place_gp.odb
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $flow_dir/4_place.odb
+
+# Placed timing in the functional mode
+source [file join [file dirname [info script]] timing_report.tcl]

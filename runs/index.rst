@@ -1,0 +1,15 @@
+Runs
+====
+
+One line per run that decided something, each with its record in this folder under its id. Timing is at the
+slow corner in the functional mode, with ideal clocks before the clock tree. Overflow is the global route
+estimate. The SRAMs have a typical view only, so timing through them is an estimate.
+
+==============================  ==========  ==========  =========  =========  =========  ========  =====  ===========
+Run                             Id          Stage       WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC    Area (um2)
+==============================  ==========  ==========  =========  =========  =========  ========  =====  ===========
+Memory inference stall          synth-01    synthesis   none       none       none       none      none   none
+M6 straps over the rails        pdn-01      power grid  none       none       none       none      none   none
+First placement, whole block    place-01    placement   -909       -3,735     38         0         none   33,593
+Flow end to end from make       place-02    placement   -1,243     -3,399     36         0         none   32,742
+==============================  ==========  ==========  =========  =========  =========  ========  =====  ===========
