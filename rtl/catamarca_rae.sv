@@ -91,7 +91,7 @@ module catamarca_rae
   logic [2:0]   c2_pending_cost;
   logic         b3_pending;
   logic [2:0]   b3_pending_cost;
-  logic [8:0]   excess;
+  logic [4:0]   excess;
   logic         room_valid;
   logic [9:0]   room_sid;
   logic         room_near_full;
@@ -471,6 +471,7 @@ module catamarca_rae
   rae_aligner u_aligner (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .op_valid             (op_valid),
     .op_sid               (op_sid),
     .op_pre_length        (op_pre_length),
@@ -627,6 +628,7 @@ module catamarca_rae
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
+    .sweep_busy  (sweep_busy),
     .tick_toggle (tick_toggle),
     .flush_limit (flush_limit),
     .upd_valid   (upd_valid),

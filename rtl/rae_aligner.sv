@@ -12,6 +12,7 @@ module rae_aligner
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Operation from B3
   input  logic         op_valid,
@@ -165,10 +166,20 @@ module rae_aligner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (op_valid && op_data_enable) begin
-      a5_bytes <= gapped;
-    end
+  // Wide stage registers load through clock gates rather than per-bit enables
+  logic a5_clk;
+  logic a6_clk;
+  logic a7_clk;
+
+  rae_clock_gate u_a5_gate (
+    .clk         (clk),
+    .enable      (op_valid && op_data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (a5_clk)
+  );
+
+  always_ff @(posedge a5_clk) begin
+    a5_bytes <= gapped;
   end
 
   // ------------------------------------------------------------------
@@ -194,10 +205,15 @@ module rae_aligner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a5_control.valid && a5_control.data_enable) begin
-      a6_coarse <= coarse;
-    end
+  rae_clock_gate u_a6_gate (
+    .clk         (clk),
+    .enable      (a5_control.valid && a5_control.data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (a6_clk)
+  );
+
+  always_ff @(posedge a6_clk) begin
+    a6_coarse <= coarse;
   end
 
   // ------------------------------------------------------------------
@@ -220,10 +236,15 @@ module rae_aligner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a6_control.valid) begin
-      a7_window <= window;
-    end
+  rae_clock_gate u_a7_gate (
+    .clk         (clk),
+    .enable      (a6_control.valid),
+    .test_enable (scan_en),
+    .gated_clk   (a7_clk)
+  );
+
+  always_ff @(posedge a7_clk) begin
+    a7_window <= window;
   end
 
   // ------------------------------------------------------------------
@@ -293,12 +314,22 @@ module rae_aligner
   end
 
   // Carry for the next beat of the PDU: the partial window beat after the full ones
-  always_ff @(posedge clk) begin
-    if (a7_control.valid && !a7_control.emit_all) begin
-      for (int index = 0; index < 31; index++) begin
-        if (32 * int'(data_beats) + index < WINDOW) begin
-          carry[index] <= filled[32 * int'(data_beats) + index];
-        end
+  logic carry_clk;
+
+  rae_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (a7_control.valid && !a7_control.emit_all),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  // Bytes past the window are never merged, so they load zeros rather than hold
+  always_ff @(posedge carry_clk) begin
+    for (int index = 0; index < 31; index++) begin
+      if (32 * int'(data_beats) + index < WINDOW) begin
+        carry[index] <= filled[32 * int'(data_beats) + index];
+      end else begin
+        carry[index] <= 8'h00;
       end
     end
   end
@@ -341,44 +372,45 @@ module rae_aligner
   endfunction
 
   function automatic logic [STORE_BITS-1:0] store_slot(input logic [STORE_BITS-1:0] base, input int step);
-    return STORE_BITS'((int'(base) + step) % STORE_DEPTH);
+    return STORE_BITS'(unsigned'((int'(base) + step) % STORE_DEPTH));
   endfunction
 
+  // Entry order: trailer before the data, data beats, trailer after the data
   always_comb begin
-    int position;
+    int beat;
+    entry_t entry;
     for (int index = 0; index < 5; index++) begin
-      fresh[index] = '0;
-    end
-    position = 0;
-    for (int beat = 0; beat < 2; beat++) begin
-      if (beat < int'(pre_beats)) begin
-        fresh[position] = trailer_entry(a7_control.pre_length, beat, a7_control.sid);
-        position++;
+      entry = '0;
+      beat = 0;
+      if (index < int'(pre_beats)) begin
+        entry = trailer_entry(a7_control.pre_length, index, a7_control.sid);
+      end else if (index < int'(pre_beats) + int'(data_beats)) begin
+        beat = index - int'(pre_beats);
+        entry.count = (beat == int'(data_beats) - 1 && a7_control.emit_all) ? last_keep : 6'd32;
+        entry.sid = a7_control.sid;
+        entry.sor = sor_now && (beat == 0);
+        entry.slot = store_slot(store_tail, beat);
+      end else if (index < int'(pre_beats) + int'(data_beats) + int'(post_beats)) begin
+        beat = index - int'(pre_beats) - int'(data_beats);
+        entry = trailer_entry(a7_control.post_length, beat, a7_control.sid);
       end
-    end
-    for (int beat = 0; beat < 3; beat++) begin
-      if (beat < int'(data_beats)) begin
-        fresh[position] = '0;
-        fresh[position].count = (beat == int'(data_beats) - 1 && a7_control.emit_all) ? last_keep : 6'd32;
-        fresh[position].sid = a7_control.sid;
-        fresh[position].sor = sor_now && (beat == 0);
-        fresh[position].slot = store_slot(store_tail, beat);
-        position++;
-      end
-    end
-    for (int beat = 0; beat < 2; beat++) begin
-      if (beat < int'(post_beats)) begin
-        fresh[position] = trailer_entry(a7_control.post_length, beat, a7_control.sid);
-        position++;
-      end
+      fresh[index] = entry;
     end
   end
 
   // Store pops: data beats among the entries that leave
+  logic [QUEUE_DEPTH-1:0] queue_trailer;
+
+  always_comb begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      queue_trailer[slot] = queue[slot].trailer;
+    end
+  end
+
   always_comb begin
     store_pops = 2'd0;
     for (int index = 0; index < 2; index++) begin
-      if (index < int'(queue_pop) && !queue[QUEUE_BITS'((int'(queue_head) + index) % QUEUE_DEPTH)].trailer) begin
+      if (index < int'(queue_pop) && !queue_trailer[QUEUE_BITS'(unsigned'((int'(queue_head) + index) % QUEUE_DEPTH))]) begin
         store_pops = store_pops + 2'd1;
       end
     end
@@ -392,7 +424,7 @@ module rae_aligner
       store_tail <= '0;
       store_fill <= '0;
     end else begin
-      queue_head <= QUEUE_BITS'((int'(queue_head) + int'(queue_pop)) % QUEUE_DEPTH);
+      queue_head <= QUEUE_BITS'(unsigned'((int'(queue_head) + int'(queue_pop)) % QUEUE_DEPTH));
       queue_fill <= queue_fill + (QUEUE_BITS + 1)'(entries_new) - (QUEUE_BITS + 1)'(queue_pop);
       store_head <= store_slot(store_head, int'(store_pops));
       store_tail <= store_slot(store_tail, a7_control.valid ? int'(data_beats) : 0);
@@ -401,29 +433,55 @@ module rae_aligner
     end
   end
 
+  // Each queue entry takes the new entry at its distance from the tail
+  logic [QUEUE_BITS-1:0] queue_tail;
+
+  assign queue_tail = QUEUE_BITS'(unsigned'(int'(queue_head) + int'(queue_fill)));
+
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 5; index++) begin
-      if (index < int'(entries_new)) begin
-        queue[QUEUE_BITS'((int'(queue_head) + int'(queue_fill) + index) % QUEUE_DEPTH)] <= fresh[index];
+    logic [QUEUE_BITS-1:0] distance;
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      distance = QUEUE_BITS'(slot) - queue_tail;
+      if ((QUEUE_BITS + 1)'(distance) < (QUEUE_BITS + 1)'(entries_new)) begin
+        queue[slot] <= fresh[distance];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int beat = 0; beat < 3; beat++) begin
-      if (a7_control.valid && beat < int'(data_beats)) begin
-        for (int index = 0; index < 32; index++) begin
-          store[store_slot(store_tail, beat)][8 * index +: 8] <= filled[32 * beat + index];
-        end
-      end
+  // Each store slot has its own clock gate and takes the data beat at its distance from the tail
+  logic [STORE_DEPTH-1:0] store_clk;
+  logic [STORE_DEPTH-1:0][STORE_BITS-1:0] store_distance;
+  logic [STORE_DEPTH-1:0] store_write;
+
+  for (genvar slot = 0; slot < STORE_DEPTH; slot++) begin : g_store
+    assign store_distance[slot] = STORE_BITS'(slot) - store_tail;
+    assign store_write[slot] = a7_control.valid && (2'(store_distance[slot]) < data_beats);
+
+    rae_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store_write[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk[slot])
+    );
+
+    logic [255:0] word;
+
+    always_ff @(posedge store_clk[slot]) begin
+      case (store_distance[slot])
+        STORE_BITS'(0): word <= filled[31:0];
+        STORE_BITS'(1): word <= filled[63:32];
+        default: word <= {192'h0, filled[WINDOW-1:64]};
+      endcase
     end
+
+    assign store[slot] = word;
   end
 
   // Queue head for the staging FIFO
   always_comb begin
     entry_t entry;
     for (int index = 0; index < 2; index++) begin
-      entry = queue[QUEUE_BITS'((int'(queue_head) + index) % QUEUE_DEPTH)];
+      entry = queue[QUEUE_BITS'(unsigned'((int'(queue_head) + index) % QUEUE_DEPTH))];
       queue_valid[index] = (QUEUE_BITS + 1)'(index) < queue_fill;
       queue_data[index] = entry.trailer ? {248'h0, entry.type_byte ? CONTENT_TYPE : 8'h00} : store[entry.slot];
       queue_count[index] = entry.count;

@@ -112,7 +112,7 @@ module rae_boundary
   output logic          b3_pending,
   output logic [2:0]    b3_pending_cost,
   input  logic          egress_stalled,
-  output logic [8:0]    excess,
+  output logic [4:0]    excess,
   output logic          room_valid,
   output logic [9:0]    room_sid,
   output logic          room_near_full,
@@ -692,7 +692,34 @@ module rae_boundary
     end
   end
 
-  assign excess = excess_now;
+  // The ingress needs the excess only up to 20, since more holds in_ready low whatever follows. A copy of the
+  // count capped at 31 gives it from small registers, off the full-width sum. A sum that wraps below zero
+  // saturates the full count, so it reads as 20 here too.
+  logic [4:0]   run_excess_capped;
+  logic signed [7:0] capped_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_excess_capped <= '0;
+    end else begin
+      run_excess_capped <= (excess_now > 9'd31) ? 5'd31 : 5'(excess_now);
+    end
+  end
+
+  assign capped_sum = $signed(8'(run_excess_capped)) + $signed(8'(counted_beats)) + $signed(8'(counted_carry)) +
+                      $signed(8'(egress_stalled)) - $signed(8'(counted_carry_before));
+
+  always_comb begin
+    if (capped_sum < 8'sd0) begin
+      excess = 5'd20;
+    end else if (capped_sum == 8'sd0) begin
+      excess = 5'd0;
+    end else if (capped_sum > 8'sd21) begin
+      excess = 5'd20;
+    end else begin
+      excess = 5'(capped_sum - 8'sd1);
+    end
+  end
 
   // Outputs registered into A4
   always_ff @(posedge clk) begin
@@ -760,9 +787,14 @@ module rae_boundary
 
   // Back-to-back beats of one stream: the count that B3 holds for a later beat is the one it computed for the
   // beat before, in the previous cycle, so the decision closes in one cycle on registers alone
+  logic        checked_beat;
+  logic [14:0] checked_count;
+
   always_ff @(posedge clk) begin
-    if (rst_n && b3_valid && b3_item.beat && !b3_item.first && $past(b3_valid && b3_item.beat && rst_n)) begin
-      assert (run_count == $past(next_count));
+    checked_beat <= b3_valid && b3_item.beat && rst_n;
+    checked_count <= next_count;
+    if (rst_n && b3_valid && b3_item.beat && !b3_item.first && checked_beat) begin
+      assert (run_count == checked_count);
     end
   end
 

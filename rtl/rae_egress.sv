@@ -59,22 +59,30 @@ module rae_egress (
     end
   end
 
-  // Port register
+  // Port register. The control fields load only with a beat and are reset, so that no unknown reaches the
+  // port from the empty FIFO head after a reset.
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (skid_valid) begin
-        out_data <= skid_data;
-        out_keep <= skid_keep;
-        out_sid <= skid_sid;
-        out_sor <= skid_sor;
-        out_eor <= skid_eor;
-      end else begin
-        out_data <= in_data;
-        out_keep <= in_keep;
-        out_sid <= in_sid;
-        out_sor <= in_sor;
-        out_eor <= in_eor;
-      end
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_keep <= '0;
+      out_sid <= '0;
+      out_sor <= 1'b0;
+      out_eor <= 1'b0;
+    end else if (advance && skid_valid) begin
+      out_keep <= skid_keep;
+      out_sid <= skid_sid;
+      out_sor <= skid_sor;
+      out_eor <= skid_eor;
+    end else if (advance && in_take) begin
+      out_keep <= in_keep;
+      out_sid <= in_sid;
+      out_sor <= in_sor;
+      out_eor <= in_eor;
     end
   end
 
@@ -82,6 +90,16 @@ module rae_egress (
   always_ff @(posedge clk) begin
     if (in_take && !advance) begin
       skid_data <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_keep <= '0;
+      skid_sid <= '0;
+      skid_sor <= 1'b0;
+      skid_eor <= 1'b0;
+    end else if (in_take && !advance) begin
       skid_keep <= in_keep;
       skid_sid <= in_sid;
       skid_sor <= in_sor;

@@ -1,8 +1,9 @@
 // Idle flush with an open bit and a 3-bit age for every stream, aged by reference ticks
 // The array is 32 groups of 32 streams that rotate past a fixed head. A tick sweep ages the head group, queues the
 // streams that reach the limit one a cycle, and moves the group to the tail, so after 32 moves every stream is
-// back in its place. A sweep waits at a group while it has more streams to queue and the queue has room. Updates
-// from B3 are written where the stream sits in that cycle.
+// back in its place. A sweep waits at a group while it has more streams to queue and the queue has room. Each
+// stream has its own clock gate, opened by a move or by a B3 update, which is written where the stream sits after
+// that cycle's move.
 module rae_idle_flush
   import rae_pkg::*;
 (
@@ -10,6 +11,7 @@ module rae_idle_flush
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
+  input  logic       sweep_busy,
   input  logic       tick_toggle,
   input  logic [2:0] flush_limit,
   input  logic       upd_valid,
@@ -48,7 +50,8 @@ module rae_idle_flush
     end
   end
 
-  assign tick_seen = tick_level ^ tick_previous;
+  // Ticks wait for the context sweep, because the core can leave reset before the reference toggle is known.
+  assign tick_seen = !sweep_busy && tick_level != tick_previous;
 
   // The gated side compares the level with the last one it swept for, so a tick is not lost while the root gate
   // is still closed.
@@ -61,7 +64,7 @@ module rae_idle_flush
   logic       shift;
   logic       stall;
 
-  assign tick_pending = tick_level != tick_taken;
+  assign tick_pending = !sweep_busy && tick_level != tick_taken;
   assign limit = (flush_limit == 3'd7) ? 3'd6 : flush_limit;
 
   // Stream array, physical group 0 is the head
@@ -141,7 +144,7 @@ module rae_idle_flush
   endfunction
 
   // Whether to wait at the next head is decided a cycle ahead and registered, because the move that it controls
-  // reaches every flip-flop of the array. A stale decision costs a cycle or leaves a stream for the next tick.
+  // opens every stream's clock gate. A stale decision costs a cycle or leaves a stream for the next tick.
   logic       stall_q;
   logic       starting;
   logic [2:0] queue_next;
@@ -154,15 +157,20 @@ module rae_idle_flush
   assign starting = !sweep_active && tick_pending && limit != 3'd0;
   assign queue_next = queue_count + 3'(insert) - 3'(take);
 
+  // Before a sweep the head's eligible set equals its due set, because the head is not yet aged and takes no
+  // update. One count, over the next group's due set during a move and the head's eligible set otherwise, then
+  // serves every case.
+  logic [WIDTH-1:0] counted;
+
+  assign counted = shift ? due(open_q[1], age_q[1], limit) : eligible;
+  assign next_due = count_to_three(counted);
+
   always_comb begin
     if (stall) begin
-      next_due = count_to_three(eligible);
       stall_next = next_due >= 2'd2 + 2'(insert);
     end else if (shift) begin
-      next_due = count_to_three(due(open_q[1], age_q[1], limit));
       stall_next = sweep_step != 5'd31 && next_due >= 2'd2;
     end else begin
-      next_due = count_to_three(due(open_q[0], age_q[0], limit));
       stall_next = starting && next_due >= 2'd2;
     end
   end
@@ -177,7 +185,9 @@ module rae_idle_flush
       stall_q <= 1'b0;
     end else begin
       stall_q <= stall_next && queue_next <= 3'(QUEUE_DEPTH - 2);
-      if (!sweep_active) begin
+      if (sweep_busy) begin
+        tick_taken <= tick_level;
+      end else if (!sweep_active) begin
         if (tick_pending) begin
           tick_taken <= tick_level;
           sweep_active <= limit != 3'd0;
@@ -195,51 +205,67 @@ module rae_idle_flush
     end
   end
 
-  // Updates land where the stream will sit after this cycle's move
-  logic [4:0] upd_destination;
+  // Update decode
+  // A core reset writes every stream closed with age 0 through the update path, so the array flip-flops need no
+  // reset of their own.
+  logic [4:0]        upd_destination;
+  logic [GROUPS-1:0] group_write;
+  logic [WIDTH-1:0]  position_write;
+  logic              open_value;
 
   assign upd_destination = upd_group - sweep_step - 5'(shift);
+  assign open_value = rst_n && upd_open;
 
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_write[g] = !rst_n || (upd_valid && upd_destination == 5'(g));
+    end
+    for (int p = 0; p < WIDTH; p++) begin
+      position_write[p] = !rst_n || upd_position == 5'(p);
+    end
+  end
+
+  // Streams, each behind its own clock gate
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic                  group_clk;
-    logic [WIDTH-1:0]      open_local;
-    logic [WIDTH-1:0][2:0] age_local;
-    logic                  group_update;
-    logic                  group_load;
+    logic                  group_move;
     logic [WIDTH-1:0]      source_open;
     logic [WIDTH-1:0][2:0] source_age;
-
-    assign group_update = upd_valid && upd_destination == 5'(g);
+    logic [WIDTH-1:0]      open_local;
+    logic [WIDTH-1:0][2:0] age_local;
 
     if (g == 0) begin : g_head
-      assign group_load = shift || stall || group_update || !rst_n;
+      assign group_move = shift || stall;
       assign source_open = shift ? open_q[1] : open_q[0];
-      assign source_age = shift ? age_q[1] : (stall ? head_age : age_q[0]);
+      assign source_age = shift ? age_q[1] : head_age;
     end else if (g == GROUPS - 1) begin : g_tail
-      assign group_load = shift || group_update || !rst_n;
-      assign source_open = shift ? open_q[0] : open_q[g];
-      assign source_age = shift ? head_age : age_q[g];
+      assign group_move = shift;
+      assign source_open = open_q[0];
+      assign source_age = head_age;
     end else begin : g_body
-      assign group_load = shift || group_update || !rst_n;
-      assign source_open = shift ? open_q[g + 1] : open_q[g];
-      assign source_age = shift ? age_q[g + 1] : age_q[g];
+      assign group_move = shift;
+      assign source_open = open_q[g + 1];
+      assign source_age = age_q[g + 1];
     end
 
-    rae_clock_gate u_group_gate (
-      .clk         (clk),
-      .enable      (group_load),
-      .test_enable (scan_en),
-      .gated_clk   (group_clk)
-    );
+    for (genvar p = 0; p < WIDTH; p++) begin : g_stream
+      logic stream_clk;
+      logic stream_write;
 
-    // Ages need no reset, because a closed stream's age is never read and an update that opens it clears it.
-    always_ff @(posedge group_clk) begin
-      for (int p = 0; p < WIDTH; p++) begin
-        if (group_update && upd_position == 5'(p)) begin
-          open_local[p] <= rst_n && upd_open;
+      assign stream_write = group_write[g] && position_write[p];
+
+      rae_clock_gate u_stream_gate (
+        .clk         (clk),
+        .enable      (group_move || stream_write),
+        .test_enable (scan_en),
+        .gated_clk   (stream_clk)
+      );
+
+      always_ff @(posedge stream_clk) begin
+        if (stream_write) begin
+          open_local[p] <= open_value;
           age_local[p] <= '0;
         end else begin
-          open_local[p] <= rst_n && source_open[p];
+          open_local[p] <= source_open[p];
           age_local[p] <= source_age[p];
         end
       end

@@ -50,7 +50,7 @@ module rae_ingress
   input  logic [2:0]   c2_pending_cost,
   input  logic         b3_pending,
   input  logic [2:0]   b3_pending_cost,
-  input  logic [8:0]   excess,
+  input  logic [4:0]   excess,
   input  logic         room_valid,
   input  logic [9:0]   room_sid,
   input  logic         room_near_full,
@@ -113,6 +113,9 @@ module rae_ingress
   logic [255:0] i0_data;
   logic [5:0]   i0_count;
   logic [9:0]   i0_sid;
+  logic [31:0]  i0_sid_group;
+  logic [31:0]  i0_sid_lane;
+  logic         i0_config_sid;
   logic         i0_last;
   logic         skid_valid;
   logic [255:0] skid_data;
@@ -140,6 +143,10 @@ module rae_ingress
   logic         skid_valid_next;
   logic         i0_clk;
   logic         skid_clk;
+
+  function automatic logic [31:0] one_hot(input logic [4:0] index);
+    return 32'd1 << index;
+  endfunction
 
   // Lane enables are contiguous from lane 0, so the count is one past the highest enabled lane
   always_comb begin
@@ -185,6 +192,9 @@ module rae_ingress
       i0_data <= skid_valid ? skid_data : in_data;
       i0_count <= skid_valid ? skid_count : in_count;
       i0_sid <= skid_valid ? skid_sid : in_sid;
+      i0_sid_group <= skid_valid ? one_hot(skid_sid[9:5]) : one_hot(in_sid[9:5]);
+      i0_sid_lane <= skid_valid ? one_hot(skid_sid[4:0]) : one_hot(in_sid[4:0]);
+      i0_config_sid <= skid_valid ? (skid_sid == CONFIG_SID) : (in_sid == CONFIG_SID);
       i0_last <= skid_valid ? skid_last : in_last;
     end
   end
@@ -215,51 +225,41 @@ module rae_ingress
 
   assign trailer_max = (granule_local == GRANULE_1 || granule_local == GRANULE_16) ? 2'd1 : 2'd2;
 
-  // Each beat looks up its stream as it enters the port register or the skid, so that its cost is known in
-  // the cycle it waits there. A stream write issued in the same cycle is forwarded.
-  logic         port_coalesce;
-  logic         port_near_full;
-  logic         skid_coalesce;
-  logic         skid_near_full;
-  logic         skid_coalesce_now;
-  logic         write_now;
-
-  assign write_now = i0_issue && i0_stream_write;
-  assign port_coalesce = (write_now && (hx_config_target[9:0] == in_sid)) ? hx_config_value[SCFG_COALESCE]
-                                                                         : coalesce_table[in_sid];
-  assign port_near_full = near_full_table[in_sid];
-  assign skid_coalesce_now = (write_now && (hx_config_target[9:0] == skid_sid)) ? hx_config_value[SCFG_COALESCE]
-                                                                            : skid_coalesce;
-
-  always_ff @(posedge skid_clk) begin
-    if (skid_load) begin
-      skid_coalesce <= port_coalesce;
-      skid_near_full <= port_near_full;
+  // The beat in the port register looks up its stream from the registered stream ID, never from the pins. Only
+  // this beat issues, so every stream write issued before it is already in the table.
+  // The port register keeps its stream ID also as two one-hot halves, so a lookup is an AND-OR tree
+  function automatic logic table_bit(input logic [1023:0] table_bits, input logic [31:0] group,
+                                     input logic [31:0] lane);
+    logic [31:0] group_bits;
+    for (int index = 0; index < 32; index++) begin
+      group_bits[index] = (table_bits[32 * index +: 32] & lane) != 32'd0;
     end
-  end
+    return (group_bits & group) != 32'd0;
+  endfunction
 
-  always_ff @(posedge i0_clk) begin
-    if (i0_load) begin
-      coalesce_lookup <= skid_valid ? skid_coalesce_now : port_coalesce;
-      near_full_lookup <= skid_valid ? skid_near_full : port_near_full;
-    end
-  end
+  assign coalesce_lookup = table_bit(coalesce_table, i0_sid_group, i0_sid_lane);
+  assign near_full_lookup = table_bit(near_full_table, i0_sid_group, i0_sid_lane);
 
   // Trailer beats for a record with this much room left. The padding depends on the content modulo the
   // granule, and the content is the limit less the room, so no full subtraction is needed.
-  function automatic logic [1:0] trailer_beats(input logic [14:0] room, input logic [1:0] granule);
+  function automatic logic [1:0] trailer_beats_of(input logic [4:0] room_low, input logic room_zero,
+                                                   input logic [1:0] granule);
     logic [4:0] padding;
     logic [4:0] room_less_one;
-    room_less_one = room[4:0] - 5'd1;
+    room_less_one = room_low - 5'd1;
     case (granule)
       GRANULE_1: padding = 5'd0;
       GRANULE_16: padding = {1'b0, room_less_one[3:0]};
       default: padding = room_less_one;
     endcase
-    if (room == 15'd0) begin
+    if (room_zero) begin
       padding = 5'd0;
     end
     return (padding >= 5'd16) ? 2'd2 : 2'd1;
+  endfunction
+
+  function automatic logic [1:0] trailer_beats(input logic [14:0] room, input logic [1:0] granule);
+    return trailer_beats_of(room[4:0], room == 15'd0, granule);
   endfunction
 
   // ------------------------------------------------------------------
@@ -271,7 +271,7 @@ module rae_ingress
   logic [31:0]  track_rem;
   logic [7:0]   track_offset;
   logic         track_header_pending;
-  logic [7:0]   track_hlen;
+  logic [7:0]   track_header_left;
   logic         track_data_digest;
   logic [7:0]   track_data_start;
   logic         track_data_started;
@@ -302,7 +302,7 @@ module rae_ingress
   logic         i0_first;
   logic         i0_config;
   logic         i0_header_pending;
-  logic [7:0]   i0_hlen;
+  logic [7:0]   i0_header_left;
   logic [7:0]   i0_offset;
   logic         i0_data_digest;
   logic [7:0]   i0_data_start;
@@ -328,6 +328,10 @@ module rae_ingress
   logic [5:0]   i0_split_at;
   logic [5:0]   i0_tail_egress;
   logic [14:0]  i0_room_next;
+  logic [4:0]   i0_room_after_low;
+  logic [3:0]   i0_inserted;
+  logic signed [16:0] i0_room_less;
+  logic         i0_room_after_zero;
   logic [4:0]   i0_carry_next;
   logic [2:0]   i0_cost;
   logic [2:0]   i0_tail_cost;
@@ -361,19 +365,19 @@ module rae_ingress
     total = '0;
     beats = '0;
     i0_first = !track_in_pdu;
-    i0_config = i0_first ? (i0_sid == CONFIG_SID) : track_config;
+    i0_config = i0_first ? i0_config_sid : track_config;
     i0_header_pending = i0_first ? hx_header_digest : track_header_pending;
-    i0_hlen = i0_first ? hx_hlen : track_hlen;
-    i0_offset = i0_first ? 8'd0 : track_offset;
+    i0_header_left = i0_first ? hx_hlen : track_header_left;
+    i0_offset = track_offset;
     i0_data_digest = i0_first ? hx_data_digest : track_data_digest;
     i0_data_start = i0_first ? (hx_pdo - (hx_header_digest ? 8'd4 : 8'd0)) : track_data_start;
-    i0_data_started = i0_first ? 1'b0 : track_data_started;
+    i0_data_started = track_data_started;
     i0_length_base = i0_first ? hx_plen : track_rem;
     i0_length_need = 7'(i0_count) + ((i0_first && hx_header_digest) ? 7'd4 : 7'd0) +
                      ((i0_first && hx_data_digest) ? 7'd4 : 7'd0);
     i0_big = i0_first ? (hx_plen > 32'(RECORD_LIMIT)) : track_big;
-    i0_room = i0_first ? LIMIT : track_room;
-    i0_carry = i0_first ? 5'd0 : track_carry;
+    i0_room = track_room;
+    i0_carry = track_carry;
     i0_stream_write = i0_config && i0_first && hx_config_ok && (hx_config_opcode == OP_STREAM_WRITE);
     i0_coalesce = i0_first ? coalesce_lookup : track_coalesce;
 
@@ -394,17 +398,25 @@ module rae_ingress
 
     // Digest gaps
     i0_reach = 9'(i0_offset) + 9'(i0_count);
-    i0_header_gap = !i0_config && i0_header_pending && (i0_reach >= 9'(i0_hlen));
-    i0_header_position = 6'(i0_hlen - i0_offset);
+    i0_header_gap = !i0_config && i0_header_pending && (8'(i0_count) >= i0_header_left);
+    i0_header_position = 6'(i0_header_left);
     i0_data_gap = !i0_config && i0_last && i0_data_digest;
-    i0_egress = i0_count + (i0_header_gap ? 6'd4 : 6'd0) + (i0_data_gap ? 6'd4 : 6'd0);
+    i0_inserted = (i0_header_gap ? 4'd4 : 4'd0) + (i0_data_gap ? 4'd4 : 4'd0);
+    i0_egress = i0_count + 6'(i0_inserted);
     i0_header_crc = !i0_drop && !i0_config && i0_header_pending;
     i0_data_crc = !i0_drop && !i0_config && i0_data_digest && (i0_reach > 9'(i0_data_start));
     i0_data_crc_low = i0_data_started ? 6'd0 : 6'(i0_data_start - i0_offset);
 
     // Record room as a fresh record sees it: only a PDU longer than a record can split, and it starts one
-    i0_split = !i0_drop && !i0_config && i0_big && (15'(i0_egress) > i0_room);
+    // The room less the beat's count does not wait for the digest gaps, so room compares take it and the
+    // inserted bytes
+    i0_room_less = $signed(17'(i0_room) - 17'(i0_count));
+    i0_split = !i0_drop && !i0_config && i0_big && (i0_room_less < $signed(17'(i0_inserted)));
     i0_split_at = 6'(i0_room);
+
+    // Room after the beat in its low bits, the same with and without a split, since the limit is a multiple of 32
+    i0_room_after_low = 5'(i0_room[4:0] - i0_egress[4:0]);
+    i0_room_after_zero = !i0_split && (i0_room_less == $signed(17'(i0_inserted)));
     i0_tail_egress = i0_egress - i0_split_at;
     if (i0_split) begin
       i0_room_next = LIMIT - 15'(i0_tail_egress);
@@ -434,7 +446,7 @@ module rae_ingress
       beats = i0_last ? ceil_beats(total) : {1'b0, total[6:5]};
       i0_cost = beats + 3'(i0_carry_next != 5'd0) - 3'(i0_carry != 5'd0);
       if (i0_last && !track_coalesce) begin
-        i0_cost = i0_cost + 3'(trailer_beats(i0_room_next, granule_local));
+        i0_cost = i0_cost + 3'(trailer_beats_of(i0_room_after_low, i0_room_after_zero, granule_local));
       end
     end else begin
       total = 7'(i0_carry) + 7'(i0_split_at);
@@ -442,7 +454,7 @@ module rae_ingress
       i0_tail_cost = (i0_last ? ceil_beats(7'(i0_tail_egress)) : {2'b00, i0_tail_egress[5]}) +
                     3'(i0_carry_next != 5'd0);
       if (i0_last && !track_coalesce) begin
-        i0_tail_cost = i0_tail_cost + 3'(trailer_beats(i0_room_next, granule_local));
+        i0_tail_cost = i0_tail_cost + 3'(trailer_beats_of(i0_room_after_low, i0_room_after_zero, granule_local));
       end
     end
   end
@@ -454,17 +466,18 @@ module rae_ingress
     logic [2:0]  excess;
     logic        drain;
     logic [2:0]  lead;
-    logic [4:0]  carry;
-    logic [14:0] room;
   } outcome_t;
 
   function automatic logic [2:0] max3(input logic [2:0] a, input logic [2:0] b);
     return (a > b) ? a : b;
   endfunction
 
-  function automatic outcome_t beat_outcome(input logic [4:0] carry, input logic [14:0] room, input logic [6:0] egress,
-                                            input logic last, input logic big, input logic coalesce,
-                                            input logic [1:0] granule);
+  // Outcome of one beat. The caller gives the split decision, the room ahead of the split and the low bits and
+  // zero test of the room after the beat, all found from the room before the first beat of the lookahead.
+  function automatic outcome_t beat_outcome(input logic [4:0] carry, input logic split, input logic [6:0] room,
+                                            input logic [6:0] egress, input logic last, input logic coalesce,
+                                            input logic [1:0] granule, input logic [4:0] after_low,
+                                            input logic after_zero);
     outcome_t   result;
     logic [6:0]  total;
     logic [6:0]  tail;
@@ -474,37 +487,37 @@ module rae_ingress
     logic signed [4:0] cost;
     logic signed [4:0] head_cost;
     logic signed [4:0] lead;
-    if (big && (15'(egress) > room)) begin
-      total = 7'(carry) + 7'(room);
+    logic [4:0]  carry_out;
+    result = '0;
+    if (split) begin
+      total = 7'(carry) + room;
       head_beats = ceil_beats(total);
       head_cost = 5'(head_beats) + 5'sd1 - 5'(carry != 5'd0);
-      tail = egress - 7'(room);
+      tail = egress - room;
       tail_beats = last ? ceil_beats(tail) : {1'b0, tail[6:5]};
-      result.carry = last ? 5'd0 : tail[4:0];
-      cost = 5'(tail_beats) + 5'(result.carry != 5'd0);
+      carry_out = last ? 5'd0 : tail[4:0];
+      cost = 5'(tail_beats) + 5'(carry_out != 5'd0);
       if (last && !coalesce) begin
-        cost = cost + 5'(trailer_beats(LIMIT - 15'(tail), granule));
+        cost = cost + 5'(trailer_beats_of(after_low, 1'b0, granule));
       end
-      result.room = LIMIT - 15'(tail);
       lead = 5'(head_beats) - 5'sd1 - 5'(carry != 5'd0);
       if (head_cost + 5'(tail_beats) - 5'sd1 > lead) begin
         lead = head_cost + 5'(tail_beats) - 5'sd1;
       end
-      if (result.carry != 5'd0 && head_cost + cost > lead) begin
+      if (carry_out != 5'd0 && head_cost + cost > lead) begin
         lead = head_cost + cost;
       end
       cost = head_cost + cost - 5'sd2;
     end else begin
       total = 7'(carry) + egress;
       beats = last ? ceil_beats(total) : {1'b0, total[6:5]};
-      result.carry = last ? 5'd0 : total[4:0];
-      cost = 5'(beats) + 5'(result.carry != 5'd0) - 5'(carry != 5'd0);
+      carry_out = last ? 5'd0 : total[4:0];
+      cost = 5'(beats) + 5'(carry_out != 5'd0) - 5'(carry != 5'd0);
       if (last && !coalesce) begin
-        cost = cost + 5'(trailer_beats(room - 15'(egress), granule));
+        cost = cost + 5'(trailer_beats_of(after_low, after_zero, granule));
       end
-      result.room = room - 15'(egress);
       lead = 5'(beats) - 5'sd1 - 5'(carry != 5'd0);
-      if (result.carry != 5'd0 && cost > lead) begin
+      if (carry_out != 5'd0 && cost > lead) begin
         lead = cost;
       end
       cost = cost - 5'sd1;
@@ -515,36 +528,51 @@ module rae_ingress
     return result;
   endfunction
 
+  // Each step is found from the state after this beat directly rather than from the step before it. Up to step
+  // k the full beats add 32 bytes each and the header digest once. A record with a PDU longer than the limit
+  // splits at most once in the three steps, where the room before this beat falls short of the bytes so far, and
+  // from then on the carry is the bytes past the split.
   always_comb begin
     logic [3:0]  at_most;
+    logic [6:0]  first_need;
     logic [6:0]  rem_low;
-    logic [8:0]  offset;
+    logic [7:0]  header_ahead;
     logic        pending;
-    logic        lands;
+    logic        landed;
+    logic        lands_full;
+    logic        lands_last;
+    logic [7:0]  prior;
+    logic [6:0]  reach;
+    logic [8:0]  extra;
+    logic [6:0]  full_egress;
+    logic [6:0]  last_egress;
+    logic        split_before;
+    logic        split_full;
+    logic        split_last;
     logic [4:0]  carry;
-    logic [14:0] room;
+    logic [6:0]  room_low;
     logic [6:0]  count;
     outcome_t    full;
     outcome_t    final_beat;
 
     next_rem = i0_length_base - 32'(i0_length_need);
+    first_need = 7'(i0_count) + (hx_header_digest ? 7'd4 : 7'd0) + (hx_data_digest ? 7'd4 : 7'd0);
     next_offset = (i0_reach > 9'd255) ? 8'd255 : 8'(i0_reach);
     next_header_pending = i0_header_pending && !i0_header_gap;
 
-    // Bytes left after this beat against 0, 32, 64 and 96, as compares of the length with small constants
+    // Bytes left after this beat against 0, 32, 64 and 96, as compares of the length with small constants. A
+    // first beat and a later beat are compared apart and selected after, to keep the select off the compares.
     for (int step = 0; step <= 3; step++) begin
-      at_most[step] = (i0_length_base <= 32'(32 * step) + 32'(i0_length_need));
+      if (i0_first) begin
+        at_most[step] = (hx_plen <= 32'(32 * step) + 32'(first_need));
+      end else begin
+        at_most[step] = (track_rem <= 32'(32 * step) + 32'(i0_count));
+      end
     end
-    rem_low = 7'(i0_length_base[6:0] - i0_length_need);
+    rem_low = i0_first ? 7'(hx_plen[6:0] - first_need) : 7'(track_rem[6:0] - 7'(i0_count));
 
-    count = '0;
-    lands = 1'b0;
-    full = '0;
-    final_beat = '0;
-    offset = 9'(next_offset);
-    pending = next_header_pending;
-    carry = i0_carry_next;
-    room = i0_room_next;
+    // Header bytes still ahead after this beat, while its digest is pending
+    header_ahead = i0_header_left - 8'(i0_count);
     for (int step = 0; step < 3; step++) begin
       next_full_excess[step] = 3'd0;
       next_full_drain[step] = 1'b1;
@@ -555,28 +583,43 @@ module rae_ingress
       next_last_lead[step] = 3'd0;
       next_last_ok[step] = 1'b1;
       next_last_count[step] = 6'(rem_low - 7'(32 * step));
+
+      // Position of step k: whether the header digest is still ahead, the bytes of the full beats before it
+      // counted from this beat's room, and whether one of them split
+      landed = (step > 0) && next_header_pending && (9'(header_ahead) <= 9'(32 * step));
+      pending = next_header_pending && !landed;
+      prior = 8'(32 * step) + (landed ? 8'd4 : 8'd0);
+      reach = 7'(i0_egress) + 7'(prior);
+      extra = 9'(i0_inserted) + 9'(prior);
+      split_before = i0_big && !i0_split && (i0_room_less < $signed(17'(extra)));
+      carry = split_before ? 5'(reach[4:0] - i0_room[4:0]) : 5'(i0_carry_next + prior[4:0]);
+      room_low = 7'(i0_room[6:0] - reach[6:0]);
+
+      count = 7'(next_last_count[step]);
+      lands_last = pending && (9'(header_ahead) <= 9'(32 * step) + 9'(count));
+      last_egress = count + (lands_last ? 7'd4 : 7'd0) + (i0_data_digest ? 7'd4 : 7'd0);
+      split_last = i0_big && !i0_split && !split_before && (i0_room_less < $signed(17'(extra + 9'(last_egress))));
+      final_beat = beat_outcome(carry, split_last, room_low, last_egress, 1'b1, i0_coalesce, granule_local,
+                                5'(i0_room[4:0] - reach[4:0] - last_egress[4:0]),
+                                !i0_split && !split_before && (i0_room_less == $signed(17'(extra + 9'(last_egress)))));
+
+      lands_full = pending && (9'(header_ahead) <= 9'(32 * step + 32));
+      full_egress = lands_full ? 7'd36 : 7'd32;
+      split_full = i0_big && !i0_split && !split_before && (i0_room_less < $signed(17'(extra + 9'(full_egress))));
+      full = beat_outcome(carry, split_full, room_low, full_egress, 1'b0, i0_coalesce, granule_local, 5'd0, 1'b0);
+
       if (!(i0_drop || i0_config || i0_last || (step > 0 && at_most[step]))) begin
         // As the last beat, with the count that ends the PDU
         next_last_ok[step] = at_most[step + 1];
-        count = 7'(next_last_count[step]);
-        lands = pending && (9'(i0_hlen) <= offset + 9'(count));
-        final_beat = beat_outcome(carry, room, count + (lands ? 7'd4 : 7'd0) + (i0_data_digest ? 7'd4 : 7'd0),
-                                  1'b1, i0_big, i0_coalesce, granule_local);
         next_last_excess[step] = final_beat.excess;
         next_last_drain[step] = final_beat.drain;
         next_last_lead[step] = final_beat.lead;
 
         // As a full beat that is not the last
         next_full_ok[step] = !at_most[step + 1];
-        lands = pending && (9'(i0_hlen) <= offset + 9'd32);
-        full = beat_outcome(carry, room, lands ? 7'd36 : 7'd32, 1'b0, i0_big, i0_coalesce, granule_local);
         next_full_excess[step] = full.excess;
         next_full_drain[step] = full.drain;
         next_full_lead[step] = full.lead;
-        pending = pending && !lands;
-        carry = full.carry;
-        room = full.room;
-        offset = offset + 9'd32;
       end
     end
   end
@@ -595,12 +638,17 @@ module rae_ingress
   assign pause = c1_accept && !tail_pending && !slot_issue && !i0_issue && track_in_pdu;
   assign flush_take = slot_issue;
 
+  // Offset, room, carry and data start are left at a first beat's values after a PDU's last beat, so that the
+  // port register reads them without a select on the first beat
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       track_in_pdu <= 1'b0;
       track_config <= 1'b0;
       track_drop <= 1'b0;
       track_carry <= '0;
+      track_offset <= '0;
+      track_room <= LIMIT;
+      track_data_started <= 1'b0;
       track_paused <= 1'b0;
       for (int step = 0; step < 3; step++) begin
         track_full_excess[step] <= '0;
@@ -621,6 +669,9 @@ module rae_ingress
         track_config <= i0_config;
         track_drop <= i0_drop;
         track_carry <= i0_carry_next;
+        track_offset <= i0_last ? 8'd0 : next_offset;
+        track_room <= i0_last ? LIMIT : i0_room_next;
+        track_data_started <= !i0_last && (i0_data_started || i0_data_crc);
         track_paused <= 1'b0;
         track_full_excess <= next_full_excess;
         track_full_drain <= next_full_drain;
@@ -646,14 +697,11 @@ module rae_ingress
   always_ff @(posedge clk_free) begin
     if (i0_issue) begin
       track_rem <= next_rem;
-      track_offset <= next_offset;
       track_header_pending <= next_header_pending;
-      track_hlen <= i0_hlen;
+      track_header_left <= i0_header_left - 8'(i0_count);
       track_data_digest <= i0_data_digest;
       track_data_start <= i0_data_start;
-      track_data_started <= i0_data_started || i0_data_crc;
       track_big <= i0_big;
-      track_room <= i0_room_next;
       track_coalesce <= i0_coalesce;
       tail_last <= i0_last;
       tail_egress <= i0_egress;
@@ -755,10 +803,6 @@ module rae_ingress
     KIND_THIRD
   } beat_kind_t;
 
-  function automatic logic [2:0] excess_of(input logic [2:0] cost);
-    return (cost == 3'd0) ? 3'd0 : cost - 3'd1;
-  endfunction
-
   logic [4:0]   owed;
 
   // Owed beats: the B3 count carried through the items not yet in it, in egress order. Each item adds its
@@ -774,7 +818,7 @@ module rae_ingress
   endfunction
 
   always_comb begin
-    owed = (excess > 9'd20) ? 5'd20 : 5'(excess);
+    owed = excess;
     owed = carry_through(owed, step_of(b3_pending, b3_pending_cost));
     owed = carry_through(owed, step_of(c2_pending, c2_pending_cost));
     owed = carry_through(owed, step_of(c1_valid, c1_cost));
@@ -803,159 +847,223 @@ module rae_ingress
     logic       port_light;
   } check_t;
 
-  function automatic check_t position_check(input logic port_present, input logic port_guess);
-    check_t     result;
-    beat_kind_t kind;
-    int         step;
-    logic       present [2];
-    logic       known [2];
-    logic       last [2];
-    logic [5:0] count [2];
-    logic [7:0] flags [2];
-    logic [7:0] hlen [2];
-    logic       rule2 [2];
-    logic       header_digest;
-    logic       data_digest;
-    logic [7:0] first_hlen;
-    logic       carry_two;
-    logic       lands_two;
-    logic       lands_three;
-    logic [2:0] bound;
-    logic       drain;
-    logic [2:0] error_excess;
-    logic [2:0] one_beat;
-    logic [6:0] one_egress;
-    logic [4:0] position_owed;
-    logic [2:0] next_lead;
-
-    error_excess = 3'(trailer_max) - 3'd1;
-    present[0] = i0_valid && !tail_pending;
-    known[0] = 1'b1;
-    last[0] = i0_last;
-    count[0] = i0_count;
-    flags[0] = i0_data[8 * HDR_FLAGS_LANE +: 8];
-    hlen[0] = i0_data[8 * HDR_HLEN_LANE +: 8];
-    rule2[0] = i0_rule2;
-    present[1] = skid_valid || port_present;
-    known[1] = skid_valid;
-    last[1] = skid_valid ? skid_last : in_last;
-    count[1] = skid_valid ? skid_count : in_count;
-    flags[1] = skid_valid ? skid_data[8 * HDR_FLAGS_LANE +: 8] : in_data[8 * HDR_FLAGS_LANE +: 8];
-    hlen[1] = skid_valid ? skid_data[8 * HDR_HLEN_LANE +: 8] : in_data[8 * HDR_HLEN_LANE +: 8];
-    rule2[1] = 1'b1;
-
-    kind = track_in_pdu ? KIND_LATER : KIND_FIRST;
-    step = 0;
-    header_digest = 1'b1;
-    data_digest = 1'b1;
-    first_hlen = 8'd0;
-    position_owed = owed;
-    result.port_light = 1'b0;
-    for (int index = 0; index < 2; index++) begin
-      if (present[index]) begin
-        carry_two = header_digest && (first_hlen <= 8'd32);
-        lands_two = header_digest && (first_hlen > 8'd32) && (first_hlen <= 8'd64);
-        drain = 1'b0;
-        case (kind)
-          KIND_FIRST: begin
-            header_digest = flags[index][FLAG_HDGSTF];
-            data_digest = flags[index][FLAG_DDGSTF];
-            first_hlen = hlen[index];
-            one_beat = ((7'(count[index]) + (header_digest ? 7'd4 : 7'd0) + (data_digest ? 7'd4 : 7'd0)) > 7'd32)
-                       ? 3'd1 : 3'd0;
-            one_egress = 7'(count[index]) + (hx_header_digest ? 7'd4 : 7'd0) + (hx_data_digest ? 7'd4 : 7'd0);
-            if (last[index] && known[index] && index == 0) begin
-              // One-beat PDU in the port register: its stream's settings are known
-              if (i0_coalesce) begin
-                bound = (rule2[index] ? 3'(trailer_max) : 3'd0) + one_beat;
-              end else begin
-                bound = 3'(trailer_beats(LIMIT - 15'(one_egress), granule_local)) + one_beat;
-              end
-              bound = max3(bound, error_excess);
-            end else if (last[index]) begin
-              bound = 3'(trailer_max) + one_beat;
-            end else begin
-              bound = (rule2[index] ? 3'(trailer_max) : error_excess) + 3'(header_digest && (hlen[index] <= 8'd32));
-            end
-          end
-          KIND_SECOND: begin
-            if (last[index]) begin
-              bound = 3'(trailer_max) + 3'd1 - 3'(carry_two);
-            end else begin
-              bound = max3(3'(lands_two), error_excess);
-            end
-          end
-          default: begin
-            if (track_paused) begin
-              bound = last[index] ? 3'd4 : 3'd2;
-            end else if (last[index]) begin
-              if (known[index] && track_last_ok[step] && (count[index] == track_last_count[step])) begin
-                bound = track_last_excess[step];
-                drain = track_last_drain[step];
-              end else if (known[index]) begin
-                bound = error_excess;
-              end else begin
-                bound = max3(track_last_excess[step], error_excess);
-              end
-            end else if (track_full_ok[step]) begin
-              bound = track_full_excess[step];
-              drain = track_full_drain[step];
-            end else begin
-              bound = error_excess;
-            end
-          end
-        endcase
-        // The port beat adds nothing when it is a later beat of this PDU with the count that the lookahead expects
-        if (index == 1 && !known[index] && kind == KIND_LATER && !track_paused) begin
-          if (last[index]) begin
-            result.port_light = track_last_ok[step] && (count[index] == track_last_count[step]) &&
-                                (track_last_excess[step] == 3'd0);
-          end else begin
-            result.port_light = track_full_ok[step] && (track_full_excess[step] == 3'd0);
-          end
-        end
-        if (index == 1 && !known[index] && port_guess) begin
-          bound = 3'd0;
-          drain = 1'b0;
-        end
-        position_owed = drain ? carry_through(position_owed, -4'sd1) : (position_owed + 5'(bound));
-        if (last[index]) begin
-          kind = KIND_FIRST;
-        end else if (kind == KIND_FIRST) begin
-          kind = KIND_SECOND;
-        end else if (kind == KIND_SECOND) begin
-          kind = KIND_THIRD;
-        end
-        step = step + 1;
-      end
+  // The port beat's count against constants and against the lookahead, from its lane enables rather than its
+  // encoded count, to keep the pins' path short. A count is above T when a lane from T up is on, and it is C when
+  // lane C-1 is on and no lane from C up is.
+  function automatic logic keep_count_is(input logic [31:0] keep, input logic [5:0] count);
+    logic [31:0] at;
+    logic [31:0] above;
+    for (int lane = 0; lane < 32; lane++) begin
+      at[lane] = (6'(lane + 1) == count);
+      above[lane] = (6'(lane) >= count);
     end
-
-    // The next cycle issues nothing when no beat waits and none arrives
-    if (clk_enable_q && (!i0_valid || i0_done) && !skid_valid && !port_present && !flush_valid &&
-        !(i0_issue && i0_split)) begin
-      position_owed = carry_through(position_owed, -4'sd1);
-    end
-
-    // Lead of the next beat's bytes in its own beats
-    carry_two = header_digest && (first_hlen <= 8'd32);
-    lands_two = header_digest && (first_hlen > 8'd32) && (first_hlen <= 8'd64);
-    lands_three = header_digest && (first_hlen > 8'd64) && (first_hlen <= 8'd96);
-    result.next_first = (kind == KIND_FIRST);
-    case (kind)
-      KIND_FIRST: next_lead = 3'(trailer_max) + 3'd2;
-      KIND_SECOND: next_lead = lands_two ? 3'd2 : 3'd1;
-      KIND_THIRD: next_lead = lands_three ? 3'd2 : 3'd1;
-      default: begin
-        if (track_paused || step > 2) begin
-          next_lead = 3'd3;
-        end else begin
-          next_lead = max3(track_full_lead[step], track_last_lead[step]);
-        end
-      end
-    endcase
-    result.ok = (7'(position_owed) + 7'(next_lead)) <= 7'(LATENCY_SLACK);
-    return result;
+    return ((count == 6'd0) || ((keep & at) != 32'd0)) && ((keep & above) == 32'd0);
   endfunction
+
+  logic [1:0]   port_count_above;
+  logic [1:0]   port_count_match;
+
+  assign port_count_above[0] = |in_keep[31:24];
+  assign port_count_above[1] = |in_keep[31:28];
+  assign port_count_match[0] = keep_count_is(in_keep, track_last_count[0]);
+  assign port_count_match[1] = keep_count_is(in_keep, track_last_count[1]);
+
+  // One check for each case of the port (idle, transfer, transfer with the guess). Each is its own block rather
+  // than a function of the port case, because a simulator may evaluate a function only when its arguments change.
+  for (genvar variant = 0; variant < 3; variant++) begin : g_check
+    localparam logic PORT_PRESENT = (variant != 0);
+    localparam logic PORT_GUESS = (variant == 2);
+
+    check_t     result;
+
+    always_comb begin
+      beat_kind_t kind;
+      int         step;
+      logic       present [2];
+      logic       known [2];
+      logic       last [2];
+      logic [5:0] count [2];
+      logic       above_24 [2];
+      logic       above_28 [2];
+      logic [7:0] flags [2];
+      logic [7:0] hlen [2];
+      logic       rule2 [2];
+      logic       header_digest;
+      logic       data_digest;
+      logic [7:0] first_hlen;
+      logic       carry_two;
+      logic       lands_two;
+      logic       lands_three;
+      logic [2:0] bound;
+      logic       drain;
+      logic [2:0] error_excess;
+      logic [2:0] one_beat;
+      logic [6:0] one_egress;
+      logic [4:0] position_owed;
+      logic [4:0] owed_before_port;
+      logic [2:0] port_bound;
+      logic       port_drain;
+      logic signed [6:0] port_budget;
+      logic [2:0] next_lead;
+
+      error_excess = 3'(trailer_max) - 3'd1;
+      present[0] = i0_valid && !tail_pending;
+      known[0] = 1'b1;
+      last[0] = i0_last;
+      count[0] = i0_count;
+      above_24[0] = (i0_count > 6'd24);
+      above_28[0] = (i0_count > 6'd28);
+      above_24[1] = (skid_valid || PORT_GUESS) ? (skid_count > 6'd24) : port_count_above[0];
+      above_28[1] = (skid_valid || PORT_GUESS) ? (skid_count > 6'd28) : port_count_above[1];
+      flags[0] = i0_data[8 * HDR_FLAGS_LANE +: 8];
+      hlen[0] = i0_data[8 * HDR_HLEN_LANE +: 8];
+      rule2[0] = i0_rule2;
+      present[1] = skid_valid || PORT_PRESENT;
+      known[1] = skid_valid;
+      last[1] = skid_valid ? skid_last : in_last;
+      count[1] = skid_count;
+      flags[1] = skid_valid ? skid_data[8 * HDR_FLAGS_LANE +: 8] : in_data[8 * HDR_FLAGS_LANE +: 8];
+      hlen[1] = skid_valid ? skid_data[8 * HDR_HLEN_LANE +: 8] : in_data[8 * HDR_HLEN_LANE +: 8];
+      rule2[1] = 1'b1;
+
+      if (track_in_pdu) begin
+        kind = KIND_LATER;
+      end else begin
+        kind = KIND_FIRST;
+      end
+      step = 0;
+      header_digest = 1'b1;
+      data_digest = 1'b1;
+      first_hlen = 8'd0;
+      position_owed = owed;
+      owed_before_port = '0;
+      port_bound = '0;
+      port_drain = 1'b0;
+      result.port_light = 1'b0;
+      for (int index = 0; index < 2; index++) begin
+        if (present[index]) begin
+          carry_two = header_digest && (first_hlen <= 8'd32);
+          lands_two = header_digest && (first_hlen > 8'd32) && (first_hlen <= 8'd64);
+          drain = 1'b0;
+          case (kind)
+            KIND_FIRST: begin
+              header_digest = flags[index][FLAG_HDGSTF];
+              data_digest = flags[index][FLAG_DDGSTF];
+              first_hlen = hlen[index];
+              if (header_digest && data_digest) begin
+                one_beat = 3'(above_24[index]);
+              end else if (header_digest || data_digest) begin
+                one_beat = 3'(above_28[index]);
+              end else begin
+                one_beat = 3'd0;
+              end
+              one_egress = 7'(count[index]) + (hx_header_digest ? 7'd4 : 7'd0) + (hx_data_digest ? 7'd4 : 7'd0);
+              if (last[index] && known[index] && index == 0) begin
+                // One-beat PDU in the port register: its stream's settings are known
+                if (i0_coalesce) begin
+                  bound = (rule2[index] ? 3'(trailer_max) : 3'd0) + one_beat;
+                end else begin
+                  bound = 3'(trailer_beats(LIMIT - 15'(one_egress), granule_local)) + one_beat;
+                end
+                bound = max3(bound, error_excess);
+              end else if (last[index]) begin
+                bound = 3'(trailer_max) + one_beat;
+              end else begin
+                bound = (rule2[index] ? 3'(trailer_max) : error_excess) + 3'(header_digest && (hlen[index] <= 8'd32));
+              end
+            end
+            KIND_SECOND: begin
+              if (last[index]) begin
+                bound = 3'(trailer_max) + 3'd1 - 3'(carry_two);
+              end else begin
+                bound = max3(3'(lands_two), error_excess);
+              end
+            end
+            default: begin
+              if (track_paused) begin
+                bound = last[index] ? 3'd4 : 3'd2;
+              end else if (last[index]) begin
+                if (known[index] && track_last_ok[step] && (count[index] == track_last_count[step])) begin
+                  bound = track_last_excess[step];
+                  drain = track_last_drain[step];
+                end else if (known[index]) begin
+                  bound = error_excess;
+                end else begin
+                  bound = max3(track_last_excess[step], error_excess);
+                end
+              end else if (track_full_ok[step]) begin
+                bound = track_full_excess[step];
+                drain = track_full_drain[step];
+              end else begin
+                bound = error_excess;
+              end
+            end
+          endcase
+          // The port beat adds nothing when it is a later beat of this PDU with the count that the lookahead expects
+          if (index == 1 && !known[index] && kind == KIND_LATER && !track_paused) begin
+            if (last[index]) begin
+              result.port_light = track_last_ok[step] && port_count_match[step[0]] &&
+                                  (track_last_excess[step] == 3'd0);
+            end else begin
+              result.port_light = track_full_ok[step] && (track_full_excess[step] == 3'd0);
+            end
+          end
+          if (index == 1 && !known[index] && PORT_GUESS) begin
+            bound = 3'd0;
+            drain = 1'b0;
+          end
+          if (index == 1) begin
+            owed_before_port = position_owed;
+            port_bound = bound;
+            port_drain = drain;
+          end
+          position_owed = drain ? carry_through(position_owed, -4'sd1) : (position_owed + 5'(bound));
+          if (last[index]) begin
+            kind = KIND_FIRST;
+          end else if (kind == KIND_FIRST) begin
+            kind = KIND_SECOND;
+          end else if (kind == KIND_SECOND) begin
+            kind = KIND_THIRD;
+          end
+          step = step + 1;
+        end
+      end
+
+      // The next cycle issues nothing when no beat waits and none arrives
+      if (clk_enable_q && (!i0_valid || i0_done) && !skid_valid && !PORT_PRESENT && !flush_valid &&
+          !(i0_issue && i0_split)) begin
+        position_owed = carry_through(position_owed, -4'sd1);
+      end
+
+      // Lead of the next beat's bytes in its own beats
+      carry_two = header_digest && (first_hlen <= 8'd32);
+      lands_two = header_digest && (first_hlen > 8'd32) && (first_hlen <= 8'd64);
+      lands_three = header_digest && (first_hlen > 8'd64) && (first_hlen <= 8'd96);
+      result.next_first = (kind == KIND_FIRST);
+      case (kind)
+        KIND_FIRST: next_lead = 3'(trailer_max) + 3'd2;
+        KIND_SECOND: next_lead = lands_two ? 3'd2 : 3'd1;
+        KIND_THIRD: next_lead = lands_three ? 3'd2 : 3'd1;
+        default: begin
+          if (track_paused || step > 2) begin
+            next_lead = 3'd3;
+          end else begin
+            next_lead = max3(track_full_lead[step], track_last_lead[step]);
+          end
+        end
+      endcase
+      // With a port beat, its bound and the lead arrive last, so they are compared with the slack left after
+      // the beats ahead of it rather than added to them
+      port_budget = 7'(LATENCY_SLACK) - 7'(owed_before_port);
+      if (!PORT_PRESENT) begin
+        result.ok = (7'(position_owed) + 7'(next_lead)) <= 7'(LATENCY_SLACK);
+      end else if (port_drain) begin
+        result.ok = (7'(carry_through(owed_before_port, -4'sd1)) + 7'(next_lead)) <= 7'(LATENCY_SLACK);
+      end else begin
+        result.ok = $signed(7'(port_bound) + 7'(next_lead)) <= port_budget;
+      end
+    end
+  end
 
   check_t check_idle;
   check_t check_heavy;
@@ -968,9 +1076,9 @@ module rae_ingress
   logic   guess_pending;
   logic   guess_held;
 
-  assign check_idle = position_check(1'b0, 1'b0);
-  assign check_heavy = position_check(1'b1, 1'b0);
-  assign check_light = position_check(1'b1, 1'b1);
+  assign check_idle = g_check[0].result;
+  assign check_heavy = g_check[1].result;
+  assign check_light = g_check[2].result;
 
   // The guess made for the beat now in the port register holds when, as it arrived, it was a later beat that
   // adds no egress beat

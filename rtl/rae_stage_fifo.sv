@@ -174,18 +174,30 @@ module rae_stage_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (hold_load[bank]) begin
-        if (bank_a_valid && (write_pointer[1:0] == 2'(bank))) begin
-          hold_address[bank] <= write_pointer[7:2];
-          hold_data[bank] <= bank_a_data;
-        end else begin
-          hold_address[bank] <= bank_b_entry[7:2];
-          hold_data[bank] <= write1_data;
-        end
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_hold
+    logic hold_clk;
+    logic [5:0] address;
+    logic [255:0] data;
+
+    rae_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hold_load[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      if (bank_a_valid && (write_pointer[1:0] == 2'(bank))) begin
+        address <= write_pointer[7:2];
+        data <= bank_a_data;
+      end else begin
+        address <= bank_b_entry[7:2];
+        data <= write1_data;
       end
     end
+
+    assign hold_address[bank] = address;
+    assign hold_data[bank] = data;
   end
 
   rae_stage_ram u_stage_bank0 (
@@ -312,25 +324,44 @@ module rae_stage_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Head words load through clock gates: the first from an arrival or from the second, the second from an arrival
+  logic [1:0]   head_load;
+  logic [1:0]   head_clk;
+
+  assign head_load[0] = (head_after_pop == 2'd0) ? (arrivals != 2'd0) : head_pop;
+  assign head_load[1] = (head_after_pop == 2'd0) ? (arrivals == 2'd2) : (arrivals != 2'd0);
+
+  rae_clock_gate u_head0_gate (
+    .clk         (clk),
+    .enable      (head_load[0]),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk[0])
+  );
+
+  rae_clock_gate u_head1_gate (
+    .clk         (clk),
+    .enable      (head_load[1]),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk[1])
+  );
+
+  always_ff @(posedge head_clk[0]) begin
     if (head_after_pop == 2'd0) begin
-      if (arrivals != 2'd0) begin
-        head_word[0] <= arrival_data[0];
-        head_side[0] <= arrival_side[0];
-      end
-      if (arrivals == 2'd2) begin
-        head_word[1] <= arrival_data[1];
-        head_side[1] <= arrival_side[1];
-      end
+      head_word[0] <= arrival_data[0];
+      head_side[0] <= arrival_side[0];
     end else begin
-      if (head_pop) begin
-        head_word[0] <= head_word[1];
-        head_side[0] <= head_side[1];
-      end
-      if (arrivals != 2'd0) begin
-        head_word[1] <= arrival_data[0];
-        head_side[1] <= arrival_side[0];
-      end
+      head_word[0] <= head_word[1];
+      head_side[0] <= head_side[1];
+    end
+  end
+
+  always_ff @(posedge head_clk[1]) begin
+    if (head_after_pop == 2'd0) begin
+      head_word[1] <= arrival_data[1];
+      head_side[1] <= arrival_side[1];
+    end else begin
+      head_word[1] <= arrival_data[0];
+      head_side[1] <= arrival_side[0];
     end
   end
 

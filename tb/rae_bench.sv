@@ -80,6 +80,11 @@ module rae_bench (
   longint last_output_edge = 0;
   logic [63:0] last_descriptor = '0;
 
+  // Per stream, the edge of its last ingress beat, and its flush-flagged descriptors
+  longint last_beat_edge[CONFIG_SID];
+  longint last_flush_edge[CONFIG_SID];
+  int flush_count[CONFIG_SID];
+
   // Descriptor credits
   int credit_mode = 0;
   int credit_percent = 100;
@@ -217,6 +222,8 @@ module rae_bench (
       offer_active = 0;
       ingress_beats++;
       last_ingress_edge = edge_number;
+      if (beat.sid != CONFIG_SID)
+        last_beat_edge[beat.sid] = edge_number;
     end
 
     // Egress
@@ -262,6 +269,10 @@ module rae_bench (
       descriptor_count++;
       last_output_edge = edge_number;
       last_descriptor = desc_data;
+      if (desc_data[27:26] == 2'd0 && desc_data[29]) begin
+        last_flush_edge[desc_data[25:16]] = edge_number;
+        flush_count[desc_data[25:16]]++;
+      end
     end
     if (desc_credit && release_edge >= 3 && credits < CREDIT_LIMIT)
       credits++;

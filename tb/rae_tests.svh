@@ -314,6 +314,30 @@
     if (descriptor_count != 2)
       error($sformatf("case f: %0d descriptors after a second credit, expected 2", descriptor_count));
 
+    // Coalesced records near their limit, then a core reset: afterwards the same streams start with empty records
+    for (int sid = 700; sid < 704; sid++) begin
+      stream_write(sid, 1);
+      void'(push_plen(sid, 15500));
+    end
+    wait_sent();
+    cycles(100);
+    credit_third_edge = 1;
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 0;
+    cycles(3);
+    void'(push_shaped(3, 8'h05, 1, 0, 24, 0, 0));
+    cycles(2);
+    #(period_ns * 0.3);
+    core_rst_n = 1;
+    after_core_reset();
+    reset_streams = '{700, 701, 702, 703, 704, 705, 706, 707};
+    foreach (reset_streams[index])
+      stream_write(reset_streams[index], 1);
+    stream_write(708, 0);
+    wait_sent();
+    one_beat_rate("after a reset under near-full records", reset_streams, 1200);
+
     for (int round = 0; round < 6; round++) begin
       ready_mode = 2;
       ready_percent = 70;
@@ -382,6 +406,7 @@
 
   // Coalescing and idle flush
   task automatic test_flush();
+    int flush_counts[CONFIG_SID];
     longint last_beat;
     longint window_start;
     int streams[$];
@@ -495,6 +520,36 @@
       wait_sent();
       cycles(int'(2.5 * board.tick_cycles));
     end
+
+    // Every stream, and activity clears its own age alone. Streams of odd bit parity get a PDU about every 0.8 us
+    // for 5 us and the others go idle, so any two streams one bit apart in sid differ. At flush_age 4 the busy
+    // ones are never flushed while busy, no flush is queued ahead of a later beat, and every stream is flushed
+    // exactly once, between 3 and 6 us after its last beat.
+    ready_mode = 0;
+    credit_mode = 1;
+    set_granule(0);
+    set_flush_age(4);
+    for (int sid = 0; sid < CONFIG_SID; sid++)
+      stream_write(sid, 1);
+    wait_sent();
+    window_start = edge_count;
+    flush_counts = flush_count;
+    for (int sid = 0; sid < CONFIG_SID; sid++)
+      void'(push_shaped(sid, 8'h05, 0, 0, 24, 0, 0));
+    for (int round = 0; round < 6; round++) begin
+      wait_sent();
+      cycles(250);
+      for (int sid = 0; sid < CONFIG_SID; sid++)
+        if ($countones(sid) % 2 == 1)
+          void'(push_shaped(sid, 8'h05, 0, 0, 24, 0, 0));
+    end
+    wait_sent();
+    cycles(int'(6.5 * board.tick_cycles));
+    board.watch_flushes(window_start, edge_count, 1, 0);
+    for (int sid = 0; sid < CONFIG_SID; sid++)
+      if (flush_count[sid] - flush_counts[sid] != 1 || last_flush_edge[sid] <= last_beat_edge[sid])
+        error($sformatf("stream %0d: %0d flushes, the last at edge %0d, for a coalesced record last written at edge %0d; expected one after it",
+                        sid, flush_count[sid] - flush_counts[sid], last_flush_edge[sid], last_beat_edge[sid]));
     finish_test();
     verdict();
   endtask
@@ -577,7 +632,18 @@
       // Short after a split at the record limit
       10: void'(push_pdu(sid, 8'h06, 3, 24, 28, 20000, 18000));
       // Bad header with PLEN far past the limit
-      default: void'(push_pdu(sid, 8'h06, 3, 24, 20, 32'hFFFF_FFF0, 64));
+      11: void'(push_pdu(sid, 8'h06, 3, 24, 20, 32'hFFFF_FFF0, 64));
+      // PLEN and PDO four short of HLEN + H, at header lengths with bit 2 set
+      12: begin
+        int hlen;
+        hlen = random.range(8, 160) | 4;
+        void'(push_pdu(sid, 8'h05, 1, hlen, 0, hlen, hlen));
+      end
+      default: begin
+        int hlen;
+        hlen = random.range(8, 160) | 4;
+        void'(push_pdu(sid, 8'h06, 1, hlen, hlen + 3, hlen + 60, hlen + 56));
+      end
     endcase
   endtask
 
@@ -587,7 +653,7 @@
     credit_mode = 1;
     ready_mode = 0;
     set_granule(2);
-    for (int kind = 0; kind < 12; kind++) begin
+    for (int kind = 0; kind < 14; kind++) begin
       int fresh;
       int open;
       fresh = 500 + 2 * kind;
@@ -650,6 +716,11 @@
     for (int index = 0; index < 60; index++)
       void'(push_plen(100 + index % 6, 36));
 
+    // Header lengths other than 24 and 72, so that HDGST and the data offset fall on every lane
+    for (int index = 0; index < 90; index++)
+      void'(push_shaped(140 + index % 8, 8'h07, random.chance(70), random.chance(60), random.range(8, 200),
+                        random.below(13), random.chance(30) ? 0 : random.range(1, 300)));
+
     // Case d: two 32-byte PDUs of streams with 16,360-byte open records, in consecutive cycles
     for (int round = 0; round < 3; round++) begin
       int first;
@@ -669,6 +740,28 @@
     for (int round = 0; round < 3; round++)
       note_pairs("case d", 200 + 2 * round, 201 + 2 * round, 0);
     verdict();
+  endtask
+
+  // One-beat PDUs round robin over coalescing streams make one egress beat each, so the ingress takes one a cycle
+  task automatic one_beat_rate(string name, int streams[$], int pdus);
+    longint window_start;
+    longint window_end;
+    longint rate;
+    ready_mode = 0;
+    credit_mode = 1;
+    for (int index = 0; index < pdus; index++)
+      void'(push_shaped(streams[index % streams.size()], 8'h05, 0, 0, 24, 0, 0));
+    cycles(100);
+    window_start = edge_count;
+    while (ingress_queue.size() > 0)
+      @(posedge core_clk);
+    window_end = edge_count;
+    rate = longint'(history.transfers_between(window_start + 1, window_end)) * 1000 / (window_end - window_start);
+    $display("bench: %s, %0d egress beats per 1,000 cycles", name, rate);
+    if (rate < 990)
+      error($sformatf("%s: %0d egress beats per 1,000 cycles from one-beat PDUs of coalescing streams, below 990",
+                      name, rate));
+    drain();
   endtask
 
   // Context banks: round robin over 16 streams, all on one bank, and a window entry beside a direct write
@@ -739,10 +832,14 @@
     ready_mode = 0;
     for (int sid = 0; sid < 64; sid++)
       stream_write(sid, 1);
+    stream_write(64, 0);
     wait_sent();
 
     // Review case 7: one-beat PDUs round robin over 16 streams on all four banks, then all on bank 0
     banks_traffic(0, 4000, round_robin);
+    if (round_robin < 990)
+      error($sformatf("one-beat PDUs of coalescing streams round robin gave %0d egress beats per 1,000 cycles, below 990",
+                      round_robin));
     banks_traffic(1, 2000, one_bank);
     // Case b: streams 0 and 4 interleaved with other bank-0 streams
     banks_traffic(2, 2000, mixed);

@@ -21,6 +21,8 @@ module rae_idle_flush_tb;
   logic       flush_take;
   logic       tick_seen;
   logic       busy;
+  logic       sweep_busy;
+  logic [8:0] sweep_count;
   logic       update_next = 1'b0;
   int         take_percent = 100;
 
@@ -55,7 +57,7 @@ module rae_idle_flush_tb;
   );
 
   always_ff @(posedge clk_free) begin
-    gate_enable <= !rst_n || busy || tick_seen || update_next;
+    gate_enable <= !rst_n || busy || tick_seen || sweep_busy || update_next;
   end
 
   rae_clock_gate u_root_gate (
@@ -65,11 +67,25 @@ module rae_idle_flush_tb;
     .gated_clk   (clk)
   );
 
+  // Context sweep of 256 cycles after every core reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_busy <= 1'b1;
+      sweep_count <= '0;
+    end else if (sweep_busy) begin
+      sweep_count <= sweep_count + 9'd1;
+      if (sweep_count == 9'd255) begin
+        sweep_busy <= 1'b0;
+      end
+    end
+  end
+
   rae_idle_flush dut (
     .clk_free    (clk_free),
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (1'b0),
+    .sweep_busy  (sweep_busy),
     .tick_toggle (tick_toggle),
     .flush_limit (flush_limit),
     .upd_valid   (upd_valid),
@@ -161,6 +177,23 @@ module rae_idle_flush_tb;
     end
   end
 
+  // Tick level changes and tick or busy outputs while the context sweep runs
+  int   sweep_level_changes = 0;
+  int   sweep_ticks_seen = 0;
+  logic sweep_level_last = 1'b0;
+
+  always @(posedge clk_free) begin
+    if (rst_n && sweep_busy) begin
+      if (dut.tick_level != sweep_level_last) begin
+        sweep_level_changes++;
+      end
+      if (tick_seen || busy) begin
+        sweep_ticks_seen++;
+      end
+    end
+    sweep_level_last <= dut.tick_level;
+  end
+
   // One cycle of updates, announced a cycle ahead so that the root gate opens
   task automatic cycle(input bit update, input logic [9:0] sid, input bit open, input bit next_update);
     @(negedge clk_free);
@@ -213,6 +246,9 @@ module rae_idle_flush_tb;
     core_rst_n = 1'b1;
     clear_model();
     idle(3);
+    while (sweep_busy) begin
+      idle(1);
+    end
   endtask
 
   initial begin
@@ -322,6 +358,35 @@ module rae_idle_flush_tb;
     taken = 0;
     idle(2000);
     check(taken == 0 && !flush_valid && dut.queue_count == 0, "a core reset during a sweep leaves no stream open");
+
+    // A tick during the context sweep is not counted, and the first one after it is
+    sweep_level_changes = 0;
+    sweep_ticks_seen = 0;
+    core_reset();
+    check(sweep_level_changes > 0 && sweep_ticks_seen == 0,
+          $sformatf("ticks ignored during the context sweep (%0d level changes, %0d cycles with a tick or busy)",
+                    sweep_level_changes, sweep_ticks_seen));
+    begin
+      logic level;
+      bit   quiet;
+      bit   started;
+      level = dut.tick_level;
+      quiet = 1'b1;
+      while (dut.tick_level == level) begin
+        if (busy || dut.sweep_active) begin
+          quiet = 1'b0;
+        end
+        idle(1);
+      end
+      started = 1'b0;
+      repeat (5) begin
+        idle(1);
+        if (dut.sweep_active) begin
+          started = 1'b1;
+        end
+      end
+      check(quiet && started, "no age sweep after the context sweep until the next tick, which starts one");
+    end
 
     $display("rae_idle_flush: %0d passed, %0d failed", passed, failed);
     $finish;
