@@ -12,6 +12,7 @@ MACROS := fakeram_256x128 fakeram7_64x256 fakeram_256x64
 # Synthesis
 # LVT maps the netlist, and placement may swap in SLVT (at most 35% of cells).
 SYNTH_VT ?= L
+SYNTH_PARAMETERS ?=
 PLACE_VT ?= L SL
 CLOCK_PERIOD_PS ?= 1000
 
@@ -35,7 +36,7 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/block.sdc
 PLACED_ODB ?= $(FLOW_DIR)/4_place.odb
 
 FLOW_ENV := TOP=$(TOP) FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME) \
-  FLOW_THREADS=$(FLOW_THREADS) MACROS="$(MACROS)" SYNTH_VT="$(SYNTH_VT)" PLACE_VT="$(PLACE_VT)" \
+  FLOW_THREADS=$(FLOW_THREADS) MACROS="$(MACROS)" SYNTH_VT="$(SYNTH_VT)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" PLACE_VT="$(PLACE_VT)" \
   CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) \
   CORE_WIDTH_UM=$(CORE_WIDTH_UM) CORE_HEIGHT_UM=$(CORE_HEIGHT_UM) CORE_MARGIN_UM=$(CORE_MARGIN_UM) \
   PDN_M6_PITCH_UM=$(PDN_M6_PITCH_UM) PDN_M7_PITCH_UM=$(PDN_M7_PITCH_UM) PLACE_DENSITY=$(PLACE_DENSITY) \
@@ -77,7 +78,7 @@ $(KIT_TECH_LEF): $(KIT_DIR)/stack.sum
 synth: $(FLOW_DIR)/synth.v
 
 $(FLOW_DIR)/stamps/synth.sum: FORCE
-	$(call content_stamp,flow/synth.tcl $(RTL_FILES),$(TOP) $(SYNTH_VT) $(CLOCK_PERIOD_PS) $(MACROS))
+	$(call content_stamp,flow/synth.tcl $(RTL_FILES),$(TOP) $(SYNTH_VT) $(CLOCK_PERIOD_PS) $(MACROS) $(SYNTH_PARAMETERS))
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/stamps/synth.sum
 	$(call run_stage,synth,yosys -c flow/synth.tcl)

@@ -43,7 +43,12 @@ foreach file [concat $liberty $macro_liberty] {
 # Elaboration
 # Every memory of the block is a macro, so RTL arrays stay registers. Inferred memories with a
 # reset loop get a write port per entry, which stalls Yosys's memory passes.
-read_slang --top $top --keep-hierarchy --compat=vcs --ignore-assertions --no-implicit-memories -j 1 {*}$::env(RTL_FILES)
+# A parameter study may override the top's parameters (FWD_DEPTH); the block itself keeps its defaults.
+set parameters {}
+foreach setting $::env(SYNTH_PARAMETERS) {
+  lappend parameters -G $setting
+}
+read_slang --top $top --keep-hierarchy --compat=vcs --ignore-assertions --no-implicit-memories -j 1 {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # Units of the top keep their boundary until mapping, for the per-unit count

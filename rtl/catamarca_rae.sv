@@ -2,7 +2,7 @@
 module catamarca_rae
   import rae_pkg::*;
 #(
-  parameter int FWD_DEPTH = 8
+  parameter int FWD_DEPTH = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
