@@ -5,23 +5,24 @@ Catamarca-RAE is the transmit-side record alignment engine of one 200 GbE port o
 PDUs from the TCP transmit engine, inserts their header and data digests, and packs them into TLS 1.3 records for
 the encrypt engine. Each record closes on a PDU boundary, or at the 16 KB record limit inside a long data PDU, so
 that the receiver can decrypt and place every record on its own. The block runs at 1.0 GHz on ASAP7 with metal
-layers M1 to M7 only, and it is hardened flat as ``catamarca_rae`` with about 50,000 instances and nine SRAM macros.
+layers M1 to M7 only, and it is hardened flat as ``catamarca_rae`` with nine SRAM macros. The requirements plan
+about 50,000 instances, and the first synthesis gave 145,169 cells (runs/synth-01.rst, see Floorplan).
 
-Everything that can be seen at the ports is specified in doc/interface.rst. This document explains how the block
-does it and derives its main sizes and margins.
+Everything that can be seen at the ports is specified in the Catamarca-RAE interface specification. This document
+explains how the block does it and derives its main sizes and margins.
 
 Design and data flow
 --------------------
 
-Data moves from west to east, one 256-bit beat per cycle. A beat enters the ingress port register on the west edge.
-At a PDU's first beat the header extractor decodes lanes 0 to 7, and the context pipeline reads the stream's
-128-bit context from one of four SRAM banks. The boundary decision then places the beat's bytes in the stream's open
-record, counting in egress bytes with the digests that the beat will gain. It decides splits and closes in one
-cycle and writes the context back. The aligner opens a 4-byte gap for each digest, rotates the bytes after a split
-so that the new record starts at lane 0, and adds each record's trailer (content type byte, zero padding and 16
-bytes of tag space). The two CRC32C engines run beside the aligner and fill the gaps. Beats then pass through the
-staging FIFO to the egress register on the east edge. At every record close the boundary decision also writes a
-64-bit descriptor into the descriptor queue, which sends it north to the DMA when a credit is held.
+Data moves from west to east, one 256-bit beat per cycle. A beat enters the ingress port register on the west edge,
+where the header extractor decodes lanes 0 to 7 of a PDU's first beat. The context pipeline then reads the stream's
+128-bit context from one of four SRAM banks. The boundary decision places the beat's bytes in the stream's open
+record, counting in egress bytes with the digests that the beat will gain. It decides splits and closes in one cycle
+and writes the context back. The aligner opens a 4-byte gap for each digest, rotates the bytes after a split so that
+the new record starts at lane 0, and adds each record's trailer (content type byte, zero padding and 16 bytes of tag
+space). The two CRC32C engines run beside the aligner and fill the gaps. Beats then pass through the staging FIFO to
+the egress register on the east edge. At every record close the boundary decision also writes a 64-bit descriptor
+into the descriptor queue, which sends it north to the DMA when a credit is held.
 
 .. code-block:: text
 
@@ -44,26 +45,41 @@ second.
 Units and pipeline
 ------------------
 
-======  ======  =================================  ================================================================
-Cycle   Stage   Unit                               Work
-======  ======  =================================  ================================================================
-1       I0      ``u_ingress``                      port register and skid buffer, pacing reserve, slot insertion
-2       C1      ``u_ctx_pipe``, ``u_hdr_extract``  bank read issued unless the window or an in-flight result holds
-                                                   the stream, window compare, header decode
-3       C2      ``u_ctx_pipe``                     bank data, window entry or in-flight result selected
-4       B3      ``u_boundary``                     positions in egress bytes, split and close, context write,
-                                                   descriptor and counter updates, pacing refund
-5 to 8  A4..A7  ``u_aligner``                      digest gaps, rotation after a split, trailer, beat assembly,
-                                                   output queue, digests written into their gaps in A7
-5 to 8  K4..K7  ``u_hdr_crc``, ``u_data_crc``      masked XOR trees, state fold, two-stage length correction
-9       F8      ``u_stage_fifo``                   bank write, or bypass through the two-entry register head
-10      E9      ``u_egress``                       egress register
-======  ======  =================================  ================================================================
+======  ======  ===================================  ================================================================
+Cycle   Stage   Unit                                 Work
+======  ======  ===================================  ================================================================
+1       I0      ``u_ingress``, ``u_hdr_extract``     port register and skid buffer, header decode, pacing, split
+                                                     items, slot insertion
+2       C1      ``u_ctx_pipe``                       bank read issued unless the window or the B3 output register
+                                                     holds the stream, window compare
+3       C2      ``u_ctx_pipe``                       bank data, window entry or forwarded context selected
+4       B3      ``u_boundary``                       positions in egress bytes, split and close, context write,
+                                                     descriptor and counter updates, count of owed egress beats
+5 to 8  A4..A7  ``u_aligner``                        digest gaps, rotation after a split, trailer, beat assembly,
+                                                     output queue, digests written into their gaps in A7
+5 to 8  K4..K7  ``u_hdr_crc``, ``u_data_crc``        masked XOR trees, state fold, length correction in K4 and K6
+9       F8      ``u_stage_fifo``                     two entries a cycle from the aligner, bank write, or bypass
+                                                     through the two-entry register head
+10      E9      ``u_egress``                         egress register with a one-beat skid
+======  ======  ===================================  ================================================================
 
 A beat that the port register takes at edge *t* is loaded into the egress register at edge *t* + 9, and it is
 transferred at edge *t* + 10 when nothing waits ahead of it and ``out_ready`` is high. Past C1 the front of the
 pipeline never stalls. C1 holds only when a full forwarding window makes a read yield, and the back end (the FIFO's
 read side and the egress register) stalls only on ``out_ready``.
+
+The header is decoded in I0 rather than C1, because the pacing needs PLEN, HLEN and the flags of the beat waiting
+in I0. The header extractor is combinational on the I0 register.
+
+A beat that a split cuts enters the pipeline twice, as a head item and a tail item, which costs one ingress cycle
+per split. I0 predicts every split exactly. A PDU that can split always starts a fresh record, because rule 2
+closes any open record that it does not fit, so its splits fall at multiples of 16,384 egress bytes from its first
+byte. B3 still makes the 16-bit subtract, compare and select on its count register, and an assertion checks that
+the result agrees with the prediction.
+
+The egress register has a one-beat skid behind it. ``out_ready`` has an input delay of 450 ps, so it only steers the
+output multiplexers, and whether E9 takes a new beat from the FIFO depends on registered state alone. The skid
+costs about 300 flip-flops (256 data bits, 32 byte enables, the stream and the two record flags).
 
 The control unit (``u_ctrl``), the descriptor queue (``u_desc_queue``) and the idle flush (``u_idle_flush``) sit
 beside the pipeline and are fed from B3. The reference timer (``u_ref_timer``) runs alone in the reference domain.
@@ -76,64 +92,89 @@ beat, a record closed ahead of a PDU sends its trailer first, a split sends a tr
 lane 0, and a record closed after a PDU sends its trailer last. Every one of these beats costs an egress cycle that
 the ingress must give back, or the bytes behind it would queue.
 
-I0 therefore adds a reserve for every beat that it accepts, equal to the worst case of extra egress beats that the
-beat can make. The digest positions and the splits are known from the common header and the beat's place in the PDU.
-Rule 2 of the record framing closes any open record ahead of a PDU that does not fit, so a split always falls in a
-record that the PDU itself opened, at a multiple of 16,384 egress bytes from the PDU's first byte. A split's trailer
-is always one beat, because a full record carries no padding. What I0 cannot know is the open record's byte count.
-It therefore reserves one trailer for every PDU, because a stream with coalescing can only need the trailer before
-the PDU and any other stream only the trailer after it. The trailer is sized from the granule (one beat at granule 1
-or 16, two at granule 32). While a granule write is between I0 and B3, the reserve counts two.
+Pacing is an exact model of that queue. A plain reserve of the worst case per beat, refunded by B3, with
+``in_ready`` falling above four unpaid beats, gave about 814 egress beats per 1,000 cycles in ``test=workload``,
+because a beat's worst case is far above its usual cost. Instead B3 keeps the exact count of egress beats owed beyond
+one per cycle, with the aligner's carry counted as one beat. I0 carries that count forward through the estimates of
+the items in C1, C2 and B3. It bounds the beats not yet issued with a three-beat lookahead of the PDU in progress
+and with the common headers of the beats waiting in I0. ``in_ready`` rises only when the beats owed and the lead of
+the next beat's own bytes leave every byte within the 14-cycle bound (see Budgets).
 
-B3 knows the exact count and refunds the excess. Every cycle in which no beat is accepted pays one beat of the
-reserve. ``in_ready`` is registered, and it falls while the unpaid reserve would exceed four beats. Because one more
-beat can be taken after the decision, the threshold leaves room for that beat's own extra beats. With ``out_ready``
-high the queue ahead of any byte is then at most four beats, and every byte leaves within 14 cycles (see Budgets).
+Two 1,024-bit tables in I0 feed the estimates. One holds each stream's coalescing setting and is written as stream
+writes are issued. The other holds a bit per stream that is set while its open record is near the limit, so that
+rule 2 may close it, and is written from B3. Together they cost 2,048 flip-flops.
 
-``in_ready`` also falls when the staging FIFO or the descriptor queue has less free space than the beats in flight
+Whether the beat taken in a cycle adds an egress beat is known only after it is taken, but ``in_ready`` must come
+from a register. It is therefore a choice between two registers, selected by a registered bit. One register assumes
+that the beat taken in this cycle adds no egress beat and the other does not, and in the next cycle the select bit
+says whether the guess held. ``in_ready`` stays glitch-free and falls with the synchronized reset.
+
+After backpressure every cycle in which the egress held a beat is added to the owed count. The ingress then waits
+until the backlog drains, and every byte meets the 14-cycle bound again.
+
+At granule 32 a trailer can take two beats. While the next first beat is unknown, I0 must assume that it carries a
+rule-2 trailer and a carry, a lead of four beats, so back-to-back one-beat PDUs of coalescing streams at granule 32
+cannot run at full rate. The 990 beats per 1,000 cycles that the interface specification promises hold for the
+mixed workload, which gives 991 in ``test=workload``.
+
+``in_ready`` also falls when the staging FIFO or the descriptor queue has less free space than the items in flight
 can use. Extra beats leave the aligner through its output queue at up to two FIFO writes a cycle.
 
 Engine slots
 ~~~~~~~~~~~~
 
 An idle flush and a configuration packet each take one slot in the context pipeline. B3 holds the running state of
-the PDU in progress in registers, so a slot may enter only between PDUs. A queued flush drops ``in_ready`` after the
-next ``in_last`` and takes the cycle that follows. A configuration packet always arrives between PDUs, because it is
-a one-beat packet on its own stream, so it enters in the cycle in which it is taken and B3 applies it as that
-stream's context write in its own cycle. This keeps a stream write in order with the PDUs on either side of it.
+the PDU in progress in registers, so a slot may enter only between PDUs. A queued flush holds ``in_ready`` low
+ahead of the next PDU's first beat, and the flush slot is inserted only when I0 holds no beat, so that a slot never
+goes ahead of a beat already taken. A configuration packet is its own slot. It is a one-beat packet on its own
+stream, so it always arrives between PDUs, and B3 applies a stream write as that stream's context write in its own
+cycle. This keeps a stream write in order with the PDUs on either side of it.
 
 Note that a slot is started only when the staging FIFO and the descriptor queue have room for its worst case (one
 trailer of two beats and one descriptor) beyond everything already in flight. Without that check, 300 coalescing
 streams whose ages expire on one tick would push their trailers and descriptors into a full FIFO and a full
-descriptor queue while ``out_ready`` or the credits are low. A slot is paced like a beat, and its trailer counts in
-the reserve.
+descriptor queue while ``out_ready`` or the credits are low. A slot is paced like a beat, and its trailer counts among
+the owed beats.
 
 Context pipeline and forwarding window
 --------------------------------------
 
 A stream's context is 128 bits: the open record's flag and byte count, the record sequence number, the coalescing
-setting and the error state. The layout is given in doc/interface.rst, Stream context. Contexts are spread over
-four single-port banks by ``sid[1:0]``, at address ``sid[9:2]``. The context is read at each PDU's first beat and at
-each slot, and it is written back from B3, so a read and a write can fall in one cycle.
+setting and the error state. The layout is given in the interface specification, Stream context. Contexts are spread
+over four single-port banks by ``sid[1:0]``, at address ``sid[9:2]``. The context is read at each PDU's first beat
+and at each slot, and it is written back from B3, so a read and a write can fall in one cycle.
 
 A request that C1 accepts in cycle *t* is in B3 in cycle *t* + 2, and it sees every write of its stream up to and
-including cycle *t* + 1. The forwarding order is the B3 result of the previous cycle, then the B3 output register,
-then the window, then the bank.
+including cycle *t* + 1. B3 computes the new context, and the B3 output register writes it back in the following
+cycle. The forwarding sources are taken when C2 passes a request to B3: the context that B3 computes in that cycle,
+else the B3 output register, else the copy that C1 found, else the bank data. The in-flight result that lets C1
+skip its bank read is the B3 output register only. A request whose stream is still in C2 or B3 reads its bank, and
+the selection above replaces that data. When C1 skips the read, it captures the window entry or the output
+register's copy in that cycle, so the entry may drain in the same cycle.
 
 A written context goes straight to its bank when that bank is not being read in that cycle. Only a write that meets
-a read of its own bank enters the forwarding window, which has ``FWD_DEPTH`` entries (8 by default, 4 to 16) and
-holds at most one entry per stream. Every bank that is not read drains one entry a cycle, and a read is skipped when
-the window or an in-flight result already holds the stream.
+a read of its own bank enters the forwarding window, which has ``FWD_DEPTH`` entries (4 by default, within the range 4 to 16) and
+holds at most one entry per stream. A write of a stream that already has an entry updates it in place. Every bank
+that is neither read nor written drains one entry a cycle. Per-bank drains cost about 2,000 cells more than a single
+drain a cycle at depth 8 (an estimate from a mapping of the context pipeline alone), and we keep them.
 
-A direct write must invalidate any window entry of the same stream in that cycle, and it wins over a drain to the
-same bank. For example, streams 0 and 4 share bank 0. If a write of stream 0 meets a read of stream 4, it waits in
-the window. When the next write of stream 0 goes straight to the bank, the window entry is older than the bank, and
-a later drain would put the stale copy back.
+A direct write invalidates any window entry of the same stream in that cycle, and it wins over a drain to the same
+bank, which waits for a later cycle. For example, streams 0 and 4 share bank 0. If a write of stream 0 meets a read
+of stream 4, it waits in the window. When the next write of stream 0 goes straight to the bank, the window entry is
+older than the bank, and a later drain would put the stale copy back.
 
-When the window is full and a write meets a read of its bank, the read yields. I0 and C1 hold for that cycle, the
-I0 skid buffer catches the beat at the port, and no ``in_ready`` reserve is kept for the window. The depth therefore
-matters only for runs of collisions in one bank, and throughput does not change with it for traffic spread over the
-banks. A long run of reads that all target one bank can halve throughput at any depth.
+When the window is full and a write meets a read of its bank, the read yields, even when the write could have
+updated an entry in place. I0 and C1 hold for that cycle, and the I0 skid buffer catches the beat at the port. C1 can
+hold for up to three cycles in a row. No ``in_ready`` margin is kept for the window, so the depth matters only for
+runs of collisions in one bank. ``make depth-study`` gives these egress beats per 1,000 cycles:
+
+=========================================  ===============  ================
+Traffic                                    ``FWD_DEPTH`` 4  ``FWD_DEPTH`` 16
+=========================================  ===============  ================
+workload (as ``test=workload``)            991              991
+one-beat PDUs round robin over 16 streams  1,000            1,000
+one-beat PDUs, every stream in bank 0      654              998
+=========================================  ===============  ================
 
 After a core reset a sweep writes zero to all 1,024 contexts, four banks at a time over 256 cycles, and
 ``in_ready`` stays low until it ends.
@@ -146,10 +187,13 @@ NVMe/TCP (reflected polynomial 0x82F63B78, initial value and final XOR 0xFFFFFFF
 range in K4 and gives the result in a register read in K7, one beat a cycle, and a new message may start in the
 cycle after a last beat.
 
-The initial value is folded into the first four message bytes, so leading masked lanes cost nothing. A message of
-one to four bytes folds over fewer bytes. A full beat advances the state by a fixed matrix in one cycle. A last beat
-is corrected for its trailing masked lanes by a multiply by x^(-8n) over two stages. The engines keep no per-stream
-state, because the beats of a PDU are consecutive. Which bytes each digest covers is given in doc/interface.rst,
+The initial value enters as a constant chosen by the first message lane, so leading masked lanes cost nothing.
+This is equivalent to folding the value into the first four message bytes, and it also serves messages of 1 to 4
+bytes and messages that start in lanes 29 to 31. A full beat advances the state by a fixed matrix in one cycle. A
+last beat is corrected for its trailing masked lanes by a multiply by x^(-8n), done as a shift of 0 to 3 lanes in
+K4 and a matrix in K6. An engine restarts on a first beat even when the previous message had no last beat, because
+a framing error can cut a PDU short. The engines keep no per-stream state, because the beats of a PDU are
+consecutive. Which bytes each digest covers is given in the interface specification,
 Ingress.
 
 Aligner
@@ -160,13 +204,15 @@ digest and writes the digest into it in A7, once the CRC engine has produced it.
 just before it, because B3 counts in egress bytes. The aligner then splits the digest itself. After a split it
 rotates the PDU's bytes so that the new record starts at lane 0, and it emits each trailer as its own beats. When
 the next beat of a PDU does not follow in the next cycle, it sends the bytes that it holds as a partial beat rather
-than keep them waiting. The beat structure that results is given in doc/interface.rst, Egress beats, and the
-padding rule in doc/interface.rst, Records.
+than keep them waiting. The beat structure that results is given in the interface specification, Egress beats, and the
+padding rule in the interface specification, Records.
 
-Its output queue holds four beats and writes up to two a cycle into the staging FIFO. The worst bursts are a rule-2
-close at granule 32 with a full first beat behind it, a split in a PDU's last beat with coalescing off, and two short
-PDUs in consecutive cycles whose records are nearly full. The queue depth and the pacing threshold are set together
-so that none of them overflows the queue or breaks the 14-cycle bound.
+Its output queue holds 8 entries. A trailer beat is kept as flags only, and data beats go to a separate store of
+4 beats. The queue hands the staging FIFO two entries a cycle. When the FIFO is empty, one goes straight to the
+egress head and the other is written. The worst bursts are a rule-2 close at granule 32 with a full first beat
+behind it, a split in a PDU's last beat with coalescing off, and two short PDUs in consecutive cycles whose records
+are nearly full. In the twelve testbench runs, assertions saw at most 4 of the 8 entries and 2 of the 4 data beats
+in use.
 
 Staging FIFO
 ------------
@@ -183,15 +229,16 @@ kept in flip-flops in a strip beside the bank block, not in its channel.
 Descriptor queue
 ----------------
 
-The descriptor queue holds 256 entries in one 256x64 macro. B3 can write two descriptors in one cycle (a split in
-a PDU's last beat and the close after it, for example), and the first is queued first. A one-entry write buffer, with
-a small flip-flop queue for the second write of a cycle, and a two-entry read prefetch let writes and reads share
-the single port. An empty queue is bypassed.
+The descriptor queue holds 256 entries in one 256x64 macro. An item closes at most one record, because a split
+beat enters as two items and rule 2 needs an open record, which only a coalescing stream keeps, while a coalescing
+stream does not close after a PDU. The queue therefore takes one write a cycle. B3 adds the record length one cycle
+after its decision, so descriptors leave one cycle later. A four-entry write buffer and a two-entry read prefetch
+let writes and reads share the single port, and an empty queue is bypassed.
 
 A descriptor leaves only while a credit is held. The credit counter runs on the free-running clock so that credits
-returned while the block is idle are counted, and it saturates at 1,023. The descriptor layout and the first edge
-at which a credit counts are given in doc/interface.rst, Descriptors and Resets. The queue reports a registered
-free count that may under-count by a few entries, which is safe for ``in_ready`` and for slot admission.
+returned while the block is idle are counted, and it saturates at 1,023. The descriptor layout and the first edge at
+which a credit counts are given in the interface specification, Descriptors and Resets. The queue reports a
+registered free count that may under-count by a few entries, which is safe for ``in_ready`` and for slot admission.
 
 Control unit
 ------------
@@ -201,7 +248,7 @@ counters. A configuration packet reaches B3 as a slot. A global write takes effe
 write is applied by B3 as that stream's context write, which first closes any open record with the flush flag. A
 counter read is turned into a counter descriptor by B3, which reads the counter in the same cycle, so events of
 earlier beats are counted and those of its own beat are not. Every counter can advance by up to two in one cycle.
-The packet format, registers and counters are given in doc/interface.rst, Configuration.
+The packet format, registers and counters are given in the interface specification, Configuration.
 
 Idle flush
 ----------
@@ -216,6 +263,9 @@ and records whether its record is still open. An age that reaches the flush limi
 marks a stream as queued so that it is queued once. When the flush queue is full, the stream stays at its limit and
 a later sweep queues it. A flush takes one slot in the context pipeline, closes the record and emits its trailer and
 descriptor. A limit of 0 turns the idle flush off, and 7 acts as 6.
+
+The idle flush ignores ticks while the context sweep runs after a core reset, so that a reference domain still in
+reset cannot feed an unknown tick into the core. The age array is zero then anyway.
 
 Memories
 --------
@@ -270,8 +320,8 @@ Every register resets synchronously, because no ASAP7 scan flip-flop has an asyn
 registered signal that resets the logic, no handshake completes with logic that is already in reset, and none
 changes within a clock cycle. The root gate's enable holds the gate open while the core reset is asserted, so the
 gated registers see it. The delay through each synchronizer, and for the core the root gate's enable register, is
-part of the reset's minimum length. The lengths and the sequence after release are given in doc/interface.rst,
-Resets. ``test_mode`` bypasses both synchronizers so that the tester controls reset.
+part of the reset's minimum length. The lengths and the sequence after release are given in the interface
+specification, Resets. ``test_mode`` bypasses both synchronizers so that the tester controls reset.
 
 Scan
 ~~~~
@@ -301,12 +351,12 @@ Floorplan
 ---------
 
 The core is a 1.6:1 rectangle at 50% starting utilization, with the long side running west to east along the data
-flow. The estimate is about 264 x 165 um (see Budgets).
-
-.. note::
-
-   The core outline is set by the first synthesis and entered here from that run. It is fixed at RTL freeze, and
-   no outline is given before then.
+flow. The first synthesis gave 145,169 cells and 21,721 flip-flops (runs/synth-01.rst), with 20,279 um2 of cells
+once the flip-flops are counted as scan flip-flops, against the plan's 9,200 um2 (runs/place-01.rst). With
+12,545 um2 of macros this sets the core at 323.946 x 202.5 um and the die at 328.266 x 206.82 um
+(runs/place-01.rst). Budgets explains why the plan's estimate was low. Later RTL brought the count down to 121,148
+cells at ``FWD_DEPTH`` 4 (runs/synth-02.rst), which fills the same core to 47% at the floorplan. The outline is
+fixed at RTL freeze.
 
 The ingress pins and port register stand on the west edge, the egress register and pins on the east edge, and the
 descriptor pins, ``ref_clk`` and ``ref_rst_n`` on the north edge. The core clock, the core reset and the scan and
@@ -339,8 +389,13 @@ views use those copies. Signals route on M2 to M7, and M7 is the top signal laye
 
 The grid is M1 rails under the cell rows with horizontal M6 straps and vertical M7 straps, which also carry signals.
 Supply enters on the M7 straps from the chip grid, and the IR analysis feeds each net at points on those straps on a
-50 um grid. The rails are on M1 alone, so the strap pitch is set by the drop, and the via stacks from M1 to M7 are
-counted against the routing tracks that they block.
+50 um grid. The rails are on M1 alone, and the via stacks from M1 to M7 are counted against the routing tracks that
+they block.
+
+The M6 straps are of minimum width and lie in the gaps between the M1 rails. M6 runs parallel to the rails, so a
+wider strap lies over rails along its whole length and blocks their via stacks to M7, which leaves those rails
+unconnected (runs/pdn-01.rst). The thin straps take no V5 cut, so the SRAMs get their own 0.288 um M6 straps over
+each macro, joined to the M7 straps. Static IR drop will set the M6 and M7 pitches.
 
 Budgets
 -------
@@ -354,11 +409,13 @@ The period is 1,000 ps, and every figure below subtracts the 30 ps setup uncerta
 Item                     Arithmetic                                        Consequence
 =======================  ================================================  =========================================
 ingress inputs           1,000 - 400 input delay - 30 = 570 ps             the first register takes ``in_*`` at the
-                                                                           west edge, and ``in_ready`` comes from a
-                                                                           register
+                                                                           west edge, and ``in_ready`` comes from
+                                                                           two registers and a registered select
 egress outputs           1,000 - 450 output delay - 30 = 520 ps            ``out_*`` come straight from the egress
                                                                            register, which leaves only its clock to
                                                                            output and the wire
+``out_ready``            1,000 - 450 input delay - 30 = 520 ps             ``out_ready`` steers only the egress
+                                                                           output multiplexers
 descriptor port          1,000 - 550 - 30 = 420 ps, each way               ``desc_valid``, ``desc_data`` and
                                                                            ``desc_credit`` are registered at the
                                                                            north edge
@@ -378,9 +435,9 @@ macro (address, write data, chip enable and write enable). At five delay buffers
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The path from the port register to the egress transfer is 10 cycles. Pacing holds the queue ahead of any byte to at
-most four beats while ``out_ready`` is high, so 10 + 4 = 14 cycles meets the specification's 14 with no margin. This
-is why the ``in_ready`` threshold must count the extra beats of the one beat that can still be taken after it falls.
+The path from the port register to the egress transfer is 10 cycles. Pacing takes a beat only when the egress
+beats owed ahead of its bytes, with their lead, are at most four while ``out_ready`` is high, so 10 + 4 = 14 cycles
+meets the specification's 14 with no margin.
 
 The line brings 200 Gb/s, or 200 / 256 = 0.78 G beats per second. At 1.0 GHz the egress can send 1.0 / 0.78 = 1.28
 beats for every beat that the line delivers, which leaves about 28% more beats than the line needs for digests,
@@ -395,8 +452,8 @@ descriptor registers are behind the root gate, so the tree is balanced across th
 register pins must stay within 60 ps at the typical corner, and we build the tree to meet 60 ps at SS, which covers
 typical with margin.
 
-SLVT cells may be at most 35% of cells, which is about 17,500 of the 50,000 estimated instances. LVT is used first
-for flip-flops and clock buffers.
+SLVT cells may be at most 35% of cells. LVT is used first for flip-flops and clock buffers, and the placement of
+runs/place-02.rst has 210 SLVT cells of 152,388, all from electrical repair.
 
 Static IR drop must stay within 3% per rail, which is 0.03 x 0.7 V = 21 mV on VDD and 21 mV on VSS, measured from
 the M7 feed points. The nine macros alone draw an estimated 9 x 3 mW = 27 mW at full load, about 39 mA at 0.7 V.
@@ -404,39 +461,62 @@ the M7 feed points. The nine macros alone draw an estimated 9 x 3 mW = 27 mW at 
 Flip-flops and area
 ~~~~~~~~~~~~~~~~~~~
 
+The plan estimated about 16,000 flip-flops from the large arrays below, and cells at 16,000 scan flip-flops x
+0.36 um2 plus 34,000 other cells x 0.10 um2, about 9,200 um2. That gave a core of about 264 x 165 um.
+
 =====================  ================================================  ============
 Group                  Arithmetic                                        Flip-flops
 =====================  ================================================  ============
 age array              1,024 streams x (open bit + 3-bit age)            4,096
 FIFO sideband          256 entries x (6 + 10 + 1 + 1) bits               4,608
+ingress stream tables  2 x 1,024 bits                                    2,048
 forwarding window      ``FWD_DEPTH`` x (10 + 128 + 1), at depth 8        1,112
 holding registers      4 banks x 256 bits                                1,024
+egress skid            256 + 32 + 10 + 2 bits                            300
 counters               8 x 32 bits                                       256
-beat stages and rest   pipeline, context and CRC registers and control   the balance
-total                                                                    about 16,000
 =====================  ================================================  ============
 
-The window costs 556 flip-flops at depth 4 and 2,224 at depth 16. These are estimates, and the first synthesis
-count replaces them.
+The first synthesis gave 21,721 flip-flops and 145,169 cells (runs/synth-01.rst), and 20,279 um2 of cells with
+scan flip-flops (runs/place-01.rst). The estimate was low for two reasons. Every flip-flop array needs an enable
+multiplexer or a clock gate per entry and a read multiplexer across its entries, which the plan did not count. About
+24,000 cells are inverters and buffers, one inverter behind each DFFHQN (which has only QN) and the buffering of the
+mapping. Four units hold most of the cells (runs/place-01.rst, runs/place-02.rst gives a similar total):
 
-Cells are estimated at 16,000 scan flip-flops x 0.36 um2 = 5,760 um2 plus 34,000 other cells x 0.10 um2 = 3,400 um2,
-about 9,200 um2 in all. The macros take 4 x 16.72 x 84.0 + 4 x 33.25 x 46.8 + 16.72 x 42.0 = 12,545 um2. At 50%
-utilization the core is (9,200 + 12,545) / 0.5 = 43,490 um2. A 1.6:1 rectangle of that area is sqrt(43,490 x 1.6) =
-264 um wide and 264 / 1.6 = 165 um tall. The context row is 4 x 16.72 = 67 um wide before its channels and 84 um
-tall, about half the core's height, and the staging block needs about a third of its width.
+==================  ==========  ===========  ===========
+Unit                Cells       Flip-flops   Area (um2)
+==================  ==========  ===========  ===========
+``u_aligner``       34,803      3,717        4,096
+``u_stage_fifo``    32,388      6,265        10,182
+``u_ingress``       21,613      3,095        2,604
+``u_idle_flush``    20,440      4,153        2,998
+==================  ==========  ===========  ===========
+
+The forwarding window's depth is set by the count. Synthesis at depths 4, 8 and 16 gave 121,148, 122,767 and 127,290
+cells with the same workload throughput (runs/synth-02.rst), so the default is 4, the depth nearest the planned
+50,000 instances.
+
+The areas of ``u_stage_fifo`` include its four macros. The cell count is being reduced in these units. The macros
+take 4 x 16.72 x 84.0 + 4 x 33.25 x 46.8 + 16.72 x 42.0 = 12,545 um2. The context row is 4 x 16.72 = 67 um wide
+before its channels and 84 um tall, about two fifths of the core's height, and the staging block about a quarter of
+its width.
 
 Protocol models
 ---------------
 
-The Murphi models in model/murphi are described in doc/models.rst.
+Two Murphi models (``make model``) check the context pipeline cycle by cycle and the record framing of one stream as
+messages. The pipeline model fixed the forwarding rules of Context pipeline and forwarding window, and its three
+counterexamples, without the rule that a direct write invalidates and wins, are testbench cases. The framing model
+fixed how a framing error meets an open record or a split. Catamarca-RAE protocol models gives the sizes, the
+decisions and what the models leave out.
 
 Verification
 ------------
 
-This document and doc/interface.rst come before the RTL, with a SystemVerilog reference model. The self-checking
-testbench is written from doc/interface.rst, independently of the RTL, and it compares every egress beat and
-descriptor with the model. It checks the 14-cycle bound in every run while ``out_ready`` is high, and the
-sustained workload prints ``FIGURE egress_beats_per_kcycle`` and ``FIGURE max_latency_cycles`` and gives the
-activity for power. An idle run with the link up and no traffic gives the idle side of the power ratio. A
-simulation of the workload at ``FWD_DEPTH`` 4 and 16 shows the same throughput. The cases that cover each fault of
-the plan are listed in doc/design_review.rst.
+This document and the interface specification come before the RTL, with a SystemVerilog reference model. The
+self-checking testbench is written from the interface specification, independently of the RTL, and it compares every
+egress beat and descriptor with the model. It checks the 14-cycle bound in every run while ``out_ready`` is high.
+Its twelve runs (``test=workload``, ``idle``, ``long``, ``config``, ``reset``, ``flush``, ``backpressure``,
+``framing``, ``insertion`` and ``banks``, and ``reset`` and ``backpressure`` again with seeds 2 and 3) all pass on
+the RTL as built. The sustained workload prints ``FIGURE egress_beats_per_kcycle`` (991) and
+``FIGURE max_latency_cycles`` and gives the activity for power, and ``test=idle`` gives the idle side of the power
+ratio. The cases that cover each fault of the plan are listed in Catamarca-RAE design review.

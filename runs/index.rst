@@ -12,4 +12,8 @@ Memory inference stall          synth-01    synthesis   none       none       no
 M6 straps over the rails        pdn-01      power grid  none       none       none       none      none   none
 First placement, whole block    place-01    placement   -909       -3,735     38         0         none   33,593
 Flow end to end from make       place-02    placement   -1,243     -3,399     36         0         none   32,742
+Window depth 4, 8 and 16        synth-02    synthesis   none       none       none       none      none   28,377
+Depth 4, ingress rework         place-03    placement   -933       -3,337     34         0         none   30,754
 ==============================  ==========  ==========  =========  =========  =========  ========  =====  ===========
+
+Verification runs have their own record: verification_coverage.rst (coverage and mutants).
