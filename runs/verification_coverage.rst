@@ -2,13 +2,13 @@ verification-coverage: coverage and mutants of the testbench
 =============================================================
 
 We ran sign-off's coverage and mutant checks on the twelve runs of the testbench and added tests where
-survivors showed gaps. Coverage was met from the start. The mutant check could not run on the RTL as it
-stands, and with one cast corrected it stays below its bar.
+survivors showed gaps. Coverage was met from the start. The mutant check now runs on the RTL as it stands and
+catches 24 of 30 mutants over all modules, below its bar of 26, and 19 of 20 in control logic, above its bar of 14.
 
-Mutants do not run on the RTL as it stands
-------------------------------------------
+The aligner's queue index
+-------------------------
 
-The mutant check simulates the RTL as Yosys reads it (``read_slang``). With no mutant on, every run with traffic
+At first the mutant check simulates the RTL as Yosys reads it (``read_slang``). With no mutant on, every run with traffic
 failed on that netlist:
 
 .. code-block:: text
@@ -25,8 +25,8 @@ way, while Verilator takes the bits as unsigned, which is why the testbench pass
 indices (the write, the store pop count and the head read) need an unsigned value, for example
 ``QUEUE_BITS'(unsigned'(...))``. The synthesized netlist is read the same way, so it carries the same fault.
 
-We left the RTL as it is and ran the mutant check on a copy of the RTL of that time with only this cast
-corrected. With it every run passes on the Yosys netlist. The figures below come from that copy.
+We ran the first rounds below on a copy of the RTL of that time with only this cast corrected. The RTL now
+casts the three indices to an unsigned value, and the later rounds run on the RTL itself.
 
 Coverage
 --------
@@ -38,7 +38,8 @@ Testbench as we found it          99.37 %     98.58 %     90 % of each
 With the tests added below        99.37 %     98.59 %     90 % of each
 ================================  ==========  ==========  ===========================
 
-Both come from ``signoff run --only coverage`` (the second on the copy described above). We added no exclusion,
+Both come from ``signoff run --only coverage`` (the second on the copy described above). We have not measured
+coverage again since the one-bank runs were added. We added no exclusion,
 since the bar is met. The points still uncovered are these.
 
 * The aligner's carry copy for a carry past the window (``32 * data_beats + index < WINDOW`` false). It needs two
@@ -55,16 +56,20 @@ since the bar is met. The points still uncovered are these.
 Mutants
 -------
 
-======================================  ============  ============  ==========
-Draw                                    All modules   Control       Bar
-======================================  ============  ============  ==========
-Seed 0, before the tests below          20 of 30      18 of 20      26 and 14
-Seed 0, with the tests below            22 of 30      18 of 20      26 and 14
-Seed 1, with the tests below            18 of 30      18 of 20      26 and 14
-======================================  ============  ============  ==========
+==========================================  ============  ============  ==========
+Draw                                        All modules   Control       Bar
+==========================================  ============  ============  ==========
+Seed 0, copy, before the first tests        20 of 30      18 of 20      26 and 14
+Seed 0, copy, with the first tests          22 of 30      18 of 20      26 and 14
+Seed 1, copy, with the first tests          18 of 30      18 of 20      26 and 14
+Seed 0, RTL, window depth 8                 23 of 30      19 of 20      26 and 14
+Seed 0, RTL, with the one-bank runs         24 of 30      19 of 20      26 and 14
+==========================================  ============  ============  ==========
 
-All rows come from ``signoff run --only mutants`` on the corrected copy. One mutant of seed 0 was proved
-equivalent and replaced.
+All rows come from ``signoff run --only mutants``. The first three ran on the corrected copy described above,
+the last two on the RTL with the window depth of its time (8, then 4). One mutant of seed 0 was proved equivalent
+and replaced each time. The two RTL rows draw the same mutants in a slightly different order. The window
+mutant is 26 in the first and 24 in the second, and the idle flush stall decision is 25 and then 26.
 
 Tests added
 ~~~~~~~~~~~
@@ -81,12 +86,19 @@ Tests added
 * One-beat PDUs of coalescing streams (``banks`` and ``reset``): these make one egress beat each, so the egress
   must carry at least 990 beats per 1,000 cycles. In ``reset`` this follows a core reset taken while four
   coalesced records were near their limit.
+* One-bank runs on every bank (``banks``): before the other bank cases and with idle flushes off, 600 one-beat
+  PDUs go round robin over 16 fresh coalescing streams of one bank, on banks 0, 1, 2 and 3 and then on bank 0
+  again. Each run must come within 25 egress beats per 1,000 cycles of the first. A forwarding-window entry that
+  never drains leaves a smaller window for every later run. On the RTL all five runs give 652.
 
 Each check was seen to fail. The HLEN cases and the flush timing failed with the mutants named above. The rate
 check failed with 500 beats per 1,000 cycles when we tried the ``reset`` case at granule 32 (see below). The
 ``banks`` bar takes the same figure and was not tried apart. The per-stream flush count reported two flushes
 for active streams in a trial at ``flush_age`` 2, where a round of traffic can outlast two ticks, which is why
-the test uses 4.
+the test uses 4. The one-bank runs failed with the window mutant of the last round (24), at 652, 652, 574,
+574 and 574 beats per 1,000 cycles, and with the same mutant on the netlist of window depth 8 (830, 848, 765, 765
+and 765, against 830, 848, 848, 848 and 848 without it). The first run of that netlist comes 18 below the others
+for a reason we have not traced, which is why the check allows a margin rather than asking for equal rates.
 
 Survivors of seed 0
 ~~~~~~~~~~~~~~~~~~~
@@ -94,39 +106,45 @@ Survivors of seed 0
 ================================================  ===================================================================
 Mutant                                            Why no test catches it
 ================================================  ===================================================================
-idle flush, ``age + 1 >= bound`` stuck at 1 in    Only the sweep's wait decision changes. A sweep waits one more cycle
-the stall decision (3)                            at a group, which moves a flush by at most 32 cycles, well inside the
-                                                  2 us that the specification allows.
-aligner, ``a6_coarse`` byte 55 bit 7 stuck at 1   Coarse byte 55 takes a beat byte only for a shift of 56 or more.
-(9)                                               The shift is 40 plus the carry, and the carry ahead of a beat is 0
-                                                  or 4 bytes (every beat but a PDU's last is full, records start on
-                                                  32-byte steps of a PDU and HDGST is the only earlier gap), so the
-                                                  byte is always zero and never reaches the egress.
 counter 0 bit 27 stuck at 0 (11)                  Needs 2^27 PDUs.
-sideband gate of FIFO entry 11 with its clock     The entry's sideband is captured half a cycle early. The FIFO reads
-inverted (12)                                     only entries written in earlier cycles and never fills, so no read
-                                                  sees the difference.
-ingress ``near_full_table`` without reset (19),   The ingress's pacing estimate of rule 2 and of trailers changes.
-coalescing table written for every stream (20)    B3 replaces the estimate with the exact count three cycles later,
-or never (21)                                     so ``in_ready`` moves by a cycle here and there without breaking
-                                                  the 14-cycle bound. An over-estimate would lower the rate of
-                                                  one-beat PDUs, but at granule 32 the design already takes them at
-                                                  one every two cycles, and at granules 1 and 16 the extra reserve
-                                                  stays inside the slack.
-context window, one entry never counted for its   That entry never drains and holds its stream until a direct write
-bank (25)                                         replaces it. Forwarding stays correct and only the window is one
-                                                  entry smaller, which no traffic we tried turns into a lost cycle.
+ingress ``near_full_table`` without reset (19)    Stale bits only add a rule-2 reserve to small PDUs of coalescing
+                                                  streams, an over-estimate. It stays inside the slack at granules 1
+                                                  and 16, and at granule 32 one-beat PDUs already go one every two
+                                                  cycles.
+coalescing table written for every stream (20)    Plain streams look coalescing after a coalescing write to another
+                                                  stream. In our trials 200 plain one-beat PDUs went in one cycle
+                                                  sooner (396 cycles instead of 397) with the worst latency still 13
+                                                  cycles, since B3 replaces the estimate three cycles later.
+coalescing table written one cycle late, or       As we read the RTL, the write lands in a cycle when the stream
+never (21)                                        write stays in the port register without issuing, so it is lost
+                                                  under back-to-back writes. A coalescing stream then looks plain,
+                                                  an over-estimate that stayed inside the slack in every trial.
+idle flush, ``next_due >= 2`` with bit 0 stuck    Only the sweep's wait decision changes. We have not found a case
+at 1 (26)                                         where it moves a flush outside the 2 us that the specification
+                                                  allows, and we wrote no test for it.
+ingress idle-port check with the port register    The idle-port lookahead counts a stale beat when none waits and
+presence inverted (30)                            misses a waiting beat when the port is idle. Neither changed a rate,
+                                                  a transfer edge or the worst latency in our trials.
+``hx_plen > RECORD_LIMIT`` stuck at 1 (92,        Not yet analysed.
+control)
 ================================================  ===================================================================
 
-The control survivors (91 and 109) are pacing estimates of the same kind as 19 to 21.
+Our trials for 19, 20, 21 and 30 were one-beat PDUs with and without digests and two-beat PDUs, on plain and
+coalescing streams at granules 1, 16 and 32, after stream writes of either setting to other streams, and
+stream writes back to back with PDUs. We also compared the ingress transfer edges of 200 one-beat PDUs on plain
+streams that were never coalescing with those on streams set plain by back-to-back writes after being
+coalescing, with a coalescing write to another stream last. They matched with 20 and 21 on, so we did not keep
+that check. These mutants change the ingress's estimate of the egress beats it owes, and B3 replaces the
+estimate with the exact count three cycles later. A port-level check would need a case where the estimate
+alone decides a transfer edge, which we have not found.
 
-Seed 1 leaves twelve survivors in all modules. Four are of the kinds above: pacing estimates (3, 22 and 25) and
-a window drain (5). Busy flags held high (9, and 106 in control logic) only keep the root clock gate open. We
-have not analysed the rest: the tick synchronizer's output inverted (13), two conditions of the staging FIFO's
-bank write and empty test (19, 21), the zero fill of the coarse shift (20), an open bit of the age array stuck
-high (23), the HDGST position in the A4 gap (27), a bit of the ingress split position of a tail (28) and the
-descriptor queue's second write slot (94, in control logic, unreachable as described under Coverage). Some of
-them may be real gaps in the testbench.
+On the corrected copy, seed 1 left twelve survivors in all modules. We have not drawn it again on the RTL. Four
+were of the kinds above, pacing estimates (3, 22 and 25) and a window drain (5). Busy flags held high (9, and 106
+in control logic) only keep the root clock gate open. We have not analysed the rest, which are the tick
+synchronizer's output inverted (13), two conditions of the staging FIFO's bank write and empty test (19, 21), the
+zero fill of the coarse shift (20), an open bit of the age array stuck high (23), the HDGST position in the A4
+gap (27), a bit of the ingress split position of a tail (28) and the descriptor queue's second write slot (94, in
+control logic, unreachable as described under Coverage). Some of them may be real gaps in the testbench.
 
 Other findings
 --------------
@@ -140,5 +158,4 @@ throughput for streams of small coalesced PDUs.
 What stays open
 ---------------
 
-The mutant check fails on both draws and stands on the pending list. It cannot run at all until the aligner's
-queue index is made unsigned.
+The mutant check stays below its bar of 26 over all modules and stands on the pending list with its survivors.

@@ -822,6 +822,48 @@
       $display("bench: window case, %s: in_ready moved the transfers off the planned edges", name);
   endtask
 
+  // One-beat PDUs round robin over 16 fresh coalescing streams of one bank, on each bank in turn and then on
+  // bank 0 again. Flushes are off so that nothing else takes a cycle. Every run must come within 25 beats per
+  // 1,000 cycles of the first, which a window entry left behind by an earlier run would lower.
+  task automatic one_bank_rates();
+    longint rates[$];
+    set_flush_age(0);
+    for (int run = 0; run < 5; run++) begin
+      int bank;
+      int streams[$];
+      longint window_start;
+      longint window_end;
+      bank = run % 4;
+      streams = {};
+      for (int index = 0; index < 16; index++)
+        streams.push_back(bank + 4 * (16 * run + 80 + index));
+      foreach (streams[index])
+        stream_write(streams[index], 1);
+      wait_sent();
+      cycles(20);
+      for (int index = 0; index < 600; index++)
+        void'(push_shaped(streams[index % 16], 8'h05, 0, 0, 24, 0, 0));
+      cycles(50);
+      window_start = edge_count;
+      while (ingress_queue.size() > 0)
+        @(posedge core_clk);
+      window_end = edge_count;
+      rates.push_back(longint'(history.transfers_between(window_start + 1, window_end)) * 1000 /
+                      (window_end - window_start));
+      drain();
+      foreach (streams[index])
+        stream_write(streams[index], 0);
+      wait_sent();
+    end
+    set_flush_age(2);
+    $display("bench: one-bank runs on banks 0, 1, 2, 3 and 0 gave %0d, %0d, %0d, %0d and %0d egress beats per 1,000 cycles",
+             rates[0], rates[1], rates[2], rates[3], rates[4]);
+    foreach (rates[index])
+      if (rates[index] < rates[0] - 25 || rates[index] > rates[0] + 25)
+        error($sformatf("one-bank run %0d on bank %0d gave %0d egress beats per 1,000 cycles, the first %0d",
+                        index, index % 4, rates[index], rates[0]));
+  endtask
+
   task automatic test_banks();
     longint round_robin;
     longint one_bank;
@@ -834,6 +876,7 @@
       stream_write(sid, 1);
     stream_write(64, 0);
     wait_sent();
+    one_bank_rates();
 
     // Review case 7: one-beat PDUs round robin over 16 streams on all four banks, then all on bank 0
     banks_traffic(0, 4000, round_robin);
