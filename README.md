@@ -20,7 +20,7 @@ are typical only, so every timing figure through them is an estimate.
 |---|---|---|---|
 | Sustained egress, `test=workload` | at least 990 beats per 1,000 cycles | 991 | `make bench`, 8230a35 |
 | Ingress to egress without backpressure | at most 14 cycles | 12 (worst byte of the workload) | `make bench`, 8230a35 |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 (issue target: placed WNS no worse than -50 ps) | placed WNS -933 ps, TNS -3,337 ns, ideal clocks | runs/place-03.rst, 8230a35 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 (placement target: WNS no worse than -50 ps) | placed WNS -933 ps, TNS -3,337 ns, ideal clocks | runs/place-03.rst, 8230a35 |
 | Hold at SS | slack at least 0 | placed +34 ps, ideal clocks; FF corner not run | runs/place-03.rst, 8230a35 |
 | Instances | about 50,000 (sign-off size check: 150,000) | 121,148 synthesized cells, 20,758 flip-flops; sign-off size passes (logic_cells 110,040) | runs/synth-02.rst, 8230a35 |
 | Floorplan | 1.6:1 at 50% starting utilization | 323.946 x 202.5 um core, 50.4% at the first synthesis, 46.4% now | runs/place-01.rst, runs/place-03.rst |
@@ -29,7 +29,7 @@ are typical only, so every timing figure through them is an estimate.
 | Idle-to-full standard-cell power | at most 15% | 13.5%, an estimate without parasitics or clock tree on an earlier placed netlist | `make check-idle-power-estimate`, b690cf8 |
 | Static IR drop | 3% per rail | not run | none |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.4% of branches, no exclusions | `signoff --only coverage`, 8230a35 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 24 of 30 (bar not met), 19 of 20 in control logic | `signoff --only mutants`, RTL of 8230a35 with the bench of this commit; tb/pending |
+| Mutants | 26 of 30, 14 of 20 in control logic | 24 of 30 (bar not met), 19 of 20 in control logic | `signoff --only mutants`, RTL of 8230a35, bench of ef5df3f; tb/pending |
 | Four-state reset | no unknown control output | pass on the RTL, three runs | `make check-four-state`, c6f2b8f |
 | Sign-off | SIGNOFF PASS | not run in full; lock, design, bench pass; `--early` passes on the placed database | `make ci` |
 
