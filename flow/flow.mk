@@ -151,7 +151,7 @@ $(PLACED_ODB): $(FLOW_DIR)/stamps/place.sum
 stitch: $(FLOW_DIR)/4_stitch.odb
 
 $(FLOW_DIR)/stamps/stitch.sum: FORCE $(PLACED_ODB)
-	$(call content_stamp,$(PLACED_ODB) flow/scan_stitch.tcl,)
+	$(call content_stamp,$(PLACED_ODB) $(FLOW_DIR)/reset_flops.txt flow/scan_stitch.tcl,)
 
 $(FLOW_DIR)/4_stitch.odb: $(FLOW_DIR)/stamps/stitch.sum
 	$(call run_stage,stitch,$(OPENROAD) flow/scan_stitch.tcl)

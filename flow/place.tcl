@@ -43,6 +43,15 @@ global_placement -timing_driven -timing_driven_net_reweight_overflow {50} -routa
   -density $::env(PLACE_DENSITY)
 write_db $flow_dir/4_place_gp.odb
 
+# Tie cells
+# Synthesis maps every constant to one shared tie cell of each kind, whose net then spans the die
+# (156 loads, 2.2 ns of slew, and repair_design leaves tie nets alone). Each load gets its own tie
+# cell beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design

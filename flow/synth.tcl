@@ -58,13 +58,41 @@ foreach module [tee -q -s result.string select -list-mod *] {
   }
 }
 flatten
-synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run :check
+# -nordff keeps registers out of ROM read ports: a register merged into a constant table's read port
+# came back from memory_map under a generated name (64 flip-flops of the two CRC units), which the
+# sign-off proof against the RTL cannot pair. The block has no inferred memories, so only ROMs see it.
+synth -top $top -noabc -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run :check
 opt -purge
 
 # Register names
 # Each flip-flop takes the name of the bit that it drives, so equivalence matches by name.
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
+
+# Flip-flops that the synchronized resets clear
+# Each unit's reset port is rst_n (ref_rst_n in the reference timer, fed by the reference synchronizer), so a
+# flip-flop whose synchronous reset input is that wire is cleared by the core or the reference reset. The scan stitcher ends each chain on one of them, so that scan_out is
+# known after reset in functional mode. Names are written flat, as in the netlist.
+tee -q -o $out/reset_flops.list select -list w:rst_n w:ref_rst_n %u %co1:+\[R\] t:\$_SDFF* %i
+set channel [open $out/reset_flops.list r]
+set listed [split [string trim [read $channel]] "\n"]
+close $channel
+set reset_flops {}
+foreach entry $listed {
+  if {![regexp {^[^/]*/(.+)$} $entry -> cell]} {
+    error "reset flip-flop list: cannot read '$entry'"
+  }
+  set path {}
+  regexp "\\\$${top}\\.(\[^/\]+)/" $entry -> path
+  lappend reset_flops [expr {$path eq "" ? $cell : "$path.$cell"}]
+}
+if {[llength $reset_flops] == 0} {
+  error "reset flip-flop list: no flip-flop has rst_n as its synchronous reset"
+}
+set channel [open $out/reset_flops.txt.tmp w]
+puts $channel [join $reset_flops "\n"]
+close $channel
+file delete $out/reset_flops.list
 
 # Flip-flops
 dfflibmap -liberty $flop_liberty {*}$dont_use_args
@@ -128,4 +156,5 @@ foreach section [stat_sections $out/reports/synth_stat.txt] {
 close $channel
 
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v.tmp
+file rename -force $out/reset_flops.txt.tmp $out/reset_flops.txt
 file rename -force $out/synth.v.tmp $out/synth.v

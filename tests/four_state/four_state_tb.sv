@@ -92,8 +92,21 @@ module four_state_tb;
   always @(posedge `ROOT_GATE_CLOCK)
     last_gated_edge = core_cycles;
 
+  // The reference chain's scan_out[7] comes from a reference-domain flip-flop, which only the reference reset
+  // clears, on edges of ref_clk. With both resets applied together, the core reset ends (4 ns) long before the
+  // reference reset (30 ns), so scan_out[7] counts from the end of the first reference reset on.
+  bit reference_reset_low = 1'b0;
+  bit reference_reset_done = 1'b0;
+  always @(ref_rst_n) begin
+    if (ref_rst_n === 1'b0)
+      reference_reset_low = 1'b1;
+    else if (ref_rst_n === 1'b1 && reference_reset_low)
+      reference_reset_done = 1'b1;
+  end
+
   // Control outputs, every cycle
-  wire [54:0] control = {in_ready, out_valid, out_sor, out_eor, desc_valid, out_sid, out_keep, scan_out};
+  wire [54:0] control = {in_ready, out_valid, out_sor, out_eor, desc_valid, out_sid, out_keep,
+                         reference_reset_done ? scan_out[7] : 1'b0, scan_out[6:0]};
 
   always @(negedge core_clk) begin
     if (checking && edge_number >= 1 && (^control) === 1'bx) begin
