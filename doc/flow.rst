@@ -9,14 +9,14 @@ The SRAMs have a typical view only, which both corners use under the SDC's 10% d
 ========  ==========================  ================================================================================
 Target    Database                    What it does
 ========  ==========================  ================================================================================
-synth     synth.v                     Yosys with ``read_slang``, LVT mapping, flip-flop names kept
+synth     synth.v                     Yosys with ``read_slang``, LVT mapping, flip-flop names kept, ``reset_flops.txt``
 floorplan 2_floorplan.odb             outline, SRAM columns, pins, taps, scan flip-flops, root clock gate at the pin
 pdn       3_pdn.odb                   M1 rails, M6 and M7 straps, SRAM grids
-place     4_place.odb                 port buffers, global placement, electrical repair, legalization
+place     4_place.odb                 port buffers, global placement, a tie cell per load, electrical repair
 stitch    4_stitch.odb                eight scan chains by location, ``scan_chains.txt``
 tree      5_0_tree.odb                clock tree, local gates copied to the leaves, SRAM clocks, branch balance
 cts       5_cts.odb                   constraints again with the tree, setup and hold repair at both corners
-grt       5_1_grt.odb                 global routing, repair on its parasitics
+grt       5_1_grt.odb                 global routing, branch balance again, repair on its parasitics
 route     5_2_route.odb               detailed routing on M2 to M7, fill, antenna check
 eco       5_3_eco.odb                 repair on the routed wires' extracted parasitics, changed nets routed again
 final     6_final.odb                 DEF, Verilog, extraction (``6_final.spef``) and final timing at both corners
@@ -26,13 +26,29 @@ gds       6_final.gds                 KLayout stream with the seven-metal layer 
 ``make signoff`` runs the chain to the GDS, then ``signoff run signoff/catamarca_rae.toml`` and the project's own
 checks on the same views.
 
+Synthesis
+---------
+
+Each flip-flop takes the name of the bit that it drives, so that sign-off pairs it with the RTL register. Synthesis
+runs with ``-nordff``: otherwise a register fed from a constant table merges into the table's read port and comes
+back from ``memory_map`` under a generated name, as 64 flip-flops of the two CRC units did (runs/logic-01.rst).
+The block has no inferred memory, so only such tables see the option. Synthesis also writes ``reset_flops.txt``,
+the flip-flops whose synchronous reset input is a unit's reset port (``rst_n``, or ``ref_rst_n`` in the reference
+timer), for the scan stitcher.
+
+Yosys ties every constant to one shared cell of each kind. Placement gives each load a tie cell of its own beside
+it (``repair_tie_fanout``), since the shared net spanned the die with 156 loads and 2.2 ns of slew, and electrical
+repair leaves tie nets alone.
+
 Scan stitching
 --------------
 
 Seven chains run in the core domain and one in the reference domain. Each core chain takes a stripe of flip-flops
 across the core, in the order of its ports on the south edge, and runs up the stripe's left half and back down its
 right half in bands of 5.4 um, so both ends lie near the ports. ``scan_in`` gets an input buffer at its pin and
-``scan_out`` keeps the output buffer that drove the RTL's tie. No chain ends on a synchronizer's first stage. The
+``scan_out`` keeps the output buffer that drove the RTL's tie. No chain ends on a synchronizer's first stage, and
+each ends on a flip-flop that a synchronized reset clears (``reset_flops.txt``), so that ``scan_out`` is known after
+reset in functional mode: the last such flip-flop in the chain's order moves to the end. The
 SDFH scan flip-flop has only QN, so every link inverts, which the flush simulation allows for.
 
 Clock tree
@@ -48,7 +64,9 @@ on the netlist after global routing (runs/logic-01.rst).
 
 The root gate stays alone at the root, beside the ``core_clk`` pin, and is sized to ICGx4. The tree builder balances
 the free-running registers only against the root gate's clock pin, so the flow adds buffers ahead of the free
-branch's trunk until the mean arrivals of the two branches at the slow corner agree.
+branch's trunk until the mean arrivals of the two branches at the slow corner agree. The tree stage measures them
+on placement estimates; the global-route stage measures them again on the global routes before repair and adds
+trunk buffers if the free branch still leads by more than half a buffer (``flow/clock_branches.tcl``).
 
 Each SRAM's clock pin loads 25 fF, so it gets a buffer of its own beside the leaf buffer nearest its pin, fed from the
 same net. The tree uses BUFx12 on M5 wires, whose resistance the flow sets in place of the kit's clock figure.

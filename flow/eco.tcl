@@ -15,6 +15,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 source [file join [file dirname [info script]] scan_budget.tcl]
+source [file join [file dirname [info script]] clock_branches.tcl]
+clock_branches::keep_tree $block
 
 # Pins of every net, with their places
 proc net_pins {} {

@@ -183,7 +183,7 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/stamps/cts.sum
 grt: $(FLOW_DIR)/5_1_grt.odb
 
 $(FLOW_DIR)/stamps/grt.sum: FORCE $(FLOW_DIR)/5_cts.odb
-	$(call content_stamp,$(FLOW_DIR)/5_cts.odb flow/grt.tcl $(LATE_SCRIPTS),$(PLACE_VT) $(GRT_ADJUSTMENT) \
+	$(call content_stamp,$(FLOW_DIR)/5_cts.odb flow/grt.tcl flow/clock_branches.tcl $(LATE_SCRIPTS),$(PLACE_VT) $(GRT_ADJUSTMENT) $(CTS_BUFFER) $(CTS_BALANCE_STEP_PS) \
 	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_SETUP) $(REPAIR_TNS_PERCENT) $(MAX_UTILIZATION) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/stamps/grt.sum
@@ -204,7 +204,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/stamps/route.sum
 eco: $(FLOW_DIR)/5_3_eco.odb
 
 $(FLOW_DIR)/stamps/eco.sum: FORCE $(FLOW_DIR)/5_2_route.odb
-	$(call content_stamp,$(FLOW_DIR)/5_2_route.odb flow/eco.tcl $(LATE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules,$(PLACE_VT) \
+	$(call content_stamp,$(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/clock_branches.tcl $(LATE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules,$(PLACE_VT) \
 	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_SETUP) $(REPAIR_TNS_PERCENT) $(MAX_UTILIZATION) $(DRT_END_ITERATION))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco.sum

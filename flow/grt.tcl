@@ -22,7 +22,26 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/grt_congestion.rpt -verbose
 
+# Free-running branch balanced again on the global routes
+# The tree stage balances the mean arrivals of the gated tree (clk) and the free-running branch
+# (core_clk_regs) on placement estimates. They are measured again here on the global routes, and trunk
+# buffers are added where the free branch still leads by more than half a buffer.
+source [file join [file dirname [info script]] clock_branches.tcl]
+estimate_parasitics -global_routing
+set block [ord::get_db_block]
+global_route -start_incremental
+set balance [clock_branches::balance $block grt $::env(CTS_BUFFER) $::env(CTS_BALANCE_STEP_PS)]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set means [clock_branches::means $block]
+utl::info FLW 63 "grt: free branch [format %.0f [expr {[lindex $balance 0] * 1e12}]] ps early, [lindex $balance 1] buffers; means now [dict map {branch value} $means {format %.0f [expr {$value * 1e12}]}] ps"
+
 # Repair on global-route parasitics
+# The tree's cells are kept out of repair: in run route-02, setup repair here swapped the free branch's
+# trunk (seven delay buffers and the branch root) to SLVT, which moved that branch's registers ahead of
+# the gated tree, away from the mean arrival that the port budgets count from.
+clock_branches::keep_tree $block
 estimate_parasitics -global_routing
 repair_design
 if {$::env(REPAIR_SETUP)} {
@@ -34,6 +53,9 @@ detailed_placement
 check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $flow_dir/reports/grt_congestion_repaired.rpt
+estimate_parasitics -global_routing
+set means [clock_branches::means $block]
+utl::info FLW 74 "grt: after repair, means [dict map {branch value} $means {format %.0f [expr {$value * 1e12}]}] ps"
 
 write_guides $flow_dir/route.guide
 write_db $flow_dir/5_1_grt.odb
