@@ -196,71 +196,16 @@ utl::info FLW 62 "$sram_buffers SRAMs buffered beside their leaves"
 # Free-running branch balanced to the gated tree
 # The tree builder balances the free-running registers against the root gate's clock pin only, not
 # against the tree below the gate. Buffers ahead of the free branch's trunk close the difference of
-# the mean arrivals at the slow corner.
-proc branch_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {[$net getName] in {clk core_clk_regs}} {
-      return [$net getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return {}
-    }
-    set master [[[$driver getInst] getMaster] getName]
-    if {[string match BUF* $master]} {
-      set net [[[$driver getInst] findITerm A] getNet]
-    } elseif {[string match ICG* $master]} {
-      set net [[[$driver getInst] findITerm CLK] getNet]
-    } else {
-      return {}
-    }
-  }
-  return {}
-}
-
-proc branch_means {} {
-  estimate_parasitics -placement
-  set sums {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
-    set inst [$::block findInst [string map {[ \\[ ] \\]} [sta::get_full_name [$pin instance]]]]
-    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set branch [branch_of $inst]
-    if {$branch eq {}} {
-      continue
-    }
-    dict lappend sums $branch [dict get $corners slow]
-  }
-  return [dict map {branch values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-}
-
+# the mean arrivals at the slow corner (flow/clock_branches.tcl).
+source [file join [file dirname [info script]] clock_branches.tcl]
 set_propagated_clock [all_clocks]
-set means [branch_means]
-if {![dict exists $means clk] || ![dict exists $means core_clk_regs]} {
-  utl::error FLW 69 "no free-running or gated registers found, branches: [dict keys $means]"
-}
-set trunk [[$block findNet core_clk_regs] getFirstOutput]
-set trunk_buffer [$trunk getInst]
-set gap [expr {[dict get $means clk] - [dict get $means core_clk_regs]}]
-set count [expr {max(0, int(round($gap / $::env(CTS_BALANCE_STEP_PS) / 1e-12)))}]
-set previous [[$trunk_buffer findITerm A] getNet]
-for {set index 1} {$index <= $count} {incr index} {
-  set balance [odb::dbInst_create $block $buffer_master clkbuf_balance_$index]
-  [$balance findITerm A] connect $previous
-  set previous [odb::dbNet_create $block clknet_balance_$index]
-  $previous setSigType CLOCK
-  [$balance findITerm Y] connect $previous
-  $balance setLocation {*}[$trunk_buffer getLocation]
-  $balance setPlacementStatus PLACED
-}
-[$trunk_buffer findITerm A] disconnect
-[$trunk_buffer findITerm A] connect $previous
+estimate_parasitics -placement
+set balance [clock_branches::balance $block tree $::env(CTS_BUFFER) $::env(CTS_BALANCE_STEP_PS)]
 detailed_placement
 check_placement -verbose
-set means [branch_means]
-utl::info FLW 60 "free branch: [format %.0f [expr {$gap * 1e12}]] ps early, $count buffers; means now [dict map {branch value} $means {format %.0f [expr {$value * 1e12}]}] ps"
+estimate_parasitics -placement
+set means [clock_branches::means $block]
+utl::info FLW 60 "free branch: [format %.0f [expr {[lindex $balance 0] * 1e12}]] ps early, [lindex $balance 1] buffers; means now [dict map {branch value} $means {format %.0f [expr {$value * 1e12}]}] ps"
 write_db $flow_dir/5_0_tree.odb
 
 # Tree figures on the clocks as first read
