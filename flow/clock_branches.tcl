@@ -90,4 +90,11 @@ namespace eval clock_branches {
     utl::info FLW 73 "clock tree: $kept cells kept out of repair"
     return $kept
   }
+
+  # The lead that balance measured, its buffers, and the branch means now, for the log
+  proc describe {block balance} {
+    lassign $balance gap count
+    set means [dict map {branch value} [means $block] {format %.0f [expr {$value * 1e12}]}]
+    return "free branch [format %.0f [expr {$gap * 1e12}]] ps early, $count buffers; means now $means ps"
+  }
 }

@@ -204,8 +204,7 @@ set balance [clock_branches::balance $block tree $::env(CTS_BUFFER) $::env(CTS_B
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-set means [clock_branches::means $block]
-utl::info FLW 60 "free branch: [format %.0f [expr {[lindex $balance 0] * 1e12}]] ps early, [lindex $balance 1] buffers; means now [dict map {branch value} $means {format %.0f [expr {$value * 1e12}]}] ps"
+utl::info FLW 60 "tree: [clock_branches::describe $block $balance]"
 write_db $flow_dir/5_0_tree.odb
 
 # Tree figures on the clocks as first read

@@ -34,8 +34,7 @@ set balance [clock_branches::balance $block grt $::env(CTS_BUFFER) $::env(CTS_BA
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-set means [clock_branches::means $block]
-utl::info FLW 63 "grt: free branch [format %.0f [expr {[lindex $balance 0] * 1e12}]] ps early, [lindex $balance 1] buffers; means now [dict map {branch value} $means {format %.0f [expr {$value * 1e12}]}] ps"
+utl::info FLW 63 "grt: [clock_branches::describe $block $balance]"
 
 # Repair on global-route parasitics
 # The tree's cells are kept out of repair: in run route-02, setup repair here swapped the free branch's
