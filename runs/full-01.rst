@@ -1,0 +1,77 @@
+full-01: first full pass from a clean checkout
+==============================================
+
+A clean clone of commit 8848b15 (frozen RTL of d358711; synthesis with ``-nordff`` and the reset list, a tie cell per
+load, chains ending on reset flip-flops) with an empty build folder. ``make grt THREADS=8`` built the stack copy and
+every stage to global routing in 48.5 minutes; ``make signoff THREADS=8 ECO=0 DRT_END_ITERATION=20
+SIGNOFF_ARGS=--record`` then went on from detailed routing in the same clone, without rebuilding any earlier stage.
+ECO=0 takes the routed database straight to the final views, since the ECO stage has never run. The cap of 20
+routing passes follows route-03, where the violations fell by about 5% a pass after the eighth.
+
+Stages to global routing
+------------------------
+
+==========  ===================================================================================================
+Stage       Figures (log lines of the run)
+==========  ===================================================================================================
+synth       118,493 cells, 20,840 flip-flops, 28,168.8 um2 (119,319 and 20,894 before ``-nordff``)
+floorplan   46.0% of the core (30,204 of 65,599 um2), core 323.946 x 202.5 um
+place       WNS -483.4 ps, TNS -751.5 ns, 47%; 169 TIELO cells where one shared cell drove 156 loads
+stitch      8 chains of 2,975 or 2,976 flip-flops and one of 10, each ending on a flip-flop that reset clears
+tree        6,407 gate copies for 1,308 gates; free branch 25 ps early, one buffer; means 477 and 474 ps
+cts         WNS -205.0 ps, TNS -1.67 ns, hold +8.4 ps; 14,506 hold buffers; 51%
+grt         WNS -226.3 ps, TNS -1.42 ns, hold +10.0 ps at both corners; 1,016 more hold buffers; no overflow,
+            25.9% of the routing resources; 144,067 cells, 51%
+==========  ===================================================================================================
+
+The worst setup paths are still the ingress's: ``in_data`` through the header decode to the ``in_ready``
+candidates, from the 400 ps port budget.
+
+Netlist checks on the global-route database
+-------------------------------------------
+
+While the router ran, sign-off's netlist checks and the own netlist checks ran on a copy of the global-route
+database as ``6_final.odb`` (``build/flow_g2``, ``-D flow=build/flow_g2``), with its Verilog written by
+``write_verilog``. Routing changes no cell when ECO=0, but fill and ``global_connect`` come after it.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 23 s
+   PASS  structure    6 of 6 items passed, 25 s
+   PASS  equiv        6 of 6 items passed, 40 s
+   PASS  crossings    4 of 4 items passed, 51 s
+   FAIL  rtl          7 of 8 items passed, 1280 s
+           fail pending/*: nothing fails under the pending row catamarca_rae:rtl: remove the row
+           note: not a full proof: 492 of 65137 compare points rest on 20000 random cycles (u_ctx_pipe.entry_data[100], ...)
+
+   VT MIX PASS: SLVT 2445 of 144068 cells, 1.70% against 35% (build/flow_g2/6_final.v)
+   FOUR STATE PASS: no control output unknown after reset on the netlist in any of the three runs
+
+The CRC state registers now pair with the RTL, so the rtl row left signoff/pending (commit b39ae1e). The
+four-state check passes on the netlist: every chain ends on a flip-flop that reset clears, and ``scan_out[7]``
+counts from the end of the first reference reset.
+
+Detailed routing
+----------------
+
+Violations after each pass, from the router's log (DRT-0199), eight threads:
+
+====  ===========  =========
+Pass  Violations   Elapsed
+====  ===========  =========
+0     128,587      16.7 min
+1     41,573       15.2 min
+2     38,220       14.8 min
+3     11,891       10.9 min
+4     8,427        7.7 min
+5     7,205        5.7 min
+6     6,484        4.8 min
+7     5,748        4.0 min
+8     5,278        4.9 min
+9     4,747        7.6 min
+10    4,402        13.4 min
+====  ===========  =========
+
+From the ninth pass on, each pass takes longer while its count falls by under 10%: the passes work on the
+staging FIFO's crowded area (runs/route-03.rst), and the cores sit partly idle (47 minutes of processor time
+in the tenth pass's 13.4).

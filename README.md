@@ -8,9 +8,10 @@ with nine SRAM macros.
 
 ![placement density after global routing, run route-02](runs/route-02-density.png)
 
-The block is **not signed off**. The RTL is frozen at commit d358711 and passes its testbench. The flow runs it
-through scan stitching, the clock tree, timing repair at both corners and global routing, with setup 281 ps short
-in the ingress (runs/route-02.rst). Detailed routing, the GDS and the full sign-off run are not done yet.
+The block is **not signed off**. The RTL is frozen at commit d358711 and passes its testbench. The first full pass
+from a clean checkout (run full-01, commit 8848b15) runs the flow through scan stitching, the clock tree, repair
+at both corners and global routing, with setup 226 ps short in the ingress, and is in detailed routing; its GDS
+and the full sign-off run are not done yet (runs/full-01.rst).
 
 ## Targets and measured results
 
@@ -21,20 +22,21 @@ are typical only, so every timing figure through them is an estimate.
 |---|---|---|---|
 | Sustained egress, `test=workload` | at least 990 beats per 1,000 cycles | 991 | `make bench`, d358711 |
 | Ingress to egress without backpressure | at most 14 cycles | 13 (worst byte of the workload) | `make bench`, d358711 |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | WNS -281 ps, TNS -4.5 ns, 122 endpoints, all in the ingress, at global route with the built tree | runs/route-02.rst, 2f277d1 |
-| Hold at SS and FF | slack at least 0 | +10 ps (the repair margin) at global route, both corners | runs/route-02.rst, 2f277d1 |
-| Instances | about 50,000 (sign-off size check: 150,000) | 119,319 synthesized cells, 20,894 flip-flops | runs/route-02.rst, d358711 |
-| Floorplan | 1.6:1 at 50% starting utilization | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); 50.4% at the first synthesis, 46.2% at the frozen RTL's floorplan, 52% after global routing | runs/place-01.rst, runs/route-02.rst |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | WNS -226 ps, TNS -1.4 ns at global route with the built tree; the worst paths in the ingress | runs/full-01.rst, 8848b15 |
+| Hold at SS and FF | slack at least 0 | +10 ps (the repair margin) at global route, both corners; 15,522 hold buffers | runs/full-01.rst, 8848b15 |
+| Instances | about 50,000 (sign-off size check: 150,000) | 118,493 synthesized cells, 20,840 flip-flops; 144,067 cells after global routing | runs/full-01.rst, 8848b15 |
+| Floorplan | 1.6:1 at 50% starting utilization | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); 50.4% at the first synthesis, 46.0% at the frozen RTL's floorplan, 51% after global routing | runs/place-01.rst, runs/full-01.rst |
 | Stack | M1 to M7, nothing above M7 | stack copy without M8, M9, V7, V8, V9 and Pad; routing on M2 to M7; no GDS yet | `make check-floorplan`, 2f277d1 |
+| Detailed routing | no violation, no open | 4,178 router violations after 12 of 20 passes, most in one crowded 60 um square; still running | runs/full-01.rst, runs/route-03.rst, 8848b15 |
 | Clock tree | 60 ps clock-pin slew at TT; port registers within 5% or 30 ps of the mean | built; 20,500 of 20,776 register clock pins within 100 ps at SS on the older netlist; not yet judged by sign-off | runs/cts-02.rst |
-| SLVT share | at most 35% of cells | 2.29% (3,304 of 144,085 cells) on the global-route netlist | `make check-vt`, runs/logic-01.rst, 2f277d1 |
+| SLVT share | at most 35% of cells | 1.70% (2,445 of 144,068 cells) on the global-route netlist | `make check-vt`, runs/full-01.rst, 8848b15 |
 | Idle-to-full standard-cell power | at most 15% | 13.5%, an estimate without parasitics or clock tree on an earlier placed netlist | `make check-idle-power-estimate`, b690cf8 |
 | Static IR drop | 3% per rail | not run; feed points on the M7 straps on a 50 um grid are configured | signoff/power_sources.toml |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.2% of branches, no exclusions | `signoff --only coverage`, 78f15d8 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff --only mutants`, 78f15d8 |
 | Scan flush | every chain shifts | pass, 8 chains, longest 2,984 flip-flops, on the global-route netlist | `make check-scan`, runs/logic-01.rst |
-| Four-state reset | no unknown control output | pass on the RTL, three runs; **fails** on the global-route netlist, `scan_out[6:4]` unknown after reset (chains end on data flip-flops without reset) | `make check-four-state`, d358711; runs/logic-01.rst |
-| Sign-off | SIGNOFF PASS | not run in full. lock, design, bench, coverage, mutants pass; `--early` passes on the placed database; size, structure, equiv, crossings and gatesim pass on the global-route netlist; rtl fails (48 CRC state registers lose their names in synthesis) | `make ci`, 86a8455; runs/logic-01.rst |
+| Four-state reset | no unknown control output | pass on the RTL and on the global-route netlist, three runs each | `make check-four-state`, 8848b15; runs/full-01.rst |
+| Sign-off | SIGNOFF PASS | not run in full. lock, design, bench, coverage, mutants pass; `--early` passes on the placed database; size, structure, equiv, crossings, rtl, placement and macros pass on the global-route database | `make ci`, 7b5a194; runs/full-01.rst, 8848b15 |
 
 ## Documents
 
@@ -82,30 +84,34 @@ It runs `signoff run signoff/catamarca_rae.toml --only lock,design,bench,coverag
 
 Closed: the specification and interface, the reference model and the twelve-run bench (all pass), the two Murphi
 models, the full RTL of every unit, coverage and mutants above their bars, constraints for both modes, and the flow
-through global routing: scan stitching in eight chains, a clock tree with the local gates copied to its leaves,
-and repair at both corners.
+through global routing: scan stitching in eight chains that end on reset flip-flops, a clock tree with the local
+gates copied to its leaves, and repair at both corners. Synthesis keeps every register's name, so sign-off's
+proof against the RTL pairs them all (runs/full-01.rst).
 
 **RTL freeze.** The RTL is frozen at commit d358711. Changes after it need a failing test, a review finding or a
 report line as their reason, and a new full pass.
 
 Open, with the figures above:
 
-- **Detailed routing.** Detailed routing of the frozen RTL began its second pass with 122,138 violations and had
-  79,276 left part way through its second when it was stopped. With fill after routing the first pass ended with
-  103,871 (runs/route-02.rst). Their rules and places are not read yet. No routed database, GDS, extraction or full `signoff run` exists yet, so timing on extracted
-  parasitics, clock checks, IR drop, power, DRC, LVS and the idle-power ratio with parasitics are not run.
-- **Scan ends.** Chains 4 to 6 end on staging data flip-flops without reset, so the own four-state check fails
-  on the final netlist's `scan_out[6:4]` (runs/logic-01.rst). The stitcher should end each chain on a flip-flop
-  that reset clears.
-- **Names.** The state registers of both CRC units reach the netlist without their names, so sign-off's rtl
-  check cannot pair 48 registers (runs/logic-01.rst). Synthesis must keep them.
-- **Timing.** 122 endpoints in the ingress miss by up to 281 ps at global route: the two `in_ready` candidate
-  registers from `in_data` through the header decode on the way into I0, and the first-beat length compares from
-  `in_keep`. Both start at the ingress port's 400 ps budget and need the decode to move behind the port
-  register.
-- **Size.** 119,319 cells against the plan's 50,000 (runs/synth-02.rst). `FWD_DEPTH` is 4, the nearest.
-- **Clock gates.** The tree copies each local gate to every leaf that clocks its flip-flops: 6,430 copies of 1,308
-  gates. Hold repair still takes 13,549 buffers, most of them at the SRAM inputs and on scan links.
+- **Full pass.** full-01 runs `make signoff` from a clean checkout of 8848b15 and was in its twelfth of twenty
+  routing passes when these figures were taken. Its GDS, extraction, the full `signoff run` with its record
+  (runs/signoff.csv) and the own checks on the final views are not done yet, so timing on extracted parasitics,
+  clock checks, IR drop, power, DRC, LVS and the idle-power ratio with parasitics are not judged yet.
+- **Detailed routing.** The router converges but slowly after its eighth pass (runs/route-03.rst): 96% of the
+  violations lie in one 60 um square where the staging FIFO's flip-flops, 2,661 gate copies and 1,673 hold
+  buffers fill 91% of the area. Regrouping the flip-flops by gate among the leaves halved the gate copies in a
+  trial of the tree stage, at the cost of more scan-link hold misses (runs/cts-04.rst); it is not in the flow.
+- **Timing.** Setup misses by 226 ps at global route. The worst paths start at the ingress port's 400 ps budget:
+  `in_data` through the header decode on the way into I0 to the two `in_ready` candidate registers, and the
+  first-beat length compares from `in_keep`. They need the decode to move behind the port register.
+- **Clock tree.** The free branch is balanced to the gated tree in its mean, and since commit 6cb9086 repair may no
+  longer resize or swap the tree's cells (it had swapped the free branch's trunk to SLVT in route-02). Whether
+  the registers at the ports lie within sign-off's bar is not judged yet.
+- **Size.** 118,493 cells against the plan's 50,000 (runs/synth-02.rst). `FWD_DEPTH` is 4, the nearest.
+- **Clock gates.** The tree copies each local gate to every leaf that clocks its flip-flops: 6,407 copies of
+  1,308 gates. Hold repair takes 15,522 buffers, most of them at the SRAM inputs and on scan links. Splitting the
+  gates and leaving them to the tree builder gave 498 ps of skew (runs/cts-03.rst).
+- **ECO.** The ECO stage (`make eco`, flow/eco.tcl) has never run; full-01 uses ECO=0.
 - **Rate limit.** Back-to-back one-beat PDUs of coalescing streams at granule 32 run at 500 beats per 1,000
   cycles, because the ingress must assume a rule-2 trailer ahead of every unknown first beat. The mixed workload
   meets 990.
