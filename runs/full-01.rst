@@ -44,10 +44,21 @@ database as ``6_final.odb`` (``build/flow_g2``, ``-D flow=build/flow_g2``), with
            fail pending/*: nothing fails under the pending row catamarca_rae:rtl: remove the row
            note: not a full proof: 492 of 65137 compare points rest on 20000 random cycles (u_ctx_pipe.entry_data[100], ...)
 
+   PASS  placement    4 of 4 items passed, 33 s
+   PASS  macros       15 of 15 items passed, 41 s
+   PASS  gatesim      24 of 24 items passed, 899 s
+   FAIL  grid         6 of 7 items passed, 30 s
+           fail pins: 53856 supply pins are on no net of their kind (global_connect ties cells that were added late): ...
+   ERROR sdc, constrained, exceptions: extraction found no routed net
+
    VT MIX PASS: SLVT 2445 of 144068 cells, 1.70% against 35% (build/flow_g2/6_final.v)
    FOUR STATE PASS: no control output unknown after reset on the netlist in any of the three runs
+   SCAN FLUSH PASS: 8 chains, longest 2976 flops, in build/flow_g2/6_final.v
 
-The CRC state registers now pair with the RTL, so the rtl row left signoff/pending (commit b39ae1e). The
+The CRC state registers now pair with the RTL, so the rtl row left signoff/pending (commit b39ae1e). The grid
+check's miss belongs to the global-route database: the cells that the tree, repair and tie stages add get their
+supply pins from the ``global_connect`` that follows fill in the routing stage. sdc, constrained and exceptions
+need a routed layout for their extraction and could not run here. The
 four-state check passes on the netlist: every chain ends on a flip-flop that reset clears, and ``scan_out[7]``
 counts from the end of the first reference reset.
 

@@ -34,9 +34,9 @@ are typical only, so every timing figure through them is an estimate.
 | Static IR drop | 3% per rail | not run; feed points on the M7 straps on a 50 um grid are configured | signoff/power_sources.toml |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.2% of branches, no exclusions | `signoff --only coverage`, 78f15d8 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff --only mutants`, 78f15d8 |
-| Scan flush | every chain shifts | pass, 8 chains, longest 2,984 flip-flops, on the global-route netlist | `make check-scan`, runs/logic-01.rst |
+| Scan flush | every chain shifts | pass, 8 chains, longest 2,976 flip-flops, on the global-route netlist | `make check-scan`, runs/full-01.rst, 8848b15 |
 | Four-state reset | no unknown control output | pass on the RTL and on the global-route netlist, three runs each | `make check-four-state`, 8848b15; runs/full-01.rst |
-| Sign-off | SIGNOFF PASS | not run in full. lock, design, bench, coverage, mutants pass; `--early` passes on the placed database; size, structure, equiv, crossings, rtl, placement and macros pass on the global-route database | `make ci`, 7b5a194; runs/full-01.rst, 8848b15 |
+| Sign-off | SIGNOFF PASS | not run in full. lock, design, bench, coverage, mutants pass; `--early` passes on the placed database; size, structure, equiv, crossings, gatesim, placement and macros pass on the global-route database, and rtl's only miss there was a stale pending row, since removed | `make ci`, 7b5a194; runs/full-01.rst, 8848b15 |
 
 ## Documents
 
