@@ -13,8 +13,8 @@ synth     synth.v                     Yosys with ``read_slang``, LVT mapping, fl
 floorplan 2_floorplan.odb             outline, SRAM columns, pins, taps, scan flip-flops, root clock gate at the pin
 pdn       3_pdn.odb                   M1 rails, M6 and M7 straps, SRAM grids
 place     4_place.odb                 port buffers, global placement, a tie cell per load, electrical repair
-stitch    4_stitch.odb                eight scan chains by location, ``scan_chains.txt``
-tree      5_0_tree.odb                clock tree, local gates copied to the leaves, SRAM clocks, branch balance
+stitch    4_stitch.odb                eight scan chains by location, ``scan_chains_placed.txt``
+tree      5_0_tree.odb                clock tree, gates copied to the leaves, SRAM clocks, chains by leaf, balance
 cts       5_cts.odb                   constraints again with the tree, setup and hold repair at both corners
 grt       5_1_grt.odb                 global routing, branch balance again, repair on its parasitics
 route     5_2_route.odb               detailed routing on M2 to M7, fill, antenna check
@@ -50,6 +50,11 @@ right half in bands of 5.4 um, so both ends lie near the ports. ``scan_in`` gets
 each ends on a flip-flop that a synchronized reset clears (``reset_flops.txt``), so that ``scan_out`` is known after
 reset in functional mode: the last such flip-flop in the chain's order moves to the end. The
 SDFH scan flip-flop has only QN, so every link inverts, which the flush simulation allows for.
+
+Once the tree is built, the tree stage groups each chain's flip-flops by clock leaf, in the order in which the
+chain first reaches each leaf, and keeps the chain's last flip-flop last. Neighbours on different leaves need hold
+buffers on their scan link; on the full-01 database the grouping took the tree stage's hold misses at SI from
+1,152 to 210 (runs/cts-05.rst). The tree stage writes the final ``scan_chains.txt``.
 
 Clock tree
 ----------

@@ -12,13 +12,16 @@ The four-state check runs Icarus Verilog with the kit's cell models, renamed at 
 holds every input at a known value. From the simulator's unknown start it resets both domains at the
 specification's minimum lengths (4 ``core_clk`` and 3 ``ref_clk`` cycles), then checks every cycle that
 ``in_ready``, ``out_valid``, ``out_sor``, ``out_eor``, ``desc_valid``, ``out_sid``, ``out_keep`` and ``scan_out``
-are neither X nor Z. The check continues through the context rewrite, which must hold ``in_ready`` low for 256
+are neither X nor Z. ``scan_out[7]`` comes from a reference-domain flip-flop that only edges of ``ref_clk`` clear, and
+the core reset ends long before the reference reset when both start together, so that bit counts from the end of
+the first reference reset on. The check continues through the context rewrite, which must hold ``in_ready`` low for 256
 cycles and release it by edge 300, then through a long idle until the root gate has stayed closed for 100 cycles,
 and through a second core reset with the gate closed. There are three runs. In the first both resets fall
 together. The second holds the root gate closed from the start and lets it go only as the resets assert, so the
 reset itself must open it. In the third the reference reset ends before the core reset begins.
 
-The scan flush reads the chains from ``build/flow/scan_chains.txt``, written by the stitching step. It holds one line
+The scan flush reads the chains from ``build/flow/scan_chains.txt``, written by the tree stage once it has ordered each
+chain by clock leaf. It holds one line
 per chain: the chain's index (that of its ``scan_in`` and ``scan_out`` bit), then its flip-flops from ``scan_in`` to
 ``scan_out``, named as the netlist names them without Verilog escapes. The script traces each link through buffers,
 inverters and lockup latches, which gives the chain's inversion parity, since an SDFH flip-flop has only QN. It then

@@ -193,6 +193,61 @@ dict for {inst entry} $hung {
 }
 utl::info FLW 62 "$sram_buffers SRAMs buffered beside their leaves"
 
+# Scan chains ordered by clock leaf
+# The stitcher orders each chain by location before the tree exists, and neighbours in a chain that hang
+# on different leaves need hold buffers on their scan link. Each chain's flip-flops are grouped here by
+# leaf (a gate copy counts as its leaf), in the order in which the chain first reaches each leaf, and its
+# last flip-flop, which reset clears, stays last. On the full-01 database this took the hold misses at SI
+# from 1,152 to 210 (runs/cts-05.rst). The chain file for the flush check is written again.
+proc leaf_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return [$net getName]
+}
+
+set channel [open $flow_dir/scan_chains_placed.txt r]
+set chain_lines [split [string trim [read $channel]] "\n"]
+close $channel
+set relinked 0
+set ordered_lines {}
+foreach line $chain_lines {
+  set words [split $line " "]
+  set flops {}
+  foreach name [lrange $words 1 end] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 76 "scan chain [lindex $words 0]: no flip-flop $name"
+    }
+    lappend flops $inst
+  }
+  set by_leaf {}
+  foreach inst [lrange $flops 0 end-1] {
+    dict lappend by_leaf [leaf_of $inst] $inst
+  }
+  set order [concat {*}[dict values $by_leaf] [list [lindex $flops end]]]
+  set previous [[[lindex $flops 0] findITerm SI] getNet]
+  foreach inst $order {
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne $previous} {
+      $scan_input disconnect
+      $scan_input connect $previous
+      incr relinked
+    }
+    set previous [[$inst findITerm QN] getNet]
+  }
+  if {$previous ne [[[lindex $flops end] findITerm QN] getNet]} {
+    utl::error FLW 77 "scan chain [lindex $words 0] no longer ends on its last flip-flop"
+  }
+  lappend ordered_lines "[lindex $words 0] [join [lmap inst $order {$inst getName}] { }]"
+}
+set channel [open $flow_dir/scan_chains.txt w]
+puts $channel [join $ordered_lines "\n"]
+close $channel
+utl::info FLW 78 "scan chains ordered by clock leaf: $relinked scan inputs linked anew"
+
 # Free-running branch balanced to the gated tree
 # The tree builder balances the free-running registers against the root gate's clock pin only, not
 # against the tree below the gate. Buffers ahead of the free branch's trunk close the difference of

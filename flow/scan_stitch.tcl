@@ -151,8 +151,9 @@ foreach net $tie_nets {
 detailed_placement
 check_placement -verbose
 
-# Chain file for the flush simulation: index, then flip-flops from scan_in to scan_out
-set channel [open $flow_dir/scan_chains.txt w]
+# Chain file: index, then flip-flops from scan_in to scan_out. The tree stage orders each chain by clock
+# leaf and writes the final scan_chains.txt from it.
+set channel [open $flow_dir/scan_chains_placed.txt w]
 set lengths {}
 dict for {chain flops} $chains {
   puts $channel "$chain [join [lmap inst $flops {$inst getName}] { }]"

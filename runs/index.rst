@@ -22,12 +22,13 @@ Netlist checks, global route    logic-01    netlist     none       none       no
 Routing passes, route-02 DB     route-03    routing     none       none       none       none      4,093  none
 Gates split for the tree        cts-03      clock tree  none       none       none       none      none   none
 Flip-flops regrouped by gate    cts-04      clock tree  none       none       none       none      none   none
+Scan chains ordered by leaf     cts-05      clock tree  none       none       none       none      none   none
 ==============================  ==========  ==========  =========  =========  =========  ========  =====  ===========
 
 cts-01 and cts-02 ran on the place-03 netlist with hold repair only. route-01 and route-02 stopped in detailed
 routing, so their figures are from global routing, with the built tree. logic-01 holds sign-off's netlist checks
 and the own netlist checks on the route-02 database. route-03 routed the route-02 database for ten passes and
-was stopped; its DRC figure is the router's count after the tenth pass. cts-03 and cts-04 are trials of the tree
-stage alone on the full-01 stitched database, from scratch scripts.
+was stopped; its DRC figure is the router's count after the tenth pass. cts-03 to cts-05 are trials of the tree
+stage alone on the full-01 stitched database.
 
 Verification runs have their own record: verification_coverage.rst (coverage and mutants).
