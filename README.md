@@ -109,8 +109,10 @@ Open, with the figures above:
   the registers at the ports lie within sign-off's bar is not judged yet.
 - **Size.** 118,493 cells against the plan's 50,000 (runs/synth-02.rst). `FWD_DEPTH` is 4, the nearest.
 - **Clock gates.** The tree copies each local gate to every leaf that clocks its flip-flops: 6,407 copies of
-  1,308 gates. Hold repair takes 15,522 buffers, most of them at the SRAM inputs and on scan links. Splitting the
-  gates and leaving them to the tree builder gave 498 ps of skew (runs/cts-03.rst).
+  1,308 gates. Hold repair takes 15,522 buffers in full-01, most of them at the SRAM inputs and on scan links.
+  Splitting the gates and leaving them to the tree builder gave 498 ps of skew (runs/cts-03.rst). Since commit
+  192f7de the tree stage orders each scan chain by clock leaf, which took the tree stage's scan-link hold misses
+  from 1,152 to 210 (runs/cts-05.rst); full-01 predates it.
 - **ECO.** The ECO stage (`make eco`, flow/eco.tcl) has never run; full-01 uses ECO=0.
 - **Rate limit.** Back-to-back one-beat PDUs of coalescing streams at granule 32 run at 500 beats per 1,000
   cycles, because the ingress must assume a rule-2 trailer ahead of every unknown first beat. The mixed workload
