@@ -24,6 +24,17 @@ The tree-stage counts use the constraints as first read, before the port budgets
 so only their difference means something. Regrouping halves the gate copies without moving the means, but
 doubles the hold misses on the scan links, since neighbours in a chain now hang on different leaves more often.
 
-Not decided yet: with the staging FIFO's area at 91% utilization (runs/route-03.rst), 3,136 fewer gate copies may
-outweigh about 1,250 more scan-link misses, but that needs the cts and grt stages and a routing run. Ordering each
-chain by leaf after the tree would remove most scan-link misses in either case. Neither is in the flow.
+A second trial added the chain ordering by leaf that the flow now has (runs/cts-05.rst) after the regrouping:
+
+.. code-block:: text
+
+   [INFO FLW-0070] prototype: 5070 flip-flops moved between leaves
+   [INFO FLW-0068] 3271 gate copies at the leaves for 1308 gates
+   [INFO FLW-0078] scan chains ordered by clock leaf: 11516 scan inputs linked anew
+   [INFO FLW-0060] tree: free branch 25 ps early, 1 buffers; means now clk 481 core_clk_regs 479 ps
+   [INFO FLW-0064] tree: hold misses by pin D 4775 SI 460 ENA 53 sram_wd_in 1152 sram_addr_in 18 sram_we_in 1
+
+Together they give half the gate copies and 460 misses at SI, against 6,407 copies and 1,152 misses without
+either, and 210 with the ordering alone. Not decided yet: whether 3,136 fewer gate copies in the crowded staging
+area (91% utilization, runs/route-03.rst) route faster needs the cts and grt stages and a routing run. The
+regrouping is not in the flow.
