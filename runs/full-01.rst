@@ -24,6 +24,11 @@ grt         WNS -226.3 ps, TNS -1.42 ns, hold +10.0 ps at both corners; 1,016 mo
             25.9% of the routing resources; 144,067 cells, 51%
 ==========  ===================================================================================================
 
+.. image:: full-01-density.png
+
+Placement density after global routing (``make picture`` on ``5_1_grt.odb``): the dark area at the upper right is the
+staging FIFO's crowded square (runs/route-03.rst).
+
 The worst setup paths are still the ingress's: ``in_data`` through the header decode to the ``in_ready``
 candidates, from the 400 ps port budget.
 

@@ -6,7 +6,7 @@ them into TLS 1.3 records for the encrypt engine, one 32-byte beat per cycle. A 
 to the DMA. The block is hardened flat as `catamarca_rae` on ASAP7 at 1.0 GHz with metal layers M1 to M7 only,
 with nine SRAM macros.
 
-![placement density after global routing, run route-02](runs/route-02-density.png)
+![placement density after global routing, run full-01](runs/full-01-density.png)
 
 The block is **not signed off**. The RTL is frozen at commit d358711 and passes its testbench. The first full pass
 from a clean checkout (run full-01, commit 8848b15) runs the flow through scan stitching, the clock tree, repair
