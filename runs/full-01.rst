@@ -26,7 +26,7 @@ grt         WNS -226.3 ps, TNS -1.42 ns, hold +10.0 ps at both corners; 1,016 mo
 
 .. image:: full-01-density.png
 
-Placement density after global routing (``make picture`` on ``5_1_grt.odb``): the dark area at the upper right is the
+Placement density after global routing (``flow/picture.tcl`` with ``PICTURE_ODB=5_1_grt.odb``): the dark area at the upper right is the
 staging FIFO's crowded square (runs/route-03.rst).
 
 The worst setup paths are still the ingress's: ``in_data`` through the header decode to the ``in_ready``
