@@ -74,11 +74,16 @@ namespace eval clock_branches {
     return [list $gap $count]
   }
 
-  # Every cell that drives a clock net (tree buffers, the root gate and the gate copies at the leaves)
-  # becomes dont_touch, so that repair neither resizes nor swaps the threshold voltage of the tree.
+  # Every buffer or inverter that drives a clock net becomes dont_touch, so that repair neither resizes nor
+  # swaps the threshold voltage of the tree's trunk and branches. Clock gates stay free: a dont_touch gate
+  # also bars buffering at its enable pin, which stopped repair_design with RSZ-3006 on a gate copy's ENA.
   proc keep_tree {block} {
     set kept 0
     foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        continue
+      }
       foreach term [$inst getITerms] {
         if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
           $inst setDoNotTouch 1

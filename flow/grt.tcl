@@ -37,7 +37,7 @@ estimate_parasitics -global_routing
 utl::info FLW 63 "grt: [clock_branches::describe $block $balance]"
 
 # Repair on global-route parasitics
-# The tree's cells are kept out of repair: in run route-02, setup repair here swapped the free branch's
+# The tree's buffers are kept out of repair: in run route-02, setup repair here swapped the free branch's
 # trunk (seven delay buffers and the branch root) to SLVT, which moved that branch's registers ahead of
 # the gated tree, away from the mean arrival that the port budgets count from.
 clock_branches::keep_tree $block
