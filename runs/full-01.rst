@@ -86,8 +86,15 @@ Pass  Violations   Elapsed
 8     5,278        4.9 min
 9     4,747        7.6 min
 10    4,402        13.4 min
+11    4,178        21.3 min
+12    3,886        29.1 min
+13    3,823        43.9 min
 ====  ===========  =========
 
-From the ninth pass on, each pass takes longer while its count falls by under 10%: the passes work on the
-staging FIFO's crowded area (runs/route-03.rst), and the cores sit partly idle (47 minutes of processor time
-in the tenth pass's 13.4).
+From the ninth pass on, each pass took longer while its count fell by under 10%: the passes work on the
+staging FIFO's crowded area (runs/route-03.rst), and the cores sat mostly idle (1 h 42 min of processor time in
+the thirteenth pass's 43.9 minutes at eight threads). At that rate the remaining six passes would have run past
+the end of the session, so the run was stopped in its fifteenth pass and started again from the same
+global-route database with ``DRT_END_ITERATION=6``, which takes the router's database after pass 6 (about 6,500
+violations in the first attempt) on to the final views, the GDS, ``signoff run --record`` and the own checks.
+That second attempt was in its first pass when this record was written; its results are not in this record.

@@ -23,12 +23,16 @@ Routing passes, route-02 DB     route-03    routing     none       none       no
 Gates split for the tree        cts-03      clock tree  none       none       none       none      none   none
 Flip-flops regrouped by gate    cts-04      clock tree  none       none       none       none      none   none
 Scan chains ordered by leaf     cts-05      clock tree  none       none       none       none      none   none
+Regrouped tree through repair   cts-06      clock tree  -231       -12.8      7.6        none      none   none
+First full pass, clean clone    full-01     routing     -226       -1.4       10         0         3,823  33,760
 ==============================  ==========  ==========  =========  =========  =========  ========  =====  ===========
 
 cts-01 and cts-02 ran on the place-03 netlist with hold repair only. route-01 and route-02 stopped in detailed
 routing, so their figures are from global routing, with the built tree. logic-01 holds sign-off's netlist checks
 and the own netlist checks on the route-02 database. route-03 routed the route-02 database for ten passes and
 was stopped; its DRC figure is the router's count after the tenth pass. cts-03 to cts-05 are trials of the tree
-stage alone on the full-01 stitched database.
+stage alone on the full-01 stitched database, and cts-06 takes the cts-04 tree through the cts stage. full-01's
+timing figures are from global routing and its DRC figure is the router's count after 14 passes; its second
+routing attempt had not ended when the record was written.
 
 Verification runs have their own record: verification_coverage.rst (coverage and mutants).

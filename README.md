@@ -10,8 +10,9 @@ with nine SRAM macros.
 
 The block is **not signed off**. The RTL is frozen at commit d358711 and passes its testbench. The first full pass
 from a clean checkout (run full-01, commit 8848b15) runs the flow through scan stitching, the clock tree, repair
-at both corners and global routing, with setup 226 ps short in the ingress, and is in detailed routing; its GDS
-and the full sign-off run are not done yet (runs/full-01.rst).
+at both corners and global routing, with setup 226 ps short in the ingress. Detailed routing converges too slowly
+in one crowded area of the staging FIFO to finish 20 passes, so it runs again with six; its GDS and the full
+sign-off run are not done yet (runs/full-01.rst).
 
 ## Targets and measured results
 
@@ -27,7 +28,7 @@ are typical only, so every timing figure through them is an estimate.
 | Instances | about 50,000 (sign-off size check: 150,000) | 118,493 synthesized cells, 20,840 flip-flops; 144,067 cells after global routing | runs/full-01.rst, 8848b15 |
 | Floorplan | 1.6:1 at 50% starting utilization | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); 50.4% at the first synthesis, 46.0% at the frozen RTL's floorplan, 51% after global routing | runs/place-01.rst, runs/full-01.rst |
 | Stack | M1 to M7, nothing above M7 | stack copy without M8, M9, V7, V8, V9 and Pad; routing on M2 to M7; no GDS yet | `make check-floorplan`, 2f277d1 |
-| Detailed routing | no violation, no open | 4,178 router violations after 12 of 20 passes, most in one crowded 60 um square; still running | runs/full-01.rst, runs/route-03.rst, 8848b15 |
+| Detailed routing | no violation, no open | 3,823 router violations after 14 passes, most in one crowded 60 um square, the last pass taking 44 minutes; stopped, running again with six passes | runs/full-01.rst, runs/route-03.rst, 8848b15 |
 | Clock tree | 60 ps clock-pin slew at TT; port registers within 5% or 30 ps of the mean | built; 20,500 of 20,776 register clock pins within 100 ps at SS on the older netlist; not yet judged by sign-off | runs/cts-02.rst |
 | SLVT share | at most 35% of cells | 1.70% (2,445 of 144,068 cells) on the global-route netlist | `make check-vt`, runs/full-01.rst, 8848b15 |
 | Idle-to-full standard-cell power | at most 15% | 13.5%, an estimate without parasitics or clock tree on an earlier placed netlist | `make check-idle-power-estimate`, b690cf8 |
@@ -93,14 +94,15 @@ report line as their reason, and a new full pass.
 
 Open, with the figures above:
 
-- **Full pass.** full-01 runs `make signoff` from a clean checkout of 8848b15 and was in its twelfth of twenty
-  routing passes when these figures were taken. Its GDS, extraction, the full `signoff run` with its record
+- **Full pass.** full-01 runs `make signoff` from a clean checkout of 8848b15. Its twenty routing passes would not
+  end in time, so it runs again with six. Its GDS, extraction, the full `signoff run` with its record
   (runs/signoff.csv) and the own checks on the final views are not done yet, so timing on extracted parasitics,
   clock checks, IR drop, power, DRC, LVS and the idle-power ratio with parasitics are not judged yet.
-- **Detailed routing.** The router converges but slowly after its eighth pass (runs/route-03.rst): 96% of the
-  violations lie in one 60 um square where the staging FIFO's flip-flops, 2,661 gate copies and 1,673 hold
-  buffers fill 91% of the area. Regrouping the flip-flops by gate among the leaves halved the gate copies in a
-  trial of the tree stage, at the cost of more scan-link hold misses (runs/cts-04.rst); it is not in the flow.
+- **Detailed routing.** The router converges but slowly after its eighth pass, and its passes then grow to 44
+  minutes (runs/full-01.rst, runs/route-03.rst): 96% of the violations lie in one 60 um square where the staging
+  FIFO's flip-flops, 2,661 gate copies and 1,673 hold buffers fill 91% of the area. Regrouping the flip-flops by
+  gate among the leaves, with the chains ordered by leaf, halved the gate copies and took the hold buffers after
+  the tree from 14,506 to 9,099 in a trial (runs/cts-04.rst, runs/cts-06.rst); it is not in the flow.
 - **Timing.** Setup misses by 226 ps at global route. The worst paths start at the ingress port's 400 ps budget:
   `in_data` through the header decode on the way into I0 to the two `in_ready` candidate registers, and the
   first-beat length compares from `in_keep`. They need the decode to move behind the port register.
