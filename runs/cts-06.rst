@@ -27,7 +27,18 @@ total negative slack. Where that comes from is not read yet.
 
 The grt stage on this database first stopped with RSZ-3006: with every clock-net driver dont_touch, repair_design
 could not put a buffer ahead of a gate copy's enable pin (``u_stage_fifo.gen_side[0].u_gate.u_cell_leaf1/ENA``).
-Commit 54b3427 keeps only the tree's buffers and inverters out of repair (1,306 here), and the stage then went
-through repair_design; it had not ended when this record was written.
+Commit 54b3427 keeps only the tree's buffers and inverters out of repair (1,306 here), and the stage then ran to
+its end (``flow/grt.tcl`` of 54b3427):
 
-Not decided yet: the regrouping waits for a global route and a routing run, and for the setup loss to be read.
+.. code-block:: text
+
+   [INFO FLW-0063] grt: free branch 3 ps early, 0 buffers; means now clk 496 core_clk_regs 495 ps
+   [INFO FLW-0074] grt: after repair, means clk 496 core_clk_regs 495 ps
+   [INFO FLW-0031] grt: WNS -244.9 ps, TNS -1587.4 ps, hold 10.0 ps
+
+At global route the trial stands at WNS -244.9 ps and TNS -1.59 ns against full-01's -226.3 ps and -1.42 ns, with
+298 more hold buffers (full-01: 1,016) and 134,824 cells at 49% (full-01: 144,067 at 51%). Most of the setup
+loss after the cts stage was repaired here.
+
+Not decided yet: whether the smaller cell count relieves the staging FIFO's square enough for the router needs a
+routing run.

@@ -102,7 +102,8 @@ Open, with the figures above:
   minutes (runs/full-01.rst, runs/route-03.rst): 96% of the violations lie in one 60 um square where the staging
   FIFO's flip-flops, 2,661 gate copies and 1,673 hold buffers fill 91% of the area. Regrouping the flip-flops by
   gate among the leaves, with the chains ordered by leaf, halved the gate copies and took the hold buffers after
-  the tree from 14,506 to 9,099 in a trial (runs/cts-04.rst, runs/cts-06.rst); it is not in the flow.
+  the tree from 14,506 to 9,099 in a trial, 134,824 cells at global route against 144,067, with WNS -245 ps
+  (runs/cts-04.rst, runs/cts-06.rst); it is not in the flow.
 - **Timing.** Setup misses by 226 ps at global route. The worst paths start at the ingress port's 400 ps budget:
   `in_data` through the header decode on the way into I0 to the two `in_ready` candidate registers, and the
   first-beat length compares from `in_keep`. They need the decode to move behind the port register.
