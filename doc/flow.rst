@@ -12,11 +12,12 @@ Target    Database                    What it does
 synth     synth.v                     Yosys with ``read_slang``, LVT mapping, flip-flop names kept, ``reset_flops.txt``
 floorplan 2_floorplan.odb             outline, SRAM columns, pins, taps, scan flip-flops, root clock gate at the pin
 pdn       3_pdn.odb                   M1 rails, M6 and M7 straps, SRAM grids
-place     4_place.odb                 port buffers, global placement, a tie cell per load, electrical repair
+place     4_place.odb                 port buffers, global placement, input buffers to pins, tie cells, repair
 stitch    4_stitch.odb                eight scan chains by location, ``scan_chains_placed.txt``
-tree      5_0_tree.odb                clock tree, gates copied to the leaves, SRAM clocks, chains by leaf, balance
+tree      5_0_tree.odb                clock tree, gates regrouped and copied to leaves, SRAM clocks, chains by leaf,
+                                      balance, port registers to the mean
 cts       5_cts.odb                   constraints again with the tree, setup and hold repair at both corners
-grt       5_1_grt.odb                 global routing, branch balance again, repair on its parasitics
+grt       5_1_grt.odb                 global routing, balance and port registers again, repair on its parasitics
 route     5_2_route.odb               detailed routing on M2 to M7, fill, antenna check
 eco       5_3_eco.odb                 repair on the routed wires' extracted parasitics, changed nets routed again
 final     6_final.odb                 DEF, Verilog, extraction (``6_final.spef``) and final timing at both corners
@@ -35,6 +36,10 @@ back from ``memory_map`` under a generated name, as 64 flip-flops of the two CRC
 The block has no inferred memory, so only such tables see the option. Synthesis also writes ``reset_flops.txt``,
 the flip-flops whose synchronous reset input is a unit's reset port (``rst_n``, or ``ref_rst_n`` in the reference
 timer), for the scan stitcher.
+
+Every data input gets a buffer, which the placer pulls towards the input's loads, so that the neighbour's driver
+would drive the long wire (25 fF and 126 ps of slew on ``in_keep[31]`` in full-01). After global placement each
+such buffer moves to its pin, and detailed placement legalizes it there.
 
 Yosys ties every constant to one shared cell of each kind. Placement gives each load a tie cell of its own beside
 it (``repair_tie_fanout``), since the shared net spanned the die with 156 loads and 2.2 ns of slew, and electrical
@@ -63,7 +68,11 @@ The tree builder balances a gated net's own tree against the rest of its clock o
 clocked the design from 345 to 784 ps at the slow corner and needed 25,565 hold buffers (runs/cts-01.rst). The
 flow therefore builds the tree for the flip-flops alone. Each local gate's flip-flops move onto the gate's own clock
 for the time being, and after the tree a copy of the gate goes to every leaf that clocks any of its flip-flops, sized
-to that leaf's share. A gated flip-flop then lags its ungated neighbours by one gate delay, about 25 ps. The copies
+to that leaf's share. Before the copies are made, a gated flip-flop moves to another leaf within 20 um that
+already clocks more of its gate's flip-flops and has fewer than 26 sinks, so that fewer copies serve the same gates.
+On the full-01 database that took the copies from 6,407 to 3,271 and the cts stage's hold buffers from 14,506 to
+9,099, most of them in the staging FIFO's crowded area (runs/cts-04.rst, runs/cts-06.rst). A gated flip-flop then
+lags its ungated neighbours by one gate delay, about 25 ps. The copies
 keep the gate's enable and test enable, so the logic is unchanged, which sign-off's equivalence check confirmed
 on the netlist after global routing (runs/logic-01.rst).
 
@@ -72,6 +81,13 @@ the free-running registers only against the root gate's clock pin, so the flow a
 branch's trunk until the mean arrivals of the two branches at the slow corner agree. The tree stage measures them
 on placement estimates; the global-route stage measures them again on the global routes before repair and adds
 trunk buffers if the free branch still leads by more than half a buffer (``flow/clock_branches.tcl``).
+
+The registers on port paths must lie within 30 ps or 5% of the period of the mean arrival, which is also where
+the port budgets count from. The tree builder balances each branch on its own, so on full-01's global-route
+database the ingress registers ranged from 67 ps early to 58 ps late. After the balance, the tree stage puts buffers
+between a leaf and its early port registers, one for each whole buffer delay of their mean lead, and the global-route
+stage does so again on the global routes (``flow/port_clocks.tcl``). Late port registers are counted in the log but
+not moved.
 
 Each SRAM's clock pin loads 25 fF, so it gets a buffer of its own beside the leaf buffer nearest its pin, fed from the
 same net. The tree uses BUFx12 on M5 wires, whose resistance the flow sets in place of the kit's clock figure.

@@ -103,11 +103,96 @@ proc gate_master {sinks} {
   return [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_L]
 }
 
-set groups {}
-dict for {flop gate} $gate_of {
-  set term [[$block findInst $flop] findITerm CLK]
-  dict lappend groups [list [[$term getNet] getName] $gate] $term
+proc leaf_groups {} {
+  set groups {}
+  dict for {flop gate} $::gate_of {
+    set term [[$::block findInst $flop] findITerm CLK]
+    dict lappend groups [list [[$term getNet] getName] $gate] $term
+  }
+  return $groups
 }
+
+# Gated flip-flops regrouped among nearby leaves
+# The tree builder clusters flip-flops by place alone, so one gate's flip-flops spread over many
+# leaves, and each leaf needs a copy of the gate. In the staging FIFO that gave 6,407 copies, in an
+# area at 91% utilization where detailed routing stalled (runs/route-03.rst). A flip-flop moves to
+# another leaf within reach that already clocks more of its gate's flip-flops, as long as that leaf
+# has room, so that fewer copies serve the same gates (3,271 on the full-01 database, runs/cts-04.rst).
+set groups [leaf_groups]
+set reach [expr {$::env(CTS_REGROUP_UM) * [$block getDbUnitsPerMicron]}]
+set sinks {}
+set leaf_places {}
+dict for {key terms} $groups {
+  set leaf [lindex $key 0]
+  if {[dict exists $sinks $leaf]} {
+    continue
+  }
+  set net [$block findNet $leaf]
+  set count 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      incr count
+    }
+  }
+  dict set sinks $leaf $count
+  dict set leaf_places $leaf [[[$net getFirstOutput] getInst] getLocation]
+}
+
+set by_gate {}
+dict for {key terms} $groups {
+  lassign $key leaf gate
+  dict set by_gate $gate $leaf $terms
+}
+
+set moved 0
+dict for {gate leaves} $by_gate {
+  if {[dict size $leaves] < 2} {
+    continue
+  }
+  set order [lsort -command [list apply {{leaves a b} {
+    expr {[llength [dict get $leaves $a]] - [llength [dict get $leaves $b]]}
+  }} $leaves] [dict keys $leaves]]
+  foreach leaf $order {
+    set terms [dict get $leaves $leaf]
+    set remaining {}
+    foreach term $terms {
+      lassign [[$term getInst] getLocation] x y
+      set best {}
+      set best_count 0
+      dict for {other other_terms} $leaves {
+        set other_count [llength $other_terms]
+        if {$other eq $leaf || $other_count < [llength $terms] || $other_count == 0} {
+          continue
+        }
+        if {[dict get $sinks $other] >= $::env(CTS_REGROUP_CAPACITY)} {
+          continue
+        }
+        lassign [dict get $leaf_places $other] other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) > $reach} {
+          continue
+        }
+        if {$other_count > $best_count} {
+          set best $other
+          set best_count $other_count
+        }
+      }
+      if {$best eq {}} {
+        lappend remaining $term
+        continue
+      }
+      $term disconnect
+      $term connect [$block findNet $best]
+      dict lappend leaves $best $term
+      dict incr sinks $best
+      dict incr sinks $leaf -1
+      incr moved
+    }
+    dict set leaves $leaf $remaining
+  }
+}
+utl::info FLW 70 "$moved gated flip-flops moved to leaves that clock more of their gate"
+
+set groups [leaf_groups]
 set copies {}
 dict for {key terms} $groups {
   lassign $key leaf_name gate
@@ -260,6 +345,15 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 utl::info FLW 60 "tree: [clock_branches::describe $block $balance]"
+
+# Port registers to the mean arrival
+source [file join [file dirname [info script]] port_clocks.tcl]
+utl::info FLW 79 "tree: [port_clocks::describe $block]"
+utl::info FLW 79 "tree: [port_clocks::trim $block tree $::env(CTS_BUFFER) $::env(CTS_BALANCE_STEP_PS)]"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+utl::info FLW 79 "tree: [port_clocks::describe $block]"
 write_db $flow_dir/5_0_tree.odb
 
 # Tree figures on the clocks as first read

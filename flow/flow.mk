@@ -35,6 +35,9 @@ MAX_ROUTING_LAYER ?= M7
 CTS_BUFFER ?= BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE ?= 20
 CTS_CLUSTER_DIAMETER_UM ?= 40
+# Gated flip-flops may move to a leaf this far away that has fewer sinks than the capacity
+CTS_REGROUP_UM ?= 20
+CTS_REGROUP_CAPACITY ?= 26
 # Delay of one trunk buffer, by which the free-running branch is balanced to the gated tree
 CTS_BALANCE_STEP_PS ?= 23
 SETUP_MARGIN_PS ?= 0
@@ -60,7 +63,7 @@ FLOW_ENV := TOP=$(TOP) FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PL
   PDN_M6_PITCH_UM=$(PDN_M6_PITCH_UM) PDN_M7_PITCH_UM=$(PDN_M7_PITCH_UM) PLACE_DENSITY=$(PLACE_DENSITY) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 LATE_ENV := FLOW_CORNERS="slow fast" CTS_BUFFER=$(CTS_BUFFER) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
-  CTS_CLUSTER_DIAMETER_UM=$(CTS_CLUSTER_DIAMETER_UM) CTS_BALANCE_STEP_PS=$(CTS_BALANCE_STEP_PS) SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+  CTS_CLUSTER_DIAMETER_UM=$(CTS_CLUSTER_DIAMETER_UM) CTS_REGROUP_UM=$(CTS_REGROUP_UM) CTS_REGROUP_CAPACITY=$(CTS_REGROUP_CAPACITY) CTS_BALANCE_STEP_PS=$(CTS_BALANCE_STEP_PS) SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
   REPAIR_SETUP=$(REPAIR_SETUP) REPAIR_TNS_PERCENT=$(REPAIR_TNS_PERCENT) MAX_UTILIZATION=$(MAX_UTILIZATION) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) \
   DRT_END_ITERATION=$(DRT_END_ITERATION)
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
@@ -158,13 +161,13 @@ $(FLOW_DIR)/4_stitch.odb: $(FLOW_DIR)/stamps/stitch.sum
 	@grep "FLW-0051" $(FLOW_DIR)/logs/stitch.log
 
 # Clock tree and repair at both corners
-LATE_SCRIPTS := flow/libs.tcl flow/sdc_check.tcl flow/scan_budget.tcl flow/timing_report.tcl $(KIT_DIR)/setRC.tcl $(SDC_FILES)
+LATE_SCRIPTS := flow/libs.tcl flow/sdc_check.tcl flow/port_clocks.tcl flow/scan_budget.tcl flow/timing_report.tcl $(KIT_DIR)/setRC.tcl $(SDC_FILES)
 
 tree: $(FLOW_DIR)/5_0_tree.odb
 
 $(FLOW_DIR)/stamps/tree.sum: FORCE $(FLOW_DIR)/4_stitch.odb
 	$(call content_stamp,$(FLOW_DIR)/4_stitch.odb $(FLOW_DIR)/scan_chains_placed.txt flow/cts_tree.tcl flow/clock_branches.tcl $(LATE_SCRIPTS),$(PLACE_VT) $(CTS_BUFFER) \
-	  $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(CTS_BALANCE_STEP_PS))
+	  $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(CTS_REGROUP_UM) $(CTS_REGROUP_CAPACITY) $(CTS_BALANCE_STEP_PS))
 
 $(FLOW_DIR)/5_0_tree.odb: $(FLOW_DIR)/stamps/tree.sum
 	$(call run_stage,tree,$(LATE_ENV) $(OPENROAD) flow/cts_tree.tcl)

@@ -36,6 +36,16 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 utl::info FLW 63 "grt: [clock_branches::describe $block $balance]"
 
+# Port registers to the mean arrival again, on the global routes
+source [file join [file dirname [info script]] port_clocks.tcl]
+utl::info FLW 79 "grt: [port_clocks::describe $block]"
+global_route -start_incremental
+utl::info FLW 79 "grt: [port_clocks::trim $block grt $::env(CTS_BUFFER) $::env(CTS_BALANCE_STEP_PS)]"
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+utl::info FLW 79 "grt: [port_clocks::describe $block]"
+
 # Repair on global-route parasitics
 # The tree's buffers are kept out of repair: in run route-02, setup repair here swapped the free branch's
 # trunk (seven delay buffers and the branch root) to SLVT, which moved that branch's registers ahead of
@@ -54,6 +64,7 @@ global_route -start_incremental
 global_route -end_incremental -congestion_report_file $flow_dir/reports/grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
 set means [clock_branches::means $block]
+utl::info FLW 79 "grt: after repair, [port_clocks::describe $block]"
 utl::info FLW 74 "grt: after repair, means [dict map {branch value} $means {format %.0f [expr {$value * 1e12}]}] ps"
 
 write_guides $flow_dir/route.guide

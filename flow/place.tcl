@@ -43,6 +43,30 @@ global_placement -timing_driven -timing_driven_net_reweight_overflow {50} -routa
   -density $::env(PLACE_DENSITY)
 write_db $flow_dir/4_place_gp.odb
 
+# Input buffers at their pins
+# The placer pulls each input's buffer towards its loads, and the neighbour's driver then drives the
+# long wire to it. In full-01, in_keep[31] carried 25 fF with 126 ps of slew ahead of its buffer. Each
+# data input's buffer is moved to its pin, and detailed placement legalizes it there.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved_buffers 0
+foreach port [get_ports {in_valid in_data* in_keep* in_sid* in_last out_ready desc_credit}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    utl::error FLW 84 "input [get_full_name $port] does not drive its own buffer alone"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set box [$bterm getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {min(max([$box xCenter] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max([$box yCenter] - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation $x $y
+  incr moved_buffers
+}
+utl::info FLW 85 "$moved_buffers input buffers moved to their pins"
+
 # Tie cells
 # Synthesis maps every constant to one shared tie cell of each kind, whose net then spans the die
 # (156 loads, 2.2 ns of slew, and repair_design leaves tie nets alone). Each load gets its own tie
