@@ -8,6 +8,7 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/catamarca_rae.toml
 
 -include flow/flow.mk
+-include flow/handoff.mk
 -include tb/bench.mk
 -include tests/unit/unit.mk
 -include model/murphi/model.mk
@@ -25,6 +26,7 @@ help:
 	@echo "make early       signoff --early on the placed database"
 	@echo "make stitch | cts | grt | route | final | gds   the flow after placement"
 	@echo "make signoff     the flow to GDS, every sign-off check in both modes, and the own checks"
+	@echo "make handoff     GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC, pin order and stack script"
 
 # RTL lint
 lint:

@@ -93,6 +93,18 @@ pin order            the order of the pins along each edge
 stack script         the script that makes the seven-metal copies of the kit's layer files
 ===================  ===============================================================================
 
+``make handoff`` writes these views into ``build/handoff`` from the flow's final database, and runs the flow first
+wherever its inputs have changed. ``catamarca_rae.gds``, the netlist ``catamarca_rae.v``, ``catamarca_rae.spef`` and
+``catamarca_rae_scan_chains.txt`` are copies of the flow's final files. ``catamarca_rae.lef`` is OpenROAD's abstract,
+which blocks the whole outline on every layer that the block uses, and ``catamarca_rae_pg.v`` is the netlist with
+its supply connections. ``catamarca_rae_slow.lib`` and ``catamarca_rae_fast.lib`` model the functional mode. Each
+is written in an OpenROAD session of its own, with only that corner's libraries, the final SPEF and the functional
+constraints. No port has a driving cell there, since ``write_timing_model`` would count it into every arc, and the
+top's own drivers and clock tree drive those pins.
+``catamarca_rae_pin_order.txt`` lists the signal pins of each edge in order, with layer and position. The
+constraints are in ``sdc/`` as the project keeps them (``func.sdc``, ``shift.sdc`` and the ``block.sdc`` that both
+read), and ``block.sdc`` needs the sign-off installation's ``sdc.tcl``. ``stack.tcl`` is the stack script.
+
 Metal stack and supply
 ----------------------
 
