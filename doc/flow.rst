@@ -17,7 +17,7 @@ stitch    4_stitch.odb                eight scan chains by location, ``scan_chai
 tree      5_0_tree.odb                clock tree, gates regrouped and copied to leaves, SRAM clocks, chains by leaf,
                                       balance, port registers to the mean
 cts       5_cts.odb                   constraints again with the tree, setup and hold repair at both corners
-grt       5_1_grt.odb                 global routing, balance and port registers again, repair on its parasitics
+grt       5_1_grt.odb                 global routing, branch balance again, repair on its parasitics
 route     5_2_route.odb               detailed routing on M2 to M7, fill, antenna check
 eco       5_3_eco.odb                 repair on the routed wires' extracted parasitics, changed nets routed again
 final     6_final.odb                 DEF, Verilog, extraction (``6_final.spef``) and final timing at both corners
@@ -85,9 +85,8 @@ trunk buffers if the free branch still leads by more than half a buffer (``flow/
 The registers on port paths must lie within 30 ps or 5% of the period of the mean arrival, which is also where
 the port budgets count from. The tree builder balances each branch on its own, so on full-01's global-route
 database the ingress registers ranged from 67 ps early to 58 ps late. After the balance, the tree stage puts buffers
-between a leaf and its early port registers, one for each whole buffer delay of their mean lead, and the global-route
-stage does so again on the global routes (``flow/port_clocks.tcl``). Late port registers are counted in the log but
-not moved.
+between a leaf and its early port registers, one for each whole buffer delay of their mean lead, and moves a gate copy that clocks late port registers to an
+earlier leaf nearby (``flow/port_clocks.tcl``). The global-route stage measures them again on the global routes.
 
 Each SRAM's clock pin loads 25 fF, so it gets a buffer of its own beside the leaf buffer nearest its pin, fed from the
 same net. The tree uses BUFx12 on M5 wires, whose resistance the flow sets in place of the kit's clock figure.

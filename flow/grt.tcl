@@ -36,14 +36,10 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 utl::info FLW 63 "grt: [clock_branches::describe $block $balance]"
 
-# Port registers to the mean arrival again, on the global routes
+# Port registers against the mean on the global routes
+# Trimming them here in a second incremental routing session made repair_design stop with EST-0104
+# (inconsistent parasitics state) in run full-02, so the tree stage's trim stands and is only measured.
 source [file join [file dirname [info script]] port_clocks.tcl]
-utl::info FLW 79 "grt: [port_clocks::describe $block]"
-global_route -start_incremental
-utl::info FLW 79 "grt: [port_clocks::trim $block grt $::env(CTS_BUFFER) $::env(CTS_BALANCE_STEP_PS)]"
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
 utl::info FLW 79 "grt: [port_clocks::describe $block]"
 
 # Repair on global-route parasitics
