@@ -18,7 +18,9 @@ set m7_pitch $::env(PDN_M7_PITCH_UM)
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch -offset 2.0
-add_pdn_connect -grid core -layers {M1 M7}
+# The stacks' plain V6 arrays put their cuts 34 nm apart, under the kit's 45 nm: full-01's sign-off
+# found 30,797 such markers. An 80 nm pitch on every cut of the stack leaves 48 nm.
+add_pdn_connect -grid core -layers {M1 M7} -cut_pitch {0.08 0.08}
 
 # An M6 strap lying over a rail blocks that rail's stacks at every crossing, and pdngen then
 # gives up (PDN-0179). The M6 straps are therefore kept narrow and centred between two rails, each
