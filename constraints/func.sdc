@@ -31,14 +31,14 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports ref_rst_n] -to [get_pi
 set_false_path -hold -from [get_ports ref_rst_n] -to [get_pins u_ref_reset_sync.stage1_q_reg/D]
 
 # Scan ports
-# With scan_en held low no flip-flop takes scan_in, and scan_out is the last chain flip-flop's
-# output. Both keep the tester's budget, so no exception is needed.
+# The ports stay in use, since the cells time SI and drive scan_out whatever scan_en holds. They get
+# the ingress budget at the core clock, which the scan links meet like any other path.
 # Chains 0 to 6 shift in the core domain and chain 7 in the reference domain.
-set_input_delay {*}$core_outside -max 2500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -max 400 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core_outside -max 2500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$reference_outside -max 2500 [get_ports {scan_in[7]}]
+set_input_delay {*}$reference_outside -max 400 [get_ports {scan_in[7]}]
 set_input_delay {*}$reference_outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$reference_outside -max 2500 [get_ports {scan_out[7]}]
+set_output_delay {*}$reference_outside -max 400 [get_ports {scan_out[7]}]
 set_output_delay {*}$reference_outside -min 0 [get_ports {scan_out[7]}]

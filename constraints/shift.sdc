@@ -35,3 +35,9 @@ set_input_delay {*}$core_outside -max 2500 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay {*}$reference_outside -max 2500 [get_ports ref_rst_n]
 set_input_delay {*}$reference_outside -min 0 [get_ports ref_rst_n]
+
+# First synchronizer stages
+# In shift, scan_en holds every flip-flop on SI, so the synchronizers' first stages never take the
+# raw resets at D. Those D inputs get no hold check here; the functional mode bounds them.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync.stage1_q_reg/D]
+set_false_path -hold -from [get_ports ref_rst_n] -to [get_pins u_ref_reset_sync.stage1_q_reg/D]

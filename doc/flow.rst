@@ -95,9 +95,9 @@ Timing repair
 -------------
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, so port budgets count from the tree's mean
-arrival. The flow leaves ``scan_en`` and ``test_mode`` free during repair, so that shift paths get hold repair, and
-times the scan ports at the ingress budget in its own sessions (``flow/scan_budget.tcl``). Sign-off reads the SDC as
-written, one mode at a time. Setup is repaired at the slow corner and hold at both, with a 10 ps hold margin, after
+arrival. The flow leaves ``scan_en`` and ``test_mode`` free during repair, so that shift paths get hold repair. The
+functional mode gives the scan ports the ingress budget, so scan links are repaired at the core clock's period.
+Sign-off reads the SDC as written, one mode at a time. Setup is repaired at the slow corner and hold at both, with a 10 ps hold margin, after
 the tree, after global routing and on the routed database.
 
 Routing and views

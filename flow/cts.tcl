@@ -17,7 +17,6 @@ source [file join [file dirname [info script]] sdc_check.tcl]
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-source [file join [file dirname [info script]] scan_budget.tcl]
 estimate_parasitics -placement
 
 # Hold misses before repair, by pin

@@ -18,7 +18,6 @@ set_wire_rc -clock -layer M5
 # Scan links
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-source [file join [file dirname [info script]] scan_budget.tcl]
 estimate_parasitics -placement
 repair_design
 

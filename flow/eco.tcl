@@ -14,7 +14,6 @@ source $::env(KIT_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-source [file join [file dirname [info script]] scan_budget.tcl]
 source [file join [file dirname [info script]] clock_branches.tcl]
 clock_branches::keep_tree $block
 

@@ -161,7 +161,7 @@ $(FLOW_DIR)/4_stitch.odb: $(FLOW_DIR)/stamps/stitch.sum
 	@grep "FLW-0051" $(FLOW_DIR)/logs/stitch.log
 
 # Clock tree and repair at both corners
-LATE_SCRIPTS := flow/libs.tcl flow/sdc_check.tcl flow/port_clocks.tcl flow/scan_budget.tcl flow/timing_report.tcl $(KIT_DIR)/setRC.tcl $(SDC_FILES)
+LATE_SCRIPTS := flow/libs.tcl flow/sdc_check.tcl flow/port_clocks.tcl flow/timing_report.tcl $(KIT_DIR)/setRC.tcl $(SDC_FILES)
 
 tree: $(FLOW_DIR)/5_0_tree.odb
 

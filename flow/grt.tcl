@@ -13,7 +13,6 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-source [file join [file dirname [info script]] scan_budget.tcl]
 
 # Routing resources
 # M1 carries only the rails and pins. Global routing keeps a quarter of each layer back for the

@@ -45,7 +45,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and stitched by location after placement"
 
-# Port budgets beyond the specification's: resets in both modes, and the functional budgets kept in shift
+# Port budgets beyond the specification's: resets in both modes, scan ports at the ingress budget in
+# the functional mode, and the functional budgets kept in shift
 [[timing.port]]
 name = "*_rst_n"
 modes = ["func"]
@@ -56,6 +57,14 @@ name = "*_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 2.500]
 driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3
 
 [[timing.port]]
 name = "in_*"
