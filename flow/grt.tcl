@@ -47,7 +47,12 @@ utl::info FLW 79 "grt: [port_clocks::describe $block]"
 # the gated tree, away from the mean arrival that the port budgets count from.
 clock_branches::keep_tree $block
 estimate_parasitics -global_routing
-repair_design
+
+# Electrical repair with margin
+# The gate copies' test-enable nets run across the staging FIFO (a BUFx24 for up to 119 loads in
+# full-02). Routed, they reached 485 ps of slew against the 320 ps limit in full-01, where the global
+# routes had passed. Repair here aims 30% under the slew limit and 20% under the capacitance limits.
+repair_design -slew_margin 30 -cap_margin 20
 if {$::env(REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
     -max_utilization $::env(MAX_UTILIZATION)

@@ -95,6 +95,54 @@ From the ninth pass on, each pass took longer while its count fell by under 10%:
 staging FIFO's crowded area (runs/route-03.rst), and the cores sat mostly idle (1 h 42 min of processor time in
 the thirteenth pass's 43.9 minutes at eight threads). At that rate the remaining six passes would have run past
 the end of the session, so the run was stopped in its fifteenth pass and started again from the same
-global-route database with ``DRT_END_ITERATION=6``, which takes the router's database after pass 6 (about 6,500
-violations in the first attempt) on to the final views, the GDS, ``signoff run --record`` and the own checks.
-That second attempt was in its first pass when this record was written; its results are not in this record.
+global-route database with ``DRT_END_ITERATION=6``, which takes the router's database on to the final views, the
+GDS, ``signoff run --record`` and the own checks. The session ended in that attempt's first pass; the next session
+started it a third time, unchanged, and it ran to its end.
+
+Routing with seven passes and sign-off
+--------------------------------------
+
+The third attempt ran passes 0 to 6 (the same counts as above, 6,484 violations after pass 6; sign-off's own
+checker counted 6,431), then fill, the final views, the GDS and ``signoff run --record`` (runs/signoff.csv, written
+by that command). The clone sat beside no lock folder, so the lock check printed N/A; CI compares the lock.
+
+.. code-block:: text
+
+   SIGNOFF FAIL catamarca_rae (not signed off): 18 passed; failed: rtl, ir, drc, lvs, clocks, electrical, sdc;
+   open: routing, slack
+
+=============  =================================================================================================
+Check          Result and cause
+=============  =================================================================================================
+slack          Functional setup at SS -1.767 ns, from ``scan_in[3]`` to an SI pin, and -1.742 ns from the last chain
+               flip-flop to ``scan_out[6]``: the cells time SI whatever ``scan_en`` holds, and the scan ports kept the
+               tester's 2.5 ns in the functional mode. Without the scan ports the worst is -178 ps at
+               ``u_ingress.ready_light_q_reg`` from ``in_data[8]`` (136 endpoints), 48 ps better than at global
+               route. Hold at SS -0.4 ps and at FF -11.7 ps (17 endpoints, scan links); in shift, -47 ps from
+               ``core_rst_n`` to the first synchronizer stage, which only the functional mode excepts.
+sdc            The scan ports have delays in the functional mode, for which no port entry gives a budget.
+clocks         Port registers: 57.5 ps from the mean at SS (67 of 1,394 over 50 ps), early ingress registers and
+               late gated ones such as ``u_ingress.i0_data[135]_reg``. Clock-pin slew at TT 66 ps against 60 at
+               four pins of ``u_ctx_pipe``.
+electrical     1,228 pins over the 320 ps slew limit at SS, most of them the test-enable pins of the staging
+               FIFO's gate copies (up to 485 ps at FF).
+ir             49.8% drop on VDD and 49.6% on VSS (348 mV), against 3%. 80% of the cells' supply pins lie over 3%
+               across the whole core, so the grid itself is too weak: M1 rails reach the M7 straps only through
+               the stacks at the straps, every 10.8 um, and the narrow M6 straps carry little.
+drc            31,288 markers beyond the stock blocks' rules: 30,797 of them V6.S.1-2-3 in the rail stacks'
+               V6 arrays (34 nm apart, 45 needed), the rest in the routing violations' area. 177,987 markers in
+               rules that stock blocks break too are not judged.
+lvs            301 shorts, in the unrouted violations.
+rtl            The stale pending row, removed in b39ae1e after this commit.
+routing        6,431 violations (pending).
+=============  =================================================================================================
+
+Passed: size, structure, design, bench, placement, crossings, equiv, coverage, grid, gatesim, mutants, power
+(111 mW on the workload at TT), macros, parasitics, corners and goals.
+
+The own checks on the final views: Vt mix 1.70% SLVT (2,445 of 144,068 cells), GDS layers pass (56,410,065 shapes
+on 39 layers, none above M7), four-state reset passes on the RTL.
+
+What followed: the scan ports' functional budget and the shift-mode reset exception (commit 6a98fe7), an 80 nm cut
+pitch in the rail stacks (commit 936926f, V6 cuts 48 nm apart), and the tree's regrouping and port-register trim,
+which full-02 takes through routing. The grid's weakness and the gate copies' test-enable slew are open.
