@@ -6,13 +6,15 @@ them into TLS 1.3 records for the encrypt engine, one 32-byte beat per cycle. A 
 to the DMA. The block is hardened flat as `catamarca_rae` on ASAP7 at 1.0 GHz with metal layers M1 to M7 only,
 with nine SRAM macros.
 
-![placement density after global routing, run full-01](runs/full-01-density.png)
+![routed layout, run full-02](runs/full-02-layout.png)
 
 The block is **not signed off**. The RTL is frozen at commit d358711 and passes its testbench. The first full pass
-from a clean checkout (run full-01, commit 8848b15) runs the flow through scan stitching, the clock tree, repair
-at both corners and global routing, with setup 226 ps short in the ingress. Detailed routing converges too slowly
-in one crowded area of the staging FIFO to finish 20 passes, so it runs again with six; its GDS and the full
-sign-off run are not done yet (runs/full-01.rst).
+from a clean checkout (run full-01, commit 8848b15) reached the GDS and a full `signoff run`, which failed on
+setup (-178 ps in the ingress), routing (6,431 violations after seven passes), IR drop (49.8%), DRC, LVS shorts,
+port-register skew, slew and the scan ports' functional budget (runs/full-01.rst). The second pass (run full-02,
+commit 5e97ee1) regroups the clock gates' flip-flops, trims the port registers' clocks and places the input buffers
+at their pins: it routed to 842 violations in nine passes, with setup at -192 ps at global route (runs/full-02.rst).
+Commits 936926f, 6a98fe7 and e7eb5ac fix causes that full-01 found and have not yet been through a full pass.
 
 ## Targets and measured results
 
@@ -23,21 +25,22 @@ are typical only, so every timing figure through them is an estimate.
 |---|---|---|---|
 | Sustained egress, `test=workload` | at least 990 beats per 1,000 cycles | 991 | `make bench`, d358711 |
 | Ingress to egress without backpressure | at most 14 cycles | 13 (worst byte of the workload) | `make bench`, d358711 |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | WNS -226 ps, TNS -1.4 ns at global route with the built tree; the worst paths in the ingress | runs/full-01.rst, 8848b15 |
-| Hold at SS and FF | slack at least 0 | +10 ps (the repair margin) at global route, both corners; 15,522 hold buffers | runs/full-01.rst, 8848b15 |
-| Instances | about 50,000 (sign-off size check: 150,000) | 118,493 synthesized cells, 20,840 flip-flops; 144,067 cells after global routing | runs/full-01.rst, 8848b15 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | sign-off -178 ps on the routed layout without the scan ports, 136 endpoints in the ingress (full-01); -1.77 ns with the scan ports' old 2.5 ns functional budget (fixed in 6a98fe7); -192 ps at global route in full-02 | runs/full-01.rst, 8848b15; runs/full-02.rst, 5e97ee1 |
+| Hold at SS and FF | slack at least 0 | sign-off -11.7 ps at FF on scan links, -47 ps in shift at the reset synchronizer (excepted since 6a98fe7) (full-01); +10 ps at global route with 8,669 hold buffers (full-02) | runs/full-01.rst, runs/full-02.rst |
+| Instances | about 50,000 (sign-off size check: 150,000) | 118,493 synthesized cells, 20,840 flip-flops; 134,656 cells after global routing (full-02; 144,067 in full-01) | runs/full-02.rst, 5e97ee1 |
 | Floorplan | 1.6:1 at 50% starting utilization | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); 50.4% at the first synthesis, 46.0% at the frozen RTL's floorplan, 51% after global routing | runs/place-01.rst, runs/full-01.rst |
-| Stack | M1 to M7, nothing above M7 | stack copy without M8, M9, V7, V8, V9 and Pad; routing on M2 to M7; no GDS yet | `make check-floorplan`, 2f277d1 |
-| Detailed routing | no violation, no open | 3,823 router violations after 14 passes, most in one crowded 60 um square, the last pass taking 44 minutes; stopped, running again with six passes | runs/full-01.rst, runs/route-03.rst, 8848b15 |
-| Clock tree | 60 ps clock-pin slew at TT; port registers within 5% or 30 ps of the mean | built; 20,500 of 20,776 register clock pins within 100 ps at SS on the older netlist; not yet judged by sign-off | runs/cts-02.rst |
-| SLVT share | at most 35% of cells | 1.70% (2,445 of 144,068 cells) on the global-route netlist | `make check-vt`, runs/full-01.rst, 8848b15 |
+| Stack | M1 to M7, nothing above M7 | GDS of full-01: 56,410,065 shapes on 39 layers, none above M7 | `make own-checks`, runs/full-01.rst, 8848b15 |
+| Detailed routing | no violation, no open | 842 router violations after nine passes (full-02); 6,431 after seven in full-01, with 1,333 shorts | runs/full-02.rst, 5e97ee1; runs/full-01.rst |
+| Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | full-01: port registers up to 57.5 ps from the mean (67 of 1,394 over 50 ps), 66 ps clock-pin slew at four pins; full-02 at global route: port registers from 24 ps early to 60 ps late | runs/full-01.rst, runs/full-02.rst |
+| SLVT share | at most 35% of cells | 1.70% (2,445 of 144,068 cells) on the final netlist of full-01 | `make check-vt`, runs/full-01.rst, 8848b15 |
 | Idle-to-full standard-cell power | at most 15% | 13.5%, an estimate without parasitics or clock tree on an earlier placed netlist | `make check-idle-power-estimate`, b690cf8 |
-| Static IR drop | 3% per rail | not run; feed points on the M7 straps on a 50 um grid are configured | signoff/power_sources.toml |
+| Static IR drop | 3% per rail | 49.8% on VDD, 49.6% on VSS (348 mV) with feed points on the M7 straps on a 50 um grid: the grid is too weak | runs/full-01.rst, 8848b15 |
+| Power | (no limit) | 111 mW on the workload at TT, with typical-only SRAM views, so an estimate | runs/full-01.rst, 8848b15 |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.2% of branches, no exclusions | `signoff --only coverage`, 78f15d8 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff --only mutants`, 78f15d8 |
 | Scan flush | every chain shifts | pass, 8 chains, longest 2,976 flip-flops, on the global-route netlist | `make check-scan`, runs/full-01.rst, 8848b15 |
 | Four-state reset | no unknown control output | pass on the RTL and on the global-route netlist, three runs each | `make check-four-state`, 8848b15; runs/full-01.rst |
-| Sign-off | SIGNOFF PASS | not run in full. lock, design, bench, coverage, mutants pass; `--early` passes on the placed database; size, structure, equiv, crossings, gatesim, placement and macros pass on the global-route database, and rtl's only miss there was a stale pending row, since removed | `make ci`, 7b5a194; runs/full-01.rst, 8848b15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on full-01: 18 checks pass; rtl (a stale pending row, since removed), ir, drc, lvs, clocks, electrical and sdc fail; routing and slack are open | runs/full-01.rst, 8848b15 |
 
 ## Documents
 
@@ -77,6 +80,7 @@ It runs `signoff run signoff/catamarca_rae.toml --only lock,design,bench,coverag
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `place`, `stitch`, `tree`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage, each rerun when its inputs' content changes (doc/flow.rst) |
 | `make signoff` | the flow to the GDS, then `signoff run signoff/catamarca_rae.toml` (every check, both modes) and the own checks |
+| `make handoff` | the hand-off views in `build/handoff/` (doc/integration.rst) |
 | `make power-sources` | regenerates signoff/power_sources.toml from the power grid |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan-swap targets on the placed database |
 | `make own-checks`, `own-checks-selftest` | Vt mix, metal stack, four-state reset, idle power, scan flush, and their self-tests |
@@ -94,32 +98,34 @@ report line as their reason, and a new full pass.
 
 Open, with the figures above:
 
-- **Full pass.** full-01 runs `make signoff` from a clean checkout of 8848b15. Its twenty routing passes would not
-  end in time, so it runs again with six. Its GDS, extraction, the full `signoff run` with its record
-  (runs/signoff.csv) and the own checks on the final views are not done yet, so timing on extracted parasitics,
-  clock checks, IR drop, power, DRC, LVS and the idle-power ratio with parasitics are not judged yet.
-- **Detailed routing.** The router converges but slowly after its eighth pass, and its passes then grow to 44
-  minutes (runs/full-01.rst, runs/route-03.rst): 96% of the violations lie in one 60 um square where the staging
-  FIFO's flip-flops, 2,661 gate copies and 1,673 hold buffers fill 91% of the area. Regrouping the flip-flops by
-  gate among the leaves, with the chains ordered by leaf, halved the gate copies and took the hold buffers after
-  the tree from 14,506 to 9,099 in a trial, 134,824 cells at global route against 144,067, with WNS -245 ps
-  (runs/cts-04.rst, runs/cts-06.rst); it is not in the flow.
-- **Timing.** Setup misses by 226 ps at global route. The worst paths start at the ingress port's 400 ps budget:
-  `in_data` through the header decode on the way into I0 to the two `in_ready` candidate registers, and the
-  first-beat length compares from `in_keep`. They need the decode to move behind the port register.
-- **Clock tree.** The free branch is balanced to the gated tree in its mean, and since commit 6cb9086 repair may no
-  longer resize or swap the tree's cells (it had swapped the free branch's trunk to SLVT in route-02). Whether
-  the registers at the ports lie within sign-off's bar is not judged yet.
+- **Full pass.** full-02 (commit 5e97ee1) runs `make -k signoff handoff` from a clean checkout; its routing ended
+  at 842 violations after nine passes, and its sign-off run had not ended when this was written. Commits 936926f
+  (V6 cut pitch), 6a98fe7 (scan port budgets, shift-mode reset exception) and e7eb5ac (repair with slew margin)
+  have not yet been through a full pass.
+- **Detailed routing.** Regrouping the gated flip-flops took the staging FIFO's crowded square from 81% to 67% of
+  cell area and the router from 6,484 violations after seven passes to 1,300 (full-02), with passes of 3 minutes
+  at the end instead of growing. More passes should take it to zero; not yet run.
+- **Timing.** Sign-off's setup misses by 178 ps on full-01, all in the ingress: `in_data` and `in_keep` through
+  17 levels of the ready and first-beat logic to the two `in_ready` candidate registers. The flow's fixes (input
+  buffers at the pins, port registers at the mean) and the regrouped tree together gained 35 ps at global route
+against full-01; the rest needs that logic to
+  move behind the port register, an RTL change after the freeze.
+- **IR drop.** 49.8% on full-01. The grid feeds the M1 rails only through the via stacks under the M7 straps, every
+  10.8 um, and the narrow M6 straps carry little. It needs a new grid (M2 rails over M1 and wider, denser straps)
+  and a new full pass.
+- **Clock tree.** Port registers lie up to 60 ps from the mean (late ones behind gate copies), against 50 ps. Four
+  clock pins have 66 ps of slew at TT against 60.
+- **DRC and LVS.** Of full-01's 31,288 markers beyond the stock blocks' rules, 30,797 were V6.S.1-2-3 in the rail
+  stacks, fixed in 936926f; the other 491 are wire and via spacing markers, not yet matched one by one to the
+  router's violations. LVS found 301 shorts, where the router had left 1,333 shorts of its own.
+- **Hand-off.** `make handoff` writes the GDS, abstract, Liberty at SS and FF (one session each), netlists, SPEF,
+  SDC, pin order and stack script. It was tried on a global-route database with an estimated SPEF only.
+- **Clock gates.** The tree copies each local gate to every leaf that clocks its flip-flops, after regrouping the
+  flip-flops among nearby leaves: 3,271 copies of 1,308 gates in full-02 (6,407 in full-01). Splitting the gates and
+  leaving them to the tree builder gave 498 ps of skew (runs/cts-03.rst).
 - **Size.** 118,493 cells against the plan's 50,000 (runs/synth-02.rst). `FWD_DEPTH` is 4, the nearest.
-- **Clock gates.** The tree copies each local gate to every leaf that clocks its flip-flops: 6,407 copies of
-  1,308 gates. Hold repair takes 15,522 buffers in full-01, most of them at the SRAM inputs and on scan links.
-  Splitting the gates and leaving them to the tree builder gave 498 ps of skew (runs/cts-03.rst). Since commit
-  192f7de the tree stage orders each scan chain by clock leaf, which took the tree stage's scan-link hold misses
-  from 1,152 to 210 (runs/cts-05.rst); full-01 predates it.
 - **ECO.** The ECO stage (`make eco`, flow/eco.tcl) has never run; full-01 uses ECO=0.
 - **Rate limit.** Back-to-back one-beat PDUs of coalescing streams at granule 32 run at 500 beats per 1,000
   cycles, because the ingress must assume a rule-2 trailer ahead of every unknown first beat. The mixed workload
   meets 990.
-- **Power grid.** The M6 straps are minimum width between the M1 rails (runs/pdn-01.rst); IR drop will decide
-  whether they suffice.
 - **Mutants.** Two survivors stay, with their reasons in runs/verification_coverage.rst.
