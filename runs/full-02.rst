@@ -49,6 +49,11 @@ The staging FIFO's crowded square (x 240 to 300 um, y 120 to 180 um), measured o
 databases by the placed cells' area without taps or fill: 2,913 um2 (81%) in full-01 with 2,727 gate copies and
 1,801 hold buffers, 2,416 um2 (67%) in full-02 with 1,221 gate copies and 1,041 hold buffers.
 
+.. image:: full-02-layout.png
+
+The routed layout, written by ``save_image -width 480`` on ``6_final.odb`` (``flow/picture.tcl`` does the same at
+800 pixels).
+
 Detailed routing
 ----------------
 
