@@ -143,6 +143,14 @@ Passed: size, structure, design, bench, placement, crossings, equiv, coverage, g
 The own checks on the final views: Vt mix 1.70% SLVT (2,445 of 144,068 cells), GDS layers pass (56,410,065 shapes
 on 39 layers, none above M7), four-state reset passes on the RTL.
 
+The IR figure in more detail, from sign-off's own ir log and voltage file: 111 mW enter at 24 points of the M7
+straps, on a 50 um grid from x = 26 to 275 um, so the east 53 um of the core have no point. The average drop is
+66.7 mV (9.5%), the worst 348 mV at an output buffer at x = 325 um, and 80% of the supply pins drop more than 3%.
+With sign-off's sheet resistances (M1 1.27, M6 0.38, M7 0.40 ohm a square, V1 to V3 17.2 ohm a cut), an M7 strap
+of 0.544 um has 0.74 ohm/um, but the 0.032 um M6 straps, the only horizontal supply layer above M1, have
+11.9 ohm/um, so current hardly spreads from the fed straps to the others 10.8 um apart. The next grid needs strong
+horizontal straps and feed points that cover the whole core.
+
 What followed: the scan ports' functional budget and the shift-mode reset exception (commit 6a98fe7), an 80 nm cut
 pitch in the rail stacks (commit 936926f, V6 cuts 48 nm apart), and the tree's regrouping and port-register trim,
 which full-02 takes through routing. The grid's weakness and the gate copies' test-enable slew are open.
