@@ -126,7 +126,7 @@ clocks         Port registers: 57.5 ps from the mean at SS (67 of 1,394 over 50 
                four pins of ``u_ctx_pipe``.
 electrical     1,228 pins over the 320 ps slew limit at SS, most of them the test-enable pins of the staging
                FIFO's gate copies (up to 485 ps at FF).
-ir             49.8% drop on VDD and 49.6% on VSS (348 mV), against 3%. 80% of the cells' supply pins lie over 3%
+ir             49.8% drop on VDD and 49.6% on VSS (348 mV), against 3%. 79% of the cells' supply pins lie over 3%
                across the whole core, so the grid itself is too weak: M1 rails reach the M7 straps only through
                the stacks at the straps, every 10.8 um, and the narrow M6 straps carry little.
 drc            31,288 markers beyond the stock blocks' rules: 30,797 of them V6.S.1-2-3 in the rail stacks'
@@ -145,7 +145,7 @@ on 39 layers, none above M7), four-state reset passes on the RTL.
 
 The IR figure in more detail, from sign-off's own ir log and voltage file: 111 mW enter at 24 points of the M7
 straps, on a 50 um grid from x = 26 to 275 um, so the east 53 um of the core have no point. The average drop is
-66.7 mV (9.5%), the worst 348 mV at an output buffer at x = 325 um, and 80% of the supply pins drop more than 3%.
+66.7 mV (9.5%), the worst 348 mV at an output buffer at x = 325 um, and 79% of the supply pins drop more than 3%.
 With sign-off's sheet resistances (M1 1.27, M6 0.38, M7 0.40 ohm a square, V1 to V3 17.2 ohm a cut), an M7 strap
 of 0.544 um has 0.74 ohm/um, but the 0.032 um M6 straps, the only horizontal supply layer above M1, have
 11.9 ohm/um, so current hardly spreads from the fed straps to the others 10.8 um apart. The next grid needs strong
