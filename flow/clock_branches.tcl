@@ -96,6 +96,21 @@ namespace eval clock_branches {
     return $kept
   }
 
+  # The tree's cells back under the tools' control once repair is done. global_connect leaves the supply
+  # pins of dont_touch cells alone: in full-02 the 1,362 kept cells reached the final database with 2,724
+  # supply pins on no net.
+  proc release_tree {block} {
+    set released 0
+    foreach inst [$block getInsts] {
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        incr released
+      }
+    }
+    utl::info FLW 86 "clock tree: $released cells released after repair"
+    return $released
+  }
+
   # The lead that balance measured, its buffers, and the branch means now, for the log
   proc describe {block balance} {
     lassign $balance gap count

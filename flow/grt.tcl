@@ -58,6 +58,7 @@ if {$::env(REPAIR_SETUP)} {
     -max_utilization $::env(MAX_UTILIZATION)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+clock_branches::release_tree $block
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
