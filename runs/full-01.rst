@@ -140,8 +140,24 @@ routing        6,431 violations (pending).
 Passed: size, structure, design, bench, placement, crossings, equiv, coverage, grid, gatesim, mutants, power
 (111 mW on the workload at TT), macros, parasitics, corners and goals.
 
-The own checks on the final views: Vt mix 1.70% SLVT (2,445 of 144,068 cells), GDS layers pass (56,410,065 shapes
-on 39 layers, none above M7), four-state reset passes on the RTL.
+The own checks on the final views all pass: Vt mix 1.70% SLVT (2,445 of 144,068 cells), GDS layers (56,410,065
+shapes on 39 layers, none above M7), four-state reset on the RTL and on the final netlist (three runs each), idle
+power 9.45% of full load with the final SPEF (standard cells 5.543 mW idle, 58.659 mW on the workload), and the
+scan flush of all eight chains.
+
+The constraints of commit 6a98fe7 were then tried on this layout, in the same clone with the new SDC and
+configuration copied in and not committed there, by ``signoff run --only sdc,constrained,exceptions,slack``:
+
+.. code-block:: text
+
+   OPEN  slack        29 of 36 items passed, 2129 s
+   PASS  exceptions   3 of 3 items passed, 3830 s
+   PASS  constrained  19 of 19 items passed, 3831 s
+   PASS  sdc          23 of 23 items passed, 3832 s
+
+Functional setup is then -178 ps at SS from ``in_data[8]`` (136 endpoints), and the shift mode's hold misses are
+those of the functional mode (-0.4 ps at SS, -2.8 ps at TT and -11.7 ps at FF on scan links): the scan ports
+and the reset's first stages no longer fail.
 
 The IR figure in more detail, from sign-off's own ir log and voltage file: 111 mW enter at 24 points of the M7
 straps, on a 50 um grid from x = 26 to 275 um, so the east 53 um of the core have no point. The average drop is

@@ -33,13 +33,13 @@ are typical only, so every timing figure through them is an estimate.
 | Detailed routing | no violation, no open | 842 router violations after nine passes (full-02); 6,431 after seven in full-01, with 1,333 shorts | runs/full-02.rst, 5e97ee1; runs/full-01.rst |
 | Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | full-01: port registers up to 57.5 ps from the mean (67 of 1,394 over 50 ps), 66 ps clock-pin slew at four pins; full-02 at global route: port registers from 24 ps early to 60 ps late | runs/full-01.rst, runs/full-02.rst |
 | SLVT share | at most 35% of cells | 1.70% (2,445 of 144,068 cells) on the final netlist of full-01 | `make check-vt`, runs/full-01.rst, 8848b15 |
-| Idle-to-full standard-cell power | at most 15% | 13.5%, an estimate without parasitics or clock tree on an earlier placed netlist | `make check-idle-power-estimate`, b690cf8 |
+| Idle-to-full standard-cell power | at most 15% | 9.45% on full-01's final netlist with its SPEF (5.543 of 58.659 mW) | `make own-checks`, runs/full-01.rst, 8848b15 |
 | Static IR drop | 3% per rail | 49.8% on VDD, 49.6% on VSS (348 mV) with feed points on the M7 straps on a 50 um grid: the grid is too weak | runs/full-01.rst, 8848b15 |
 | Power | (no limit) | 111 mW on the workload at TT, with typical-only SRAM views, so an estimate | runs/full-01.rst, 8848b15 |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.2% of branches, no exclusions | `signoff --only coverage`, 78f15d8 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff --only mutants`, 78f15d8 |
-| Scan flush | every chain shifts | pass, 8 chains, longest 2,976 flip-flops, on the global-route netlist | `make check-scan`, runs/full-01.rst, 8848b15 |
-| Four-state reset | no unknown control output | pass on the RTL and on the global-route netlist, three runs each | `make check-four-state`, 8848b15; runs/full-01.rst |
+| Scan flush | every chain shifts | pass, 8 chains, longest 2,976 flip-flops, on full-01's final netlist | `make own-checks`, runs/full-01.rst, 8848b15 |
+| Four-state reset | no unknown control output | pass on the RTL and on full-01's final netlist, three runs each | `make own-checks`, runs/full-01.rst, 8848b15 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on full-01: 18 checks pass; rtl (a stale pending row, since removed), ir, drc, lvs, clocks, electrical and sdc fail; routing and slack are open | runs/full-01.rst, 8848b15 |
 
 ## Documents
