@@ -76,3 +76,42 @@ Pass  full-02            full-01            Elapsed
 The passes now shorten as the count falls, where full-01's grew to 44 minutes after the eighth: the router no
 longer stalls in the staging FIFO. With DRT_END_ITERATION=8 the router stopped at 842 violations. No antenna
 violation was found after routing.
+
+Sign-off
+--------
+
+``signoff run --record`` on the final layout (runs/signoff.csv now holds full-02's figures, written by that
+command):
+
+.. code-block:: text
+
+   SIGNOFF FAIL catamarca_rae (not signed off): 19 passed; failed: grid, ir, drc, lvs, clocks, electrical, sdc;
+   open: routing, slack
+
+=============  =================================================================================================
+Check          Result and cause
+=============  =================================================================================================
+slack          Functional setup at SS -1.715 ns from ``scan_in`` to SI and -1.784 ns to ``scan_out``, as in
+               full-01 (this commit predates the scan ports' new budget). Without the scan ports the worst is -121 ps at
+               ``u_ingress.ready_light_q_reg`` from ``in_data[22]`` (48 endpoints; full-01: -178 ps, 136). Hold
+               at SS -43 ps from ``in_data[9]`` to ``u_ingress.skid_data[9]_reg`` (134 endpoints, 100 of them
+               ``skid_data``): the trimmed port registers are clocked 82 ps after the reference pin there.
+clocks         Port registers up to 64.9 ps from the mean at SS (78 of 1,394 over 50 ps), the latest
+               ``u_ingress.skid_data[223]_reg``: the tree stage's trim, judged on placement estimates, overshoots
+               on the routed clock. Clock-pin slew at TT 113.7 ps against 60 at 666 pins, the worst in the staging
+               FIFO (full-01: 66 ps at four pins), after the regrouping spread each gate copy's flip-flops.
+grid           2,724 supply pins of the 1,362 clock-tree cells that the grt stage keeps dont_touch are on no
+               net: ``global_connect`` skips dont_touch cells. Fixed in commit aebb5c1.
+ir             Could not count those cells' current, so it gave no figure.
+electrical     652 pins over the 320 ps slew limit at SS (full-01: 1,228), again the gate copies' test enables.
+drc            30,911 markers beyond the stock blocks' rules: 30,788 V6.S.1-2-3 in the rail stacks (this commit
+               predates the cut pitch) and 123 in the routing's unfinished places.
+lvs            91 shorts (full-01: 301).
+sdc            The scan ports' functional budget, as in full-01.
+routing        817 violations.
+=============  =================================================================================================
+
+rtl now passes, with every register paired. Power is 106 mW on the workload at TT, with typical-only SRAM views.
+The own checks on the final views: Vt mix 1.99% SLVT (2,679 of 134,657 cells), GDS layers (56,271,414 shapes,
+none above M7) and the four-state reset on the RTL and the netlist pass. The idle-power and scan flush checks and
+``make handoff`` had not ended when this record was written.
