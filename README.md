@@ -13,8 +13,10 @@ from a clean checkout (run full-01, commit 8848b15) reached the GDS and a full `
 setup (-178 ps in the ingress), routing (6,431 violations after seven passes), IR drop (49.8%), DRC, LVS shorts,
 port-register skew, slew and the scan ports' functional budget (runs/full-01.rst). The second pass (run full-02,
 commit 5e97ee1) regroups the clock gates' flip-flops, trims the port registers' clocks and places the input buffers
-at their pins: it routed to 842 violations in nine passes, with setup at -192 ps at global route (runs/full-02.rst).
-Commits 936926f, 6a98fe7 and e7eb5ac fix causes that full-01 found and have not yet been through a full pass.
+at their pins. It routed to 817 violations in nine passes, and sign-off's setup came to -121 ps, but the trim
+overshot: hold at the ingress port registers misses by 43 ps and their skew by 15 ps (runs/full-02.rst). Commits
+936926f, 6a98fe7, e7eb5ac and aebb5c1 fix causes that the two passes found and have not yet been through a full
+pass.
 
 ## Targets and measured results
 
@@ -25,22 +27,22 @@ are typical only, so every timing figure through them is an estimate.
 |---|---|---|---|
 | Sustained egress, `test=workload` | at least 990 beats per 1,000 cycles | 991 | `make bench`, d358711 |
 | Ingress to egress without backpressure | at most 14 cycles | 13 (worst byte of the workload) | `make bench`, d358711 |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | sign-off -178 ps on the routed layout without the scan ports, 136 endpoints in the ingress (full-01); -1.77 ns with the scan ports' old 2.5 ns functional budget (fixed in 6a98fe7); -192 ps at global route in full-02 | runs/full-01.rst, 8848b15; runs/full-02.rst, 5e97ee1 |
-| Hold at SS and FF | slack at least 0 | sign-off -11.7 ps at FF on scan links, -47 ps in shift at the reset synchronizer (excepted since 6a98fe7) (full-01); +10 ps at global route with 8,669 hold buffers (full-02) | runs/full-01.rst, runs/full-02.rst |
-| Instances | about 50,000 (sign-off size check: 150,000) | 118,493 synthesized cells, 20,840 flip-flops; 134,656 cells after global routing (full-02; 144,067 in full-01) | runs/full-02.rst, 5e97ee1 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | sign-off -121 ps on the routed layout without the scan ports, 48 endpoints in the ingress (full-02; full-01 -178 ps); -1.7 ns with the scan ports' old 2.5 ns functional budget, fixed in 6a98fe7 | runs/full-02.rst, 5e97ee1; runs/full-01.rst |
+| Hold at SS and FF | slack at least 0 | sign-off -43 ps at SS from `in_data` to the trimmed ingress port registers, 134 endpoints (full-02); -11.7 ps at FF on scan links (full-01) | runs/full-02.rst, runs/full-01.rst |
+| Instances | about 50,000 (sign-off size check: 150,000) | 118,493 synthesized cells, 20,840 flip-flops; 134,657 placed cells in full-02 (144,068 in full-01) | runs/full-02.rst, 5e97ee1 |
 | Floorplan | 1.6:1 at 50% starting utilization | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); 50.4% at the first synthesis, 46.0% at the frozen RTL's floorplan, 51% after global routing | runs/place-01.rst, runs/full-01.rst |
 | Stack | M1 to M7, nothing above M7 | GDS of full-01: 56,410,065 shapes on 39 layers, none above M7 | `make own-checks`, runs/full-01.rst, 8848b15 |
-| Detailed routing | no violation, no open | 842 router violations after nine passes (full-02); 6,431 after seven in full-01, with 1,333 shorts | runs/full-02.rst, 5e97ee1; runs/full-01.rst |
-| Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | full-01: port registers up to 57.5 ps from the mean (67 of 1,394 over 50 ps), 66 ps clock-pin slew at four pins; full-02 at global route: port registers from 24 ps early to 60 ps late | runs/full-01.rst, runs/full-02.rst |
-| SLVT share | at most 35% of cells | 1.70% (2,445 of 144,068 cells) on the final netlist of full-01 | `make check-vt`, runs/full-01.rst, 8848b15 |
+| Detailed routing | no violation, no open | 817 violations after nine passes, 91 LVS shorts (full-02); 6,431 after seven in full-01 | runs/full-02.rst, 5e97ee1; runs/full-01.rst |
+| Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | full-02: port registers up to 64.9 ps from the mean (78 of 1,394 over 50 ps), 113.7 ps clock-pin slew at 666 pins; full-01: 57.5 ps, and 66 ps at four pins | runs/full-02.rst, runs/full-01.rst |
+| SLVT share | at most 35% of cells | 1.99% (2,679 of 134,657 cells) on full-02's final netlist | `make own-checks`, runs/full-02.rst, 5e97ee1 |
 | Idle-to-full standard-cell power | at most 15% | 9.45% on full-01's final netlist with its SPEF (5.543 of 58.659 mW) | `make own-checks`, runs/full-01.rst, 8848b15 |
 | Static IR drop | 3% per rail | 49.8% on VDD, 49.6% on VSS (348 mV) with feed points on the M7 straps on a 50 um grid: the grid is too weak | runs/full-01.rst, 8848b15 |
-| Power | (no limit) | 111 mW on the workload at TT, with typical-only SRAM views, so an estimate | runs/full-01.rst, 8848b15 |
+| Power | (no limit) | 106 mW on the workload at TT (full-02), with typical-only SRAM views, so an estimate | runs/full-02.rst, 5e97ee1 |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.2% of branches, no exclusions | `signoff --only coverage`, 78f15d8 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff --only mutants`, 78f15d8 |
 | Scan flush | every chain shifts | pass, 8 chains, longest 2,976 flip-flops, on full-01's final netlist | `make own-checks`, runs/full-01.rst, 8848b15 |
 | Four-state reset | no unknown control output | pass on the RTL and on full-01's final netlist, three runs each | `make own-checks`, runs/full-01.rst, 8848b15 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on full-01: 18 checks pass; rtl (a stale pending row, since removed), ir, drc, lvs, clocks, electrical and sdc fail; routing and slack are open | runs/full-01.rst, 8848b15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on full-02: 19 checks pass; grid, ir, drc, lvs, clocks, electrical and sdc fail; routing and slack are open | runs/full-02.rst, 5e97ee1 |
 
 ## Documents
 
@@ -98,26 +100,29 @@ report line as their reason, and a new full pass.
 
 Open, with the figures above:
 
-- **Full pass.** full-02 (commit 5e97ee1) runs `make -k signoff handoff` from a clean checkout; its routing ended
-  at 842 violations after nine passes, and its sign-off run had not ended when this was written. Commits 936926f
-  (V6 cut pitch), 6a98fe7 (scan port budgets, shift-mode reset exception) and e7eb5ac (repair with slew margin)
-  have not yet been through a full pass.
+- **Full pass.** Neither pass signs off. The fixes of 936926f (V6 cut pitch), 6a98fe7 (scan port budgets and the
+  shift-mode reset exception, which passed sdc on full-01's layout), e7eb5ac (repair with a slew margin) and
+  aebb5c1 (tree cells released from dont_touch) need a third full pass. full-02's idle-power and scan flush checks
+  and its `make handoff` had not ended when this was written.
 - **Detailed routing.** Regrouping the gated flip-flops took the staging FIFO's crowded square from 81% to 67% of
   cell area and the router from 6,484 violations after seven passes to 1,300 (full-02), with passes of 3 minutes
-  at the end instead of growing. More passes should take it to zero; not yet run.
-- **Timing.** Sign-off's setup misses by 178 ps on full-01, all in the ingress: `in_data` and `in_keep` through
-  17 levels of the ready and first-beat logic to the two `in_ready` candidate registers. The flow's fixes (input
-  buffers at the pins, port registers at the mean) and the regrouped tree together gained 35 ps at global route
-against full-01; the rest needs that logic to
-  move behind the port register, an RTL change after the freeze.
-- **IR drop.** 49.8% on full-01. The grid feeds the M1 rails only through the via stacks under the M7 straps, every
-  10.8 um, and the narrow M6 straps carry little. It needs a new grid (M2 rails over M1 and wider, denser straps)
-  and a new full pass.
-- **Clock tree.** Port registers lie up to 60 ps from the mean (late ones behind gate copies), against 50 ps. Four
-  clock pins have 66 ps of slew at TT against 60.
-- **DRC and LVS.** Of full-01's 31,288 markers beyond the stock blocks' rules, 30,797 were V6.S.1-2-3 in the rail
-  stacks, fixed in 936926f; the other 491 are wire and via spacing markers, not yet matched one by one to the
-  router's violations. LVS found 301 shorts, where the router had left 1,333 shorts of its own.
+  at the end instead of growing. After nine passes 817 remain; more passes should take them to zero.
+- **Timing.** Setup misses by 121 ps (full-02), all in the ingress: `in_data` and `in_keep` through 17 levels of
+  the ready and first-beat logic to the two `in_ready` candidate registers. The input buffers at the pins and the
+  regrouped tree gained 57 ps on full-01; the rest needs that logic to move behind the port register, an RTL
+  change after the freeze.
+- **Port registers.** The tree stage trims their clocks to the mean on placement estimates, and on the routed
+  clock the trimmed ones land up to 65 ps late: the ingress inputs then miss hold by 43 ps and the port skew bar by
+  15 ps. The trim needs a target short of the mean, judged on the routed clock, and hold repair at the inputs.
+- **IR drop.** 49.8% on full-01 (full-02 gave no figure). The only horizontal supply layer above M1 is the 0.032 um
+  M6, at 11.9 ohm/um, so current hardly spreads from the fed M7 straps to the others, and the feed grid leaves the
+  east 53 um of the core without a point. It needs a new grid with strong horizontal straps, and a new full pass.
+- **Clock slew.** After the regrouping, 666 clock pins of the staging FIFO have up to 113.7 ps of slew at TT
+  against 60 (full-01: four pins). The likely cause is that each gate copy now clocks flip-flops spread over up to
+  20 um; the paths have not been read yet.
+- **DRC and LVS.** Of full-02's 30,911 markers beyond the stock blocks' rules, 30,788 are V6.S.1-2-3 in the rail
+  stacks, fixed in 936926f; the other 123 are wire and via spacing markers, not yet matched one by one to the
+  router's violations. LVS found 91 shorts (full-01: 301).
 - **Hand-off.** `make handoff` writes the GDS, abstract, Liberty at SS and FF (one session each), netlists, SPEF,
   SDC, pin order and stack script. It was tried on a global-route database with an estimated SPEF only.
 - **Clock gates.** The tree copies each local gate to every leaf that clocks its flip-flops, after regrouping the
