@@ -98,7 +98,11 @@ After the tree the SDC is read again with ``::clock_tree_built`` set, so port bu
 arrival. The flow leaves ``scan_en`` and ``test_mode`` free during repair, so that shift paths get hold repair. The
 functional mode gives the scan ports the ingress budget, so scan links are repaired at the core clock's period.
 Sign-off reads the SDC as written, one mode at a time. Setup is repaired at the slow corner and hold at both, with a 10 ps hold margin, after
-the tree, after global routing and on the routed database.
+the tree, after global routing and on the routed database. During repair after global routing and in the ECO stage, the
+tree's buffers and inverters are dont_touch, so that repair neither resizes them nor swaps their threshold voltage;
+they are released right after repair, since ``global_connect`` leaves the supply pins of dont_touch cells alone.
+Electrical repair after global routing aims 30% under the slew limit and 20% under the capacitance limits, because
+the routed test-enable nets of the gate copies exceeded the limit where the global routes had passed.
 
 Routing and views
 -----------------

@@ -90,10 +90,11 @@ It runs `signoff run signoff/catamarca_rae.toml --only lock,design,bench,coverag
 ## Open items
 
 Closed: the specification and interface, the reference model and the twelve-run bench (all pass), the two Murphi
-models, the full RTL of every unit, coverage and mutants above their bars, constraints for both modes, and the flow
-through global routing: scan stitching in eight chains that end on reset flip-flops, a clock tree with the local
-gates copied to its leaves, and repair at both corners. Synthesis keeps every register's name, so sign-off's
-proof against the RTL pairs them all (runs/full-01.rst).
+models, the full RTL of every unit, coverage and mutants above their bars, constraints for both modes, and the flow from
+a clean checkout to the GDS and a full sign-off run: scan stitching in eight chains that end on reset flip-flops,
+a clock tree with the local gates regrouped and copied to its leaves, and repair at both corners. Synthesis keeps
+every register's name, so sign-off's proof against the RTL pairs them all, and the netlist checks (equiv,
+gatesim, structure, crossings) pass on the routed layout (runs/full-02.rst).
 
 **RTL freeze.** The RTL is frozen at commit d358711. Changes after it need a failing test, a review finding or a
 report line as their reason, and a new full pass.
