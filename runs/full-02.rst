@@ -111,7 +111,8 @@ sdc            The scan ports' functional budget, as in full-01.
 routing        817 violations.
 =============  =================================================================================================
 
-rtl now passes, with every register paired. Power is 106 mW on the workload at TT, with typical-only SRAM views.
+Passed: lock, size, design, structure, bench, coverage, equiv, crossings, placement, gatesim, mutants, rtl,
+power, parasitics, corners, exceptions, constrained, macros and goals. rtl now passes, with every register paired. Power is 106 mW on the workload at TT, with typical-only SRAM views.
 The own checks on the final views: Vt mix 1.99% SLVT (2,679 of 134,657 cells), GDS layers (56,271,414 shapes,
 none above M7) and the four-state reset on the RTL and the netlist pass. The idle-power and scan flush checks and
 ``make handoff`` had not ended when this record was written.
