@@ -99,7 +99,9 @@ slack          Functional setup at SS -1.715 ns from ``scan_in`` to SI and -1.78
 clocks         Port registers up to 64.9 ps from the mean at SS (78 of 1,394 over 50 ps), the latest
                ``u_ingress.skid_data[223]_reg``: the tree stage's trim, judged on placement estimates, overshoots
                on the routed clock. Clock-pin slew at TT 113.7 ps against 60 at 666 pins, the worst in the staging
-               FIFO (full-01: 66 ps at four pins), after the regrouping spread each gate copy's flip-flops.
+               FIFO (full-01: 66 ps at four pins). The worst, ``u_stage_fifo.gen_side[79].side_value[14]_reg``,
+               hangs on a gate copy sized ICGx1 for its four sinks, which the regrouping spread over
+               31.9 x 14.6 um; the copies are sized by sink count alone.
 grid           2,724 supply pins of the 1,362 clock-tree cells that the grt stage keeps dont_touch are on no
                net: ``global_connect`` skips dont_touch cells. Fixed in commit aebb5c1.
 ir             Could not count those cells' current, so it gave no figure.

@@ -119,8 +119,8 @@ Open, with the figures above:
   M6, at 11.9 ohm/um, so current hardly spreads from the fed M7 straps to the others, and the feed grid leaves the
   east 53 um of the core without a point. It needs a new grid with strong horizontal straps, and a new full pass.
 - **Clock slew.** After the regrouping, 666 clock pins of the staging FIFO have up to 113.7 ps of slew at TT
-  against 60 (full-01: four pins). The likely cause is that each gate copy now clocks flip-flops spread over up to
-  20 um; the paths have not been read yet.
+  against 60 (full-01: four pins). The gate copies are sized by their sink count alone, and the regrouping spreads
+  a copy's few flip-flops wider: the worst pin hangs on an ICGx1 whose four flip-flops span 31.9 x 14.6 um.
 - **DRC and LVS.** Of full-02's 30,911 markers beyond the stock blocks' rules, 30,788 are V6.S.1-2-3 in the rail
   stacks, fixed in 936926f; the other 123 are wire and via spacing markers, not yet matched one by one to the
   router's violations. LVS found 91 shorts (full-01: 301).
