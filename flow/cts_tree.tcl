@@ -97,9 +97,12 @@ proc tree_root_reaches {net root} {
 }
 
 # Gate copies at the leaves
-proc gate_master {sinks} {
+# A copy is sized for its sinks and for the spread of their wire. In full-02, copies sized by count alone
+# drove up to 113.7 ps of clock-pin slew at TT, the worst an ICGx1 for four flip-flops over 31.9 x 14.6 um.
+proc gate_master {sinks span_um} {
   set size [expr {$sinks <= 4 ? 1 : ($sinks <= 10 ? 2 : ($sinks <= 16 ? 3 : 4))}]
-  return [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_L]
+  set by_span [expr {$span_um <= 8 ? 1 : ($span_um <= 16 ? 2 : ($span_um <= 28 ? 3 : 4))}]
+  return [[ord::get_db] findMaster ICGx[expr {max($size, $by_span)}]_ASAP7_75t_L]
 }
 
 proc leaf_groups {} {
@@ -198,24 +201,31 @@ dict for {key terms} $groups {
   lassign [dict get $gates $gate] enable test_enable gated_name
   dict incr copies $gate
   set index [dict get $copies $gate]
-  set copy [odb::dbInst_create $block [gate_master [llength $terms]] "${gate}_leaf$index"]
-  [$copy findITerm CLK] connect [$block findNet $leaf_name]
-  [$copy findITerm ENA] connect $enable
-  [$copy findITerm SE] connect $test_enable
-  set gated [odb::dbNet_create $block "${gated_name}_leaf$index"]
-  $gated setSigType CLOCK
-  [$copy findITerm GCLK] connect $gated
   set xs {}
   set ys {}
   foreach term $terms {
     lassign [[$term getInst] getLocation] x y
     lappend xs $x
     lappend ys $y
+  }
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  set span_um [expr {double($x_high - $x_low + $y_high - $y_low) / [$block getDbUnitsPerMicron]}]
+  set copy [odb::dbInst_create $block [gate_master [llength $terms] $span_um] "${gate}_leaf$index"]
+  [$copy findITerm CLK] connect [$block findNet $leaf_name]
+  [$copy findITerm ENA] connect $enable
+  [$copy findITerm SE] connect $test_enable
+  set gated [odb::dbNet_create $block "${gated_name}_leaf$index"]
+  $gated setSigType CLOCK
+  [$copy findITerm GCLK] connect $gated
+  foreach term $terms {
     $term disconnect
     $term connect $gated
   }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set x [expr {($x_low + $x_high) / 2}]
+  set y [expr {($y_low + $y_high) / 2}]
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
 }
