@@ -118,3 +118,9 @@ power, parasitics, corners, exceptions, constrained, macros and goals. rtl now p
 The own checks on the final views: Vt mix 1.99% SLVT (2,679 of 134,657 cells), GDS layers (56,271,414 shapes,
 none above M7) and the four-state reset on the RTL and the netlist pass. The idle-power and scan flush checks and
 ``make handoff`` had not ended when this record was written.
+
+What followed: the tree cells are released from dont_touch after repair (commit aebb5c1), and the gate copies are
+sized for the spread of their sinks as well as their count (commit c8fff15; on full-02's stitched database, timed
+on placement estimates at SS, the worst clock-pin slew went from 147 to 124 ps and the pins over 60 ps from 4,782
+to 2,500). The port-register trim needs a target short of the mean and input hold repair, which no commit has
+yet.

@@ -102,8 +102,9 @@ report line as their reason, and a new full pass.
 Open, with the figures above:
 
 - **Full pass.** Neither pass signs off. The fixes of 936926f (V6 cut pitch), 6a98fe7 (scan port budgets and the
-  shift-mode reset exception, which passed sdc on full-01's layout), e7eb5ac (repair with a slew margin) and
-  aebb5c1 (tree cells released from dont_touch) need a third full pass. full-02's idle-power and scan flush checks
+  shift-mode reset exception, which passed sdc on full-01's layout), e7eb5ac (repair with a slew margin),
+  aebb5c1 (tree cells released from dont_touch) and c8fff15 (gate copies sized for their spread) need a third full
+  pass. full-02's idle-power and scan flush checks
   and its `make handoff` had not ended when this was written.
 - **Detailed routing.** Regrouping the gated flip-flops took the staging FIFO's crowded square from 81% to 67% of
   cell area and the router from 6,484 violations after seven passes to 1,300 (full-02), with passes of 3 minutes
@@ -121,6 +122,8 @@ Open, with the figures above:
 - **Clock slew.** After the regrouping, 666 clock pins of the staging FIFO have up to 113.7 ps of slew at TT
   against 60 (full-01: four pins). The gate copies are sized by their sink count alone, and the regrouping spreads
   a copy's few flip-flops wider: the worst pin hangs on an ICGx1 whose four flip-flops span 31.9 x 14.6 um.
+  Since commit c8fff15 a copy is also sized for that spread; on placement estimates at SS the tree stage's worst
+  clock-pin slew fell from 147 to 124 ps and the pins over 60 ps from 4,782 to 2,500. Not yet through a full pass.
 - **DRC and LVS.** Of full-02's 30,911 markers beyond the stock blocks' rules, 30,788 are V6.S.1-2-3 in the rail
   stacks, fixed in 936926f; the other 123 are wire and via spacing markers, not yet matched one by one to the
   router's violations. LVS found 91 shorts (full-01: 301).
