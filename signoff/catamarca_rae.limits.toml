@@ -90,3 +90,8 @@ min = 990
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 14
+
+# Outline fixed at RTL freeze from the 50% starting utilization: die 328.266 x 206.82 um
+[[goal]]
+figure = "die_area_um2"
+max = 67892
