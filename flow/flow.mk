@@ -83,7 +83,7 @@ define run_stage
 	@$(FLOW_ENV) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: stack synth outline floorplan pdn power-sources place stitch tree cts grt route eco final gds picture check-floorplan congestion flow-clean FORCE
+.PHONY: stack synth outline floorplan pdn power-sources place stitch tree cts grt route eco final gds picture check-floorplan congestion estimate-compare flow-clean FORCE
 
 # Seven-metal stack
 STACK_INPUTS := flow/stack.tcl $(addprefix $(PLATFORM_DIR)/,lef/asap7_tech_1x_201209.lef KLayout/asap7.lyt \
@@ -234,6 +234,11 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.tcl
 # Picture of the final layout
 picture: $(FLOW_DIR)/6_final.odb
 	$(call run_stage,picture,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
+
+# Setup repair's starting point, placement estimate against global routes (outside make signoff)
+estimate-compare: $(FLOW_DIR)/5_0_tree.odb
+	$(call run_stage,estimate_compare,$(LATE_ENV) FLOW_CORNERS=slow $(OPENROAD) flow/estimate_compare.tcl)
+	@grep "FLW-0093" $(FLOW_DIR)/logs/estimate_compare.log
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(PLACED_ODB)
