@@ -130,7 +130,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan.sum
 pdn: $(FLOW_DIR)/3_pdn.odb
 
 $(FLOW_DIR)/stamps/pdn.sum: FORCE $(FLOW_DIR)/2_floorplan.odb
-	$(call content_stamp,$(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl flow/pdn_straps.tcl,$(PDN_M6_PITCH_UM) $(PDN_M7_PITCH_UM))
+	$(call content_stamp,$(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl flow/pdn_grid.tcl flow/pdn_straps.tcl,$(PDN_M6_PITCH_UM) $(PDN_M7_PITCH_UM))
 
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/stamps/pdn.sum
 	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
