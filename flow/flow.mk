@@ -83,7 +83,7 @@ define run_stage
 	@$(FLOW_ENV) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: stack synth outline floorplan pdn power-sources place stitch tree cts grt route eco final gds picture check-floorplan congestion flow-clean FORCE
+.PHONY: stack synth outline floorplan pdn power-sources ir-estimate place stitch tree cts grt route eco final gds picture check-floorplan congestion flow-clean FORCE
 
 # Seven-metal stack
 STACK_INPUTS := flow/stack.tcl $(addprefix $(PLATFORM_DIR)/,lef/asap7_tech_1x_201209.lef KLayout/asap7.lyt \
@@ -138,6 +138,22 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/stamps/pdn.sum
 # Supply feed points for sign-off, generated from the grid into signoff/power_sources.toml
 power-sources: $(FLOW_DIR)/3_pdn.odb
 	@$(FLOW_ENV) POWER_SOURCES=signoff/power_sources.toml $(OPENROAD) flow/power_sources.tcl | grep FLW-0083
+
+# Static drop estimate outside sign-off
+# The grid is rebuilt at the set pitches on a database with placed cells and solved with sign-off's
+# workload power and feed points (runs/pdn-02.rst). Sign-off's ir check is the figure that counts.
+# The database is not a prerequisite, so that the estimate can run on any pass's copy.
+IR_ODB ?= $(FLOW_DIR)/5_1_grt.odb
+IR_POWER ?= $(BUILD)/signoff/full/power/instances.tsv
+IR_SOURCES ?= signoff/power_sources.toml
+IR_OUT ?= $(BUILD)/ir_estimate/m6_$(PDN_M6_PITCH_UM)_m7_$(PDN_M7_PITCH_UM)
+
+ir-estimate:
+	@mkdir -p $(IR_OUT)
+	@echo "flow: ir-estimate on $(IR_ODB)"
+	@$(FLOW_ENV) IR_ODB=$(IR_ODB) IR_POWER=$(IR_POWER) IR_SOURCES=$(IR_SOURCES) IR_OUT=$(IR_OUT) \
+	  $(OPENROAD) scripts/ir_estimate.tcl > $(IR_OUT)/ir_estimate.log 2>&1 || { tail -n 30 $(IR_OUT)/ir_estimate.log; exit 1; }
+	@grep -E "FLW-013[258]" $(IR_OUT)/ir_estimate.log
 
 # Placement and placed timing
 place: $(PLACED_ODB)
