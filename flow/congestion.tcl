@@ -1,17 +1,18 @@
-# Congestion estimate and pictures of the placement
+# Congestion estimate of a placed or globally routed database
 
 set flow_dir $::env(FLOW_DIR)
 set reports $flow_dir/reports
 file mkdir $reports
 set_thread_count $::env(FLOW_THREADS)
-read_db $::env(PLACED_ODB)
+read_db $::env(CONGESTION_ODB)
+set stem [file rootname [file tail $::env(CONGESTION_ODB)]]
 
 # Global route estimate
-# The kit's 25% adjustment on every layer, with clocks from M4 up.
+# The grt stage's layers and adjustment (the kit's 25% on every layer), with clocks from M4 up.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
 utl::teeStringBegin
-global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+global_route -allow_congestion -congestion_report_file $reports/${stem}_congestion.rpt -verbose
 set route_messages [utl::teeStringEnd]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_messages -> overflow horizontal vertical]} {
   utl::error FLW 40 "no overflow total in the global route report"
@@ -40,19 +41,15 @@ set staging_area [list [expr {double($x0 - $margin) / $dbu}] [expr {double($y0 -
   [expr {double($x1 + $margin) / $dbu}] [expr {double($y1 + $margin) / $dbu}]]
 utl::info FLW 42 "staging block with 10 um margin: [format {%.1f %.1f %.1f %.1f} {*}$staging_area] um"
 
-# Pictures
-# At the block's size single cells are below a pixel, so the placement shows as its density map.
-save_image -width 640 -display_option {{Heat Maps/Placement Density} true} $reports/placement_density.png
-save_image -width 640 -display_option {{Heat Maps/Routing Congestion} true} $reports/congestion.png
-save_image -width 640 -area $staging_area -display_option {{Heat Maps/Routing Congestion} true} $reports/congestion_staging.png
-utl::info FLW 43 "pictures in $reports"
-
 # Routing usage by region
-# The heat map holds each routing cell's usage in percent. Cells count toward the staging
-# figures where their centre lies inside the staging area.
-gui::dump_heatmap Routing $reports/congestion.csv
+# The heat map holds each routing cell's usage in percent. It is filled only when first drawn, so
+# a small picture is saved ahead of the dump. Cells count toward the staging figures where their
+# centre lies inside the staging area. flow/picture.py draws the map.
+save_image -width 320 -display_option {{Heat Maps/Routing Congestion} true} $reports/${stem}_congestion_die.png
+gui::dump_heatmap Routing $reports/${stem}_congestion.csv
+utl::info FLW 43 "routing usage map in $reports/${stem}_congestion.csv"
 lassign $staging_area left bottom right top
-set channel [open $reports/congestion.csv r]
+set channel [open $reports/${stem}_congestion.csv r]
 gets $channel
 foreach region {all staging} {
   dict set usage $region {count 0 sum 0.0 peak 0.0 over90 0 over100 0}

@@ -247,17 +247,27 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.tcl
 	$(call run_stage,gds,tclsh flow/gds.tcl)
 	@grep -c "ERROR" $(FLOW_DIR)/logs/gds.log | grep -qx 0 || { grep ERROR $(FLOW_DIR)/logs/gds.log | head; exit 1; }
 
-# Picture of the final layout
-picture: $(FLOW_DIR)/6_final.odb
-	$(call run_stage,picture,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
+# Pictures of the final layout and of the staging block's global-route usage
+# The databases are not prerequisites, so that the pictures can be drawn from any pass's copy.
+PICTURE_ODB ?= 6_final.odb
+PICTURE_GRT_ODB ?= $(FLOW_DIR)/5_1_grt.odb
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+picture:
+	$(call run_stage,picture_data,PICTURE_ODB=$(PICTURE_ODB) $(OPENROAD) flow/picture.tcl)
+	$(call run_stage,picture_congestion,QT_QPA_PLATFORM=offscreen CONGESTION_ODB=$(PICTURE_GRT_ODB) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) \
+	  $(OPENROAD) flow/congestion.tcl)
+	$(call run_stage,picture,PICTURE_DATA=$(basename $(notdir $(PICTURE_ODB)))_picture.txt \
+	  CONGESTION_DATA=$(basename $(notdir $(PICTURE_GRT_ODB)))_congestion.csv $(PICTURE_PYTHON) flow/picture.py)
+	@grep -h "FLW-004[1-4]\|^picture:" $(FLOW_DIR)/logs/picture_congestion.log $(FLOW_DIR)/logs/picture.log
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(PLACED_ODB)
 	@$(FLOW_ENV) PLACED_ODB=$(PLACED_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
-# Congestion estimate and a picture of the placement
+# Congestion estimate of the placement
 congestion: $(PLACED_ODB)
-	$(call run_stage,congestion,QT_QPA_PLATFORM=offscreen PLACED_ODB=$(PLACED_ODB) $(OPENROAD) flow/congestion.tcl)
+	$(call run_stage,congestion,QT_QPA_PLATFORM=offscreen CONGESTION_ODB=$(PLACED_ODB) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) $(OPENROAD) flow/congestion.tcl)
 	@grep "FLW-004" $(FLOW_DIR)/logs/congestion.log
 
 flow-clean:
