@@ -57,7 +57,7 @@ the old grid's did at half the pitch.
 pdngen lets no M6 strap lie over a rail, even one of the rail's own net: each such strap blocks the rail's stacks,
 and pdngen stops with PDN-0179. Between two rails only the narrowest M6 width fits beside the stacks' pads, and a
 0.032 um strap has 11.9 ohm/um with sign-off's sheet resistance, so the first grid (full-01, 49.8% drop) could not
-spread current between its M7 straps. ``flow/pdn_m6.tcl`` therefore adds the M6 straps after pdngen, each centred
+spread current between its M7 straps. ``flow/pdn_straps.tcl`` therefore adds the M6 straps after pdngen, each centred
 on a rail of its own net, whose stacks pass through it. A 0.288 um strap keeps 0.099 um from the other net's stack
 pads on the neighbouring rails, where the kit asks 0.072 um beside a wide wire. The straps cross the SRAMs, cut
 wherever a shape of the other net stands within 0.08 um, and join their own net's M7 straps at each crossing by two
@@ -67,10 +67,18 @@ Sign-off feeds each net at points on its own M7 straps on a 50 um grid (signoff/
 ``make power-sources``). The grid is centred on the core with as many points each way as 50 um steps fit, rounded
 (6 by 4), so that every point serves about 50 by 50 um and no edge is left without one.
 
-The pitches come from a static solve of full-02's placed cells with the grid rebuilt (runs/pdn-02.rst): M7 at
-5.4 um and M6 at 3.24 um gave an estimated 2.5% on VDD and 2.6% on VSS. The M7 pitch matters most, since each
-point feeds one strap and the current spreads from it over the M6 crossings. The 5.4 um M7 pitch takes about
-a quarter of the M7 tracks, and three-cut stacks keep the drop within 2.8% (estimate).
+The grid's commands stand in ``flow/pdn_grid.tcl``, which the pdn stage sources. ``make ir-estimate``
+(``scripts/ir_estimate.tcl``) builds the same grid on a database with placed cells, by default the pass's
+``5_1_grt.odb``, and solves it outside sign-off. It takes the pitches from ``PDN_M6_PITCH_UM`` and
+``PDN_M7_PITCH_UM``, sign-off's workload power per instance from ``IR_POWER`` and the feed points of
+``signoff/power_sources.toml``, and prints the worst and mean drop of each net at the cells. Clock tree cells
+that are still dont_touch are connected to the grid first, because ``global_connect`` skips them.
+
+The pitches come from such solves of full-02's placed cells (runs/pdn-02.rst). The M7 pitch matters most,
+since each point feeds one strap and the current spreads from it over the M6 crossings. The 5.4 um M7 pitch
+takes about a quarter of the M7 tracks. With M6 at 3.24 um, ``make ir-estimate`` on full-02's global-route
+database gives 2.84% on VDD and 3.05% on VSS, so VSS is 0.05 points over the limit. With M6 at 2.7 um it gives
+2.76% and 2.99%. These are estimates, and sign-off has not measured the grid.
 
 Scan stitching
 --------------
