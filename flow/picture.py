@@ -11,6 +11,7 @@ flow_dir = os.environ["FLOW_DIR"]
 reports = os.path.join(flow_dir, "reports")
 layout_data = os.path.join(reports, os.environ.get("PICTURE_DATA", "6_final_picture.txt"))
 congestion_data = os.path.join(reports, os.environ.get("CONGESTION_DATA", "5_1_grt_congestion.csv"))
+overflow_report = os.path.join(reports, os.environ.get("OVERFLOW_REPORT", "grt_congestion.rpt"))
 width_px = int(os.environ.get("PICTURE_WIDTH", "960"))
 
 DENSITY_STEPS = [0.1, 0.2, 0.3, 0.4, 0.5, 0.6, 0.7, 0.8]
@@ -233,7 +234,17 @@ def read_congestion(path):
     return cells
 
 
-def congestion_picture(found, cells, path):
+def read_overflow(path):
+    """The routing cells that the grt stage left over capacity. The router writes the report only then."""
+    if not os.path.exists(path):
+        return []
+    number = r"\s*([-\d.]+)\s*"
+    with open(path) as stream:
+        found = re.findall(rf"bbox = \({number},{number}\) - \({number},{number}\)", stream.read())
+    return [db.DBox(*map(float, box)) for box in sorted(set(found))]
+
+
+def congestion_picture(found, cells, overflow, path):
     drawing = Drawing()
     banks = [(name, box) for name, box in found["macros"] if "stage_bank" in name]
     if not banks:
@@ -249,6 +260,12 @@ def congestion_picture(found, cells, path):
     for box, value in cells:
         if box.overlaps(area):
             drawing.box(levels[sum(value > step for step in USAGE_STEPS)], box & area)
+
+    # Overflow in the pass's own global route
+    outline = drawing.layer(0xffffff, 0x000000, 2, 1)
+    shown = [box for box in overflow if box.overlaps(area)]
+    for box in shown:
+        drawing.box(outline, box & area)
 
     # Banks and channel
     frame = drawing.layer(0xffffff, MACRO_FRAME, 3, 1)
@@ -268,7 +285,14 @@ def congestion_picture(found, cells, path):
     y = area.bottom - margin - 2 * text_um
     scale_legend(drawing, USAGE_COLOURS, USAGE_STEPS, "% of capacity", area.left, y, text_um * 2.2, text_um, text_um,
                  "usage")
-    drawing.save(path, db.DBox(area.left - margin, y - text_um * 1.5, area.right + margin,
+    report = os.path.basename(overflow_report)
+    if os.path.exists(overflow_report):
+        words = f"{report}: {len(shown)} of {len(overflow)} routing cells over capacity lie here, outlined"
+    else:
+        words = f"{report} not found: the router writes it only when cells are over capacity"
+    y -= text_um * 3
+    drawing.label(text, words, area.left, y, text_um * 0.85)
+    drawing.save(path, db.DBox(area.left - margin, y - text_um * 1.2, area.right + margin,
                                area.top + margin * 2 + text_um * 2.4), width_px)
 
 
@@ -277,4 +301,5 @@ stem = os.path.basename(layout_data).removesuffix("_picture.txt")
 layout_picture(found, os.path.join(reports, f"{stem}_layout.png"))
 congestion_stem = os.path.basename(congestion_data).removesuffix("_congestion.csv")
 found["grt_source"] = f"{congestion_stem}.odb"
-congestion_picture(found, read_congestion(congestion_data), os.path.join(reports, f"{congestion_stem}_congestion_staging.png"))
+congestion_picture(found, read_congestion(congestion_data), read_overflow(overflow_report),
+                   os.path.join(reports, f"{congestion_stem}_congestion_staging.png"))

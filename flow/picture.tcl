@@ -1,4 +1,4 @@
-# Layout data for flow/picture.py: outline, macros, cell area per bin and supply straps
+# Layout data for the pictures of flow/picture.py
 
 set flow_dir $::env(FLOW_DIR)
 set source [expr {[info exists ::env(PICTURE_ODB)] ? $::env(PICTURE_ODB) : "6_final.odb"}]

@@ -17,7 +17,7 @@ foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7} {
   }
 }
 
-# Grid rebuilt at the given pitches
+# Supply wires and pins removed
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   foreach swire [$net getSWires] {
@@ -29,6 +29,8 @@ foreach name {VDD VSS} {
     }
   }
 }
+
+# Supply pins of dont_touch cells
 # global_connect leaves the supply pins of dont_touch cells alone. full-02's global-route database
 # holds its 1,362 clock tree buffers as dont_touch, with 16 of its 79 mW, so the flag is cleared
 # first, in this session only.
@@ -37,11 +39,13 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
+
+# Grid rebuilt at the given pitches
 source [file join [file dirname [info script]] .. flow pdn_grid.tcl]
 
 # Power per instance
-# Sign-off's workload power, by instance name without escapes. Instances that the database lacks
-# (added after global routing) or that the table lacks (removed since) are counted and left out.
+# Sign-off's workload power, by instance name without escapes. The power of instances that the
+# database lacks (added after global routing) is left out, and FLW-0132 gives how much remains.
 set channel [open $::env(IR_POWER) r]
 gets $channel header
 if {[lindex [split $header \t] 0] ne "instance" || [lindex [split $header \t] 5] ne "total_w"} {
