@@ -249,6 +249,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.tcl
 
 # Pictures of the final layout and of the staging block's global-route usage
 # The databases are not prerequisites, so that the pictures can be drawn from any pass's copy.
+# The database keeps the global routes but not the router's usage, so the usage map comes from routing
+# 5_1_grt.odb again with the grt stage's layers and adjustment. PICTURE_ODB is a name in FLOW_DIR.
 PICTURE_ODB ?= 6_final.odb
 PICTURE_GRT_ODB ?= $(FLOW_DIR)/5_1_grt.odb
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
