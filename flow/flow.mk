@@ -83,7 +83,7 @@ define run_stage
 	@$(FLOW_ENV) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: stack synth outline floorplan pdn power-sources place stitch tree cts grt route eco final gds picture check-floorplan congestion estimate-compare flow-clean FORCE
+.PHONY: stack synth outline floorplan pdn power-sources ir-estimate place stitch tree cts grt route eco final gds picture check-floorplan congestion estimate-compare flow-clean FORCE
 
 # Seven-metal stack
 STACK_INPUTS := flow/stack.tcl $(addprefix $(PLATFORM_DIR)/,lef/asap7_tech_1x_201209.lef KLayout/asap7.lyt \
@@ -130,7 +130,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan.sum
 pdn: $(FLOW_DIR)/3_pdn.odb
 
 $(FLOW_DIR)/stamps/pdn.sum: FORCE $(FLOW_DIR)/2_floorplan.odb
-	$(call content_stamp,$(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl flow/pdn_straps.tcl,$(PDN_M6_PITCH_UM) $(PDN_M7_PITCH_UM))
+	$(call content_stamp,$(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl flow/pdn_grid.tcl flow/pdn_straps.tcl,$(PDN_M6_PITCH_UM) $(PDN_M7_PITCH_UM))
 
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/stamps/pdn.sum
 	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
@@ -138,6 +138,22 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/stamps/pdn.sum
 # Supply feed points for sign-off, generated from the grid into signoff/power_sources.toml
 power-sources: $(FLOW_DIR)/3_pdn.odb
 	@$(FLOW_ENV) POWER_SOURCES=signoff/power_sources.toml $(OPENROAD) flow/power_sources.tcl | grep FLW-0083
+
+# Static drop estimate outside sign-off
+# The grid is rebuilt at the set pitches on a database with placed cells and solved with sign-off's
+# workload power and feed points (runs/pdn-02.rst). Sign-off's ir check is the figure that counts.
+# The database is not a prerequisite, so that the estimate can run on any pass's copy.
+IR_ODB ?= $(FLOW_DIR)/5_1_grt.odb
+IR_POWER ?= $(BUILD)/signoff/full/power/instances.tsv
+IR_SOURCES ?= signoff/power_sources.toml
+IR_OUT ?= $(BUILD)/ir_estimate/m6_$(PDN_M6_PITCH_UM)_m7_$(PDN_M7_PITCH_UM)
+
+ir-estimate:
+	@mkdir -p $(IR_OUT)
+	@echo "flow: ir-estimate on $(IR_ODB)"
+	@$(FLOW_ENV) IR_ODB=$(IR_ODB) IR_POWER=$(IR_POWER) IR_SOURCES=$(IR_SOURCES) IR_OUT=$(IR_OUT) \
+	  $(OPENROAD) scripts/ir_estimate.tcl > $(IR_OUT)/ir_estimate.log 2>&1 || { tail -n 30 $(IR_OUT)/ir_estimate.log; exit 1; }
+	@grep -E "FLW-013[258]" $(IR_OUT)/ir_estimate.log
 
 # Placement and placed timing
 place: $(PLACED_ODB)
@@ -231,9 +247,21 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.tcl
 	$(call run_stage,gds,tclsh flow/gds.tcl)
 	@grep -c "ERROR" $(FLOW_DIR)/logs/gds.log | grep -qx 0 || { grep ERROR $(FLOW_DIR)/logs/gds.log | head; exit 1; }
 
-# Picture of the final layout
-picture: $(FLOW_DIR)/6_final.odb
-	$(call run_stage,picture,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
+# Pictures of the final layout and of the staging block's global-route usage
+# The databases are not prerequisites, so that the pictures can be drawn from any pass's copy.
+# The database keeps the global routes but not the router's usage, so the usage map comes from routing
+# 5_1_grt.odb again with the grt stage's layers and adjustment. PICTURE_ODB is a name in FLOW_DIR.
+PICTURE_ODB ?= 6_final.odb
+PICTURE_GRT_ODB ?= $(FLOW_DIR)/5_1_grt.odb
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+picture:
+	$(call run_stage,picture_data,PICTURE_ODB=$(PICTURE_ODB) $(OPENROAD) flow/picture.tcl)
+	$(call run_stage,picture_congestion,QT_QPA_PLATFORM=offscreen CONGESTION_ODB=$(PICTURE_GRT_ODB) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) \
+	  $(OPENROAD) flow/congestion.tcl)
+	$(call run_stage,picture,PICTURE_DATA=$(basename $(notdir $(PICTURE_ODB)))_picture.txt \
+	  CONGESTION_DATA=$(basename $(notdir $(PICTURE_GRT_ODB)))_congestion.csv $(PICTURE_PYTHON) flow/picture.py)
+	@grep -h "FLW-004[1-4]\|^picture:" $(FLOW_DIR)/logs/picture_congestion.log $(FLOW_DIR)/logs/picture.log
 
 # Setup repair's starting point, placement estimate against global routes (outside make signoff)
 estimate-compare: $(FLOW_DIR)/5_0_tree.odb
@@ -244,9 +272,9 @@ estimate-compare: $(FLOW_DIR)/5_0_tree.odb
 check-floorplan: $(PLACED_ODB)
 	@$(FLOW_ENV) PLACED_ODB=$(PLACED_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
-# Congestion estimate and a picture of the placement
+# Congestion estimate of the placement
 congestion: $(PLACED_ODB)
-	$(call run_stage,congestion,QT_QPA_PLATFORM=offscreen PLACED_ODB=$(PLACED_ODB) $(OPENROAD) flow/congestion.tcl)
+	$(call run_stage,congestion,QT_QPA_PLATFORM=offscreen CONGESTION_ODB=$(PLACED_ODB) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) $(OPENROAD) flow/congestion.tcl)
 	@grep "FLW-004" $(FLOW_DIR)/logs/congestion.log
 
 flow-clean:
