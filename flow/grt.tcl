@@ -21,36 +21,18 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/grt_congestion.rpt -verbose
 
-# Free-running branch balanced again on the global routes
+# Free-running branch measured on the global routes
 # The tree stage balances the mean arrivals of the gated tree (clk) and the free-running branch
-# (core_clk_regs) on placement estimates. They are measured again here on the global routes, and trunk
-# buffers are added where the free branch still leads by more than half a buffer.
+# (core_clk_regs) on placement estimates, and their gap is measured again here. Buffers added at this
+# point stop the stage, since parasitics already exist: made in odb, they left the estimator with stale
+# nets and repair_design stopped with EST-0104, and insert_buffer's legalizer crashed (signal 8 in
+# dpl::Opendp::pointOffMacro), both in full-04. The tree stage's balance stands.
 source [file join [file dirname [info script]] clock_branches.tcl]
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set means [clock_branches::means $block]
 set gap [expr {[dict get $means clk] - [dict get $means core_clk_regs]}]
-set count [expr {max(0, int(round($gap / $::env(CTS_BALANCE_STEP_PS) / 1e-12)))}]
-
-# The trunk buffers go in by insert_buffer, which keeps the estimated parasitics in step. Made in odb and
-# legalized at once, as in the tree stage, they left the estimator with stale nets once parasitics
-# existed, and repair_design stopped with EST-0104 in full-04. The legalizer after repair places them.
-set trunk_buffer [[[$block findNet core_clk_regs] getFirstOutput] getInst]
-set trunk_pin [get_pins [string map {\\ {}} [$trunk_buffer getName]]/A]
-set units [$block getDbUnitsPerMicron]
-lassign [$trunk_buffer getLocation] x y
-for {set index 1} {$index <= $count} {incr index} {
-  insert_buffer -load_pins $trunk_pin -buffer_cell $::env(CTS_BUFFER) \
-    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-    -buffer_name clkbuf_balance_grt_$index -net_name clknet_balance_grt_$index
-}
-set net [[$trunk_buffer findITerm A] getNet]
-for {set index 1} {$index <= $count} {incr index} {
-  $net setSigType CLOCK
-  set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-}
-estimate_parasitics -global_routing
-utl::info FLW 63 "grt: [clock_branches::describe $block [list $gap $count]]"
+utl::info FLW 63 "grt: [clock_branches::describe $block [list $gap 0]]"
 
 # Port registers against the mean on the global routes
 # Trimming them here in a second incremental routing session made repair_design stop with EST-0104
