@@ -683,12 +683,47 @@
     verdict();
   endtask
 
+  // First egress transfer after an edge, or 0 when none comes within limit edges
+  function automatic longint first_transfer_after(longint after, int limit);
+    for (longint clock_edge = after + 1; clock_edge <= after + limit && history.known(clock_edge); clock_edge++)
+      if (history.transfers_between(clock_edge, clock_edge) > 0)
+        return clock_edge;
+    return 0;
+  endfunction
+
+  // One-beat PDUs 40 cycles apart find the engine empty, so each is sent exactly 10 edges after it was taken
+  task automatic empty_path_latency();
+    int first;
+    int late;
+    wait_sent();
+    cycles(40);
+    first = board.model.packets.size();
+    for (int index = 0; index < 8; index++)
+      void'(push_shaped(300 + index, 8'h05, index % 2, 0, 8 + 3 * index, 0, 0, 40));
+    wait_sent();
+    cycles(40);
+    late = 0;
+    for (int index = 0; index < 8; index++) begin
+      longint taken;
+      longint sent;
+      taken = taken_at(first, index);
+      sent = first_transfer_after(taken, 40);
+      if (sent != taken + 10) begin
+        late++;
+        error($sformatf("empty path: stream %0d PDU taken at edge %0d was first sent at edge %0d, expected %0d",
+                        300 + index, taken, sent, taken + 10));
+      end
+    end
+    $display("bench: empty path, %0d of 8 one-beat PDUs sent 10 edges after they were taken", 8 - late);
+  endtask
+
   // Inserted beats and the 14-cycle bound
   task automatic test_insertion();
     watchdog_cycles = 50000;
     power_up();
     credit_mode = 1;
     ready_mode = 0;
+    empty_path_latency();
 
     // Review case 2: back-to-back small PDUs at granule 32, and pauses inside PDUs
     set_granule(2);
