@@ -60,7 +60,7 @@ $(BENCH_BUILD)/depth%/bench: $(BENCH_DEPENDS)
 depth-study: $(foreach depth,$(DEPTH_STUDY),$(BENCH_BUILD)/depth$(depth)/bench)
 	@failed=0; \
 	for depth in $(DEPTH_STUDY); do \
-	  for test in workload banks; do \
+	  for test in workload banks rates; do \
 	    log=$(BENCH_BUILD)/depth$$depth.$$test.log; \
 	    $(BENCH_BUILD)/depth$$depth/bench +test=$$test +period_ns=1 > $$log 2>&1; \
 	    last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $$log | tail -n 1); \

@@ -14,6 +14,7 @@
       "framing": test_framing();
       "insertion": test_insertion();
       "banks": test_banks();
+      "rates": test_rates();
       default: begin
         error($sformatf("unknown test %s", test_name));
         verdict();
@@ -1067,5 +1068,54 @@
     $display("FIGURE onebank_beats_per_kcycle %0d", one_bank);
     if (one_bank == 0)
       error("one-bank traffic made no progress");
+    verdict();
+  endtask
+
+  // Egress rate of one-beat PDUs round robin over coalescing streams, without the 990 bar
+  task automatic one_beat_measure(int streams[$], int pdus, output longint rate);
+    longint window_start;
+    longint window_end;
+    for (int index = 0; index < pdus; index++)
+      void'(push_shaped(streams[index % streams.size()], 8'h05, 0, 0, 24, 0, 0));
+    cycles(100);
+    window_start = edge_count;
+    while (ingress_queue.size() > 0)
+      @(posedge core_clk);
+    window_end = edge_count;
+    rate = longint'(history.transfers_between(window_start + 1, window_end)) * 1000 / (window_end - window_start);
+    drain();
+  endtask
+
+  // Back-to-back one-beat PDUs of 16 coalescing streams spread over the four banks, at each padding granule.
+  // Outside sign-off's bench. At granule 32 the ingress must allow for a two-beat rule-2 trailer ahead of every
+  // first beat, so the specification gives 500 there and 990 at the other granules.
+  task automatic test_rates();
+    int streams[$];
+    int granules[3];
+    int floors[3];
+    longint rate;
+    watchdog_cycles = 40000;
+    granules = '{1, 16, 32};
+    floors = '{990, 990, 500};
+    power_up();
+    credit_mode = 1;
+    ready_mode = 0;
+    set_flush_age(0);
+    for (int sid = 0; sid < 16; sid++)
+      streams.push_back(sid);
+    foreach (streams[index])
+      stream_write(streams[index], 1);
+    for (int code = 0; code < 3; code++) begin
+      set_granule(code);
+      wait_sent();
+      one_beat_measure(streams, 1000, rate);
+      $display("FIGURE coalescing_granule%0d_beats_per_kcycle %0d", granules[code], rate);
+      if (rate < floors[code])
+        error($sformatf("one-beat PDUs of coalescing streams at granule %0d gave %0d egress beats per 1,000 cycles, below %0d",
+                        granules[code], rate, floors[code]));
+    end
+    foreach (streams[index])
+      stream_write(streams[index], 0);
+    finish_test();
     verdict();
   endtask
