@@ -121,10 +121,10 @@ later than the held beat. A beat that the ingress takes in those two cycles is o
 specification's latency bound, because ``out_ready`` was low after the egress was last idle, unless the egress has
 been idle since the held beat, which then delays nothing.
 
-At granule 32 a trailer can take two beats. While the next first beat is unknown, I0 must assume that it carries a
-rule-2 trailer and a carry, a lead of four beats, so back-to-back one-beat PDUs of coalescing streams at granule 32
-cannot run at full rate. The 990 beats per 1,000 cycles that the interface specification promises hold for the
-mixed workload, which gives 991 in ``test=workload``.
+At granule 32 a trailer can take two beats, and the pacing allows for one wherever a first beat could bring it.
+A first beat not yet seen is assumed to bring a rule-2 trailer and a carry, a lead of four beats, and a first beat
+in the port register is allowed at least the trailer of a possible framing error, one beat beyond its own. Back-to-back
+one-beat PDUs of coalescing streams at granule 32 therefore run at half rate (see Latency and throughput).
 
 ``in_ready`` also falls when the staging FIFO or the descriptor queue has less free space than the items in flight
 can use. Extra beats leave the aligner through its output queue at up to two FIFO writes a cycle.
@@ -175,15 +175,19 @@ older than the bank, and a later drain would put the stale copy back.
 When the window is full and a write meets a read of its bank, the read yields, even when the write could have
 updated an entry in place. I0 and C1 hold for that cycle, and the I0 skid buffer catches the beat at the port. C1 can
 hold for up to three cycles in a row. No ``in_ready`` margin is kept for the window, so the depth matters only for
-runs of collisions in one bank. ``make depth-study`` gives these egress beats per 1,000 cycles:
+runs of collisions in one bank. ``make depth-study DEPTH_STUDY="4 8 16"`` gives these egress beats per 1,000
+cycles:
 
-=========================================  ===============  ================
-Traffic                                    ``FWD_DEPTH`` 4  ``FWD_DEPTH`` 16
-=========================================  ===============  ================
-workload (as ``test=workload``)            991              991
-one-beat PDUs round robin over 16 streams  1,000            1,000
-one-beat PDUs, every stream in bank 0      654              998
-=========================================  ===============  ================
+=========================================  ===============  ===============  ================
+Traffic                                    ``FWD_DEPTH`` 4  ``FWD_DEPTH`` 8  ``FWD_DEPTH`` 16
+=========================================  ===============  ===============  ================
+workload (as ``test=workload``)            991              991              991
+one-beat PDUs round robin over 16 streams  1,000            1,000            1,000
+one-beat PDUs, every stream in bank 0      654              900              998
+=========================================  ===============  ===============  ================
+
+The last row does not meet the requirement that throughput stays the same over the window's range. Latency and
+throughput describes it.
 
 After a core reset a sweep writes zero to all 1,024 contexts, four banks at a time over 256 cycles, and
 ``in_ready`` stays low until it ends.
@@ -461,6 +465,37 @@ meets the specification's 14 with no margin.
 The line brings 200 Gb/s, or 200 / 256 = 0.78 G beats per second. At 1.0 GHz the egress can send 1.0 / 0.78 = 1.28
 beats for every beat that the line delivers, which leaves about 28% more beats than the line needs for digests,
 trailers and splits.
+
+The sustained rate of one egress beat per cycle, which the interface specification states as at least 990 beats per
+1,000 cycles, covers PDUs of mixed sizes offered back to back over streams whose contexts are spread across the four
+banks, with ``out_ready`` and credits held high. ``test=workload`` runs such traffic at granule 32, where trailers
+are longest, and gives 991 at every window depth. The rate also covers back-to-back one-beat PDUs over the four banks
+at granules 1 and 16, which give 1,000. Two kinds of traffic run slower, and the frozen RTL keeps both:
+
++--------------------------------------------+-----------------------------+------------------------------------------+
+| Traffic                                    | Egress beats per 1,000      | Measured by                              |
+|                                            | cycles                      |                                          |
++============================================+=============================+==========================================+
+| one-beat PDUs of 16 coalescing streams,    | 654 at ``FWD_DEPTH`` 4, 900 | ``test=banks`` (one-bank traffic), in    |
+| every context in bank 0                    | at 8, 998 at 16             | ``make depth-study DEPTH_STUDY="4 8 16"``|
++--------------------------------------------+-----------------------------+------------------------------------------+
+| back-to-back one-beat PDUs of 16           | 500 at every depth          | ``test=rates``, in ``make depth-study``  |
+| coalescing streams over the four banks,    |                             |                                          |
+| granule 32                                 |                             |                                          |
++--------------------------------------------+-----------------------------+------------------------------------------+
+
+In the first case every context read and write-back falls in one single-port bank. Nearly every write-back then
+meets a read of its bank and waits in the forwarding window, and the window drains only in cycles when the bank
+is idle. Once the window is full, a colliding write makes the read yield and holds I0 and C1 for a cycle. How often
+that happens depends on how many of the streams in rotation the window can hold, so the rate rises with
+``FWD_DEPTH``, against the requirement that throughput does not change with the depth. Traffic spread over the
+four banks is not affected at any depth. The synthesis study of runs/synth-02.rst read 929 at depth 8 on the RTL of
+that time, and the frozen RTL gives 900.
+
+In the second case each PDU makes exactly one egress beat, but the pacing must allow a two-beat trailer for every
+first beat at granule 32 (see Flow control and pacing). The ingress therefore takes a first beat only every second
+cycle, and the egress runs half empty. At granules 1 and 16 every trailer fits in one beat, and the same traffic
+runs at full rate.
 
 Clock tree and cells
 ~~~~~~~~~~~~~~~~~~~~
