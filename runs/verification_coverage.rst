@@ -146,7 +146,8 @@ in control logic) only keep the root clock gate open. We have not analysed the r
 synchronizer's output inverted (13), two conditions of the staging FIFO's bank write and empty test (19, 21), the
 zero fill of the coarse shift (20), an open bit of the age array stuck high (23), the HDGST position in the A4
 gap (27), a bit of the ingress split position of a tail (28) and the descriptor queue's second write slot (94, in
-control logic, unreachable as described under Coverage). Some of them may be real gaps in the testbench.
+control logic, unreachable as described under Coverage). Seed 1 survivors on the frozen RTL takes up the seven
+that were left, except 94.
 
 Other findings
 --------------
@@ -188,6 +189,162 @@ idle-flush sweep waits one more cycle at a  Trailers and descriptors leave one c
 group with exactly two streams due (24)     that the specification allows for the sweep, which it does not fix to
                                             the cycle.
 ==========================================  ===================================================================
+
+Seed 1 survivors on the frozen RTL
+----------------------------------
+
+Sign-off draws its mutants from the RTL as Yosys reads it. Each cell's rank comes from a hash of the seed, the cell's
+type, the signal it feeds and the text of its source expression, so a draw moves little when other code changes.
+We ran that draw with seed 1 on the frozen RTL without simulating it. It gives the same seven mutants under new
+numbers, listed below. We then made each one by hand as a patched copy of the frozen RTL in the build folder, ran
+the twelve testbench runs on it, and either added a check or looked for the reason that no run could fail.
+
+For the equivalent ones we also built one copy of the frozen RTL with run-time checks added (the build folder only)
+and ran the twelve runs on it. Each check compares what the mutant would change with what the RTL does, and none
+fired. Two of them were also proved with SymbiYosys (``smtbmc yices``, k-induction to depth 8, ``multiclock on``) on
+``rae_idle_flush`` alone, with the kit's clock gate replaced by the latch model of the unit tests. The unit's own
+three assertions about its environment were left out of the proof copies, which only frees ``flush_take``.
+
+=======  ==========  =====================================================  ===================================
+Earlier  Frozen RTL  Change (sign-off's text, shortened)                    Hand patch
+=======  ==========  =====================================================  ===================================
+13       14          ``rae_sync.sv:12``, ``u_tick_sync.stage2_q`` inverted  ``assign q = !stage2_q;``
+19       1           ``rae_stage_fifo.sv:159``, bit 0 of a constant         ``bank_write[bank] = (bank == 2);``
+                     inverted in the read arm, in the logic of              in the read arm
+                     ``u_stage_bank2.write``
+20       20          ``rae_aligner.sv:196``, bit 7 of the zero fill of      zero fill of byte 10 is ``8'h80``
+                     ``coarse`` byte 10 inverted
+21       21          ``rae_stage_fifo.sv:101``, ``bank_count == 9'd0``      ``!(bank_count == 9'd0)``
+                     inverted in ``fifo_empty``
+23       24          ``rae_idle_flush.sv:107``, open bit of head            ``(open_q[0][p] || p == 15)``
+                     position 15 stuck at 1 in ``eligible``
+27       28          ``rae_aligner.sv:92``, bit 2 of                        ``(op_header_position ^ 6'd4)``
+                     ``op_header_position`` inverted in its sum with 4      in place of ``op_header_position``
+28       29          ``rae_ingress.sv:780``, ``tail_split[1]`` stuck at 0   ``tail_split & 6'b111101`` where
+                                                                            ``c1_split`` takes it
+=======  ==========  =====================================================  ===================================
+
+The numbers below are those of the frozen RTL.
+
+Mutant 21, FIFO empty test
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         caught by ``test=insertion``, check "empty path"
+Effect          An empty FIFO no longer passes a beat straight to the egress head. The beat goes through the
+                register head instead, one cycle later. All twelve runs passed on the hand copy, with the
+                workload's worst latency at 14 cycles against 13 on the RTL, so the 14-cycle bound alone cannot
+                see it.
+New check       The specification (Units and pipeline) sends a beat taken at edge *t* at edge *t* + 10 when
+                nothing waits ahead of it. ``empty_path_latency`` sends eight one-beat PDUs 40 cycles apart, with
+                HLEN 8 to 29 and HDGST on every other one, and requires each first egress transfer exactly 10
+                edges after the ingress transfer.
+Runs            RTL: 8 of 8 at 10 edges, ``test=insertion`` passes. Hand copy: 8 of 8 at 11 edges, ``BENCH
+                FAIL with 8 errors`` (``empty path: stream 300 PDU taken at edge 357 was first sent at edge
+                368, expected 367``).
+==============  =============================================================================================
+
+Mutant 28, HDGST gap end
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         caught by the existing byte compare of the egress beats
+Effect          With bit 2 of the header position clear (HLEN 24, for example), the four bytes after HDGST
+                become zeros.
+Runs            Hand copy: 11 of 12 runs fail, every run with traffic (``test=long``: ``stream 10 egress beat 0
+                at edge 328 lane 28 is 00, expected 9a``). Only ``test=idle`` passes. It survived on the earlier
+                copy with the bench of that time, and we have not traced why.
+==============  =============================================================================================
+
+Mutant 14, tick synchronizer output inverted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         equivalent once the core reset has acted
+Reason          The tick level is read only by compares with ``tick_previous`` and ``tick_taken``, which copy
+                it. ``tick_previous`` copies it in every cycle out of reset. The context sweep keeps
+                ``sweep_busy`` high from inside the reset until 256 cycles after it, which holds ``tick_seen``
+                and ``tick_pending`` low and loads ``tick_taken``. From the first edge after the release, both
+                registers therefore hold the inverse of their values in the RTL, and every compare gives the
+                same result. The two signals can differ only while the core reset is asserted, where every
+                register that reads them is reset and the reset holds the clock gates open anyway, and before
+                the first reset, which the interface specification leaves undefined. Sign-off's prover starts
+                from zeros without a reset and sees a tick there, which is why it cannot prove the mutant.
+Proof           The mutant unit beside a copy of the RTL's tick logic. Assumed: ``sweep_busy`` is high in the
+                first cycle after the reset ends. Asserted after the first reset: equal ``tick_seen`` and
+                ``tick_pending`` while the reset is released, and inverse ``tick_previous`` and ``tick_taken``
+                from the first edge after the release. PASS by k-induction. Without the assumption it fails at
+                step 1 with a tick right after the release.
+Runs            Hand copy: 12 of 12 runs pass. Run-time check with the same copy of the tick logic: no
+                difference in the twelve runs.
+==============  =============================================================================================
+
+Mutant 24, open bit stuck high in the flush pick
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         equivalent
+Reason          A stream without an open record always has age 0. A core reset writes every stream closed
+                with age 0, every update from B3 writes age 0, an age advances only while the record is open,
+                and the queued code 7 is written only for a stream that is picked, which needs an open record.
+                With age 0 and a limit of 1 or more the age test of ``eligible`` is false, so forcing the open
+                bit of position 15 changes no pick.
+Proof           The mutant unit, asserting after the first reset that every closed stream has age 0 and that
+                ``eligible[15]`` equals the unmutated expression. PASS by k-induction. Without the first
+                assertion the induction does not close (UNKNOWN).
+Runs            Hand copy: 12 of 12 runs pass. Run-time check of the same invariant over all 1,024 streams in
+                every cycle: no violation in the twelve runs.
+==============  =============================================================================================
+
+Mutant 29, split position of a tail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         equivalent for traffic within the interface specification
+Reason          A tail's split position is the record's room at the start of the split beat. Only a PDU that
+                starts a fresh record can split, so the room is a multiple of 16,384 less the PDU's egress
+                bytes before the beat. Every beat but the last is full, and the only bytes inserted before the
+                last beat are the four of HDGST, so the room is a multiple of four (0 or 28 modulo 32) and bits
+                1 and 0 of the position are always zero. A PDU with a partial beat before its last could give
+                other positions, and the interface specification leaves such traffic out.
+Runs            Hand copy: 12 of 12 runs pass. Run-time check that every tail's position is a multiple of four:
+                53 tails in the twelve runs (38 in ``test=long``), no violation.
+==============  =============================================================================================
+
+Mutant 20, zero fill of the coarse shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         equivalent for traffic within the interface specification
+Reason          Byte 10 of the coarse shift is zero-filled only when ``shift[6:3]`` is 0 or at least 6. The
+                boundary decision sets the shift to 40 for a first beat, a pause and a framing error, to 40 plus
+                the carry for a later beat, and to 40 less the split position for a tail. The carry is 0 or 4
+                bytes, since it comes only from HDGST, and split positions are 0, 28 or 32 (mutant 29). The
+                shift is therefore 40, 44, 12 or 8, never in the zero-filled range, and the mutant changes no
+                register. Even with a carry of 8 bytes or more the changed byte would fall below the carry
+                length and be replaced by the carry in A7.
+Runs            Hand copy: 12 of 12 runs pass. Run-time check that compares A7's window and the bytes it sends
+                or carries with those of the mutant: no operation of the twelve runs had a changed window.
+==============  =============================================================================================
+
+Mutant 1, bank 2 written while it is read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         equivalent with the testbench's model of ``fakeram7_64x256``, not proved
+Reason          The read still returns the word, because the model gives the old contents in a write cycle
+                (read before write). The extra write goes to the entry just read, which is free until the
+                write pointer comes back to it and writes it again before the read pointer can reach it. A
+                write of bank 2 that meets the read is still caught by the holding register, since the read arm
+                sets ``hold_load`` as before. On a macro that does not return the old word in a write cycle,
+                every read of bank 2 would return the written data instead, so the equivalence rests on the
+                model that sign-off simulates.
+Runs            Hand copy: 12 of 12 runs pass. Run-time check that a word of bank 2 is written again between
+                two reads: 4,729 reads of bank 2 in the twelve runs, no violation.
+==============  =============================================================================================
+
+The run-time checks counted 4,729 reads of bank 2 (1,191 in ``test=backpressure``), 53 tails and no changed window
+of the coarse shift. The FIFO check and the tail check cover the bench's traffic only, and mutant 1 has no proof.
 
 What stays open
 ---------------
