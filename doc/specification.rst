@@ -495,7 +495,7 @@ that time, and the frozen RTL gives 900.
 In the second case each PDU makes exactly one egress beat, but the pacing must allow a two-beat trailer for every
 first beat at granule 32 (see Flow control and pacing). The ingress therefore takes a first beat only every second
 cycle, and the egress runs half empty. At granules 1 and 16 every trailer fits in one beat, and the same traffic
-runs at full rate.
+runs at full rate. ``test=rates`` holds all three granules to 990, so ``make depth-study`` fails on this case.
 
 Clock tree and cells
 ~~~~~~~~~~~~~~~~~~~~

@@ -1071,7 +1071,7 @@
     verdict();
   endtask
 
-  // Egress rate of one-beat PDUs round robin over coalescing streams, without the 990 bar
+  // Egress rate of one-beat PDUs round robin over the given streams
   task automatic one_beat_measure(int streams[$], int pdus, output longint rate);
     longint window_start;
     longint window_end;
@@ -1086,17 +1086,14 @@
     drain();
   endtask
 
-  // Back-to-back one-beat PDUs of 16 coalescing streams spread over the four banks, at each padding granule.
-  // Outside sign-off's bench. At granule 32 the ingress must allow for a two-beat rule-2 trailer ahead of every
-  // first beat, so the specification gives 500 there and 990 at the other granules.
+  // Back-to-back one-beat PDUs of 16 coalescing streams spread over the four banks, at each padding granule, held
+  // to the sustained rate of one beat a cycle. Outside sign-off's bench.
   task automatic test_rates();
     int streams[$];
     int granules[3];
-    int floors[3];
     longint rate;
     watchdog_cycles = 40000;
     granules = '{1, 16, 32};
-    floors = '{990, 990, 500};
     power_up();
     credit_mode = 1;
     ready_mode = 0;
@@ -1110,9 +1107,9 @@
       wait_sent();
       one_beat_measure(streams, 1000, rate);
       $display("FIGURE coalescing_granule%0d_beats_per_kcycle %0d", granules[code], rate);
-      if (rate < floors[code])
-        error($sformatf("one-beat PDUs of coalescing streams at granule %0d gave %0d egress beats per 1,000 cycles, below %0d",
-                        granules[code], rate, floors[code]));
+      if (rate < 990)
+        error($sformatf("one-beat PDUs of coalescing streams at granule %0d gave %0d egress beats per 1,000 cycles, below 990",
+                        granules[code], rate));
     end
     foreach (streams[index])
       stream_write(streams[index], 0);
