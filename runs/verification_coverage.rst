@@ -2,8 +2,8 @@ verification-coverage: coverage and mutants of the testbench
 =============================================================
 
 We ran sign-off's coverage and mutant checks on the twelve runs of the testbench and added tests where
-survivors showed gaps. Coverage was met from the start. The mutant check now runs on the RTL as it stands and
-catches 24 of 30 mutants over all modules, below its bar of 26, and 19 of 20 in control logic, above its bar of 14.
+survivors showed gaps. Coverage was met from the start. On the frozen RTL the mutant check catches 28 of 30
+mutants over all modules, against its bar of 26, and 20 of 20 in control logic, against 14.
 
 The aligner's queue index
 -------------------------
@@ -36,10 +36,11 @@ Run                               Lines       Branches    Bar
 ================================  ==========  ==========  ===========================
 Testbench as we found it          99.37 %     98.58 %     90 % of each
 With the tests added below        99.37 %     98.59 %     90 % of each
+Frozen RTL, empty-path check      99.61 %     98.25 %     90 % of each
 ================================  ==========  ==========  ===========================
 
-Both come from ``signoff run --only coverage`` (the second on the copy described above). We have not measured
-coverage again since the one-bank runs were added. We added no exclusion,
+All come from ``signoff run --only coverage``, the second on the copy described above and the third on the frozen
+RTL with every test of this record (1,785 of 1,792 lines, 674 of 686 branches). We added no exclusion,
 since the bar is met. The points still uncovered are these.
 
 * The aligner's carry copy for a carry past the window (``32 * data_beats + index < WINDOW`` false). It needs two
@@ -66,10 +67,17 @@ Seed 0, RTL, window depth 8                 23 of 30      19 of 20      26 and 1
 Seed 0, RTL, with the one-bank runs         24 of 30      19 of 20      26 and 14
 Seed 0, RTL of d358711, bench as it was     26 of 30      20 of 20      26 and 14
 Seed 0, RTL of d358711, pacing checks       28 of 30      20 of 20      26 and 14
+Seed 0, frozen RTL, empty-path check        28 of 30      20 of 20      26 and 14
+Seed 1, frozen RTL, empty-path check        20 of 30      20 of 20      26 and 14
 ==========================================  ============  ============  ==========
 
 All rows come from ``signoff run --only mutants``. The first three ran on the corrected copy described above,
-the last two on the RTL with the window depth of its time (8, then 4). One mutant of seed 0 was proved equivalent
+the next four on the RTL with the window depth of its time (8, then 4). The last two ran on the frozen RTL with
+``-j 2``, seed 0 within the CI set (``--only lock,design,bench,coverage,mutants``, all passed, the twelve runs taking
+31 s of simulation) and seed 1 alone. Seed 1 stays below the bar over all modules. Its ten survivors are the six
+equivalent mutants of Seed 1 survivors on the frozen RTL (1, 14, 20, 24, 28 and 29), three pacing estimates of
+the ingress (3, 22 and 25) and the descriptor queue's busy flag held high (10), and sign-off proved none of them
+equivalent. The last four are of the kinds described below and were not analysed again. One mutant of seed 0 was proved equivalent
 and replaced each time. The two RTL rows draw the same mutants in a slightly different order. The window
 mutant is 26 in the first and 24 in the second, and the idle flush stall decision is 25 and then 26.
 
@@ -195,15 +203,18 @@ Seed 1 survivors on the frozen RTL
 
 Sign-off draws its mutants from the RTL as Yosys reads it. Each cell's rank comes from a hash of the seed, the cell's
 type, the signal it feeds and the text of its source expression, so a draw moves little when other code changes.
-We ran that draw with seed 1 on the frozen RTL without simulating it. It gives the same seven mutants under new
-numbers, listed below. We then made each one by hand as a patched copy of the frozen RTL in the build folder, ran
-the twelve testbench runs on it, and either added a check or looked for the reason that no run could fail.
+We ran that draw with seed 1 on the frozen RTL, first without simulating it. It gives the same seven mutants under
+new numbers, listed below. We then made each one by hand as a patched copy of the frozen RTL in the build folder,
+ran the twelve testbench runs on it, and either added a check or looked for the reason that no run could fail.
+Last we ran ``signoff run --only mutants --seed 1`` on the frozen RTL with the new check (Mutants above). Its
+verdicts agree with the hand copies for all seven, after one correction to mutant 28 described below.
 
 For the equivalent ones we also built one copy of the frozen RTL with run-time checks added (the build folder only)
 and ran the twelve runs on it. Each check compares what the mutant would change with what the RTL does, and none
-fired. Two of them were also proved with SymbiYosys (``smtbmc yices``, k-induction to depth 8, ``multiclock on``) on
-``rae_idle_flush`` alone, with the kit's clock gate replaced by the latch model of the unit tests. The unit's own
-three assertions about its environment were left out of the proof copies, which only frees ``flush_take``.
+fired. Mutants 14 and 24 were also proved with SymbiYosys (``smtbmc yices``, k-induction to depth 8, ``multiclock
+on``) on ``rae_idle_flush`` alone, with the kit's clock gate replaced by the latch model of the unit tests. The
+unit's own three assertions about its environment were left out of the proof copies, which only frees
+``flush_take``. Mutant 28 was proved with Yosys's equivalence passes on ``rae_aligner``.
 
 =======  ==========  =====================================================  ===================================
 Earlier  Frozen RTL  Change (sign-off's text, shortened)                    Hand patch
@@ -219,7 +230,8 @@ Earlier  Frozen RTL  Change (sign-off's text, shortened)                    Hand
 23       24          ``rae_idle_flush.sv:107``, open bit of head            ``(open_q[0][p] || p == 15)``
                      position 15 stuck at 1 in ``eligible``
 27       28          ``rae_aligner.sv:92``, bit 2 of                        ``(op_header_position ^ 6'd4)``
-                     ``op_header_position`` inverted in its sum with 4      in place of ``op_header_position``
+                     ``op_header_position`` inverted in its sum with 4,     in place of ``op_header_position``
+                     in the adder of gap position 27                        for ``position == 27``
 28       29          ``rae_ingress.sv:780``, ``tail_split[1]`` stuck at 0   ``tail_split & 6'b111101`` where
                                                                             ``c1_split`` takes it
 =======  ==========  =====================================================  ===================================
@@ -248,12 +260,21 @@ Mutant 28, HDGST gap end
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==============  =============================================================================================
-Verdict         caught by the existing byte compare of the egress beats
-Effect          With bit 2 of the header position clear (HLEN 24, for example), the four bytes after HDGST
-                become zeros.
-Runs            Hand copy: 11 of 12 runs fail, every run with traffic (``test=long``: ``stream 10 egress beat 0
-                at edge 328 lane 28 is 00, expected 9a``). Only ``test=idle`` passes. It survived on the earlier
-                copy with the bench of that time, and we have not traced why.
+Verdict         equivalent, proved
+Effect          Yosys keeps one adder per byte position of the A4 loop, and the drawn cell is the adder of
+                position 27 alone. Position 27 takes the byte 4 lanes back when it is at or above the header
+                position plus 4. With bit 2 of the header position inverted, a header position of 0 to 23
+                still gives a threshold of 27 or less, and 24 to 27 still give one above 27 (32 to 35 against
+                28 to 31). A header position above 27 leaves position 27 in the first arm of the loop. The
+                selected byte is therefore the same for every header position.
+Proof           Yosys equivalence (``equiv_make``, ``equiv_simple``, ``equiv_induct``) of ``rae_aligner`` with
+                the mutant against the frozen unit: 6,653 of 6,653 equivalence cells proven.
+Runs            Hand copy: 12 of 12 runs pass. Our first hand copy inverted the bit in every position's adder.
+                That copy made the four bytes after HDGST zero whenever bit 2 of the header position is clear,
+                and 11 of 12 runs failed on it (``test=long``: ``stream 10 egress beat 0 at edge 328 lane 28 is
+                00, expected 9a``), while sign-off's seed-1 run left mutant 28 a survivor. The same equivalence
+                script on that copy leaves 232 cells unproven, on ``gapped`` bytes 28 to 31. Only the corrected
+                copy matches sign-off's mutant.
 ==============  =============================================================================================
 
 Mutant 14, tick synchronizer output inverted
@@ -336,9 +357,9 @@ Reason          The read still returns the word, because the model gives the old
                 (read before write). The extra write goes to the entry just read, which is free until the
                 write pointer comes back to it and writes it again before the read pointer can reach it. A
                 write of bank 2 that meets the read is still caught by the holding register, since the read arm
-                sets ``hold_load`` as before. On a macro that does not return the old word in a write cycle,
-                every read of bank 2 would return the written data instead, so the equivalence rests on the
-                model that sign-off simulates.
+                sets ``hold_load`` as before. On a macro whose read data in a write cycle is not the old word,
+                every read of bank 2 would return something else, so the equivalence rests on the model that
+                sign-off simulates.
 Runs            Hand copy: 12 of 12 runs pass. Run-time check that a word of bank 2 is written again between
                 two reads: 4,729 reads of bank 2 in the twelve runs, no violation.
 ==============  =============================================================================================
@@ -349,4 +370,11 @@ of the coarse shift. The FIFO check and the tail check cover the bench's traffic
 What stays open
 ---------------
 
-Both bars of the mutant check are met (28 of 30, 20 of 20), so it no longer stands on the pending list.
+Both bars of the mutant check are met with seed 0 (28 of 30, 20 of 20), so it no longer stands on the pending
+list. Seed 1 gives 20 of 30, below the bar of 26, and only a better equivalence proof than sign-off's would
+replace its six equivalent survivors. Of those, mutant 1 rests on the testbench's SRAM model and has no proof, and
+mutants 20 and 29 are equivalent only for traffic within the interface specification. The pacing survivors 3, 22
+and 25 of seed 1 have not been analysed on the frozen RTL.
+
+The ``rates`` run of ``make depth-study`` (outside sign-off's bench) fails at granule 32 with 500 egress beats
+per 1,000 cycles against 990, on the frozen RTL at every window depth. It has no row in signoff/pending yet.
