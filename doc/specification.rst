@@ -489,8 +489,9 @@ meets a read of its bank and waits in the forwarding window, and the window drai
 is idle. Once the window is full, a colliding write makes the read yield and holds I0 and C1 for a cycle. How often
 that happens depends on how many of the streams in rotation the window can hold, so the rate rises with
 ``FWD_DEPTH``, against the requirement that throughput does not change with the depth. Traffic spread over the
-four banks is not affected at any depth. The synthesis study of runs/synth-02.rst read 929 at depth 8 on the RTL of
-that time, and the frozen RTL gives 900.
+four banks is not affected at any depth. The synthesis study of runs/synth-02.rst read 929 at depth 8 with the
+testbench of its commit (c6f2b8f). That RTL gives 900 with the present testbench, as the frozen RTL does, so the
+difference lies in the details of the test's traffic and not in the RTL.
 
 In the second case each PDU makes exactly one egress beat, but the pacing must allow a two-beat trailer for every
 first beat at granule 32 (see Flow control and pacing). The ingress therefore takes a first beat only every second
