@@ -212,9 +212,10 @@ verdicts agree with the hand copies for all seven, after one correction to mutan
 For the equivalent ones we also built one copy of the frozen RTL with run-time checks added (the build folder only)
 and ran the twelve runs on it. Each check compares what the mutant would change with what the RTL does, and none
 fired. Mutants 14 and 24 were also proved with SymbiYosys (``smtbmc yices``, k-induction to depth 8, ``multiclock
-on``) on ``rae_idle_flush`` alone, with the kit's clock gate replaced by the latch model of the unit tests. The
-unit's own three assertions about its environment were left out of the proof copies, which only frees
-``flush_take``. Mutant 28 was proved with Yosys's equivalence passes on ``rae_aligner``.
+on``) on ``rae_idle_flush`` alone, and mutant 1 on ``rae_stage_fifo`` alone, with the kit's clock gate replaced by
+the latch model of the unit tests. The units' own assertions were left out of the proof copies, which only frees
+``flush_take`` in the idle flush, while the FIFO's proof states the relations it needs. Mutant 28 was proved with
+Yosys's equivalence passes on ``rae_aligner``.
 
 =======  ==========  =====================================================  ===================================
 Earlier  Frozen RTL  Change (sign-off's text, shortened)                    Hand patch
@@ -352,7 +353,7 @@ Mutant 1, bank 2 written while it is read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==============  =============================================================================================
-Verdict         equivalent with the testbench's model of ``fakeram7_64x256``, not proved
+Verdict         equivalent with the testbench's model of ``fakeram7_64x256``
 Reason          The read still returns the word, because the model gives the old contents in a write cycle
                 (read before write). The extra write goes to the entry just read, which is free until the
                 write pointer comes back to it and writes it again before the read pointer can reach it. A
@@ -360,20 +361,28 @@ Reason          The read still returns the word, because the model gives the old
                 sets ``hold_load`` as before. On a macro whose read data in a write cycle is not the old word,
                 every read of bank 2 would return something else, so the equivalence rests on the model that
                 sign-off simulates.
+Proof           The unmutated unit with its macros replaced by stubs, asserting after the first reset that no
+                word of bank 2 is read twice without a write between. Assumed: the aligner never offers more
+                beats than ``free_count``. The induction needs the pointer and free-count relations, that the
+                register head and a read in flight hold at most two beats, that a holding register is followed
+                by the read of the next bank, and that a live entry that was read since its last write is the
+                one waiting in the holding register. PASS by k-induction. With the held write committed to a
+                wrong address the induction does not close (UNKNOWN).
 Runs            Hand copy: 12 of 12 runs pass. Run-time check that a word of bank 2 is written again between
                 two reads: 4,729 reads of bank 2 in the twelve runs, no violation.
 ==============  =============================================================================================
 
 The run-time checks counted 4,729 reads of bank 2 (1,191 in ``test=backpressure``), 53 tails and no changed window
-of the coarse shift. The FIFO check and the tail check cover the bench's traffic only, and mutant 1 has no proof.
+of the coarse shift. The tail check and the coarse-shift check cover the bench's traffic only, and mutants 20 and
+29 have no proof beyond the reasoning above.
 
 What stays open
 ---------------
 
 Both bars of the mutant check are met with seed 0 (28 of 30, 20 of 20), so it no longer stands on the pending
 list. Seed 1 gives 20 of 30, below the bar of 26, and only a better equivalence proof than sign-off's would
-replace its six equivalent survivors. Of those, mutant 1 rests on the testbench's SRAM model and has no proof, and
-mutants 20 and 29 are equivalent only for traffic within the interface specification. The pacing survivors 3, 22
+replace its six equivalent survivors. Of those, mutant 1 rests on the testbench's SRAM model, and mutants 20 and
+29 are equivalent only for traffic within the interface specification and have no formal proof. The pacing survivors 3, 22
 and 25 of seed 1 have not been analysed on the frozen RTL.
 
 The ``rates`` run of ``make depth-study`` (outside sign-off's bench) fails at granule 32 with 500 egress beats
