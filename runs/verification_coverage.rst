@@ -72,14 +72,16 @@ Seed 1, frozen RTL, empty-path check        20 of 30      20 of 20      26 and 1
 ==========================================  ============  ============  ==========
 
 All rows come from ``signoff run --only mutants``. The first three ran on the corrected copy described above,
-the next four on the RTL with the window depth of its time (8, then 4). The last two ran on the frozen RTL with
-``-j 2``, seed 0 within the CI set (``--only lock,design,bench,coverage,mutants``, all passed, the twelve runs taking
-31 s of simulation) and seed 1 alone. Seed 1 stays below the bar over all modules. Its ten survivors are the six
-equivalent mutants of Seed 1 survivors on the frozen RTL (1, 14, 20, 24, 28 and 29), three pacing estimates of
-the ingress (3, 22 and 25) and the descriptor queue's busy flag held high (10), and sign-off proved none of them
-equivalent. The last four are of the kinds described below and were not analysed again. One mutant of seed 0 was proved equivalent
-and replaced each time. The two RTL rows draw the same mutants in a slightly different order. The window
+the next four on the RTL with the window depth of its time (8, then 4). One mutant of seed 0 was proved
+equivalent and replaced each time. The two RTL rows draw the same mutants in a slightly different order. The window
 mutant is 26 in the first and 24 in the second, and the idle flush stall decision is 25 and then 26.
+
+The last two rows ran on the frozen RTL with ``-j 2``. Seed 0 ran within the CI set (``--only
+lock,design,bench,coverage,mutants``), which passed with the twelve runs taking 31 s of simulation, and sign-off
+proved two of its mutants equivalent. Seed 1 ran alone and stays below the bar over all modules. Its ten survivors
+are the six equivalent mutants of Seed 1 survivors on the frozen RTL (1, 14, 20, 24, 28 and 29), three pacing
+estimates of the ingress (3, 22 and 25) and the descriptor queue's busy flag held high (10), and sign-off proved
+none of them equivalent. The last four are of the kinds described below and were not analysed again.
 
 Tests added
 ~~~~~~~~~~~
