@@ -2,8 +2,8 @@ verification-coverage: coverage and mutants of the testbench
 =============================================================
 
 We ran sign-off's coverage and mutant checks on the twelve runs of the testbench and added tests where
-survivors showed gaps. Coverage was met from the start. The mutant check now runs on the RTL as it stands and
-catches 24 of 30 mutants over all modules, below its bar of 26, and 19 of 20 in control logic, above its bar of 14.
+survivors showed gaps. Coverage was met from the start. On the frozen RTL the mutant check catches 28 of 30
+mutants over all modules, against its bar of 26, and 20 of 20 in control logic, against 14.
 
 The aligner's queue index
 -------------------------
@@ -36,10 +36,11 @@ Run                               Lines       Branches    Bar
 ================================  ==========  ==========  ===========================
 Testbench as we found it          99.37 %     98.58 %     90 % of each
 With the tests added below        99.37 %     98.59 %     90 % of each
+Frozen RTL, empty-path check      99.61 %     98.25 %     90 % of each
 ================================  ==========  ==========  ===========================
 
-Both come from ``signoff run --only coverage`` (the second on the copy described above). We have not measured
-coverage again since the one-bank runs were added. We added no exclusion,
+All come from ``signoff run --only coverage``, the second on the copy described above and the third on the frozen
+RTL with every test of this record (1,785 of 1,792 lines, 674 of 686 branches). We added no exclusion,
 since the bar is met. The points still uncovered are these.
 
 * The aligner's carry copy for a carry past the window (``32 * data_beats + index < WINDOW`` false). It needs two
@@ -66,12 +67,21 @@ Seed 0, RTL, window depth 8                 23 of 30      19 of 20      26 and 1
 Seed 0, RTL, with the one-bank runs         24 of 30      19 of 20      26 and 14
 Seed 0, RTL of d358711, bench as it was     26 of 30      20 of 20      26 and 14
 Seed 0, RTL of d358711, pacing checks       28 of 30      20 of 20      26 and 14
+Seed 0, frozen RTL, empty-path check        28 of 30      20 of 20      26 and 14
+Seed 1, frozen RTL, empty-path check        20 of 30      20 of 20      26 and 14
 ==========================================  ============  ============  ==========
 
 All rows come from ``signoff run --only mutants``. The first three ran on the corrected copy described above,
-the last two on the RTL with the window depth of its time (8, then 4). One mutant of seed 0 was proved equivalent
-and replaced each time. The two RTL rows draw the same mutants in a slightly different order. The window
+the next four on the RTL with the window depth of its time (8, then 4). One mutant of seed 0 was proved
+equivalent and replaced each time. The two RTL rows draw the same mutants in a slightly different order. The window
 mutant is 26 in the first and 24 in the second, and the idle flush stall decision is 25 and then 26.
+
+The last two rows ran on the frozen RTL with ``-j 2``. Seed 0 ran within the CI set (``--only
+lock,design,bench,coverage,mutants``), which passed with the twelve runs taking 31 s of simulation, and sign-off
+proved two of its mutants equivalent. Seed 1 ran alone and stays below the bar over all modules. Its ten survivors
+are the six equivalent mutants of Seed 1 survivors on the frozen RTL (1, 14, 20, 24, 28 and 29), three pacing
+estimates of the ingress (3, 22 and 25) and the descriptor queue's busy flag held high (10), and sign-off proved
+none of them equivalent. The last four are of the kinds described below and were not analysed again.
 
 Tests added
 ~~~~~~~~~~~
@@ -146,7 +156,8 @@ in control logic) only keep the root clock gate open. We have not analysed the r
 synchronizer's output inverted (13), two conditions of the staging FIFO's bank write and empty test (19, 21), the
 zero fill of the coarse shift (20), an open bit of the age array stuck high (23), the HDGST position in the A4
 gap (27), a bit of the ingress split position of a tail (28) and the descriptor queue's second write slot (94, in
-control logic, unreachable as described under Coverage). Some of them may be real gaps in the testbench.
+control logic, unreachable as described under Coverage). Seed 1 survivors on the frozen RTL takes up the seven
+that were left, except 94.
 
 Other findings
 --------------
@@ -189,7 +200,192 @@ group with exactly two streams due (24)     that the specification allows for th
                                             the cycle.
 ==========================================  ===================================================================
 
+Seed 1 survivors on the frozen RTL
+----------------------------------
+
+Sign-off draws its mutants from the RTL as Yosys reads it. Each cell's rank comes from a hash of the seed, the cell's
+type, the signal it feeds and the text of its source expression, so a draw moves little when other code changes.
+We ran that draw with seed 1 on the frozen RTL, first without simulating it. It gives the same seven mutants under
+new numbers, listed below. We then made each one by hand as a patched copy of the frozen RTL in the build folder,
+ran the twelve testbench runs on it, and either added a check or looked for the reason that no run could fail.
+Last we ran ``signoff run --only mutants --seed 1`` on the frozen RTL with the new check (Mutants above). Its
+verdicts agree with the hand copies for all seven, after one correction to mutant 28 described below.
+
+For the equivalent ones we also built one copy of the frozen RTL with run-time checks added (the build folder only)
+and ran the twelve runs on it. Each check compares what the mutant would change with what the RTL does, and none
+fired. Mutants 14 and 24 were also proved with SymbiYosys (``smtbmc yices``, k-induction to depth 8, ``multiclock
+on``) on ``rae_idle_flush`` alone, and mutant 1 on ``rae_stage_fifo`` alone, with the kit's clock gate replaced by
+the latch model of the unit tests. The units' own assertions were left out of the proof copies, which only frees
+``flush_take`` in the idle flush, while the FIFO's proof states the relations it needs. Mutant 28 was proved with
+Yosys's equivalence passes on ``rae_aligner``.
+
+=======  ==========  =====================================================  ===================================
+Earlier  Frozen RTL  Change (sign-off's text, shortened)                    Hand patch
+=======  ==========  =====================================================  ===================================
+13       14          ``rae_sync.sv:12``, ``u_tick_sync.stage2_q`` inverted  ``assign q = !stage2_q;``
+19       1           ``rae_stage_fifo.sv:159``, bit 0 of a constant         ``bank_write[bank] = (bank == 2);``
+                     inverted in the read arm, in the logic of              in the read arm
+                     ``u_stage_bank2.write``
+20       20          ``rae_aligner.sv:196``, bit 7 of the zero fill of      zero fill of byte 10 is ``8'h80``
+                     ``coarse`` byte 10 inverted
+21       21          ``rae_stage_fifo.sv:101``, ``bank_count == 9'd0``      ``!(bank_count == 9'd0)``
+                     inverted in ``fifo_empty``
+23       24          ``rae_idle_flush.sv:107``, open bit of head            ``(open_q[0][p] || p == 15)``
+                     position 15 stuck at 1 in ``eligible``
+27       28          ``rae_aligner.sv:92``, bit 2 of                        ``(op_header_position ^ 6'd4)``
+                     ``op_header_position`` inverted in its sum with 4,     in place of ``op_header_position``
+                     in the adder of gap position 27                        for ``position == 27``
+28       29          ``rae_ingress.sv:780``, ``tail_split[1]`` stuck at 0   ``tail_split & 6'b111101`` where
+                                                                            ``c1_split`` takes it
+=======  ==========  =====================================================  ===================================
+
+The numbers below are those of the frozen RTL.
+
+Mutant 21, FIFO empty test
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         caught by ``test=insertion``, check "empty path"
+Effect          An empty FIFO no longer passes a beat straight to the egress head. The beat goes through the
+                register head instead, one cycle later. All twelve runs passed on the hand copy, with the
+                workload's worst latency at 14 cycles against 13 on the RTL, so the 14-cycle bound alone cannot
+                see it.
+New check       The specification (Units and pipeline) sends a beat taken at edge *t* at edge *t* + 10 when
+                nothing waits ahead of it. ``empty_path_latency`` sends eight one-beat PDUs 40 cycles apart, with
+                HLEN 8 to 29 and HDGST on every other one, and requires each first egress transfer exactly 10
+                edges after the ingress transfer.
+Runs            RTL: 8 of 8 at 10 edges, ``test=insertion`` passes. Hand copy: 8 of 8 at 11 edges, ``BENCH
+                FAIL with 8 errors`` (``empty path: stream 300 PDU taken at edge 357 was first sent at edge
+                368, expected 367``).
+==============  =============================================================================================
+
+Mutant 28, HDGST gap end
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         equivalent, proved
+Effect          Yosys keeps one adder per byte position of the A4 loop, and the drawn cell is the adder of
+                position 27 alone. Position 27 takes the byte 4 lanes back when it is at or above the header
+                position plus 4. With bit 2 of the header position inverted, a header position of 0 to 23
+                still gives a threshold of 27 or less, and 24 to 27 still give one above 27 (32 to 35 against
+                28 to 31). A header position above 27 leaves position 27 in the first arm of the loop. The
+                selected byte is therefore the same for every header position.
+Proof           Yosys equivalence (``equiv_make``, ``equiv_simple``, ``equiv_induct``) of ``rae_aligner`` with
+                the mutant against the frozen unit: 6,653 of 6,653 equivalence cells proven.
+Runs            Hand copy: 12 of 12 runs pass. Our first hand copy inverted the bit in every position's adder.
+                That copy made the four bytes after HDGST zero whenever bit 2 of the header position is clear,
+                and 11 of 12 runs failed on it (``test=long``: ``stream 10 egress beat 0 at edge 328 lane 28 is
+                00, expected 9a``), while sign-off's seed-1 run left mutant 28 a survivor. The same equivalence
+                script on that copy leaves 232 cells unproven, on ``gapped`` bytes 28 to 31. Only the corrected
+                copy matches sign-off's mutant.
+==============  =============================================================================================
+
+Mutant 14, tick synchronizer output inverted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         equivalent once the core reset has acted
+Reason          The tick level is read only by compares with ``tick_previous`` and ``tick_taken``, which copy
+                it. ``tick_previous`` copies it in every cycle out of reset. The context sweep keeps
+                ``sweep_busy`` high from inside the reset until 256 cycles after it, which holds ``tick_seen``
+                and ``tick_pending`` low and loads ``tick_taken``. From the first edge after the release, both
+                registers therefore hold the inverse of their values in the RTL, and every compare gives the
+                same result. The two signals can differ only while the core reset is asserted, where every
+                register that reads them is reset and the reset holds the clock gates open anyway, and before
+                the first reset, which the interface specification leaves undefined. Sign-off's prover starts
+                from zeros without a reset and sees a tick there, which is why it cannot prove the mutant.
+Proof           The mutant unit beside a copy of the RTL's tick logic. Assumed: ``sweep_busy`` is high in the
+                first cycle after the reset ends. Asserted after the first reset: equal ``tick_seen`` and
+                ``tick_pending`` while the reset is released, and inverse ``tick_previous`` and ``tick_taken``
+                from the first edge after the release. PASS by k-induction. Without the assumption it fails at
+                step 1 with a tick right after the release.
+Runs            Hand copy: 12 of 12 runs pass. Run-time check with the same copy of the tick logic: no
+                difference in the twelve runs.
+==============  =============================================================================================
+
+Mutant 24, open bit stuck high in the flush pick
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         equivalent
+Reason          A stream without an open record always has age 0. A core reset writes every stream closed
+                with age 0, every update from B3 writes age 0, an age advances only while the record is open,
+                and the queued code 7 is written only for a stream that is picked, which needs an open record.
+                With age 0 and a limit of 1 or more the age test of ``eligible`` is false, so forcing the open
+                bit of position 15 changes no pick.
+Proof           The mutant unit, asserting after the first reset that every closed stream has age 0 and that
+                ``eligible[15]`` equals the unmutated expression. PASS by k-induction. Without the first
+                assertion the induction does not close (UNKNOWN).
+Runs            Hand copy: 12 of 12 runs pass. Run-time check of the same invariant over all 1,024 streams in
+                every cycle: no violation in the twelve runs.
+==============  =============================================================================================
+
+Mutant 29, split position of a tail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         equivalent for traffic within the interface specification
+Reason          A tail's split position is the record's room at the start of the split beat. Only a PDU that
+                starts a fresh record can split, so the room is a multiple of 16,384 less the PDU's egress
+                bytes before the beat. Every beat but the last is full, and the only bytes inserted before the
+                last beat are the four of HDGST, so the room is a multiple of four (0 or 28 modulo 32) and bits
+                1 and 0 of the position are always zero. A PDU with a partial beat before its last could give
+                other positions, and the interface specification leaves such traffic out.
+Runs            Hand copy: 12 of 12 runs pass. Run-time check that every tail's position is a multiple of four:
+                53 tails in the twelve runs (38 in ``test=long``), no violation.
+==============  =============================================================================================
+
+Mutant 20, zero fill of the coarse shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         equivalent for traffic within the interface specification
+Reason          Byte 10 of the coarse shift is zero-filled only when ``shift[6:3]`` is 0 or at least 6. The
+                boundary decision sets the shift to 40 for a first beat, a pause and a framing error, to 40 plus
+                the carry for a later beat, and to 40 less the split position for a tail. The carry is 0 or 4
+                bytes, since it comes only from HDGST, and split positions are 0, 28 or 32 (mutant 29). The
+                shift is therefore 40, 44, 12 or 8, never in the zero-filled range, and the mutant changes no
+                register. Even with a carry of 8 bytes or more the changed byte would fall below the carry
+                length and be replaced by the carry in A7.
+Runs            Hand copy: 12 of 12 runs pass. Run-time check that compares A7's window and the bytes it sends
+                or carries with those of the mutant: no operation of the twelve runs had a changed window.
+==============  =============================================================================================
+
+Mutant 1, bank 2 written while it is read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         equivalent with the testbench's model of ``fakeram7_64x256``
+Reason          The read still returns the word, because the model gives the old contents in a write cycle
+                (read before write). The extra write goes to the entry just read, which is free until the
+                write pointer comes back to it and writes it again before the read pointer can reach it. A
+                write of bank 2 that meets the read is still caught by the holding register, since the read arm
+                sets ``hold_load`` as before. On a macro whose read data in a write cycle is not the old word,
+                every read of bank 2 would return something else, so the equivalence rests on the model that
+                sign-off simulates.
+Proof           The unmutated unit with its macros replaced by stubs, asserting after the first reset that no
+                word of bank 2 is read twice without a write between. Assumed: the aligner never offers more
+                beats than ``free_count``. The induction needs the pointer and free-count relations, that the
+                register head and a read in flight hold at most two beats, that a holding register is followed
+                by the read of the next bank, and that a live entry that was read since its last write is the
+                one waiting in the holding register. PASS by k-induction. With the held write committed to a
+                wrong address the induction does not close (UNKNOWN).
+Runs            Hand copy: 12 of 12 runs pass. Run-time check that a word of bank 2 is written again between
+                two reads: 4,729 reads of bank 2 in the twelve runs, no violation.
+==============  =============================================================================================
+
+The run-time checks counted 4,729 reads of bank 2 (1,191 in ``test=backpressure``), 53 tails and no changed window
+of the coarse shift. The tail check and the coarse-shift check cover the bench's traffic only, and mutants 20 and
+29 have no proof beyond the reasoning above.
+
 What stays open
 ---------------
 
-Both bars of the mutant check are met (28 of 30, 20 of 20), so it no longer stands on the pending list.
+Both bars of the mutant check are met with seed 0 (28 of 30, 20 of 20), so it no longer stands on the pending
+list. Seed 1 gives 20 of 30, below the bar of 26, and only a better equivalence proof than sign-off's would
+replace its six equivalent survivors. Of those, mutant 1 rests on the testbench's SRAM model, and mutants 20 and
+29 are equivalent only for traffic within the interface specification and have no formal proof. The pacing survivors 3, 22
+and 25 of seed 1 have not been analysed on the frozen RTL.
+
+The ``rates`` run of ``make depth-study`` (outside sign-off's bench) fails at granule 32 with 500 egress beats
+per 1,000 cycles against 990, on the frozen RTL at every window depth. It has no row in signoff/pending yet.

@@ -14,6 +14,7 @@
       "framing": test_framing();
       "insertion": test_insertion();
       "banks": test_banks();
+      "rates": test_rates();
       default: begin
         error($sformatf("unknown test %s", test_name));
         verdict();
@@ -683,12 +684,47 @@
     verdict();
   endtask
 
+  // First egress transfer after an edge, or 0 when none comes within limit edges
+  function automatic longint first_transfer_after(longint after, int limit);
+    for (longint clock_edge = after + 1; clock_edge <= after + limit && history.known(clock_edge); clock_edge++)
+      if (history.transfers_between(clock_edge, clock_edge) > 0)
+        return clock_edge;
+    return 0;
+  endfunction
+
+  // One-beat PDUs 40 cycles apart find the engine empty, so each is sent exactly 10 edges after it was taken
+  task automatic empty_path_latency();
+    int first;
+    int late;
+    wait_sent();
+    cycles(40);
+    first = board.model.packets.size();
+    for (int index = 0; index < 8; index++)
+      void'(push_shaped(300 + index, 8'h05, index % 2, 0, 8 + 3 * index, 0, 0, 40));
+    wait_sent();
+    cycles(40);
+    late = 0;
+    for (int index = 0; index < 8; index++) begin
+      longint taken;
+      longint sent;
+      taken = taken_at(first, index);
+      sent = first_transfer_after(taken, 40);
+      if (sent != taken + 10) begin
+        late++;
+        error($sformatf("empty path: stream %0d PDU taken at edge %0d was first sent at edge %0d, expected %0d",
+                        300 + index, taken, sent, taken + 10));
+      end
+    end
+    $display("bench: empty path, %0d of 8 one-beat PDUs sent 10 edges after they were taken", 8 - late);
+  endtask
+
   // Inserted beats and the 14-cycle bound
   task automatic test_insertion();
     watchdog_cycles = 50000;
     power_up();
     credit_mode = 1;
     ready_mode = 0;
+    empty_path_latency();
 
     // Review case 2: back-to-back small PDUs at granule 32, and pauses inside PDUs
     set_granule(2);
@@ -1032,5 +1068,51 @@
     $display("FIGURE onebank_beats_per_kcycle %0d", one_bank);
     if (one_bank == 0)
       error("one-bank traffic made no progress");
+    verdict();
+  endtask
+
+  // Egress rate of one-beat PDUs round robin over the given streams
+  task automatic one_beat_measure(int streams[$], int pdus, output longint rate);
+    longint window_start;
+    longint window_end;
+    for (int index = 0; index < pdus; index++)
+      void'(push_shaped(streams[index % streams.size()], 8'h05, 0, 0, 24, 0, 0));
+    cycles(100);
+    window_start = edge_count;
+    while (ingress_queue.size() > 0)
+      @(posedge core_clk);
+    window_end = edge_count;
+    rate = longint'(history.transfers_between(window_start + 1, window_end)) * 1000 / (window_end - window_start);
+    drain();
+  endtask
+
+  // Back-to-back one-beat PDUs of 16 coalescing streams spread over the four banks, at each padding granule, held
+  // to the sustained rate of one beat a cycle. Outside sign-off's bench.
+  task automatic test_rates();
+    int streams[$];
+    int granules[3];
+    longint rate;
+    watchdog_cycles = 40000;
+    granules = '{1, 16, 32};
+    power_up();
+    credit_mode = 1;
+    ready_mode = 0;
+    set_flush_age(0);
+    for (int sid = 0; sid < 16; sid++)
+      streams.push_back(sid);
+    foreach (streams[index])
+      stream_write(streams[index], 1);
+    for (int code = 0; code < 3; code++) begin
+      set_granule(code);
+      wait_sent();
+      one_beat_measure(streams, 1000, rate);
+      $display("FIGURE coalescing_granule%0d_beats_per_kcycle %0d", granules[code], rate);
+      if (rate < 990)
+        error($sformatf("one-beat PDUs of coalescing streams at granule %0d gave %0d egress beats per 1,000 cycles, below 990",
+                        granules[code], rate));
+    end
+    foreach (streams[index])
+      stream_write(streams[index], 0);
+    finish_test();
     verdict();
   endtask
