@@ -4,8 +4,23 @@
 # track assignment.
 
 set removed {M8 M9 V7 V8 V9 Pad}
-set platform $::env(PLATFORM_DIR)
-set kit $::env(KIT_DIR)
+
+# Kit and output folders
+# The chip team runs this file alone as tclsh stack.tcl PLATFORM_DIR KIT_DIR. The flow passes both in the
+# environment instead.
+if {[llength $argv] == 2} {
+  lassign $argv platform kit
+} elseif {[llength $argv] == 0 && [info exists ::env(PLATFORM_DIR)] && [info exists ::env(KIT_DIR)]} {
+  set platform $::env(PLATFORM_DIR)
+  set kit $::env(KIT_DIR)
+} else {
+  puts stderr "usage: tclsh stack.tcl PLATFORM_DIR KIT_DIR (the installed asap7 platform, and a folder for the copies)"
+  exit 2
+}
+if {![file isdirectory $platform/lef]} {
+  puts stderr "stack: $platform holds no lef folder, so it is not the asap7 platform"
+  exit 2
+}
 file mkdir $kit
 
 proc read_text {path} {
