@@ -1,12 +1,14 @@
-# Liberty timing model of the final layout at one corner
+# Parasitics, constraints and Liberty timing model of the final layout at one corner in one mode
 
 set flow_dir $::env(FLOW_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
 set top $::env(TOP)
-foreach file {6_final.odb 6_final.spef} {
-  if {![file exists $flow_dir/$file] || [file size $flow_dir/$file] == 0} {
-    utl::error FLW 114 "$flow_dir/$file is missing or empty"
-  }
+set mode $::env(HANDOFF_MODE)
+if {![file exists $flow_dir/6_final.odb]} {
+  utl::error FLW 114 "$flow_dir/6_final.odb is missing"
+}
+if {$mode ni {func shift}} {
+  utl::error FLW 122 "no constraints for mode \"$mode\""
 }
 
 # One corner a session
@@ -19,32 +21,47 @@ if {[llength $corner] != 1} {
 
 source [file join [file dirname [info script]] libs.tcl]
 read_db $flow_dir/6_final.odb
+file mkdir $handoff_dir
 
-# Extracted parasitics
+# Extraction at this corner
+# The func session extracts and the shift session reads its file. The kit has one set of extraction
+# rules, which sign-off takes for the slow corner's maximum RC and the fast corner's minimum alike, so
+# the two files hold the same parasitics.
+set spef_file $handoff_dir/${top}_$corner.spef
+if {$mode eq "func"} {
+  file delete -force $spef_file
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+  write_spef $spef_file
+}
+if {![file exists $spef_file] || [file size $spef_file] == 0} {
+  utl::error FLW 123 "$spef_file is missing or empty"
+}
+
 # A warning while reading names a net or pin that the layout lacks, so the SPEF belongs to another layout.
 # Unannotated drivers on more than 1% of the nets also point to the wrong file.
 utl::teeStringBegin
-read_spef $flow_dir/6_final.spef
+read_spef $spef_file
 set spef_messages [utl::teeStringEnd]
 set spef_warnings [regexp -all -inline -line {^.*(?:WARNING|ERROR) .*$} $spef_messages]
 if {[llength $spef_warnings]} {
-  utl::error FLW 116 "6_final.spef did not read cleanly:\n[join [lrange $spef_warnings 0 9] \n]"
+  utl::error FLW 116 "[file tail $spef_file] did not read cleanly:\n[join [lrange $spef_warnings 0 9] \n]"
 }
 utl::teeStringBegin
 report_parasitic_annotation
 set annotation [utl::teeStringEnd]
 set nets [llength [[ord::get_db_block] getNets]]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0.01 * $nets} {
-  utl::error FLW 117 "6_final.spef leaves too many of the $nets nets unannotated:\n$annotation"
+  utl::error FLW 117 "[file tail $spef_file] leaves too many of the $nets nets unannotated:\n$annotation"
 }
 
-# Functional constraints
+# Constraints of the mode
 # The copy leaves out the ports' driving cells, since write_timing_model counts them into every arc and
 # the chip's own drivers come on top.
-set sdc_dir $flow_dir/handoff_sdc/$corner
+set sdc_dir $flow_dir/handoff_sdc/${mode}_$corner
 file mkdir $sdc_dir
-file copy -force $::env(SDC_FUNC) $sdc_dir/func.sdc
-set channel [open [file join [file dirname $::env(SDC_FUNC)] block.sdc] r]
+file copy -force constraints/$mode.sdc $sdc_dir/$mode.sdc
+set channel [open constraints/block.sdc r]
 set block_sdc [read $channel]
 close $channel
 set removed [regsub -all -line {^set_driving_cell .*$} $block_sdc {} block_sdc]
@@ -54,12 +71,19 @@ if {$removed == 0 || [regexp {set_driving_cell} $block_sdc]} {
 set channel [open $sdc_dir/block.sdc w]
 puts -nonewline $channel $block_sdc
 close $channel
-set ::env(SDC_FUNC) $sdc_dir/func.sdc
+set ::env(SDC_FUNC) $sdc_dir/$mode.sdc
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] sdc_check.tcl]
 set_propagated_clock [all_clocks]
 
-# Clock ports undriven
+# Every register clocked
+# A register that no clock reaches in this mode has no arc in the model, so its ports would look free.
+set registers [llength [all_registers -edge_triggered]]
+set clocked [llength [all_registers -edge_triggered -clock [all_clocks]]]
+if {$clocked < $registers} {
+  utl::error FLW 125 "[expr {$registers - $clocked}] of $registers registers are reached by no clock in mode $mode"
+}
+
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set slew [get_property $source slew_max]
@@ -69,11 +93,23 @@ foreach clock [all_clocks] {
   }
 }
 
+# Constraints as read
+# One file, with block.sdc folded in and each mean-arrival reference register named, so that the chip
+# needs neither the sign-off installation nor this layout's clock tree to read it.
+set sdc_file $handoff_dir/sdc/${mode}_$corner.sdc
+file mkdir [file dirname $sdc_file]
+write_sdc -no_timestamp $sdc_file
+set channel [open $sdc_file r]
+set written [read $channel]
+close $channel
+if {![regexp {create_clock} $written] || [regexp {sdc\.tcl|at_mean_arrival} $written]} {
+  utl::error FLW 124 "[file tail $sdc_file] holds no clock or still calls the sign-off helper"
+}
+
 # Model
-set lib_file $handoff_dir/${top}_$corner.lib
-file mkdir $handoff_dir
+set lib_file $handoff_dir/${top}_${mode}_$corner.lib
 file delete -force $lib_file
-write_timing_model -library_name ${top}_$corner -cell_name $top $lib_file
+write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $lib_file
 
 # Pins and arcs of the model
 set channel [open $lib_file r]
@@ -85,4 +121,4 @@ set arcs [regexp -all {\mtiming\(\)} $model]
 if {$pins ne $ports || $arcs == 0} {
   utl::error FLW 120 "$lib_file has [llength $pins] pins for [llength $ports] ports and $arcs timing groups"
 }
-utl::info FLW 121 "model $corner: [file tail $lib_file], [llength $pins] pins, $arcs timing groups, $unannotated of $nets nets unannotated"
+utl::info FLW 121 "model $mode $corner: [file tail $lib_file], [llength $pins] pins, $arcs timing groups, $unannotated of $nets nets unannotated"
