@@ -180,8 +180,208 @@ endmodule
     write(os.path.join(folder, "design.json"), '{"macros": [], "clocks": [{"port": "core_clk", "period_ns": 1.0}]}\n')
 
 
+HANDOFF_TABLE = """# Pins of handoff_selftest in 6_final.odb, in um
+die 0 0 20 10
+pin a_in SIGNAL INPUT M5 4.992 0 5.016 0.2
+pin b_out SIGNAL OUTPUT M4 19.8 4.032 20 4.056
+pin c_in SIGNAL INPUT M4 0 6.048 0.2 6.072
+pin VDD POWER INOUT M7 2.16 1 2.704 9
+pin VDD POWER INOUT M7 12.96 1 13.504 9
+pin VSS GROUND INOUT M7 7.56 1 8.104 9
+strap VDD M7 2.16 1 2.704 9
+strap VDD M7 12.96 1 13.504 9
+strap VSS M7 7.56 1 8.104 9
+"""
+
+HANDOFF_LEF = """VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO handoff_selftest
+  FOREIGN handoff_selftest 0 0 ;
+  CLASS BLOCK ;
+  SIZE 20 BY 10 ;
+  PIN a_in
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  4.992 0 5.016 0.2 ;
+    END
+  END a_in
+  PIN b_out
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  19.8 4.032 20 4.056 ;
+    END
+  END b_out
+  PIN c_in
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 6.048 0.2 6.072 ;
+    END
+  END c_in
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M7 ;
+        RECT  2.16 1 2.704 9 ;
+        RECT  12.96 1 13.504 9 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M7 ;
+        RECT  7.56 1 8.104 9 ;
+    END
+  END VSS
+  OBS
+      LAYER M1 ;
+        RECT  0 0 20 10 ;
+      LAYER M7 ;
+        RECT  0 0 20 10 ;
+  END
+END handoff_selftest
+
+END LIBRARY
+"""
+
+HANDOFF_PIN_ORDER = """# Pin order of handoff_selftest
+# edge  index  pin              layer          x          y
+east       1  b_out            M4       19.900      4.044
+south      1  a_in             M5        5.004      0.100
+west       1  c_in             M4        0.100      6.060
+"""
+
+HANDOFF_LIBERTY = """library (handoff_selftest_func_slow) {
+  delay_model : table_lookup;
+  time_unit : "1ps";
+  capacitive_load_unit (1,fF);
+  lu_table_template(template_1) {
+    variable_1 : total_output_net_capacitance;
+    index_1("1.44000,  2.88000,  5.76000");
+  }
+  cell ("handoff_selftest") {
+    area : 200.000 
+    pin("clk") {
+      direction : input;
+      clock : true;
+      capacitance : 1.0;
+      timing() {
+        timing_type : max_clock_tree_path;
+        cell_rise(scalar) {
+          values("100.00000");
+        }
+        cell_fall(scalar) {
+          values("110.00000");
+        }
+      }
+    }
+    pin("a_in") {
+      direction : input;
+      capacitance : 0.5;
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("-50.00000");
+        }
+        fall_constraint(scalar) {
+          values("-48.00000");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("70.00000");
+        }
+        fall_constraint(scalar) {
+          values("71.00000");
+        }
+      }
+    }
+    pin("b_out") {
+      direction : output;
+      capacitance : 0.2;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("1.44000,  2.88000,  5.76000");
+          values("200.00000,204.00000,212.00000");
+        }
+        rise_transition(template_1) {
+          index_1("1.44000,  2.88000,  5.76000");
+          values("10.00000,14.00000,22.00000");
+        }
+        cell_fall(template_1) {
+          index_1("1.44000,  2.88000,  5.76000");
+          values("190.00000,193.00000,199.00000");
+        }
+        fall_transition(template_1) {
+          index_1("1.44000,  2.88000,  5.76000");
+          values("9.00000,12.00000,18.00000");
+        }
+      }
+    }
+  }
+}
+"""
+
+HANDOFF_PORT_TIMING = """# Port timing of handoff_selftest, mode func, corner slow, in ps
+corner slow
+mode func
+load 3
+setup a_in clk rise -50.000
+setup a_in clk fall -48.000
+hold a_in clk rise 70.000
+hold a_in clk fall 71.000
+clock_to_output b_out clk rise 204.400 204.400
+clock_to_output b_out clk fall 193.200 193.200
+"""
+
+
+def handoff(folder):
+    """A three-pin block: its pin table, abstract, pin order, model and port timing, and a faulty copy of each."""
+    table = os.path.join(folder, "final_pins.txt")
+    write(table, HANDOFF_TABLE)
+    write(os.path.join(folder, "good.lef"), HANDOFF_LEF)
+    moved = HANDOFF_LEF.replace("RECT  19.8 4.032 20 4.056", "RECT  19.8 4.176 20 4.2")
+    write(os.path.join(folder, "moved_pin.lef"), moved)
+    bare = HANDOFF_LEF.replace("        RECT  12.96 1 13.504 9 ;\n", "")
+    write(os.path.join(folder, "bare_strap.lef"), bare)
+    m8 = HANDOFF_LEF.replace("      LAYER M7 ;\n        RECT  0 0 20 10 ;", "      LAYER M8 ;\n        RECT  0 0 20 10 ;")
+    write(os.path.join(folder, "m8_obstruction.lef"), m8)
+    write(os.path.join(folder, "good_pin_order.txt"), HANDOFF_PIN_ORDER)
+    swapped = HANDOFF_PIN_ORDER.replace("a_in             M5        5.004", "a_in             M5        5.148")
+    write(os.path.join(folder, "moved_pin_order.txt"), swapped)
+    write(os.path.join(folder, "good.lib"), HANDOFF_LIBERTY)
+    write(os.path.join(folder, "port_timing.txt"), HANDOFF_PORT_TIMING)
+    off = HANDOFF_LIBERTY.replace('values("-48.00000")', 'values("-43.00000")')
+    write(os.path.join(folder, "setup_off.lib"), off)
+    unread = HANDOFF_LIBERTY.replace("    pin(\"b_out\") {", "    pin(\"b_out\") {\n      direction = output;")
+    write(os.path.join(folder, "unreadable.lib"), unread)
+    missing = HANDOFF_PORT_TIMING + "clock_to_output c_out clk rise 150.000 150.000\n"
+    write(os.path.join(folder, "extra_path.txt"), missing)
+    if len({HANDOFF_LEF, moved, bare, m8}) != 4 or swapped == HANDOFF_PIN_ORDER or off == HANDOFF_LIBERTY \
+            or unread == HANDOFF_LIBERTY:
+        raise SystemExit("bad_inputs: a faulty copy came out unchanged")
+
+
 def main():
-    makers = {"vt": vt_mix, "gds": gds, "scan": scan, "four-state": four_state, "power": power}
+    makers = {"vt": vt_mix, "gds": gds, "scan": scan, "four-state": four_state, "power": power,
+              "handoff": handoff}
     parser = argparse.ArgumentParser(description="Write faulty inputs for a check's self-test")
     parser.add_argument("check", choices=sorted(makers))
     parser.add_argument("folder")

@@ -26,12 +26,14 @@ endef
 
 .PHONY: own-checks own-checks-selftest check-vt check-vt-selftest check-gds-layers check-gds-layers-selftest \
         check-four-state check-four-state-netlist check-four-state-selftest check-idle-power \
-        check-idle-power-estimate check-idle-power-selftest check-scan check-scan-selftest
+        check-idle-power-estimate check-idle-power-selftest check-scan check-scan-selftest \
+        handoff-check handoff-check-selftest check-handoff-lef check-handoff-pin-order check-handoff-layers \
+        check-handoff-timing
 
-own-checks: check-vt check-gds-layers check-four-state check-four-state-netlist check-idle-power check-scan
+own-checks: check-vt check-gds-layers check-four-state check-four-state-netlist check-idle-power check-scan handoff-check
 
 own-checks-selftest: check-vt-selftest check-gds-layers-selftest check-four-state-selftest check-idle-power-selftest \
-                     check-scan-selftest
+                     check-scan-selftest handoff-check-selftest
 
 # Threshold-voltage mix
 check-vt:
@@ -95,3 +97,77 @@ check-scan-selftest:
 	  $(SELFTEST_DIR)/scan/chains.txt --work $(SELFTEST_DIR)/scan/broken_link)
 	$(call expect_failure,scan-broken-clock,python3 scripts/scan_flush.py $(SELFTEST_DIR)/scan/broken_clock.v \
 	  $(SELFTEST_DIR)/scan/chains.txt --work $(SELFTEST_DIR)/scan/broken_clock)
+
+# Hand-off views against the final database they came from
+# Each runs after make handoff, and builds the views it reads first.
+HANDOFF_CHECK_DIR := $(CHECKS_DIR)/handoff
+HANDOFF_PIN_TABLE := $(HANDOFF_CHECK_DIR)/final_pins.txt
+HANDOFF_TIMING_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+
+handoff-check: check-handoff-lef check-handoff-pin-order check-handoff-layers check-handoff-timing
+
+$(FLOW_DIR)/stamps/handoff_pins.sum: FORCE $(FLOW_DIR)/stamps/handoff_final.sum
+	$(call content_stamp,$(FLOW_DIR)/stamps/handoff_final.sum scripts/final_pins.tcl,)
+
+$(HANDOFF_PIN_TABLE): $(FLOW_DIR)/stamps/handoff_pins.sum
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@FINAL_ODB=$(FLOW_DIR)/6_final.odb PIN_TABLE=$@ $(OPENROAD) scripts/final_pins.tcl > $(HANDOFF_CHECK_DIR)/final_pins.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_CHECK_DIR)/final_pins.log; rm -f $@; exit 1; }
+
+check-handoff-lef: $(HANDOFF_PIN_TABLE) $(HANDOFF_DIR)/$(TOP).lef
+	python3 scripts/handoff_pins.py lef $(HANDOFF_PIN_TABLE) $(HANDOFF_DIR)/$(TOP).lef
+
+check-handoff-pin-order: $(HANDOFF_PIN_TABLE) $(HANDOFF_DIR)/$(TOP)_pin_order.txt
+	python3 scripts/handoff_pins.py pin-order $(HANDOFF_PIN_TABLE) $(HANDOFF_DIR)/$(TOP)_pin_order.txt
+
+check-handoff-layers: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(KIT_TECH_LEF)
+	@status=0; \
+	$(KLAYOUT_PYTHON) scripts/gds_layers.py $(HANDOFF_DIR)/$(TOP).gds --seven-metal-copy $(KIT_DIR)/asap7.lyt || status=1; \
+	python3 scripts/lef_layers.py $(HANDOFF_DIR)/$(TOP).lef --seven-metal-copy $(KIT_TECH_LEF) || status=1; \
+	exit $$status
+
+# Port timing of the routed database, one session a mode and corner, against each Liberty model
+$(FLOW_DIR)/stamps/handoff_ports_%.sum: FORCE $(FLOW_DIR)/stamps/handoff_final.sum $(HANDOFF_CELLS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+	$(call content_stamp,$(FLOW_DIR)/stamps/handoff_final.sum $(HANDOFF_CELLS) \
+	  $(HANDOFF_DIR)/$(TOP)_$(lastword $(subst _, ,$*)).spef scripts/port_timing.tcl flow/libs.tcl $(SDC_FILES),$(PLACE_VT) $(MACROS))
+
+.SECONDARY: $(foreach view,$(HANDOFF_TIMING_VIEWS),$(FLOW_DIR)/stamps/handoff_ports_$(view).sum)
+
+$(HANDOFF_CHECK_DIR)/ports_%.txt: $(FLOW_DIR)/stamps/handoff_ports_%.sum
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@echo "handoff-check: port timing $*"
+	@$(FLOW_ENV) PLATFORM_DIR=$(HANDOFF_PLATFORM) FINAL_ODB=$(FLOW_DIR)/6_final.odb SPEF=$(HANDOFF_DIR)/$(TOP)_$(lastword $(subst _, ,$*)).spef \
+	  MODE=$(firstword $(subst _, ,$*)) FLOW_CORNERS=$(lastword $(subst _, ,$*)) REFERENCE_TABLE=$@ \
+	  $(OPENROAD) scripts/port_timing.tcl > $(HANDOFF_CHECK_DIR)/ports_$*.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_CHECK_DIR)/ports_$*.log; rm -f $@; exit 1; }
+
+check-handoff-timing: $(foreach view,$(HANDOFF_TIMING_VIEWS),$(HANDOFF_CHECK_DIR)/ports_$(view).txt $(HANDOFF_DIR)/$(TOP)_$(view).lib)
+	@status=0; \
+	for view in $(HANDOFF_TIMING_VIEWS); do \
+	  python3 scripts/liberty_arcs.py $(HANDOFF_DIR)/$(TOP)_$$view.lib $(HANDOFF_CHECK_DIR)/ports_$$view.txt || status=1; \
+	done; \
+	exit $$status
+
+handoff-check-selftest: $(KIT_TECH_LEF)
+	@python3 scripts/bad_inputs.py handoff $(SELFTEST_DIR)/handoff
+	@python3 scripts/handoff_pins.py lef $(SELFTEST_DIR)/handoff/final_pins.txt $(SELFTEST_DIR)/handoff/good.lef
+	@python3 scripts/handoff_pins.py pin-order $(SELFTEST_DIR)/handoff/final_pins.txt $(SELFTEST_DIR)/handoff/good_pin_order.txt
+	@python3 scripts/lef_layers.py $(SELFTEST_DIR)/handoff/good.lef --seven-metal-copy $(KIT_TECH_LEF)
+	@python3 scripts/liberty_arcs.py $(SELFTEST_DIR)/handoff/good.lib $(SELFTEST_DIR)/handoff/port_timing.txt | tail -n 1
+	$(call expect_failure,handoff-lef-moved-pin,python3 scripts/handoff_pins.py lef $(SELFTEST_DIR)/handoff/final_pins.txt \
+	  $(SELFTEST_DIR)/handoff/moved_pin.lef)
+	$(call expect_failure,handoff-lef-bare-strap,python3 scripts/handoff_pins.py lef $(SELFTEST_DIR)/handoff/final_pins.txt \
+	  $(SELFTEST_DIR)/handoff/bare_strap.lef)
+	$(call expect_failure,handoff-pin-order-moved,python3 scripts/handoff_pins.py pin-order \
+	  $(SELFTEST_DIR)/handoff/final_pins.txt $(SELFTEST_DIR)/handoff/moved_pin_order.txt)
+	$(call expect_failure,handoff-lef-m8,python3 scripts/lef_layers.py $(SELFTEST_DIR)/handoff/m8_obstruction.lef \
+	  --seven-metal-copy $(KIT_TECH_LEF))
+	$(call expect_failure,handoff-lef-missing,python3 scripts/lef_layers.py $(SELFTEST_DIR)/handoff/missing.lef \
+	  --seven-metal-copy $(KIT_TECH_LEF))
+	$(call expect_failure,handoff-liberty-setup-off,python3 scripts/liberty_arcs.py $(SELFTEST_DIR)/handoff/setup_off.lib \
+	  $(SELFTEST_DIR)/handoff/port_timing.txt)
+	$(call expect_failure,handoff-liberty-unreadable,python3 scripts/liberty_arcs.py $(SELFTEST_DIR)/handoff/unreadable.lib \
+	  $(SELFTEST_DIR)/handoff/port_timing.txt)
+	$(call expect_failure,handoff-liberty-no-arc,python3 scripts/liberty_arcs.py $(SELFTEST_DIR)/handoff/good.lib \
+	  $(SELFTEST_DIR)/handoff/extra_path.txt)
