@@ -77,8 +77,10 @@ early arrival. The model builds these tables from the output driver's own table 
 routed net, so some difference is expected, and 5 ps is a sixth of the 30 ps setup uncertainty that would otherwise
 have to absorb it. The model holds one arc for each output edge, which the chip reads for setup and for hold alike,
 so the early arrival is held to the same bar. The reference reads the same cell views as the models, so it cannot
-find a fault in those views. Both scripts therefore stop when a register is reached by no clock in the mode, which
-is how the clock gates' held-open arc showed (``flow/handoff.mk``).
+find a fault in those views by comparison. Both scripts therefore stop when ``check_setup`` finds an unconstrained
+endpoint, the model session under the mode's own port delays and the reference with every port delayed against
+one clock. On the kit's own sequential views both found 36,573 in shift, where the clock gates' held-open arc
+leaves the registers behind them untimed (``flow/handoff.mk``).
 
 The hand-off writes shift models as well as functional ones because the tester drives both resets straight to
 every register through the synchronizer bypass in shift. On full-02's database ``core_rst_n`` then needs 302 to
@@ -90,11 +92,11 @@ Run on full-02's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The checks were developed and run on a copy of full-02's final database, an earlier layout than the committed
-sources give, with ``make -o build/flow/6_final.odb -o build/flow/6_final.gds handoff handoff-check``. The
-``-o`` options keep make from rebuilding that database with the newer scripts. The abstract (691 signal pins,
-and VDD and VSS on all 60 M7 straps), the pin order file and the stack of both views passed. The GDS holds
-56,271,414 shapes on 39 layers, and the abstract uses LVTN, LVTP, SLVTN, SLVTP and M1 to M7. The two SPEF files
-equal the flow's ``6_final.spef`` apart from the date line.
+sources give, with ``make -j2 -o build/flow/6_final.odb -o build/flow/6_final.gds THREADS=1 handoff handoff-check``
+from an empty ``build/handoff``. The ``-o`` options keep make from rebuilding that database with the newer
+scripts. The abstract (691 signal pins, and VDD and VSS on all 60 M7 straps), the pin order file and the stack of
+both views passed. The GDS holds 56,271,414 shapes on 39 layers, and the abstract uses LVTN, LVTP, SLVTN, SLVTP and
+M1 to M7. The two SPEF files equal the flow's ``6_final.spef`` apart from the date line.
 
 The timing model check failed on every model. Setup and hold arcs agree with STA to 0.01 ps, but the output
 arcs do not. The table gives the model less STA for each kind of arc, as the range over all ports, with the
@@ -176,5 +178,6 @@ project, with its figure and the run that found it.
      - ``check-handoff-timing``
      - setup and hold within 1 ps, output arcs within 5 ps late and early
      - the four Liberty models, and STA on ``6_final.odb`` with the hand-off SPEF of each corner
-     - a model with one setup arc 5 ps off, a model with a statement it cannot read, and a port path that the
-       model lacks
+     - a model with one setup arc 5 ps off, a model with a statement it cannot read, a port path that the
+       model lacks, full-02's FF model against its SS timing (setup up to 135 ps off), and the shift reference
+       on the kit's own sequential views (36,573 unconstrained endpoints)

@@ -76,14 +76,17 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] sdc_check.tcl]
 set_propagated_clock [all_clocks]
 
-# Every register clocked
-# A register that no clock reaches in this mode has no arc in the model, so its ports would look free.
-set registers [llength [all_registers -edge_triggered]]
-set clocked [llength [all_registers -edge_triggered -clock [all_clocks]]]
-if {$clocked < $registers} {
-  utl::error FLW 125 "[expr {$registers - $clocked}] of $registers registers are reached by no clock in mode $mode"
+# Every endpoint constrained
+# A clock that stops at a gate leaves the registers behind it untimed, and the model then has no arc for
+# their ports. With the kit's own sequential views the shift session found 36,573 such endpoints.
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained [utl::teeStringEnd]
+if {[regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count]} {
+  utl::error FLW 125 "$count endpoints are unconstrained in mode $mode, first [lrange [split $unconstrained \n] 1 5]"
 }
 
+# Clock ports undriven
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set slew [get_property $source slew_max]
@@ -94,8 +97,9 @@ foreach clock [all_clocks] {
 }
 
 # Constraints as read
-# One file, with block.sdc folded in and each mean-arrival reference register named, so that the chip
-# needs neither the sign-off installation nor this layout's clock tree to read it.
+# One file a mode and corner, with block.sdc folded in and each mean-arrival reference register named,
+# so that the chip needs neither the sign-off installation nor this layout's clock tree to read it. The
+# register nearest the mean differs by corner, as it does in sign-off's sessions.
 set sdc_file $handoff_dir/sdc/${mode}_$corner.sdc
 file mkdir [file dirname $sdc_file]
 write_sdc -no_timestamp $sdc_file

@@ -154,7 +154,7 @@ handoff-check-selftest: $(KIT_TECH_LEF)
 	@python3 scripts/handoff_pins.py lef $(SELFTEST_DIR)/handoff/final_pins.txt $(SELFTEST_DIR)/handoff/good.lef
 	@python3 scripts/handoff_pins.py pin-order $(SELFTEST_DIR)/handoff/final_pins.txt $(SELFTEST_DIR)/handoff/good_pin_order.txt
 	@python3 scripts/lef_layers.py $(SELFTEST_DIR)/handoff/good.lef --seven-metal-copy $(KIT_TECH_LEF)
-	@python3 scripts/liberty_arcs.py $(SELFTEST_DIR)/handoff/good.lib $(SELFTEST_DIR)/handoff/port_timing.txt | tail -n 1
+	@python3 scripts/liberty_arcs.py $(SELFTEST_DIR)/handoff/good.lib $(SELFTEST_DIR)/handoff/port_timing.txt
 	$(call expect_failure,handoff-lef-moved-pin,python3 scripts/handoff_pins.py lef $(SELFTEST_DIR)/handoff/final_pins.txt \
 	  $(SELFTEST_DIR)/handoff/moved_pin.lef)
 	$(call expect_failure,handoff-lef-bare-strap,python3 scripts/handoff_pins.py lef $(SELFTEST_DIR)/handoff/final_pins.txt \

@@ -57,14 +57,6 @@ if {[llength $sdc_warnings]} {
 }
 set_propagated_clock [all_clocks]
 
-# Every register clocked
-# A register that no clock reaches in this mode has no arc in the model, so its ports would look free.
-set registers [llength [all_registers -edge_triggered]]
-set clocked [llength [all_registers -edge_triggered -clock [all_clocks]]]
-if {$clocked < $registers} {
-  utl::error FLW 140 "port_timing: [expr {$registers - $clocked}] of $registers registers are reached by no clock in mode $mode"
-}
-
 # Ports
 # Outputs are read at the load on which the model is evaluated.
 set load_ff 3.0
@@ -78,7 +70,6 @@ set inputs [lmap port [all_inputs] {
   if {[get_full_name $port] in $clock_ports} continue
   set port
 }]
-set input_names [lmap port $inputs {get_full_name $port}]
 set outputs [all_outputs]
 set_load $load_ff $outputs
 
@@ -103,6 +94,17 @@ set clock [lindex [all_clocks] 0]
 set period [get_property $clock period]
 set_input_delay 0 -clock $clock $inputs
 set_output_delay 0 -clock $clock $outputs
+
+# Every endpoint constrained
+# A clock that stops at a gate leaves the registers behind it untimed, and the model then has no arc for
+# their ports. With every port delayed against one clock, no endpoint may be free.
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained [utl::teeStringEnd]
+if {[regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count]} {
+  utl::error FLW 140 "port_timing: $count endpoints are unconstrained in mode $mode, first [lrange [split $unconstrained \n] 1 5]"
+}
+
 foreach port $inputs {
   set port_name [get_full_name $port]
   foreach edge {rise fall} {
