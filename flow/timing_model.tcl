@@ -107,7 +107,7 @@ set channel [open $sdc_file r]
 set written [read $channel]
 close $channel
 if {![regexp {create_clock} $written] || [regexp {sdc\.tcl|at_mean_arrival} $written]} {
-  utl::error FLW 124 "[file tail $sdc_file] holds no clock or still calls the sign-off helper"
+  utl::error FLW 124 "[file tail $sdc_file] holds no clock or still sources the sign-off installation's sdc.tcl"
 }
 
 # Model
