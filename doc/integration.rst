@@ -54,10 +54,22 @@ Scan
 ----
 
 The block has eight scan chains, seven in the core domain and one in the reference domain, on ``scan_in[i]`` and
-``scan_out[i]``. They are stitched after placement, so their lengths and order come from the flow and are delivered
-with the hand-off views. In scan shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high. In
-functional operation both must be held low. ``test_mode`` also bypasses the two reset synchronizers, so the tester
-controls reset during test.
+``scan_out[i]``. They are stitched after placement by location, so their order comes from the flow and is delivered
+as the scan chain list with the hand-off views. The lengths below are those of the last full pass (full-04); a pass
+with another placement gives the same count per chain within one flip-flop.
+
+=====  ============  ===========  ==========================================
+Chain  Clock         Flip-flops   Notes
+=====  ============  ===========  ==========================================
+0-6    ``core_clk``  2,975-2,976  ends on a reset flip-flop of its domain
+7      ``ref_clk``   10           reference timer and its reset synchronizer
+=====  ============  ===========  ==========================================
+
+In scan shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high, so a full load of the longest chain
+takes 29.8 us. In functional operation both must be held low. ``test_mode`` also bypasses the two reset
+synchronizers, so the tester controls reset during test. The chains are built from ASAP7's SDFHx1, whose only
+output is QN, so every flip-flop inverts. The scan chain list gives each chain's cells in shift order with the
+inversion between them, which the test program needs.
 
 Pins
 ----
@@ -77,45 +89,68 @@ the hand-off views below. The neighbours' pins should follow that order to keep 
 Hand-off views
 --------------
 
-Every view comes from one clean build of the committed sources by ``make``.
+Every view comes from one clean build of the committed sources by ``make signoff handoff``, and ``make
+handoff-check`` compares them with the final database.
 
-===================  ===============================================================================
-View                 Contents
-===================  ===============================================================================
-GDS                  full layout on M1 to M7, with no shape above M7
-LEF abstract         outline, pins and routing blockages on M1 to M7
-Liberty              timing model of the block's ports, one for each corner at which timing is signed
-                     off (SS and FF)
-netlist              final gate-level Verilog
-SPEF                 extracted parasitics of the final layout
-SDC                  constraints by mode (functional and scan shift)
-pin order            the order of the pins along each edge
-stack script         the script that makes the seven-metal copies of the kit's layer files
-===================  ===============================================================================
+=====================================  ==========================================================================
+View (in ``build/handoff``)            Contents
+=====================================  ==========================================================================
+``catamarca_rae.gds``                  full layout on M1 to M7, with no shape above M7
+``catamarca_rae.lef``                  outline, pins, routing blockages on M1 to M7, VDD and VSS on every M7 strap
+``catamarca_rae_{func,shift}_{slow,fast}.lib``
+                                       port timing in each mode at SS and FF (Timing model, below)
+``catamarca_rae.v``, ``_pg.v``         final gate-level netlist, without and with supply connections
+``catamarca_rae_{slow,fast}.spef``     extracted parasitics of the final layout at each corner
+``sdc/{func,shift}_{slow,fast}.sdc``   constraints of each mode as the timer read them, with ``block.sdc``
+                                       folded in and the reference register of each corner named
+``catamarca_rae_pin_order.txt``        signal pins of each edge in order, with layer and position
+``catamarca_rae_scan_chains.txt``      every chain's flip-flops in shift order
+``stack.tcl``                          makes the seven-metal copies of the kit's layer files
+=====================================  ==========================================================================
 
-``make handoff`` writes these views into ``build/handoff`` from the flow's final database, and runs the flow first
-wherever its inputs have changed. ``catamarca_rae.gds``, the netlist ``catamarca_rae.v``, ``catamarca_rae.spef`` and
-``catamarca_rae_scan_chains.txt`` are copies of the flow's final files. ``catamarca_rae.lef`` is OpenROAD's abstract,
-which blocks the whole outline on every layer that the block uses, and ``catamarca_rae_pg.v`` is the netlist with
-its supply connections. ``catamarca_rae_slow.lib`` and ``catamarca_rae_fast.lib`` model the functional mode. Each
-is written in an OpenROAD session of its own, with only that corner's libraries, the final SPEF and the functional
-constraints. No port has a driving cell there, since ``write_timing_model`` would count it into every arc, and the
-top's own drivers and clock tree drive those pins.
-``catamarca_rae_pin_order.txt`` lists the signal pins of each edge in order, with layer and position. The
-constraints are in ``sdc/`` as the project keeps them (``func.sdc``, ``shift.sdc`` and the ``block.sdc`` that both
-read), and ``block.sdc`` needs the sign-off installation's ``sdc.tcl``. ``stack.tcl`` is the stack script.
+The kit has one set of extraction rules, which sign-off also uses at both corners, so the two SPEF files hold the
+same wires and differ only in their header. The SDC files need no part of the sign-off installation. ``stack.tcl``
+runs alone as ``tclsh stack.tcl PLATFORM_DIR KIT_DIR``. The hand-off build runs it in an empty environment and
+compares its output with the flow's own copies.
+
+The checks of ``make handoff-check`` are described in doc/own_checks.rst. The abstract's and the pin order's pins
+must equal the final database's, no layer above M7 may appear in the GDS or the abstract, and the Liberty arcs must
+lie within 5 ps of STA on the routed database. Setup and hold arcs meet that exactly, but the clock-to-output arcs
+do not yet (signoff/pending, ``handoff-timing``). A model carries one arc per output, from the late arrival, so the
+receiving block sees none of the output's early margin, which was up to 190 ps less on ``desc_valid`` at SS.
 
 Metal stack and supply
 ----------------------
 
-The product uses M1 to M7 only. The stack script removes M8, M9, V7 and V8 from copies of the installed kit's
-files and changes nothing else, so the kit's DRC and LVS decks apply unchanged. The chip flow should use the same
+The product uses M1 to M7 only. The stack script removes every layer above M7 from copies of the installed kit's
+files (M8, M9, V7 and V8, and the pad layer and V9 above them, with which detailed routing crashed) and changes
+nothing else, so the kit's DRC and LVS decks apply unchanged. The chip flow should use the same
 copies. Signals in the block route on M2 to M7, and M7 carries both signals and supply.
 
-VDD and VSS enter on the block's vertical M7 straps, which the chip grid must connect. The block's IR analysis feeds
-the straps at points on a 50 um grid for each net, so the chip grid should reach the straps at least that densely.
-The block holds its static drop within 3% of 0.7 V, which is 21 mV on each rail, measured from those feed points.
-Any drop in the chip grid up to the straps adds to it.
+VDD and VSS enter on the block's vertical M7 straps, paired every 5.4 um across the core, which the chip grid must
+connect from M8. Under them run horizontal M6 straps every 3.24 um and the M1 rails (doc/flow.rst, Power grid). The
+block's IR analysis feeds the straps at points on a 50 um grid for each net, centred on the core (24 points a net,
+listed in ``signoff/power_sources.toml``), so the chip grid should reach the straps at least that densely. The block
+holds its static drop within 3% of 0.7 V, which is 21 mV on each rail, measured from those feed points. This 3% is
+the block's own share. Any drop in the chip grid above the straps adds to it, so the chip's IR budget must leave the
+block its 21 mV.
+
+Timing model
+------------
+
+The Liberty models describe the block at its pins in each mode and corner that sign-off covers: the functional mode
+at SS and at FF, and the scan shift mode at SS and at FF. Each is written in its own OpenROAD session, with only that
+corner's cell libraries and the extracted parasitics of that corner, because with several corners loaded the fast
+model was given the slow clock-to-output delays. The input arcs are setup and hold to ``core_clk`` and the output arcs
+clock-to-output, all from ``core_clk`` at the pin, so the block's clock insertion delay is inside the arcs. The shift models
+matter at the chip because in shift the tester drives both resets straight to the registers through the synchronizer bypass. There ``core_rst_n`` has setup and hold arcs of about 300 and 270 ps at SS and reaches ``in_ready``, ``out_valid`` and ``desc_valid`` directly, where in the functional mode it only feeds its synchronizer (full-02's database). No port
+has a driving cell in the model's constraints, since ``write_timing_model`` would count it into every arc. The top's
+own drivers and clock tree drive these pins.
+
+The SRAM macros have only a typical view, used at both corners with a wider derate in the SDC. Every figure that
+passes through them is therefore an estimate: the SRAM read and write paths inside the block, the power of the
+nine macros (3 mW each at full load, as the specification assumes) and the static drop that rests on that power.
+The port arcs themselves do not pass through a macro, because the egress and descriptor outputs come from registers and every input ends at the ingress, credit or reset registers.
 
 Power
 -----
