@@ -34,9 +34,13 @@ proc net_pins {} {
   return $pins
 }
 
-# Parasitics of the routed wires
+# Parasitics of the routed wires, read into both corners as the final stage does
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+write_spef $flow_dir/5_3_eco_before.spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $flow_dir/5_3_eco_before.spef
+}
 # Constraints again on these parasitics
 # The SDC takes as its reference the register nearest the mean clock arrival when it is read. Read
 # before any parasitics, with both corners loaded, it took one that the extracted wires then put 30 ps
@@ -49,8 +53,25 @@ unset_case_analysis [get_ports test_mode]
 utl::info FLW 91 "before ECO: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
 set before [net_pins]
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [[$inst getMaster] getName]
+}
 remove_fillers
 global_route -start_incremental
+
+# Port registers against the mean on the extracted wires
+# The tree stage trims them on placement estimates, and the routed clock moves them again: full-02's
+# sign-off read 64.9 ps against 50, and full-04's global route 54 ps late. Early groups get delay
+# buffers and late gate copies move to an earlier leaf, as in the tree stage, on these parasitics.
+source [file join [file dirname [info script]] port_clocks.tcl]
+utl::info FLW 79 "eco: [port_clocks::describe $block]"
+utl::info FLW 79 "eco: [port_clocks::trim $block eco $::env(CTS_BUFFER) $::env(CTS_BALANCE_STEP_PS)]"
+source [file join [file dirname [info script]] sdc_check.tcl]
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
 repair_design
 if {$::env(REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
@@ -58,7 +79,22 @@ if {$::env(REPAIR_SETUP)} {
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 clock_branches::release_tree $block
+
+# Legalize only new and resized cells
+# Every other cell is locked, so that its wires stay as routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of nets whose pins changed or moved
