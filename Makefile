@@ -27,7 +27,11 @@ help:
 	@echo "make early       signoff --early on the placed database"
 	@echo "make stitch | cts | grt | route | final | gds   the flow after placement"
 	@echo "make signoff     the flow to GDS, every sign-off check in both modes, and the own checks"
-	@echo "make handoff     GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC, pin order and stack script"
+	@echo "make handoff     GDS, LEF, Liberty for both modes at SS and FF, netlists, SPEF, SDC, pin order, stack script"
+	@echo "make handoff-check   the hand-off views against the final database"
+	@echo "make picture     layout and staging-block usage pictures of a pass (build/flow/reports)"
+	@echo "make ir-estimate static drop on the grid rebuilt at PDN_M6/M7_PITCH_UM, outside sign-off"
+	@echo "make estimate-compare   setup on the tree database, placement estimate against global routes"
 
 # RTL lint
 lint:

@@ -6,46 +6,44 @@ them into TLS 1.3 records for the encrypt engine, one 32-byte beat per cycle. A 
 to the DMA. The block is hardened flat as `catamarca_rae` on ASAP7 at 1.0 GHz with metal layers M1 to M7 only,
 with nine SRAM macros.
 
-![routed layout, run full-02](runs/full-02-layout.png)
+![full-04 at global route: cell area per bin, the nine SRAMs by role, the supply straps](runs/full-04-grt-layout.png)
 
-The block is **not signed off**. The RTL is frozen at commit d358711 and passes its testbench. The first full pass
-from a clean checkout (run full-01, commit 8848b15) reached the GDS and a full `signoff run`, which failed on
-setup (-178 ps in the ingress), routing (6,431 violations after seven passes), IR drop (49.8%), DRC, LVS shorts,
-port-register skew, slew and the scan ports' functional budget (runs/full-01.rst). The second pass (run full-02,
-commit 5e97ee1) regroups the clock gates' flip-flops, trims the port registers' clocks and places the input buffers
-at their pins. It routed to 817 violations in nine passes, and sign-off's setup came to -121 ps, but the trim
-overshot: hold at the ingress port registers misses by 43 ps and their skew by 15 ps (runs/full-02.rst). Commits
-936926f, 6a98fe7, e7eb5ac and aebb5c1 fix causes that the two passes found and have not yet been through a full
-pass. A third pass (run full-03, commits c727801 to ef11b8c) took a new power grid and constraints read once the
-parasitics exist through global routing. There the flow read -140 ps of setup in the ingress and no worse than
--21 ps elsewhere, and met its hold margin. Its detailed routing was slower on the new grid's wide rail stacks and had not
-ended when this was written (runs/full-03.rst). The stacks, the ingress logic and the grid have changed since,
-and none of it has been through sign-off yet. The figures below are from commit 92e1eb0 and before.
+The block is **not signed off**. The RTL is frozen at commit d358711 and passes its testbench. The last sign-off
+verdict is full-02's (commit 5e97ee1, SIGNOFF FAIL). Since then the ingress logic was restructured and proven equal
+to the frozen RTL, the power grid was rebuilt, the constraints are read again once parasitics exist, and the clock
+tree trims the port registers and sizes the gate copies for their spread. The fourth full pass (run full-04, commit
+391482d with the global-route stage of dea9fc1) takes all of that: at global route it reads -86.6 ps of setup
+(full-03: -140.2 ps), met hold with its 10 ps margin, no overflow, and a worst clock-pin slew at TT of 53.4 ps
+against 60. It was in detailed routing when this was written (runs/full-04.rst). The figures below come from commit
+52b73e4 and before, each with its run.
 
 ## Targets and measured results
 
-Figures come from the commit named in each row. A target that no run has measured yet says so. The SRAM views
-are typical only, so every timing figure through them is an estimate.
+Figures come from the run and commit named in each row. A target that no run has measured yet says so. The SRAM
+views are typical only, so every timing figure through them is an estimate.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained egress, `test=workload` | at least 990 beats per 1,000 cycles | 991 | `make bench`, d358711 |
+| Sustained egress, back-to-back one-beat PDUs of coalescing streams at granule 32 | at least 990 beats per 1,000 cycles | 500 (1,000 at granules 1 and 16). At granule 32 a trailer can take two beats and the pacing allows one for every first beat, so the ingress takes a first beat only every second cycle. Listed in signoff/pending | `make depth-study`, `test=rates`, 4a3df0c |
+| Throughput against window depth, one-bank contexts | unchanged over `FWD_DEPTH` 4 to 16 | 654 beats per 1,000 cycles at `FWD_DEPTH` 4, 900 at 8, 998 at 16 (one-beat PDUs of 16 coalescing streams, every context in bank 0); 991 on the workload at every depth. Every context read and write-back falls in one single-port bank, and the window drains only when that bank is idle | `make depth-study DEPTH_STUDY="4 8 16"`, `test=banks`, 6e5fac7 |
 | Ingress to egress without backpressure | at most 14 cycles | 13 (worst byte of the workload) | `make bench`, d358711 |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | sign-off -121 ps on the routed layout without the scan ports, 48 endpoints in the ingress (full-02; full-01 -178 ps); -1.7 ns with the scan ports' old 2.5 ns functional budget, fixed in 6a98fe7. The flow's -140 ps at global route in full-03. The ingress RTL change gives +18.5 ps against -75.5 ps in a wireless estimate of the block's synthesis | runs/full-02.rst, 5e97ee1; runs/full-03.rst, ef11b8c; runs/ingress-depth-01.rst, 804dcc2 |
-| Hold at SS and FF | slack at least 0 | sign-off -43 ps at SS from `in_data` to the trimmed ingress port registers, 134 endpoints (full-02); -11.7 ps at FF on scan links (full-01) | runs/full-02.rst, runs/full-01.rst |
-| Instances | about 50,000 (sign-off size check: 150,000) | 118,493 synthesized cells, 20,840 flip-flops; 134,657 placed cells in full-02 (144,068 in full-01) | runs/full-02.rst, 5e97ee1 |
-| Floorplan | 1.6:1 at 50% starting utilization | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); 50.4% at the first synthesis, 46.0% at the frozen RTL's floorplan, 51% after global routing | runs/place-01.rst, runs/full-01.rst |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | sign-off -121 ps on full-02's routed layout, 48 endpoints in the ingress. The flow at global route: -86.6 ps, TNS -0.70 ns, 40 endpoints (ingress 8, staging FIFO 31) in full-04, against -140.2 ps in full-03. About 40 ps of full-04's worst path is its capture register clocked early | runs/full-02.rst, 5e97ee1; runs/full-04.rst, 391482d |
+| Hold at SS and FF | slack at least 0 | sign-off -43 ps at SS from `in_data` to the ingress port registers (full-02, since fixed by 871bb1c); the flow's 10 ps margin met at global route in full-03 and full-04 | runs/full-02.rst; runs/full-04.rst |
+| Instances | about 50,000 (sign-off size check: 150,000) | 119,615 synthesized cells, 20,840 flip-flops (full-04); 138,184 cells at global route | runs/full-04.rst, 391482d |
+| Floorplan | 1.6:1 at 50% starting utilization; die at most 67,892 um2 | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); 50% after global routing in full-04 | runs/place-01.rst, runs/full-04.rst |
 | Stack | M1 to M7, nothing above M7 | GDS of full-01: 56,410,065 shapes on 39 layers, none above M7 | `make own-checks`, runs/full-01.rst, 8848b15 |
-| Detailed routing | no violation, no open | 817 violations after nine passes, 91 LVS shorts (full-02); 6,431 after seven in full-01; full-03 2,495 after eleven, slower beside the wide rail stacks | runs/full-02.rst, 5e97ee1; runs/full-01.rst; runs/full-03.rst, ef11b8c |
-| Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | full-02: port registers up to 64.9 ps from the mean (78 of 1,394 over 50 ps), 113.7 ps clock-pin slew at 666 pins; full-01: 57.5 ps, and 66 ps at four pins. full-03 at global route: 24 ps early to 48 ps late | runs/full-02.rst, runs/full-01.rst; runs/full-03.rst, ef11b8c |
+| Detailed routing | no violation, no open | 817 violations after nine passes, 91 LVS shorts (full-02); full-04: 121,075 after the first pass (full-02: 108,566), still routing | runs/full-02.rst, 5e97ee1; runs/full-04.rst |
+| Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | sign-off on full-02: port registers up to 64.9 ps from the mean, 113.7 ps clock-pin slew at 666 pins. full-04 at global route: port registers 34 ps early to 57 ps late, worst clock-pin slew at TT 53.4 ps (an own reading on global-route parasitics) | runs/full-02.rst, 5e97ee1; runs/full-04.rst |
 | SLVT share | at most 35% of cells | 1.99% (2,679 of 134,657 cells) on full-02's final netlist | `make own-checks`, runs/full-02.rst, 5e97ee1 |
 | Idle-to-full standard-cell power | at most 15% | 9.45% on full-01's final netlist with its SPEF (5.543 of 58.659 mW) | `make own-checks`, runs/full-01.rst, 8848b15 |
-| Static IR drop | 3% per rail | 49.8% on VDD, 49.6% on VSS (348 mV) with feed points on the M7 straps on a 50 um grid: the grid was too weak. The new grid's estimate is 2.6% and 2.8%, from a solve outside sign-off on full-02's cells and power | runs/full-01.rst, 8848b15; runs/pdn-02.rst, 391482d |
+| Static IR drop | 3% per rail | 49.8% on VDD and 49.6% on VSS on full-01's grid (sign-off). The present grid's estimate, outside sign-off on full-02's cells and power with the clock tree connected, is 2.84% on VDD and 3.05% on VSS, just over the limit; sign-off has not measured it | runs/full-01.rst, 8848b15; `make ir-estimate`, runs/pdn-02.rst, 7c89a4c |
 | Power | (no limit) | 106 mW on the workload at TT (full-02), with typical-only SRAM views, so an estimate | runs/full-02.rst, 5e97ee1 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.2% of branches, no exclusions | `signoff --only coverage`, 78f15d8 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff --only mutants`, 78f15d8 |
+| Coverage | 90% of lines and branches | 99.61% of lines, 98.25% of branches, no exclusions | `signoff --only coverage`, 76e60ab |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 20 of 20 at sign-off's default draw. A second draw (seed 1) gives 20 of 30 and 20 of 20: six survivors are shown equivalent, four are not analysed | `signoff --only mutants`, runs/verification_coverage.rst, 76e60ab |
 | Scan flush | every chain shifts | pass, 8 chains, longest 2,976 flip-flops, on full-01's final netlist | `make own-checks`, runs/full-01.rst, 8848b15 |
 | Four-state reset | no unknown control output | pass on the RTL and on full-01's final netlist, three runs each | `make own-checks`, runs/full-01.rst, 8848b15 |
+| Hand-off views | pins, layers and port timing equal to the final database | on full-02's database: abstract and pin order equal to the final pins, no layer above M7, setup and hold arcs exact; clock-to-output arcs off STA by up to 25 ps late and 190 ps early, against 5 ps | `make handoff-check`, doc/own_checks.rst, a4fe07f |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on full-02: 19 checks pass; grid, ir, drc, lvs, clocks, electrical and sdc fail; routing and slack are open | runs/full-02.rst, 5e97ee1 |
 
 ## Documents
@@ -82,74 +80,65 @@ proof against the frozen RTL (`make equiv-ingress`), the flow through placement
 | Target | What it does |
 |---|---|
 | `make bench` | the twelve testbench runs on the RTL |
-| `make depth-study` | workload throughput at `FWD_DEPTH` 4 and 16 |
+| `make depth-study` | workload and one-bank throughput at each `FWD_DEPTH` of `DEPTH_STUDY`, and `test=rates` at each granule (fails at granule 32, listed in signoff/pending) |
 | `make unit` | unit tests of single modules |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `place`, `stitch`, `tree`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage, each rerun when its inputs' content changes (doc/flow.rst) |
 | `make signoff` | the flow to the GDS, then `signoff run signoff/catamarca_rae.toml` (every check, both modes) and the own checks |
-| `make handoff` | the hand-off views in `build/handoff/` (doc/integration.rst) |
+| `make handoff`, `handoff-check` | the hand-off views in `build/handoff/` (doc/integration.rst), and their checks against the final database (doc/own_checks.rst) |
 | `make power-sources` | regenerates signoff/power_sources.toml from the power grid |
 | `make equiv-ingress`, `ingress-depth` | the ingress unit proven equal to the frozen RTL, and its setup estimate before and after (runs/ingress-depth-01.rst) |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan-swap targets on the placed database |
-| `make own-checks`, `own-checks-selftest` | Vt mix, metal stack, four-state reset, idle power, scan flush, and their self-tests |
+| `make own-checks`, `own-checks-selftest` | Vt mix, metal stack, four-state reset, idle power, scan flush, the hand-off checks, and their self-tests |
+| `make picture` | the layout picture (cell area per bin, SRAMs by role, straps) and the staging block's global-route usage of a pass |
+| `make ir-estimate` | static drop on the grid rebuilt at given strap pitches, outside sign-off (runs/pdn-02.rst) |
+| `make estimate-compare` | setup on the tree database on placement estimates and on global routes (runs/repair-01.rst) |
 
 ## Open items
 
 Closed: the specification and interface, the reference model and the twelve-run bench (all pass), the two Murphi
-models, the full RTL of every unit, coverage and mutants above their bars, constraints for both modes, and the flow from
-a clean checkout to the GDS and a full sign-off run: scan stitching in eight chains that end on reset flip-flops,
-a clock tree with the local gates regrouped and copied to its leaves, and repair at both corners. Synthesis keeps
-every register's name, so sign-off's proof against the RTL pairs them all, and the netlist checks (equiv,
-gatesim, structure, crossings) pass on the routed layout (runs/full-02.rst).
+models, the full RTL of every unit, coverage and mutants above their bars at sign-off's default draw, constraints
+for both modes, and the flow from a clean checkout to the GDS and a full sign-off run: scan stitching in eight
+chains that end on reset flip-flops, a clock tree with the local gates regrouped and copied to its leaves, and
+repair at both corners. Synthesis keeps every register's name, so sign-off's proof against the RTL pairs them all,
+and the netlist checks (equiv, gatesim, structure, crossings) pass on the routed layout (runs/full-02.rst).
 
 **RTL freeze.** The RTL is frozen at commit d358711. Changes after it need a failing test, a review finding or a
 report line as their reason, and a new full pass. One change has followed: commits e02c433 to 804dcc2 restructure
 the ingress's in_ready and first-beat checks so that the port's late signals select among precomputed results
 in the last levels, for full-02's setup miss of 121 ps at `u_ingress.ready_light_q_reg/D` (runs/ingress-depth-01.rst).
-The unit is proven equal to the frozen one at every register and output (`make equiv-ingress`, in CI), and no
-full pass has run on it yet.
+The unit is proven equal to the frozen one at every register and output (`make equiv-ingress`, in CI). full-04 is
+the first pass on it and gains 54 ps at global route.
 
-Open, with the figures above:
+Open, with the figures above. Every miss stands in signoff/pending with its figure.
 
-- **Full pass.** No pass signs off. The fixes of 936926f (V6 cut pitch), 6a98fe7 (scan port budgets and the
-  shift-mode reset exception, which passed sdc on full-01's layout), e7eb5ac (repair with a slew margin),
-  aebb5c1 (tree cells released from dont_touch), c8fff15 (gate copies sized for their spread), the new grid
-  (c727801, 391482d), the constraints read on parasitics (871bb1c), the late port registers moved up (ef11b8c) and
-  the ingress RTL change have not been through sign-off. full-03 was in detailed routing, and a fourth pass from
-  391482d had started, when this was written. full-02's idle-power and scan flush checks and its `make handoff`
-  did not end.
-- **Detailed routing.** Regrouping the gated flip-flops took the staging FIFO's crowded square from 81% to 67% of
-  cell area and the router from 6,484 violations after seven passes to 1,300 (full-02), with passes of 3 minutes
-  at the end instead of growing. After nine passes 817 remain; more passes should take them to zero.
-- **Timing.** Setup misses by 121 ps (full-02), all in the ingress: `in_data` and `in_keep` through 17 levels of
-  the ready and first-beat logic to the two `in_ready` candidate registers. The flow read these paths 30 ps off
-  sign-off's until 871bb1c, because the SDC chose its reference register before the parasitics existed. The RTL
-  change after the freeze (runs/ingress-depth-01.rst) takes the port's signals to the last levels of that logic.
-- **Port registers.** In full-02 they reached 65 ps late on the routed clock, and the ingress inputs missed hold
-  by 43 ps, which the flow had read as 13 ps. The hold is repaired to sign-off's reading since 871bb1c, and since
-  ef11b8c a late gated group moves up one buffer when no earlier leaf is near: full-03's global route read 24 ps
-  early to 48 ps late. No routed clock has been measured since.
-- **IR drop.** 49.8% on full-01 (full-02 gave no figure). The grid now has 0.288 um M6 straps centred on rails of
-  their own net every 3.24 um, added after pdngen, M7 pairs every 5.4 um with rail stacks three cuts across, and a
-  feed grid centred on the core (doc/flow.rst, runs/pdn-02.rst). The estimate is 2.6% and 2.8%, about 7% under
-  the limit at the worst pin, and sign-off has not measured it.
-- **Clock slew.** After the regrouping, 666 clock pins of the staging FIFO have up to 113.7 ps of slew at TT
-  against 60 (full-01: four pins). The gate copies are sized by their sink count alone, and the regrouping spreads
-  a copy's few flip-flops wider: the worst pin hangs on an ICGx1 whose four flip-flops span 31.9 x 14.6 um.
-  Since commit c8fff15 a copy is also sized for that spread; on placement estimates at SS the tree stage's worst
-  clock-pin slew fell from 147 to 124 ps and the pins over 60 ps from 4,782 to 2,500. Not yet through a full pass.
-- **DRC and LVS.** Of full-02's 30,911 markers beyond the stock blocks' rules, 30,788 are V6.S.1-2-3 in the rail
-  stacks, fixed in 936926f; the other 123 are wire and via spacing markers, not yet matched one by one to the
-  router's violations. LVS found 91 shorts (full-01: 301). The new M6 straps and their V6 arrays have not been
-  through drc.
-- **Hand-off.** `make handoff` writes the GDS, abstract, Liberty at SS and FF (one session each), netlists, SPEF,
-  SDC, pin order and stack script. It was tried on a global-route database with an estimated SPEF only.
-- **Clock gates.** The tree copies each local gate to every leaf that clocks its flip-flops, after regrouping the
-  flip-flops among nearby leaves: 3,271 copies of 1,308 gates in full-02 (6,407 in full-01). Splitting the gates and
-  leaving them to the tree builder gave 498 ps of skew (runs/cts-03.rst).
-- **Size.** 118,493 cells against the plan's 50,000 (runs/synth-02.rst). `FWD_DEPTH` is 4, the nearest.
-- **ECO.** The ECO stage (`make eco`, flow/eco.tcl) has never run; full-01 uses ECO=0.
-- **Rate limit.** Back-to-back one-beat PDUs of coalescing streams at granule 32 run at 500 beats per 1,000
-  cycles, because the ingress must assume a rule-2 trailer ahead of every unknown first beat. The mixed workload
-  meets 990.
-- **Mutants.** Two survivors stay, with their reasons in runs/verification_coverage.rst.
+- **Sign-off of a current layout.** No pass since full-02 has reached sign-off. full-04 was in detailed routing when
+  this was written. Its grid's drop, DRC and LVS, its routed clock and its electrical figures are unmeasured.
+- **Setup.** full-04's flow reads -86.6 ps at global route, worst from `in_keep[1]` to
+  `u_ingress.i0_first_at_most[2]_reg/D`, whose clock arrives 40 ps before the mean. The ECO stage (below) trims the
+  port registers again on the extracted wires. Routing usually gains 20 to 45 ps over global route.
+- **ECO stage.** `make eco` (flow/eco.tcl) now reads the extracted parasitics into both corners, trims the port
+  registers against the mean, repairs, and legalizes only new and resized cells. It was tried on full-02's routed
+  database, and has not yet run in a full pass.
+- **Global-route balance.** Adding a trunk buffer at the global-route stage stops it (EST-0104 by odb, a crash in
+  `insert_buffer`'s legalizer), so since dea9fc1 the stage only measures the two branches' gap (19 ps in full-04).
+- **IR drop.** The estimate at the present pitches is 3.05% on VSS, just over the limit, at cells near (201.5,
+  94.6) um beside staging bank 2 (runs/pdn-02.rst). M6 at 2.7 um gave 2.99% in the same estimate. The grid is left
+  as it is until sign-off's `ir` gives its figure and worst place on a current layout.
+- **Port registers and clock slew.** full-02's sign-off read 64.9 ps of port-register skew and 113.7 ps of
+  clock-pin slew at TT. full-04's global route reads 57 ps late at worst and 53.4 ps of slew, not yet on a routed
+  clock.
+- **Electrical.** full-02 had 652 pins over the 320 ps slew limit, most of them the test-enable pins of the staging
+  FIFO's gate copies, which the tree adds after `scan_en` is buffered. The global-route repair keeps a 30% slew
+  margin since e7eb5ac (1,108 slew violations repaired there in full-04). A planned buffer tree
+  for `scan_en` and `test_mode`, built after the gate copies, is not written yet.
+- **Hand-off timing models.** The clock-to-output arcs differ from STA by up to 25 ps late and 190 ps early on
+  full-02's database, against a 5 ps bar, because the model holds one arc per output, built from the driver's table
+  at a lumped load (signoff/pending, `handoff-timing`).
+- **Rate limits.** One-bank traffic at `FWD_DEPTH` 4 (654) and one-beat coalescing PDUs at granule 32 (500), in
+  the targets above and the specification's Latency and throughput section.
+- **Mutants.** At seed 1 the check reaches 20 of 30 against its bar of 26: six survivors are shown equivalent,
+  three pacing-estimate mutants and one busy flag are not analysed (runs/verification_coverage.rst).
+- **Size.** 119,615 cells against the plan's 50,000 (runs/synth-02.rst). `FWD_DEPTH` is 4, the nearest.
+- **Clock gates.** The tree copies each local gate to every leaf that clocks its flip-flops: 2,911 copies of 1,308
+  gates in full-04. Splitting the gates and leaving them to the tree builder gave 498 ps of skew (runs/cts-03.rst).
