@@ -125,6 +125,20 @@ both nets stand at about (201.5, 94.6), just west of staging bank 2. At 10.8 um 
 ``signoff/power_sources.toml`` moved by up to 5.4 um onto that grid's straps, and the worst cells moved into
 the staging block's channel. The flow's pitches are unchanged.
 
+Further rows, run the same way at commit 52b73e4 (two threads each):
+
+============================  ================  ================  =============  =============
+M6 pitch, M7 pitch            VDD worst drop    VSS worst drop    VDD mean drop  VSS mean drop
+============================  ================  ================  =============  =============
+2.16 um, 5.4 um               2.60% (18.2 mV)   2.78% (19.5 mV)   8.7 mV         8.7 mV
+3.24 um, 4.32 um              2.69% (18.8 mV)   2.55% (17.9 mV)   9.5 mV         9.6 mV
+============================  ================  ================  =============  =============
+
+A denser M6 costs no rail stack, since the M6 straps join M7 by V6 alone, while each M7 pair adds a column of
+stacks to every row. So M6 at 2.16 um is the change to take if sign-off's ``ir`` misses on a current layout. We
+also tried wider M7 straps (0.8 um gave 2.70% on VSS), but the technology LEF allows M7 widths only up to
+0.544 um (``LEF58_WIDTHTABLE``), so they are not an option.
+
 Not checked here: DRC of the new straps and vias, which sign-off's drc check covers on full-03 (wide stacks)
 and the next pass (narrow stacks). The estimate uses full-02's cells and power on full-02's older placement,
 the SRAMs' typical view (2.77 mW each), and no cell added after global routing. Sign-off's ir check has not
