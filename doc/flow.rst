@@ -17,9 +17,9 @@ stitch     4_stitch.odb                eight scan chains by location, ``scan_cha
 tree       5_0_tree.odb                clock tree, gates regrouped and copied to leaves, SRAM clocks, chains by leaf,
                                        balance, port registers to the mean
 cts        5_cts.odb                   constraints again with the tree, setup and hold repair at both corners
-grt        5_1_grt.odb                 global routing, branch balance again, repair on its parasitics
+grt        5_1_grt.odb                 global routing, branch gap measured, repair on its parasitics
 route      5_2_route.odb               detailed routing on M2 to M7, fill, antenna check
-eco        5_3_eco.odb                 repair on the routed wires' extracted parasitics, changed nets routed again
+eco        5_3_eco.odb                 port registers trimmed and repair on extracted parasitics, changes routed
 final      6_final.odb                 DEF, Verilog, extraction (``6_final.spef``) and final timing at both corners
 gds        6_final.gds                 KLayout stream with the seven-metal layer map
 =========  ==========================  ================================================================================
@@ -114,14 +114,18 @@ on the netlist after global routing (runs/logic-01.rst).
 The root gate stays alone at the root, beside the ``core_clk`` pin, and is sized to ICGx4. The tree builder balances
 the free-running registers only against the root gate's clock pin, so the flow adds buffers ahead of the free
 branch's trunk until the mean arrivals of the two branches at the slow corner agree. The tree stage measures them
-on placement estimates; the global-route stage measures them again on the global routes before repair and adds
-trunk buffers if the free branch still leads by more than half a buffer (``flow/clock_branches.tcl``).
+on placement estimates, and the global-route stage measures them again on the global routes (``flow/clock_branches.tcl``).
+It no longer adds trunk buffers there. Once a stage has parasitics, a cell made in odb leaves the estimator with
+stale nets and the next repair stops with EST-0104, and ``insert_buffer``'s legalizer crashed on the same database
+(full-04, runs/full-04.rst).
 
 The registers on port paths must lie within 30 ps or 5% of the period of the mean arrival, which is also where
 the port budgets count from. The tree builder balances each branch on its own, so on full-01's global-route
 database the ingress registers ranged from 67 ps early to 58 ps late. After the balance, the tree stage puts buffers
 between a leaf and its early port registers, one for each whole buffer delay of their mean lead, and moves a gate copy that clocks late port registers to an
-earlier leaf nearby (``flow/port_clocks.tcl``). The global-route stage measures them again on the global routes.
+earlier leaf nearby (``flow/port_clocks.tcl``). The global-route stage measures them again on the global routes. The
+ECO stage trims them once more on the parasitics extracted from the routed wires, before its repair, since the
+routed clock moves them again (full-04's ingress group was 34 ps early at global route).
 
 Each SRAM's clock pin loads 25 fF, so it gets a buffer of its own beside the leaf buffer nearest its pin, fed from the
 same net. The tree uses BUFx12 on M5 wires, whose resistance the flow sets in place of the kit's clock figure.
@@ -138,6 +142,15 @@ tree's buffers and inverters are dont_touch, so that repair neither resizes them
 they are released right after repair, since ``global_connect`` leaves the supply pins of dont_touch cells alone.
 Electrical repair after global routing aims 30% under the slew limit and 20% under the capacitance limits, because
 the routed test-enable nets of the gate copies exceeded the limit where the global routes had passed.
+
+Setup repair starts in the cts stage, since the place stage repairs only slew, capacitance and fanout. Read on the
+tree database before repair, the placement estimate is 39 ps better than the global routes at the worst endpoint
+(-547.9 against -586.8 ps) and has half their total negative slack, so the cts stage's repair works on real misses
+(``make estimate-compare``, runs/repair-01.rst).
+
+The ECO stage reads the routed database, extracts it with the kit's rules and reads the SPEF into both corners, as
+the final stage does. It then trims the port registers, repairs slew, setup and hold, and legalizes with every cell
+locked except the new and resized ones, so that only their nets and the nets of moved pins are routed again.
 
 Routing and views
 -----------------
