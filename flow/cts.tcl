@@ -53,6 +53,11 @@ if {$::env(REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
     -max_utilization $::env(MAX_UTILIZATION)
 }
+# Hold repair with the kit's delay cells
+# The dont_use list bars every xp drive, the HB delay cells with them. On full-04's tree database hold
+# repair alone took 9,438 BUFx2 with them barred and 4,169 HB4xp67 with them free, most of them at the
+# staging SRAMs' write-data pins in the channel between the banks (runs/stage-01.rst).
+unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 optimize_mirroring

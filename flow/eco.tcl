@@ -77,6 +77,8 @@ if {$::env(REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
     -max_utilization $::env(MAX_UTILIZATION)
 }
+# Hold repair with the kit's delay cells, as in the cts stage
+unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 clock_branches::release_tree $block
 
