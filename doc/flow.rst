@@ -49,7 +49,7 @@ Power grid
 ----------
 
 The grid is M1 rails under every row, vertical M7 straps (0.544 um, a VDD and VSS pair every 5.4 um) and
-horizontal M6 straps (0.288 um, a pair every 3.24 um), both shared with signals. The rails reach M7 through a via
+horizontal M6 straps (0.288 um, a pair every 2.16 um), both shared with signals. The rails reach M7 through a via
 stack at each crossing, with every cut on an 80 nm pitch so that V6 cuts stand 48 nm apart (the kit asks 45).
 Each stack is three cuts across (0.19 um), so that the stacks' columns take about as many M3 and M5 tracks as
 the old grid's did at half the pitch.
@@ -76,9 +76,10 @@ that are still dont_touch are connected to the grid first, because ``global_conn
 
 The pitches come from such solves of full-02's placed cells (runs/pdn-02.rst). The M7 pitch matters most,
 since each point feeds one strap and the current spreads from it over the M6 crossings. The 5.4 um M7 pitch
-takes about a quarter of the M7 tracks. With M6 at 3.24 um, ``make ir-estimate`` on full-02's global-route
-database gives 2.84% on VDD and 3.05% on VSS, so VSS is 0.05 points over the limit. With M6 at 2.7 um it gives
-2.76% and 2.99%. These are estimates, and sign-off has not measured the grid.
+takes about a quarter of the M7 tracks, and the technology LEF allows M7 no wider than 0.544 um. With M6 at
+3.24 um, ``make ir-estimate`` on full-02's global-route database gives 2.84% on VDD and 3.05% on VSS, so VSS is 0.05
+points over the limit. M6 at 2.16 um gives 2.60% and 2.78% and costs no rail stack, since the M6 straps join M7 by V6
+alone, so the flow uses it for the passes after full-04. These are estimates, and sign-off has not measured the grid.
 
 Scan stitching
 --------------

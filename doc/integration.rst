@@ -128,7 +128,7 @@ nothing else, so the kit's DRC and LVS decks apply unchanged. The chip flow shou
 copies. Signals in the block route on M2 to M7, and M7 carries both signals and supply.
 
 VDD and VSS enter on the block's vertical M7 straps, paired every 5.4 um across the core, which the chip grid must
-connect from M8. Under them run horizontal M6 straps every 3.24 um and the M1 rails (doc/flow.rst, Power grid). The
+connect from M8. Under them run horizontal M6 straps every 2.16 um and the M1 rails (doc/flow.rst, Power grid). The
 block's IR analysis feeds the straps at points on a 50 um grid for each net, centred on the core (24 points a net,
 listed in ``signoff/power_sources.toml``), so the chip grid should reach the straps at least that densely. The block
 holds its static drop within 3% of 0.7 V, which is 21 mV on each rail, measured from those feed points. This 3% is

@@ -135,7 +135,8 @@ M6 pitch, M7 pitch            VDD worst drop    VSS worst drop    VDD mean drop 
 ============================  ================  ================  =============  =============
 
 A denser M6 costs no rail stack, since the M6 straps join M7 by V6 alone, while each M7 pair adds a column of
-stacks to every row. So M6 at 2.16 um is the change to take if sign-off's ``ir`` misses on a current layout. We
+stacks to every row. So the flow takes M6 at 2.16 um for the passes after full-04, on the strength of these estimates, since the one
+at the old pitch is already over the limit. Sign-off's ``ir`` decides on the next routed layout. We
 also tried wider M7 straps, with the grid file's M7 width edited to 0.8 um for that run alone (2.70% on VSS), but the technology LEF allows M7 widths only up to
 0.544 um (``LEF58_WIDTHTABLE``), so they are not an option.
 
