@@ -71,9 +71,43 @@ to full-02's and below full-03's (37.7%, 40.5%, 32.9%, 24.4%, 22.7% and 10.0%). 
 Pass       full-02     full-03     full-04
 =========  ==========  ==========  ==========
 0          108,566     156,217     121,075
+1          30,848      59,072      37,846
+2          27,608      55,215      34,369
+3          5,476       15,346      9,344
+4          2,830       8,918       6,640
+5          1,812       6,618       5,907
+6          1,300       5,334       5,587
+7          1,012       4,461       5,302
+8          842         3,929       5,144
 =========  ==========  ==========  ==========
+
+The three-cut stacks took the third pass's M3 shorts from full-03's 19,573 down to 1,477, but the count then
+stalls at 3 to 5% a pass. 5,600 of the fourth pass's 6,640 violations lie in the staging channel, 4,273 of them in
+one 20 um square between banks 2 and 3, where 4,073 hold buffers for the SRAMs' write pins raised the channel's
+cell density from 38% at placement to 59% at global route (runs/stage-01.rst, from ``scripts/drt_violations.py``
+on ``drt_violations.rpt-4.rpt``). The pass limit of 30 is a guard against a diverging run; at this rate the run
+ends at it with several thousand violations. Since d663476 hold repair may use the kit's HB delay cells, which
+halve the hold buffers on this database.
+
+Pictures
+--------
+
+``full-04-grt-layout.png`` and ``full-04-grt-staging.png`` are drawn by ``make picture`` (``flow/picture.tcl``,
+``flow/picture.py``) from ``5_1_grt.odb``, in a folder of their own: cell area per 2.7 um bin with the SRAMs and
+straps, and the global-route usage around the staging banks. The router wrote no congestion report, since no
+cell was over capacity.
+
+Sign-off's grid check on the global-route database
+--------------------------------------------------
+
+A copy of ``5_1_grt.odb`` with every cell released from dont_touch and ``global_connect`` run was judged by
+``signoff run --only grid,ir -D flow=FOLDER`` with its own ``--out``. The grid passed its items (the run failed only
+on the pending row ``catamarca_rae:grid``, under which nothing failed there). Before ``global_connect``, 39,840
+supply pins of cells added by repair were on no net, which the final stage's ``global_connect`` ties. The ir check
+stopped, since extraction found no routed net, so it gives no figure.
 
 Not run or not checked
 ----------------------
 
-At this record, detailed routing was running. Sign-off, the own checks and the hand-off views had not run.
+At this record, detailed routing was in its tenth pass. Sign-off, the own checks, the ECO stage and the hand-off
+views had not run on this pass.

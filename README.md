@@ -14,8 +14,8 @@ to the frozen RTL, the power grid was rebuilt, the constraints are read again on
 tree trims the port registers and sizes the gate copies for their spread. The fourth full pass (run full-04, commit
 391482d with the global-route stage of dea9fc1) takes all of that: at global route it reads -86.6 ps of setup
 (full-03: -140.2 ps), met hold with its 10 ps margin, no overflow, and a worst clock-pin slew at TT of 53.4 ps
-against 60. It was in detailed routing when this was written (runs/full-04.rst). The figures below come from commit
-52b73e4 and before, each with its run.
+against 60. It was in detailed routing when this was written, with most of its violations in the staging channel
+(runs/full-04.rst, runs/stage-01.rst). The figures below come from commit d4cff22 and before, each with its run.
 
 ## Targets and measured results
 
@@ -33,11 +33,11 @@ views are typical only, so every timing figure through them is an estimate.
 | Instances | about 50,000 (sign-off size check: 150,000) | 119,615 synthesized cells, 20,840 flip-flops (full-04); 138,184 cells at global route | runs/full-04.rst, 391482d |
 | Floorplan | 1.6:1 at 50% starting utilization; die at most 67,892 um2 | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); 50% after global routing in full-04 | runs/place-01.rst, runs/full-04.rst |
 | Stack | M1 to M7, nothing above M7 | GDS of full-01: 56,410,065 shapes on 39 layers, none above M7 | `make own-checks`, runs/full-01.rst, 8848b15 |
-| Detailed routing | no violation, no open | 817 violations after nine passes, 91 LVS shorts (full-02); full-04: 121,075 after the first pass (full-02: 108,566), still routing | runs/full-02.rst, 5e97ee1; runs/full-04.rst |
+| Detailed routing | no violation, no open | 817 violations after nine passes, 91 LVS shorts (full-02). full-04: 5,144 after nine passes and falling 3 to 5% a pass, 5,600 of the fourth pass's 6,640 in the staging channel, where hold buffers for the SRAMs' write pins took the cell density from 38% to 59% | runs/full-02.rst, 5e97ee1; runs/full-04.rst, runs/stage-01.rst |
 | Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | sign-off on full-02: port registers up to 64.9 ps from the mean, 113.7 ps clock-pin slew at 666 pins. full-04 at global route: port registers 34 ps early to 57 ps late, worst clock-pin slew at TT 53.4 ps (an own reading on global-route parasitics) | runs/full-02.rst, 5e97ee1; runs/full-04.rst |
 | SLVT share | at most 35% of cells | 1.99% (2,679 of 134,657 cells) on full-02's final netlist | `make own-checks`, runs/full-02.rst, 5e97ee1 |
 | Idle-to-full standard-cell power | at most 15% | 9.45% on full-01's final netlist with its SPEF (5.543 of 58.659 mW) | `make own-checks`, runs/full-01.rst, 8848b15 |
-| Static IR drop | 3% per rail | 49.8% on VDD and 49.6% on VSS on full-01's grid (sign-off). The present grid's estimate, outside sign-off on full-02's cells and power with the clock tree connected, is 2.84% on VDD and 3.05% on VSS, just over the limit; sign-off has not measured it | runs/full-01.rst, 8848b15; `make ir-estimate`, runs/pdn-02.rst, 7c89a4c |
+| Static IR drop | 3% per rail | 49.8% on VDD and 49.6% on VSS on full-01's grid (sign-off). Estimates outside sign-off on full-02's cells and power with the clock tree connected: 2.84% and 3.05% with M6 every 3.24 um (full-04's grid), 2.60% and 2.78% with M6 every 2.16 um (the flow's grid since d4cff22). Sign-off has not measured either | runs/full-01.rst, 8848b15; `make ir-estimate`, runs/pdn-02.rst, 7c89a4c and 52b73e4 |
 | Power | (no limit) | 106 mW on the workload at TT (full-02), with typical-only SRAM views, so an estimate | runs/full-02.rst, 5e97ee1 |
 | Coverage | 90% of lines and branches | 99.61% of lines, 98.25% of branches, no exclusions | `signoff --only coverage`, 76e60ab |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 20 of 20 at sign-off's default draw. A second draw (seed 1) gives 20 of 30 and 20 of 20: six survivors are shown equivalent, four are not analysed | `signoff --only mutants`, runs/verification_coverage.rst, 76e60ab |
@@ -112,8 +112,17 @@ the first pass on it and gains 54 ps at global route.
 
 Open, with the figures above. Every miss stands in signoff/pending with its figure.
 
-- **Sign-off of a current layout.** No pass since full-02 has reached sign-off. full-04 was in detailed routing when
-  this was written. Its grid's drop, DRC and LVS, its routed clock and its electrical figures are unmeasured.
+- **Sign-off of a current layout.** No pass since full-02 has reached sign-off. full-04 was in its tenth routing
+  pass when this was written, and full-05 (a clean clone of d4cff22, with the ECO stage on) had started. The grid's
+  drop, DRC and LVS, the routed clock and the electrical figures of a current layout are unmeasured. Sign-off's
+  grid check passed on full-04's global-route database once its late cells were connected; its ir check cannot run
+  without routed wires.
+- **Routing in the staging channel.** full-04's router met most of its violations in the channel between the
+  staging banks, not over the banks, and its count fell only 3 to 5% a pass after the fourth. The channel's cells
+  rose from 6,210 at placement to 10,918 at global route, 4,073 of them hold buffers for the SRAMs' write-data
+  pins, whose clock arrives 89 ps after the holding registers' at the fast corner. Since d663476 hold repair may use
+  the kit's HB delay cells, which on full-04's tree database needed 4,169 cells where BUFx2 needed 9,438
+  (runs/stage-01.rst). Moving the SRAM clock earlier traded hold for setup on the same pins and was not taken.
 - **Setup.** full-04's flow reads -86.6 ps at global route, worst from `in_keep[1]` to
   `u_ingress.i0_first_at_most[2]_reg/D`, whose clock arrives 40 ps before the mean. The ECO stage (below) trims the
   port registers again on the extracted wires. Routing usually gains 20 to 45 ps over global route.
@@ -122,9 +131,9 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
   database, and has not yet run in a full pass.
 - **Global-route balance.** Adding a trunk buffer at the global-route stage stops it (EST-0104 by odb, a crash in
   `insert_buffer`'s legalizer), so since dea9fc1 the stage only measures the two branches' gap (19 ps in full-04).
-- **IR drop.** The estimate at the present pitches is 3.05% on VSS, just over the limit, at cells near (201.5,
-  94.6) um beside staging bank 2 (runs/pdn-02.rst). M6 at 2.7 um gave 2.99% in the same estimate. The grid is left
-  as it is until sign-off's `ir` gives its figure and worst place on a current layout.
+- **IR drop.** The estimate at full-04's pitches is 3.05% on VSS, just over the limit, at cells near (201.5,
+  94.6) um beside staging bank 2 (runs/pdn-02.rst). The flow's M6 straps are every 2.16 um since d4cff22, estimated
+  at 2.78%, with no rail stack added. The technology LEF allows M7 no wider than 0.544 um. Sign-off's `ir` decides.
 - **Port registers and clock slew.** full-02's sign-off read 64.9 ps of port-register skew and 113.7 ps of
   clock-pin slew at TT. full-04's global route reads 57 ps late at worst and 53.4 ps of slew, not yet on a routed
   clock.
