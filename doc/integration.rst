@@ -92,21 +92,20 @@ Hand-off views
 Every view comes from one clean build of the committed sources by ``make signoff handoff``, and ``make
 handoff-check`` compares them with the final database.
 
-=====================================  ==========================================================================
-View (in ``build/handoff``)            Contents
-=====================================  ==========================================================================
-``catamarca_rae.gds``                  full layout on M1 to M7, with no shape above M7
-``catamarca_rae.lef``                  outline, pins, routing blockages on M1 to M7, VDD and VSS on every M7 strap
-``catamarca_rae_{func,shift}_{slow,fast}.lib``
-                                       port timing in each mode at SS and FF (Timing model, below)
-``catamarca_rae.v``, ``_pg.v``         final gate-level netlist, without and with supply connections
-``catamarca_rae_{slow,fast}.spef``     extracted parasitics of the final layout at each corner
-``sdc/{func,shift}_{slow,fast}.sdc``   constraints of each mode as the timer read them, with ``block.sdc``
-                                       folded in and the reference register of each corner named
-``catamarca_rae_pin_order.txt``        signal pins of each edge in order, with layer and position
-``catamarca_rae_scan_chains.txt``      every chain's flip-flops in shift order
-``stack.tcl``                          makes the seven-metal copies of the kit's layer files
-=====================================  ==========================================================================
+==============================================  =============================================================================
+View (in ``build/handoff``)                     Contents
+==============================================  =============================================================================
+``catamarca_rae.gds``                           full layout on M1 to M7, with no shape above M7
+``catamarca_rae.lef``                           outline, pins, routing blockages on M1 to M7, VDD and VSS on every M7 strap
+``catamarca_rae_{func,shift}_{slow,fast}.lib``  port timing in each mode at SS and FF (Timing model, below)
+``catamarca_rae.v``, ``_pg.v``                  final gate-level netlist, without and with supply connections
+``catamarca_rae_{slow,fast}.spef``              extracted parasitics of the final layout at each corner
+``sdc/{func,shift}_{slow,fast}.sdc``            constraints of each mode as the timer read them, with ``block.sdc`` folded in
+                                                and the reference register of each corner named
+``catamarca_rae_pin_order.txt``                 signal pins of each edge in order, with layer and position
+``catamarca_rae_scan_chains.txt``               every chain's flip-flops in shift order
+``stack.tcl``                                   makes the seven-metal copies of the kit's layer files
+==============================================  =============================================================================
 
 The kit has one set of extraction rules, which sign-off also uses at both corners, so the two SPEF files hold the
 same wires and differ only in their header. The SDC files need no part of the sign-off installation. ``stack.tcl``
