@@ -1,5 +1,5 @@
 cts-03: local gates split before the tree, left to the tree builder
-==================================================================
+===================================================================
 
 A trial of the tree stage on the full-01 stitched database (``4_stitch.odb``, commit 8848b15), from a scratch copy
 of ``flow/cts_tree.tcl`` that was not committed. In place of the gate copies at the leaves, each local gate with
