@@ -342,6 +342,11 @@ puts $channel [join $ordered_lines "\n"]
 close $channel
 utl::info FLW 78 "scan chains ordered by clock leaf: $relinked scan inputs linked anew"
 
+# Test-enable tree
+# Built once every gate copy exists; the legalization below places its buffers (flow/test_enable_tree.tcl).
+source [file join [file dirname [info script]] test_enable_tree.tcl]
+utl::info FLW 95 "tree: scan_en [test_enable_tree::build $block scan_en]"
+
 # Free-running branch balanced to the gated tree
 # The tree builder balances the free-running registers against the root gate's clock pin only, not
 # against the tree below the gate. Buffers ahead of the free branch's trunk close the difference of

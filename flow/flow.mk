@@ -182,7 +182,7 @@ LATE_SCRIPTS := flow/libs.tcl flow/sdc_check.tcl flow/port_clocks.tcl flow/timin
 tree: $(FLOW_DIR)/5_0_tree.odb
 
 $(FLOW_DIR)/stamps/tree.sum: FORCE $(FLOW_DIR)/4_stitch.odb
-	$(call content_stamp,$(FLOW_DIR)/4_stitch.odb $(FLOW_DIR)/scan_chains_placed.txt flow/cts_tree.tcl flow/clock_branches.tcl $(LATE_SCRIPTS),$(PLACE_VT) $(CTS_BUFFER) \
+	$(call content_stamp,$(FLOW_DIR)/4_stitch.odb $(FLOW_DIR)/scan_chains_placed.txt flow/cts_tree.tcl flow/clock_branches.tcl flow/test_enable_tree.tcl $(LATE_SCRIPTS),$(PLACE_VT) $(CTS_BUFFER) \
 	  $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(CTS_REGROUP_UM) $(CTS_REGROUP_CAPACITY) $(CTS_BALANCE_STEP_PS))
 
 $(FLOW_DIR)/5_0_tree.odb: $(FLOW_DIR)/stamps/tree.sum
