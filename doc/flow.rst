@@ -128,6 +128,13 @@ earlier leaf nearby (``flow/port_clocks.tcl``). The global-route stage measures 
 ECO stage trims them once more on the parasitics extracted from the routed wires, before its repair, since the
 routed clock moves them again (full-04's ingress group was 34 ps early at global route).
 
+``scan_en`` reaches every scan flip-flop's and every clock gate's SE pin. The place stage buffers it like any
+other net, and the gate copies then hang on those nets wherever their original gate did. Once every copy exists,
+the tree stage removes the net's buffers and builds a tree of its own (``flow/test_enable_tree.tcl``): the loads
+are split in halves along the longer side until each group has at most 24, each group gets a BUFx4 at its centre,
+and the BUFx4 inputs are grouped the same way by tens under BUFx8 until ten or fewer remain on the port buffer.
+The cts stage's electrical repair then buffers the few long top-level wires.
+
 Each SRAM's clock pin loads 25 fF, so it gets a buffer of its own beside the leaf buffer nearest its pin, fed from the
 same net. The tree uses BUFx12 on M5 wires, whose resistance the flow sets in place of the kit's clock figure.
 

@@ -139,8 +139,10 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
   clock.
 - **Electrical.** full-02 had 652 pins over the 320 ps slew limit, most of them the test-enable pins of the staging
   FIFO's gate copies, which the tree adds after `scan_en` is buffered. The global-route repair keeps a 30% slew
-  margin since e7eb5ac (1,108 slew violations repaired there in full-04). A planned buffer tree
-  for `scan_en` and `test_mode`, built after the gate copies, is not written yet.
+  margin since e7eb5ac (1,108 slew violations repaired there in full-04). Since 66c6b6f the tree stage
+  replaces `scan_en`'s repair buffers by a planned tree once the gate copies exist (23,752 loads, 1,170 buffers,
+  worst SE slew 168 ps on placement estimates of full-04's tree database). `test_mode` has four loads and keeps its
+  buffers. Neither is yet through a pass.
 - **Hand-off timing models.** The clock-to-output arcs differ from STA by up to 25 ps late and 190 ps early on
   full-02's database, against a 5 ps bar, because the model holds one arc per output, built from the driver's table
   at a lumped load (signoff/pending, `handoff-timing`).
