@@ -718,6 +718,36 @@
     $display("bench: empty path, %0d of 8 one-beat PDUs sent 10 edges after they were taken", 8 - late);
   endtask
 
+  // The ingress registers in_ready before it sees the beat that it takes, and guesses from that beat's class whether
+  // it adds an egress beat. Each case is a three-beat PDU whose last beat is given lanes 1 and 2 that read as a
+  // header with HDGST and HLEN 48, followed at once by a full first beat behind a two-beat rule-2 trailer, so that
+  // a beat taken a cycle early puts a byte past the 14-cycle bound. In the first two cases the last beat adds a
+  // two-beat trailer, and in the others it ends short of its PLEN and closes the record with an error.
+  task automatic guess_cases();
+    for (int index = 0; index < 4; index++) begin
+      int single;
+      int near_full;
+      single = 400 + 2 * index;
+      near_full = 401 + 2 * index;
+
+      // Open record 32 bytes short of the limit
+      stream_write(near_full, 1);
+      if (index >= 2)
+        stream_write(single, 1);
+      void'(push_plen(near_full, 16352));
+      drain();
+
+      if (index < 2)
+        void'(push_pdu(single, 8'h06, 0, 24, 24, 72 + 4 * index, 72 + 4 * index, 20));
+      else
+        void'(push_pdu(single, 8'h06, 0, 24, 24, 71, 67 + index, 20));
+      ingress_queue[$].data[15:8] = 8'h01;
+      ingress_queue[$].data[23:16] = 8'd48;
+      void'(push_shaped(near_full, 8'h06, 1, 1, 24, 0, 100));
+      drain();
+    end
+  endtask
+
   // Inserted beats and the 14-cycle bound
   task automatic test_insertion();
     watchdog_cycles = 50000;
@@ -772,6 +802,7 @@
       stream_write(first, 0, 0, 0, 60);
       stream_write(second, 0);
     end
+    guess_cases();
     finish_test();
     for (int round = 0; round < 3; round++)
       note_pairs("case d", 200 + 2 * round, 201 + 2 * round, 0);
