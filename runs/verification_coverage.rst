@@ -3,7 +3,8 @@ verification-coverage: coverage and mutants of the testbench
 
 We ran sign-off's coverage and mutant checks on the twelve runs of the testbench and added tests where
 survivors showed gaps. Coverage was met from the start. On the frozen RTL the mutant check catches 28 of 30
-mutants over all modules, against its bar of 26, and 20 of 20 in control logic, against 14.
+mutants over all modules with seed 0, against its bar of 26, and 20 of 20 in control logic, against 14. Seed 1
+catches 21 of 30 and 20 of 20, and its nine survivors are analysed below.
 
 The aligner's queue index
 -------------------------
@@ -69,6 +70,7 @@ Seed 0, RTL of d358711, bench as it was     26 of 30      20 of 20      26 and 1
 Seed 0, RTL of d358711, pacing checks       28 of 30      20 of 20      26 and 14
 Seed 0, frozen RTL, empty-path check        28 of 30      20 of 20      26 and 14
 Seed 1, frozen RTL, empty-path check        20 of 30      20 of 20      26 and 14
+Seed 1, frozen RTL, guess cases             21 of 30      20 of 20      26 and 14
 ==========================================  ============  ============  ==========
 
 All rows come from ``signoff run --only mutants``. The first three ran on the corrected copy described above,
@@ -76,12 +78,14 @@ the next four on the RTL with the window depth of its time (8, then 4). One muta
 equivalent and replaced each time. The two RTL rows draw the same mutants in a slightly different order. The window
 mutant is 26 in the first and 24 in the second, and the idle flush stall decision is 25 and then 26.
 
-The last two rows ran on the frozen RTL with ``-j 2``. Seed 0 ran within the CI set (``--only
+The last three rows ran on the frozen RTL with ``-j 2``. Seed 0 ran within the CI set (``--only
 lock,design,bench,coverage,mutants``), which passed with the twelve runs taking 31 s of simulation, and sign-off
 proved two of its mutants equivalent. Seed 1 ran alone and stays below the bar over all modules. Its ten survivors
 are the six equivalent mutants of Seed 1 survivors on the frozen RTL (1, 14, 20, 24, 28 and 29), three pacing
 estimates of the ingress (3, 22 and 25) and the descriptor queue's busy flag held high (10), and sign-off proved
-none of them equivalent. The last four are of the kinds described below and were not analysed again.
+none of them equivalent. The last four are taken up in Pacing and busy-flag survivors of seed 1. With the guess
+cases added there, seed 1 ran again alone (2,539 s) and caught mutant 3 in ``test=insertion``. Sign-off proved
+none of the other nine equivalent, and mutant 109 in control logic was proved equivalent and replaced as before.
 
 Tests added
 ~~~~~~~~~~~
@@ -378,14 +382,127 @@ The run-time checks counted 4,729 reads of bank 2 (1,191 in ``test=backpressure`
 of the coarse shift. The tail check and the coarse-shift check cover the bench's traffic only, and mutants 20 and
 29 have no proof beyond the reasoning above.
 
+Pacing and busy-flag survivors of seed 1
+----------------------------------------
+
+Four survivors of seed 1 on the frozen RTL were left unanalysed above. We made each one by hand in a patched copy
+of the frozen RTL in the build folder, with the mutant selected by a plusarg so that one build serves all four,
+and ran ``test=insertion`` on it. For mutant 10 we also built a lock-step copy, in which the frozen RTL drives the
+ports and a renamed copy with the mutant sees the same inputs, and every output of the two is compared at every
+edge once the first reset has acted.
+
+=======  ====================================================  ==========================================
+Mutant   Change (sign-off's text, shortened)                   Hand patch
+=======  ====================================================  ==========================================
+3        ``rae_ingress.sv:1148``, ``track_last_excess[4]``      ``track_last_excess[step] ^ 3'd2`` in the
+         inverted in the ``port_light`` compare of              ``port_light`` compare, for ``variant`` 8,
+         ``g_check[8].g_owed[0]``                               ``value`` 0 and ``step`` 1 only
+10       ``rae_desc_queue.sv:175``, ``buffer_count != 3'd0``    ``busy`` with that term replaced by
+         stuck at 1 in ``busy``                                 ``1'b1``
+22       ``rae_ingress.sv:324``, bit 2 of the room stuck at 1   room ``| 15'd4`` into ``room_low - 5'd1``
+         in ``room_low - 5'd1``, in ``g_check[1].g_owed[5]``    alone, for ``variant`` 1 and ``value`` 5
+25       ``rae_ingress.sv:963``, ``track_last_count[7]``        ``count & 6'b111101`` in the compare of
+         stuck at 0 in ``6'(lane + 1) == count``, in            lane 4 of ``port_count_match[1]``
+         ``port_count_match``
+=======  ====================================================  ==========================================
+
+Mutant 3, guess on a last beat with a two-beat trailer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         caught by ``test=insertion``, guess cases
+Effect          ``in_ready`` is chosen between two registers by the guess that the beat just taken adds no
+                egress beat (Flow control and pacing in the specification). The guess is made from the class of
+                the beat on the pins, and a later beat is classed by whatever its lanes 1 and 2 hold. In class 3
+                (a last beat whose lanes read as HDGST with HLEN 33 to 64) the mutant guesses "adds nothing" for
+                a last beat two beats behind the tracker when the lookahead expects two extra beats, in place of
+                none. The ingress then takes the next beat a cycle or two early.
+New check       ``guess_cases`` in ``test=insertion``, at granule 32. A coalescing stream is filled to 32 bytes
+                short of the record limit. A plain stream then sends a three-beat PDU without digests, 72 or 76
+                bytes long, whose last beat holds 01 and 48 in lanes 1 and 2, so that its record closes with a
+                two-beat trailer. The near-full stream follows at once with a 132-byte PDU with both digests,
+                whose first beat brings a two-beat rule-2 trailer and an HDGST carry. A beat taken early puts its
+                carry past the 14-cycle bound that the bench checks for every byte.
+Runs            RTL: ``test=insertion`` passes, worst latency 13 cycles. Hand copy: ``BENCH FAIL`` with ``stream
+                401 egress beat 14836 at edge 17532 sends a byte taken at edge 17517 after 15 cycles``, 8 bytes
+                late in all. Sign-off's seed-1 run caught its own mutant 3 with the same line.
+==============  =============================================================================================
+
+Mutant 25, count match of a short last beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         not caught, within the specification
+Effect          The port beat's count is matched against the count that ends the PDU. With the mutant a beat of
+                5 or 6 bytes matches an expected 7, so a last beat that ends short of its PLEN is guessed to add
+                no egress beat. Such a beat is a framing error, and its record closes with the error flag. Its
+                own bytes are dropped and the error trailer takes at most two beats in their place, so the guess
+                is short by one beat at most. The guess only matters at granule 32, since at granules 1 and 16
+                the error trailer adds nothing and both registers agree.
+Reason          No run of the twelve has a byte above 13 cycles on the RTL. The guess cases include two short last beats (69 and 70 bytes sent against a PLEN of 71, on
+                coalescing streams), built so that the mutant takes the next PDU's first beat a cycle early behind
+                a rule-2 trailer. With the mutant the worst byte took 14 cycles, which the interface
+                specification allows. It states no cycle at which ``in_ready`` must be low, so no check written
+                from it can see a beat taken one cycle early that still meets the bound.
+Runs            Hand copy, ``test=insertion``: passes, worst latency 14 cycles against 13 on the RTL. Sign-off's
+                seed-1 run: survivor, every run passes.
+==============  =============================================================================================
+
+Mutant 22, room of a one-beat PDU at owed count 5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         equivalent, proved
+Reason          The mutated subtract sits in the trailer estimate of a one-beat PDU in the port register, within
+                the check for an owed count of 5 and a port beat of class 0. That check compares the port beat's
+                bound and lead with ``LATENCY_SLACK - owed_before_port``, and ``owed_before_port`` is 5 plus the
+                registered beat's bound, so the budget is negative whatever the estimate gives. The check's
+                ``ok`` is therefore false with and without the mutant, and nothing else reads the estimate.
+Proof           Yosys equivalence (``equiv_make``, ``equiv_simple``, ``equiv_induct``) of ``rae_ingress`` with the
+                mutant against the frozen unit, with the kit's clock gate modelled as an AND gate: 7,655 of 7,659
+                equivalence cells proven. The four left are the bits of ``owed_before_port`` of that check, which
+                the mutant changes by design. Its only reader ``ok`` and every output and register of the unit
+                are among the proven cells.
+Runs            Hand copy, ``test=insertion``: passes. Sign-off's seed-1 run: survivor, not proved within its
+                time.
+==============  =============================================================================================
+
+Mutant 10, descriptor queue busy held high
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================================================
+Verdict         not caught, within the specification
+Effect          The descriptor queue's busy flag feeds only the root clock gate's enable, which is then high in
+                every cycle, so the core tree never stops. The registered enable also gates the ingress issue
+                and the pacing's idle drain, but as we read the RTL nothing waits and nothing is owed while it is
+                low. What the ports can see is the idle flush. The RTL opens the gate one cycle after a tick edge, and the
+                mutant's gate is already open, so its age sweep, and any flush that it queues, run one cycle
+                earlier.
+Reason          The interface specification (Idle flush) places a flush between ``flush_age - 1`` and
+                ``flush_age`` microseconds after the stream's last beat, plus up to 2 microseconds for the sweep
+                and queueing, so a flush one cycle earlier is within it. The extra clock power while idle is
+                judged by sign-off's power check on the workload and idle runs, not by the testbench.
+Runs            Lock-step copy, ``test=insertion``: the first output difference is at edge 20052, where the
+                mutant takes a flush slot one cycle earlier (``in_ready`` low a cycle earlier). Its descriptor
+                follows one cycle earlier at edge 20059 and its trailer at edge 20060. No output differed before
+                that edge. Sign-off's seed-1 run: survivor, every run passes.
+==============  =============================================================================================
+
+We did not run the lock-step copy over the other eleven runs, and no formal proof covers mutant 10, since its
+effect crosses the whole core. Mutant 25 rests on the targeted case and the twelve runs, not on a proof that
+no input gives a byte a 15th cycle.
+
 What stays open
 ---------------
 
 Both bars of the mutant check are met with seed 0 (28 of 30, 20 of 20), so it no longer stands on the pending
-list. Seed 1 gives 20 of 30, below the bar of 26, and only a better equivalence proof than sign-off's would
-replace its six equivalent survivors. Of those, mutant 1 rests on the testbench's SRAM model, and mutants 20 and
-29 are equivalent only for traffic within the interface specification and have no formal proof. The pacing survivors 3, 22
-and 25 of seed 1 have not been analysed on the frozen RTL.
+list. Seed 1 gives 21 of 30, below the bar of 26. Of its nine survivors, seven are equivalent (1, 14, 20, 22,
+24, 28 and 29), and only a better equivalence proof than sign-off's would replace them. Mutant 1 rests on the
+testbench's SRAM model, and mutants 20 and 29 are equivalent only for traffic within the interface specification
+and have no formal proof. Mutants 10 and 25 change the ports, but only within what the interface specification
+allows (a flush one cycle earlier, a beat taken one cycle earlier that still meets the latency bound), so no
+check written from it can catch them. Seed 1 therefore cannot reach 26 with checks from the specification alone.
 
 The ``rates`` run of ``make depth-study`` (outside sign-off's bench) fails at granule 32 with 500 egress beats
-per 1,000 cycles against 990, on the frozen RTL at every window depth. It has no row in signoff/pending yet.
+per 1,000 cycles against 990, on the frozen RTL at every window depth. It stands in signoff/pending as
+``depth-study-rates``.
