@@ -438,12 +438,12 @@ Effect          The port beat's count is matched against the count that ends the
                 no egress beat. Such a beat is a framing error, and its record closes with the error flag. Its
                 own bytes are dropped and the error trailer takes at most two beats in their place, so the guess
                 is short by one beat at most. The guess only matters at granule 32, since at granules 1 and 16
-                the error trailer adds nothing and both registers agree.
-Reason          No run of the twelve has a byte above 13 cycles on the RTL. The guess cases include two short last beats (69 and 70 bytes sent against a PLEN of 71, on
-                coalescing streams), built so that the mutant takes the next PDU's first beat a cycle early behind
-                a rule-2 trailer. With the mutant the worst byte took 14 cycles, which the interface
-                specification allows. It states no cycle at which ``in_ready`` must be low, so no check written
-                from it can see a beat taken one cycle early that still meets the bound.
+                the pacing bounds an error close at no extra beat and both registers agree.
+Reason          No run of the twelve has a byte above 13 cycles on the RTL. The guess cases include two short
+                last beats (69 and 70 bytes sent against a PLEN of 71, on coalescing streams), placed so that a
+                beat taken early comes behind a rule-2 trailer. With the mutant the worst byte took 14 cycles,
+                which the interface specification allows. It states no cycle at which ``in_ready`` must be low,
+                so no check written from it can see a beat taken one cycle early that still meets the bound.
 Runs            Hand copy, ``test=insertion``: passes, worst latency 14 cycles against 13 on the RTL. Sign-off's
                 seed-1 run: survivor, every run passes.
 ==============  =============================================================================================
@@ -457,7 +457,8 @@ Reason          The mutated subtract sits in the trailer estimate of a one-beat 
                 the check for an owed count of 5 and a port beat of class 0. That check compares the port beat's
                 bound and lead with ``LATENCY_SLACK - owed_before_port``, and ``owed_before_port`` is 5 plus the
                 registered beat's bound, so the budget is negative whatever the estimate gives. The check's
-                ``ok`` is therefore false with and without the mutant, and nothing else reads the estimate.
+                ``ok`` is therefore false with and without the mutant (the port beat is a first beat, so the
+                check has no drain to take instead), and nothing else reads the estimate.
 Proof           Yosys equivalence (``equiv_make``, ``equiv_simple``, ``equiv_induct``) of ``rae_ingress`` with the
                 mutant against the frozen unit, with the kit's clock gate modelled as an AND gate: 7,655 of 7,659
                 equivalence cells proven. The four left are the bits of ``owed_before_port`` of that check, which
@@ -475,13 +476,13 @@ Verdict         not caught, within the specification
 Effect          The descriptor queue's busy flag feeds only the root clock gate's enable, which is then high in
                 every cycle, so the core tree never stops. The registered enable also gates the ingress issue
                 and the pacing's idle drain, but as we read the RTL nothing waits and nothing is owed while it is
-                low. What the ports can see is the idle flush. The RTL opens the gate one cycle after a tick edge, and the
-                mutant's gate is already open, so its age sweep, and any flush that it queues, run one cycle
-                earlier.
+                low. What the ports can see is the idle flush. The RTL opens the gate one cycle after a tick
+                edge, and the mutant's gate is already open, so its age sweep, and any flush that it queues, run
+                one cycle earlier.
 Reason          The interface specification (Idle flush) places a flush between ``flush_age - 1`` and
                 ``flush_age`` microseconds after the stream's last beat, plus up to 2 microseconds for the sweep
-                and queueing, so a flush one cycle earlier is within it. The extra clock power while idle is
-                judged by sign-off's power check on the workload and idle runs, not by the testbench.
+                and queueing, so a flush one cycle earlier is within it. The extra clock power while idle shows
+                only in the idle-power figure, which the testbench does not judge.
 Runs            Lock-step copy, ``test=insertion``: the first output difference is at edge 20052, where the
                 mutant takes a flush slot one cycle earlier (``in_ready`` low a cycle earlier). Its descriptor
                 follows one cycle earlier at edge 20059 and its trailer at edge 20060. No output differed before
