@@ -40,7 +40,7 @@ views are typical only, so every timing figure through them is an estimate.
 | Static IR drop | 3% per rail | 49.8% on VDD and 49.6% on VSS on full-01's grid (sign-off). Estimates outside sign-off on full-02's cells and power with the clock tree connected: 2.84% and 3.05% with M6 every 3.24 um (full-04's grid), 2.60% and 2.78% with M6 every 2.16 um (the flow's grid since d4cff22). Sign-off has not measured either | runs/full-01.rst, 8848b15; `make ir-estimate`, runs/pdn-02.rst, 7c89a4c and 52b73e4 |
 | Power | (no limit) | 106 mW on the workload at TT (full-02), with typical-only SRAM views, so an estimate | runs/full-02.rst, 5e97ee1 |
 | Coverage | 90% of lines and branches | 99.61% of lines, 98.25% of branches, no exclusions | `signoff --only coverage`, 76e60ab |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 20 of 20 at sign-off's default draw. A second draw (seed 1) gives 20 of 30 and 20 of 20: six survivors are shown equivalent, four are not analysed | `signoff --only mutants`, runs/verification_coverage.rst, 76e60ab |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 20 of 20 at sign-off's default draw. A second draw (seed 1) gives 21 of 30 and 20 of 20: seven of its nine survivors are equivalent (four proved), and two change the ports only within what the interface allows | `signoff --only mutants`, runs/verification_coverage.rst, 49bd995 |
 | Scan flush | every chain shifts | pass, 8 chains, longest 2,976 flip-flops, on full-01's final netlist | `make own-checks`, runs/full-01.rst, 8848b15 |
 | Four-state reset | no unknown control output | pass on the RTL and on full-01's final netlist, three runs each | `make own-checks`, runs/full-01.rst, 8848b15 |
 | Hand-off views | pins, layers and port timing equal to the final database | on full-02's database: abstract and pin order equal to the final pins, no layer above M7, setup and hold arcs exact; clock-to-output arcs off STA by up to 25 ps late and 190 ps early, against 5 ps | `make handoff-check`, doc/own_checks.rst, a4fe07f |
@@ -148,8 +148,10 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
   at a lumped load (signoff/pending, `handoff-timing`).
 - **Rate limits.** One-bank traffic at `FWD_DEPTH` 4 (654) and one-beat coalescing PDUs at granule 32 (500), in
   the targets above and the specification's Latency and throughput section.
-- **Mutants.** At seed 1 the check reaches 20 of 30 against its bar of 26: six survivors are shown equivalent,
-  three pacing-estimate mutants and one busy flag are not analysed (runs/verification_coverage.rst).
+- **Mutants.** At seed 1 the check reaches 21 of 30 against its bar of 26. Of the nine survivors, seven are
+  equivalent (four proved, three argued for traffic within the interface with run-time checks), and two change
+  the ports only within what the interface allows, so no check written from the specification can catch them
+  (runs/verification_coverage.rst).
 - **Size.** 119,615 cells against the plan's 50,000 (runs/synth-02.rst). `FWD_DEPTH` is 4, the nearest.
 - **Clock gates.** The tree copies each local gate to every leaf that clocks its flip-flops: 2,911 copies of 1,308
   gates in full-04. Splitting the gates and leaving them to the tree builder gave 498 ps of skew (runs/cts-03.rst).
