@@ -79,14 +79,17 @@ Pass       full-02     full-03     full-04
 6          1,300       5,334       5,587
 7          1,012       4,461       5,302
 8          842         3,929       5,144
+9                      3,085       4,861
+10                     2,495       3,945
+11                                 3,404
 =========  ==========  ==========  ==========
 
 The three-cut stacks took the third pass's M3 shorts from full-03's 19,573 down to 1,477, but the count then
-stalls at 3 to 5% a pass. 5,600 of the fourth pass's 6,640 violations lie in the staging channel, 4,273 of them in
+fell only 3 to 6% a pass up to the ninth, and 14 to 19% in the tenth and eleventh. 5,600 of the fourth pass's 6,640 violations lie in the staging channel, 4,273 of them in
 one 20 um square between banks 2 and 3, where 4,073 hold buffers for the SRAMs' write pins raised the channel's
 cell density from 38% at placement to 59% at global route (runs/stage-01.rst, from ``scripts/drt_violations.py``
-on ``drt_violations.rpt-4.rpt``). The pass limit of 30 is a guard against a diverging run; at this rate the run
-ends at it with several thousand violations. Since d663476 hold repair may use the kit's HB delay cells, which
+on ``drt_violations.rpt-4.rpt``). The pass limit of 30 is a guard against a diverging run; whether the count
+reaches zero within it is not known at this record. Since d663476 hold repair may use the kit's HB delay cells, which
 halve the hold buffers on this database.
 
 Pictures
@@ -109,5 +112,5 @@ stopped, since extraction found no routed net, so it gives no figure.
 Not run or not checked
 ----------------------
 
-At this record, detailed routing was in its tenth pass. Sign-off, the own checks, the ECO stage and the hand-off
+At this record, detailed routing had run 12 passes. Sign-off, the own checks, the ECO stage and the hand-off
 views had not run on this pass.
