@@ -113,7 +113,8 @@ the first pass on it and gains 54 ps at global route.
 Open, with the figures above. Every miss stands in signoff/pending with its figure.
 
 - **Sign-off of a current layout.** No pass since full-02 has reached sign-off. full-04 was in its thirteenth routing
-  pass when this was written, and full-05 (a clean clone of d4cff22, with the ECO stage on) had started. The grid's
+  pass when this was written, and full-05 (a clean clone of d4cff22, brought to 66c6b6f before its tree stage, with the ECO stage on) was in
+  its cts stage. The grid's
   drop, DRC and LVS, the routed clock and the electrical figures of a current layout are unmeasured. Sign-off's
   grid check passed on full-04's global-route database once its late cells were connected; its ir check cannot run
   without routed wires.
