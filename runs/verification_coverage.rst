@@ -71,6 +71,7 @@ Seed 0, RTL of d358711, pacing checks       28 of 30      20 of 20      26 and 1
 Seed 0, frozen RTL, empty-path check        28 of 30      20 of 20      26 and 14
 Seed 1, frozen RTL, empty-path check        20 of 30      20 of 20      26 and 14
 Seed 1, frozen RTL, guess cases             21 of 30      20 of 20      26 and 14
+Seed 0, frozen RTL, guess cases             28 of 30      20 of 20      26 and 14
 ==========================================  ============  ============  ==========
 
 All rows come from ``signoff run --only mutants``. The first three ran on the corrected copy described above,
@@ -78,7 +79,7 @@ the next four on the RTL with the window depth of its time (8, then 4). One muta
 equivalent and replaced each time. The two RTL rows draw the same mutants in a slightly different order. The window
 mutant is 26 in the first and 24 in the second, and the idle flush stall decision is 25 and then 26.
 
-The last three rows ran on the frozen RTL with ``-j 2``. Seed 0 ran within the CI set (``--only
+The last four rows ran on the frozen RTL with ``-j 2``. Seed 0 ran within the CI set (``--only
 lock,design,bench,coverage,mutants``), which passed with the twelve runs taking 31 s of simulation, and sign-off
 proved two of its mutants equivalent. Seed 1 ran alone and stays below the bar over all modules. Its ten survivors
 are the six equivalent mutants of Seed 1 survivors on the frozen RTL (1, 14, 20, 24, 28 and 29), three pacing
@@ -86,6 +87,9 @@ estimates of the ingress (3, 22 and 25) and the descriptor queue's busy flag hel
 none of them equivalent. The last four are taken up in Pacing and busy-flag survivors of seed 1. With the guess
 cases added there, seed 1 ran again alone (2,539 s) and caught mutant 3 in ``test=insertion``. Sign-off proved
 none of the other nine equivalent, and mutant 109 in control logic was proved equivalent and replaced as before.
+The CI set then passed with the guess cases in (``--only lock,design,bench,coverage,mutants``). Its twelve runs
+took 26.5 s of simulation (``test=insertion`` 2.9 s), coverage stayed at 1,785 of 1,792 lines and 674 of 686
+branches, and seed 0 gave 28 of 30 and 20 of 20 with the same two survivors as before (20 and 25 of that draw).
 
 Tests added
 ~~~~~~~~~~~
