@@ -89,7 +89,8 @@ cases added there, seed 1 ran again alone (2,539 s) and caught mutant 3 in ``tes
 none of the other nine equivalent, and mutant 109 in control logic was proved equivalent and replaced as before.
 The CI set then passed with the guess cases in (``--only lock,design,bench,coverage,mutants``). Its twelve runs
 took 26.5 s of simulation (``test=insertion`` 2.9 s), coverage stayed at 1,785 of 1,792 lines and 674 of 686
-branches, and seed 0 gave 28 of 30 and 20 of 20 with the same two survivors as before (20 and 25 of that draw).
+branches, and seed 0 gave 28 of 30 and 20 of 20. Its two survivors are the two of the table under Mutants of the frozen RTL
+(the near-full table without reset and the sweep's wait decision), now numbered 20 and 25.
 
 Tests added
 ~~~~~~~~~~~
