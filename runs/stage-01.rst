@@ -79,8 +79,11 @@ All three start from full-04's databases, in folders of their own, with the flow
    Worst hold after repair   +10.0 ps              +9.4 ps
    ========================  ====================  ==================
 
-   Taken: the cts, grt and ECO stages allow the HB cells for hold repair from this commit on. No full pass has
-   run with it yet, so its effect on the channel and on routing is not measured.
+   Taken: the cts, grt and ECO stages allow the HB cells for hold repair from this commit on. full-05 is the first
+   pass with it. After its cts stage the channel held 7,523 cells, 1,196 of them hold cells, at 45.3% of its area,
+   where full-04 had 9,608, 3,291 and 51.7% after the same stage. Its cts stage also ended with hold met (+5.4 ps
+   with the 10 ps margin missed, against -44.0 ps in full-04) and setup at -59.6 ps (full-04: -63.6 ps). Its effect
+   on routing is not measured yet.
 
 Not run: a full pass with the HB cells, setup repair ahead of the hold repair in trial 3 (the stages repair setup
 first), and a placement of the channel's logic itself elsewhere. The outline and the bank arrangement are kept.

@@ -123,7 +123,8 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
   rose from 6,210 at placement to 10,918 at global route, 4,073 of them hold buffers for the SRAMs' write-data
   pins, whose clock arrives 89 ps after the holding registers' at the fast corner. Since d663476 hold repair may use
   the kit's HB delay cells, which on full-04's tree database needed 4,169 cells where BUFx2 needed 9,438
-  (runs/stage-01.rst). Moving the SRAM clock earlier traded hold for setup on the same pins and was not taken.
+  (runs/stage-01.rst). In full-05, the first pass with them, the channel held 1,196 hold cells after the cts stage
+  against full-04's 3,291. Moving the SRAM clock earlier traded hold for setup on the same pins and was not taken.
 - **Setup.** full-04's flow reads -86.6 ps at global route, worst from `in_keep[1]` to
   `u_ingress.i0_first_at_most[2]_reg/D`, whose clock arrives 40 ps before the mean. The ECO stage (below) trims the
   port registers again on the extracted wires. Routing usually gains 20 to 45 ps over global route.
