@@ -82,10 +82,11 @@ Pass       full-02     full-03     full-04
 9                      3,085       4,861
 10                     2,495       3,945
 11                                 3,404
+12                                 2,150
 =========  ==========  ==========  ==========
 
 The three-cut stacks took the third pass's M3 shorts from full-03's 19,573 down to 1,477, but the count then
-fell only 3 to 6% a pass up to the ninth, and 14 to 19% in the tenth and eleventh. 5,600 of the fourth pass's 6,640 violations lie in the staging channel, 4,273 of them in
+fell only 3 to 6% a pass up to the ninth, and 14 to 37% in the tenth to the twelfth. 5,600 of the fourth pass's 6,640 violations lie in the staging channel, 4,273 of them in
 one 20 um square between banks 2 and 3, where 4,073 hold buffers for the SRAMs' write pins raised the channel's
 cell density from 38% at placement to 59% at global route (runs/stage-01.rst, from ``scripts/drt_violations.py``
 on ``drt_violations.rpt-4.rpt``). The pass limit of 30 is a guard against a diverging run; whether the count
@@ -112,5 +113,5 @@ stopped, since extraction found no routed net, so it gives no figure.
 Not run or not checked
 ----------------------
 
-At this record, detailed routing had run 12 passes. Sign-off, the own checks, the ECO stage and the hand-off
+At this record, detailed routing had run 13 passes. Sign-off, the own checks, the ECO stage and the hand-off
 views had not run on this pass.

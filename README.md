@@ -33,7 +33,7 @@ views are typical only, so every timing figure through them is an estimate.
 | Instances | about 50,000 (sign-off size check: 150,000) | 119,615 synthesized cells, 20,840 flip-flops (full-04); 138,184 cells at global route | runs/full-04.rst, 391482d |
 | Floorplan | 1.6:1 at 50% starting utilization; die at most 67,892 um2 | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); 50% after global routing in full-04 | runs/place-01.rst, runs/full-04.rst |
 | Stack | M1 to M7, nothing above M7 | GDS of full-01: 56,410,065 shapes on 39 layers, none above M7 | `make own-checks`, runs/full-01.rst, 8848b15 |
-| Detailed routing | no violation, no open | 817 violations after nine passes, 91 LVS shorts (full-02). full-04: 3,404 after twelve passes (3 to 6% a pass from the fifth to the ninth, then 14 to 19%), 5,600 of the fourth pass's 6,640 in the staging channel, where hold buffers for the SRAMs' write pins took the cell density from 38% to 59% | runs/full-02.rst, 5e97ee1; runs/full-04.rst, runs/stage-01.rst |
+| Detailed routing | no violation, no open | 817 violations after nine passes, 91 LVS shorts (full-02). full-04: 2,150 after thirteen passes (3 to 6% a pass from the fifth to the ninth, then 14 to 37%), 5,600 of the fourth pass's 6,640 in the staging channel, where hold buffers for the SRAMs' write pins took the cell density from 38% to 59% | runs/full-02.rst, 5e97ee1; runs/full-04.rst, runs/stage-01.rst |
 | Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | sign-off on full-02: port registers up to 64.9 ps from the mean, 113.7 ps clock-pin slew at 666 pins. full-04 at global route: port registers 34 ps early to 57 ps late, worst clock-pin slew at TT 53.4 ps (an own reading on global-route parasitics) | runs/full-02.rst, 5e97ee1; runs/full-04.rst |
 | SLVT share | at most 35% of cells | 1.99% (2,679 of 134,657 cells) on full-02's final netlist | `make own-checks`, runs/full-02.rst, 5e97ee1 |
 | Idle-to-full standard-cell power | at most 15% | 9.45% on full-01's final netlist with its SPEF (5.543 of 58.659 mW) | `make own-checks`, runs/full-01.rst, 8848b15 |
@@ -112,7 +112,7 @@ the first pass on it and gains 54 ps at global route.
 
 Open, with the figures above. Every miss stands in signoff/pending with its figure.
 
-- **Sign-off of a current layout.** No pass since full-02 has reached sign-off. full-04 was in its thirteenth routing
+- **Sign-off of a current layout.** No pass since full-02 has reached sign-off. full-04 was in its fourteenth routing
   pass when this was written, and full-05 (a clean clone of d4cff22, brought to 66c6b6f before its tree stage, with the ECO stage on) was in
   its cts stage. The grid's
   drop, DRC and LVS, the routed clock and the electrical figures of a current layout are unmeasured. Sign-off's
