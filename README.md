@@ -15,7 +15,8 @@ tree trims the port registers and sizes the gate copies for their spread. The fo
 391482d with the global-route stage of dea9fc1) takes all of that: at global route it reads -86.6 ps of setup
 (full-03: -140.2 ps), met hold with its 10 ps margin, no overflow, and a worst clock-pin slew at TT of 53.4 ps
 against 60. It was in detailed routing when this was written, with most of its violations in the staging channel
-(runs/full-04.rst, runs/stage-01.rst). The figures below come from commit d4cff22 and before, each with its run.
+(runs/full-04.rst, runs/stage-01.rst). Each figure below names the run and commit it comes from, all at or before
+4b3bd39.
 
 ## Targets and measured results
 
