@@ -180,11 +180,13 @@ of a changed cell in its own row or the rows beside it, and all of them are rout
 (``flow/eco.tcl``). The detailed route, fill and antenna check follow in a session of their own
 (``flow/eco_route.tcl``), which first takes up every test-enable leaf net as well. The router can stop with
 DRT-1231 (a pin without an access point, with a kept wire ending on it) on nets that the ECO did not touch, and
-on full-05b's ECO database five of the six pins where it stopped were scan-enable pins (runs/eco-02.rst). The
-pins that its log names are then added to a list, and the route starts again from the round's global-route
-database with those nets' wires taken up too. The fourth attempt takes up every signal wire and routes the
-round's guides again, which is what a retry in the stopped session would do, since the stopped router has
-already taken up every wire (full-05b: 1 h 43 min). A later round that stops in its repair leaves the last routed round as the stage's result, since a third round over full-05b's database stopped there with RSZ-0074 (runs/eco-02.rst). The second round judges the first round's new wires: on full-05b the first round's clones, placed
+on full-05b's ECO database five of the six pins where it stopped were scan-enable pins (runs/eco-02.rst). After
+such a stop the route starts again from the round's global-route database with every signal wire taken up, and
+routes the round's guides again, which is what a retry in the stopped session would do, since the stopped
+router has already taken up every wire (full-05b: 1 h 43 min). Earlier, the retries first took up only
+the nets of the pins that the log names; each of those retries stopped again at new pins, twice in
+full-05b's round and twice in full-06's first round (D pins of flip-flops whose row neighbours the ECO had not
+changed), at 42 to 44 minutes a retry. A later round that stops in its repair leaves the last routed round as the stage's result, since a third round over full-05b's database stopped there with RSZ-0074 (runs/eco-02.rst). The second round judges the first round's new wires: on full-05b the first round's clones, placed
 on the old wires' parasitics, read 126.7 ps of setup miss once routed (runs/eco-01.rst).
 
 Routing and views

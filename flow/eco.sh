@@ -34,15 +34,17 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   fi
   grep -h "FLW-009[12]" "$logs/eco_$round.log"
 
-  # A stop with DRT-1231 adds its pins to the list, and the route starts again.
-  # The fourth attempt routes every net again from the round's global route.
-  for attempt in 1 2 3 4; do
+  # A stop with DRT-1231 sends the round to a second attempt, which takes up every signal wire and routes
+  # the round's global routes again. Retries that took up only the named pins' nets as well stopped again
+  # at new pins every time: twice in full-05b's ECO round (runs/eco-02.rst) and twice in full-06's first
+  # round, 42 and 44 minutes a retry (runs/full-06.rst).
+  for attempt in 1 2; do
     echo "eco round $round: detailed route, attempt $attempt"
-    export ECO_ROUTE_ALL=$([ "$attempt" -eq 4 ] && echo 1 || echo 0)
+    export ECO_ROUTE_ALL=$([ "$attempt" -eq 2 ] && echo 1 || echo 0)
     if $openroad_cmd flow/eco_route.tcl > "$logs/eco_route_${round}_$attempt.log" 2>&1; then
       break
     fi
-    if ! grep -q "FLW-0143" "$logs/eco_route_${round}_$attempt.log" || [ "$attempt" -eq 4 ]; then
+    if ! grep -q "FLW-0143" "$logs/eco_route_${round}_$attempt.log" || [ "$attempt" -eq 2 ]; then
       tail -n 20 "$logs/eco_route_${round}_$attempt.log"
       exit 1
     fi

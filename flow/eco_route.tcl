@@ -14,9 +14,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # touch and far from any change. On full-05b's ECO database five of the six such pins were scan-enable
 # pins of flip-flops, one in the router's fourth pass, so every test-enable leaf net is routed again.
 # The nets of pins that stopped an earlier attempt lose their wires too. The stopped router has already
-# taken up the wires of the database in its own session, so each attempt starts again from the round's
-# global route. After the last such attempt every signal wire is taken up and the guides are routed
-# again, as the stopped session would have done.
+# taken up the wires of the database in its own session, so a second attempt starts again from the
+# round's global route, with every signal wire taken up (ECO_ROUTE_ALL), as the stopped session would
+# have routed them: attempts with only the named nets taken up stopped again at new pins (flow/eco.sh).
 set pins {}
 if {[file exists $::env(ECO_CLEAR_PINS)]} {
   set channel [open $::env(ECO_CLEAR_PINS) r]

@@ -66,7 +66,7 @@ flow's 64 passes at most. Its repair started from sign-off's reading and ended w
    [WARNING FLW-0099] ECO detailed route stopped with DRT-1231 (attempt 1); wires removed from test_enable_leaf_net_477
 
 The retry worked as written, but its first pass read 24,407 violations at 30%, 48,269 at 50% and 70,898 at 80%,
-the counts of a whole routing run (full-05's route stage: 91,172 after its first pass), and 30,569 and 27,108
+the counts of a whole routing run (full-05's route stage: 106,836 after its first pass), and 30,569 and 27,108
 after its second and third. The stopped router had already taken up the database's wires, so the second attempt
 routed every net from its global route. It was left running as a reroute of the patched netlist, reached 55
 violations after its eighth and ninth passes and 26 at half of its eleventh, and was then killed by the kernel

@@ -47,15 +47,15 @@ Routing                             full-04                 full-05
 WNS, TNS at global route            -86.6 ps, -0.70 ns      -63.0 ps, -0.34 ns
 Cell area at global route           32,805 um2 (50%)        32,437 um2 (49%)
 Global-route usage, die / staging   67% / 86%               67.7% / 86.1%
-Router's count after pass 0 to 4    105,522 36,953 33,552   91,172 30,237 27,537
-                                    9,110 6,563             3,406 1,058
+Router's count after pass 0 to 4    105,522 36,953 33,552   106,836 31,128 28,077
+                                    9,110 6,563             3,527 1,101
 Staging channel, after pass 4       5,600 of 6,640          37 of 1,101
 Last count                          2,150 after pass 12     1 after pass 60
                                     (stopped, no sign-off)
 ==================================  ======================  ======================
 
-Detailed routing took 1 h 36 min on eight threads, 59.6 minutes of it in passes 0 to 2, then 3,406, 1,058,
-442, 264 and 135 violations after passes 3 to 7, 27 after pass 12, 4 after pass 16 and 1 from pass 32 to the
+Detailed routing took 1 h 36 min on eight threads, 59.6 minutes of it in passes 0 to 2, then 3,527, 1,101,
+461, 266 and 135 violations after passes 3 to 7, 27 after pass 12, 4 after pass 16 and 1 from pass 32 to the
 last, pass 60, where the router ended. The one left is an M2 spacing between a net and staging bank 2's west edge at (215.0, 73.4) um,
 where the pins are not. After the fourth pass, 882 of the 1,101 violations lay north of the staging block, 37 in
 its channel and 15 over bank 3 (``scripts/drt_violations.py`` on ``drt_violations.rpt-4.rpt`` with the picture
