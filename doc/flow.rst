@@ -178,15 +178,15 @@ then trims the port registers, repairs slew, setup and hold, and legalizes with 
 and resized ones. The nets of new or moved pins lose their wires, and so do the nets on every cell within a micron
 of a changed cell in its own row or the rows beside it, and all of them are routed globally
 (``flow/eco.tcl``). The detailed route, fill and antenna check follow in a session of their own
-(``flow/eco_route.tcl``), which first takes up every test-enable leaf net as well. The router can stop with
-DRT-1231 (a pin without an access point, with a kept wire ending on it) on nets that the ECO did not touch, and
-on full-05b's ECO database five of the six pins where it stopped were scan-enable pins (runs/eco-02.rst). After
-such a stop the route starts again from the round's global-route database with every signal wire taken up, and
-routes the round's guides again, which is what a retry in the stopped session would do, since the stopped
-router has already taken up every wire (full-05b: 1 h 43 min). Earlier, the retries first took up only
-the nets of the pins that the log names; each of those retries stopped again at new pins, twice in
-full-05b's round and twice in full-06's first round (D pins of flip-flops whose row neighbours the ECO had not
-changed), at 42 to 44 minutes a retry. A later round that stops in its repair leaves the last routed round as the stage's result, since a third round over full-05b's database stopped there with RSZ-0074 (runs/eco-02.rst). The second round judges the first round's new wires: on full-05b the first round's clones, placed
+(``flow/eco_route.tcl``), which takes up every signal wire and routes the round's global routes again. With the
+unchanged wires kept, the router stopped with DRT-1231 (a pin without an access point, with a kept wire ending on
+it) on nets that the ECO did not touch, in every first attempt on this block: full-02 and full-05
+(runs/eco-01.rst), full-05b (runs/eco-02.rst) and full-06's first round, at scan-enable pins and, once every
+test-enable leaf net was taken up as well, at D pins of flip-flops whose row neighbours the ECO had not changed.
+Retries with the named pins' nets taken up stopped again at new pins every time (twice in full-05b's round,
+twice in full-06's, 42 and 44 minutes a retry there). A route of every wire from the guides is what a retry in
+the stopped session would do anyway, since the stopped router has already taken up every wire (full-05b: 1 h 43
+min). A later round that stops in its repair leaves the last routed round as the stage's result, since a third round over full-05b's database stopped there with RSZ-0074 (runs/eco-02.rst). The second round judges the first round's new wires: on full-05b the first round's clones, placed
 on the old wires' parasitics, read 126.7 ps of setup miss once routed (runs/eco-01.rst).
 
 Routing and views

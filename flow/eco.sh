@@ -1,6 +1,6 @@
 #!/bin/bash
 # ECO rounds on the routed database
-# Each round repairs on parasitics extracted from its input's wires and routes again what changed. A
+# Each round repairs on parasitics extracted from its input's wires and routes again in detail. A
 # second round judges the first one's new wires: in full-05b the first round's clones, placed on the old
 # wires' parasitics, read 126.7 ps of setup miss once routed.
 set -euo pipefail
@@ -34,23 +34,18 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   fi
   grep -h "FLW-009[12]" "$logs/eco_$round.log"
 
-  # A stop with DRT-1231 sends the round to a second attempt, which takes up every signal wire and routes
-  # the round's global routes again. Retries that took up only the named pins' nets as well stopped again
-  # at new pins every time: twice in full-05b's ECO round (runs/eco-02.rst) and twice in full-06's first
-  # round, 42 and 44 minutes a retry (runs/full-06.rst).
-  for attempt in 1 2; do
-    echo "eco round $round: detailed route, attempt $attempt"
-    export ECO_ROUTE_ALL=$([ "$attempt" -eq 2 ] && echo 1 || echo 0)
-    if $openroad_cmd flow/eco_route.tcl > "$logs/eco_route_${round}_$attempt.log" 2>&1; then
-      break
-    fi
-    if ! grep -q "FLW-0143" "$logs/eco_route_${round}_$attempt.log" || [ "$attempt" -eq 2 ]; then
-      tail -n 20 "$logs/eco_route_${round}_$attempt.log"
-      exit 1
-    fi
-    grep -h "FLW-0143" "$logs/eco_route_${round}_$attempt.log"
-  done
-  grep -h "FLW-0071" "$logs/eco_route_${round}_$attempt.log"
+  # The route takes up every signal wire and routes the round's global routes again. With the unchanged
+  # wires kept, the router stopped with DRT-1231 at pins far from any change in every first attempt at
+  # this size (full-02 and full-05 in runs/eco-01.rst, full-05b in runs/eco-02.rst, full-06's first
+  # round), and every retry with the named pins' nets taken up as well stopped again at new pins (twice
+  # in full-05b's round, twice in full-06's, 42 and 44 minutes a retry; runs/full-06.rst).
+  echo "eco round $round: detailed route"
+  export ECO_ROUTE_ALL=1
+  if ! $openroad_cmd flow/eco_route.tcl > "$logs/eco_route_$round.log" 2>&1; then
+    tail -n 20 "$logs/eco_route_$round.log"
+    exit 1
+  fi
+  grep -h "FLW-0071" "$logs/eco_route_$round.log"
   input=$ECO_OUTPUT
 done
 

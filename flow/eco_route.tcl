@@ -10,13 +10,13 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 # Wires taken up before routing
-# The router can stop with DRT-1231 on a pin with a kept wire ending on it, on nets that the ECO did not
-# touch and far from any change. On full-05b's ECO database five of the six such pins were scan-enable
-# pins of flip-flops, one in the router's fourth pass, so every test-enable leaf net is routed again.
-# The nets of pins that stopped an earlier attempt lose their wires too. The stopped router has already
-# taken up the wires of the database in its own session, so a second attempt starts again from the
-# round's global route, with every signal wire taken up (ECO_ROUTE_ALL), as the stopped session would
-# have routed them: attempts with only the named nets taken up stopped again at new pins (flow/eco.sh).
+# flow/eco.sh sets ECO_ROUTE_ALL, and every signal wire is taken up and the round's global routes are
+# routed again. With the unchanged wires kept, the router stopped with DRT-1231 (a pin without access
+# point) on pins with a kept wire ending on them, on nets that the ECO did not touch and far from any
+# change: on full-05b's ECO database five of the six such pins were scan-enable pins of flip-flops, so
+# every test-enable leaf net is taken up in any case, and the stops then came at D pins (full-06). The
+# nets of pins named in ECO_CLEAR_PINS lose their wires too. On a stop the named pins are added to that
+# list for the record.
 set pins {}
 if {[file exists $::env(ECO_CLEAR_PINS)]} {
   set channel [open $::env(ECO_CLEAR_PINS) r]
