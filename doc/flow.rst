@@ -169,7 +169,7 @@ tree database before repair, the placement estimate is 39 ps better than the glo
 (-547.9 against -586.8 ps) and has half their total negative slack, so the cts stage's repair works on real misses
 (``make estimate-compare``, runs/repair-01.rst).
 
-The ECO stage runs in rounds (``flow/eco.sh``, two by default). Each round extracts its input database with the
+The ECO stage runs in rounds (``flow/eco.sh``, one by default, ``ECO_ROUNDS``). Each round extracts its input database with the
 kit's rules in a session of its own (``flow/eco_extract.tcl``), then reads the database again and the SPEF into
 both corners, as the final stage does. Extraction rewrites the wires of the database it runs on: on full-02's
 routed database every sampled net came out with about half its wire length and a fifth of its wire entries, and a
@@ -186,8 +186,12 @@ test-enable leaf net was taken up as well, at D pins of flip-flops whose row nei
 Retries with the named pins' nets taken up stopped again at new pins every time (twice in full-05b's round,
 twice in full-06's, 42 and 44 minutes a retry there). A route of every wire from the guides is what a retry in
 the stopped session would do anyway, since the stopped router has already taken up every wire (full-05b: 1 h 43
-min). A later round that stops in its repair leaves the last routed round as the stage's result, since a third round over full-05b's database stopped there with RSZ-0074 (runs/eco-02.rst). The second round judges the first round's new wires: on full-05b the first round's clones, placed
-on the old wires' parasitics, read 126.7 ps of setup miss once routed (runs/eco-01.rst).
+min). A later round that stops in its repair leaves the last routed round as the stage's result, since a third round over full-05b's database stopped there with RSZ-0074 (runs/eco-02.rst). A second round judges the first round's new wires: on full-05b the first round's clones, placed
+on the old wires' parasitics, read 126.7 ps of setup miss once routed (runs/eco-01.rst). Since each round's route
+became a whole detailed route, the stage runs one round unless ``ECO_ROUNDS`` asks for more; a second round has
+not run since. A run that stops part way, with the session or the machine, starts again at the round and step
+where it stopped: each round's global-route and routed databases carry a key file that hashes the stage's stamp,
+the round's number and the previous round's key.
 
 Routing and views
 -----------------

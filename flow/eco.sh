@@ -8,6 +8,12 @@ openroad_cmd="openroad -exit -no_init -threads $FLOW_THREADS"
 logs=$FLOW_DIR/logs
 input=$FLOW_DIR/5_2_route.odb
 
+# A run that ends part way, with the session or the machine, starts again where it stopped. Each round's
+# key hashes the stage's stamp (the routed database, the scripts and the settings, flow/flow.mk), the
+# round's number and the previous round's key; a round's global-route database and its routed database
+# are kept when their key file, written once each is complete, holds the same key.
+key=$(sha256sum < "$FLOW_DIR/stamps/eco.sum" | cut -c1-64)
+
 for round in $(seq 1 "$ECO_ROUNDS"); do
   export ECO_ROUND=$round
   export ECO_INPUT=$input
@@ -17,22 +23,34 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   export ECO_VIOLATIONS=$FLOW_DIR/reports/eco_${round}_violations.rpt
   export ECO_ANTENNA=$FLOW_DIR/reports/eco_${round}_antenna.rpt
   export ECO_OUTPUT=$FLOW_DIR/5_3_eco_${round}.odb
-  rm -f "$ECO_CLEAR_PINS" "$ECO_OUTPUT"
-
-  echo "eco round $round: extraction"
-  $openroad_cmd flow/eco_extract.tcl > "$logs/eco_extract_$round.log" 2>&1
-  # A later round that stops in its repair leaves the last routed round as the result. A third round over
-  # full-05b's database stopped there with RSZ-0074 (runs/eco-02.rst).
-  echo "eco round $round: repair"
-  if ! $openroad_cmd flow/eco.tcl > "$logs/eco_$round.log" 2>&1; then
-    tail -n 5 "$logs/eco_$round.log"
-    if [ "$round" -eq 1 ]; then
-      exit 1
-    fi
-    echo "eco round $round: repair stopped, round $((round - 1)) is the result"
-    break
+  key=$(echo "$key round $round" | sha256sum | cut -c1-64)
+  if [ -f "$ECO_OUTPUT" ] && [ "$(cat "$ECO_OUTPUT.key" 2>/dev/null)" = "$key" ]; then
+    echo "eco round $round: kept from a run on the same inputs"
+    input=$ECO_OUTPUT
+    continue
   fi
-  grep -h "FLW-009[12]" "$logs/eco_$round.log"
+  rm -f "$ECO_OUTPUT" "$ECO_OUTPUT.key"
+  if [ -f "$ECO_GLOBAL_ROUTE" ] && [ "$(cat "$ECO_GLOBAL_ROUTE.key" 2>/dev/null)" = "$key" ]; then
+    echo "eco round $round: repair kept from a run on the same inputs"
+  else
+    rm -f "$ECO_CLEAR_PINS" "$ECO_GLOBAL_ROUTE" "$ECO_GLOBAL_ROUTE.key"
+
+    echo "eco round $round: extraction"
+    $openroad_cmd flow/eco_extract.tcl > "$logs/eco_extract_$round.log" 2>&1
+    # A later round that stops in its repair leaves the last routed round as the result. A third round over
+    # full-05b's database stopped there with RSZ-0074 (runs/eco-02.rst).
+    echo "eco round $round: repair"
+    if ! $openroad_cmd flow/eco.tcl > "$logs/eco_$round.log" 2>&1; then
+      tail -n 5 "$logs/eco_$round.log"
+      if [ "$round" -eq 1 ]; then
+        exit 1
+      fi
+      echo "eco round $round: repair stopped, round $((round - 1)) is the result"
+      break
+    fi
+    grep -h "FLW-009[12]" "$logs/eco_$round.log"
+    echo "$key" > "$ECO_GLOBAL_ROUTE.key"
+  fi
 
   # The route takes up every signal wire and routes the round's global routes again. With the unchanged
   # wires kept, the router stopped with DRT-1231 at pins far from any change in every first attempt at
@@ -46,6 +64,7 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
     exit 1
   fi
   grep -h "FLW-0071" "$logs/eco_route_$round.log"
+  echo "$key" > "$ECO_OUTPUT.key"
   input=$ECO_OUTPUT
 done
 

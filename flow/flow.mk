@@ -47,10 +47,12 @@ REPAIR_TNS_PERCENT ?= 100
 MAX_UTILIZATION ?= 70
 GRT_ADJUSTMENT ?= 0.25
 DRT_END_ITERATION ?= 64
-# The ECO stage repairs on the routed wires' parasitics and routes the changes; 0 takes the routed
-# database straight to the final views.
+# The ECO stage repairs on the routed wires' parasitics and routes again; 0 takes the routed database
+# straight to the final views. Each round's route is a whole detailed route (full-06's first round: 22
+# passes beside another route on the machine), so the stage runs one round. A second round
+# (ECO_ROUNDS=2) repairs on the first one's wires; it has not run since the route became whole.
 ECO ?= 1
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 1
 ROUTED_ODB := $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_2_route.odb)
 
 SDC_FUNC := constraints/func.sdc
