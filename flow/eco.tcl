@@ -82,13 +82,19 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 repair_design
+# Setup repair by sizing, threshold voltage and pin swaps only
+# The round's route is a whole detailed route, so every net gets new wires. Clones and buffers are judged
+# on the old wires: in full-05b's first ECO the repair's 21 clones took the worst path from -12.5 ps, as
+# judged, to -126.7 ps once routed again (runs/eco-01.rst). A resized cell keeps its nets.
 if {$::env(REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
-    -max_utilization $::env(MAX_UTILIZATION)
+    -max_utilization $::env(MAX_UTILIZATION) -skip_gate_cloning -skip_buffering -skip_buffer_removal
 }
 # Hold repair with the kit's delay cells, as in the cts stage
+# The margin is the ECO's own: the same whole route moved the worst hold slack from the 10 ps margin to
+# -1.5 ps in full-05b's first ECO (runs/eco-01.rst).
 unset_dont_use {HB*xp67_ASAP7*}
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 clock_branches::release_tree $block
 
 # Legalize only new and resized cells

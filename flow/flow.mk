@@ -53,6 +53,9 @@ DRT_END_ITERATION ?= 64
 # (ECO_ROUNDS=2) repairs on the first one's wires; it has not run since the route became whole.
 ECO ?= 1
 ECO_ROUNDS ?= 1
+# The ECO's hold margin covers its whole route, which moved the worst hold slack by 11.5 ps in full-05b's
+# first ECO (runs/eco-01.rst)
+ECO_HOLD_MARGIN_PS ?= 20
 ROUTED_ODB := $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_2_route.odb)
 
 SDC_FUNC := constraints/func.sdc
@@ -240,10 +243,10 @@ eco: $(FLOW_DIR)/5_3_eco.odb
 
 $(FLOW_DIR)/stamps/eco.sum: FORCE $(FLOW_DIR)/5_2_route.odb
 	$(call content_stamp,$(FLOW_DIR)/5_2_route.odb flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/port_unbuffer.tcl flow/clock_branches.tcl $(LATE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules,$(PLACE_VT) \
-	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_SETUP) $(REPAIR_TNS_PERCENT) $(MAX_UTILIZATION) $(DRT_END_ITERATION) $(ECO_ROUNDS))
+	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_SETUP) $(REPAIR_TNS_PERCENT) $(MAX_UTILIZATION) $(DRT_END_ITERATION) $(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco.sum
-	$(call run_stage,eco,$(LATE_ENV) ECO_ROUNDS=$(ECO_ROUNDS) flow/eco.sh)
+	$(call run_stage,eco,$(LATE_ENV) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) flow/eco.sh)
 	@grep "FLW-009[12]\|FLW-0071\|FLW-0143" $(FLOW_DIR)/logs/eco.log
 
 # Final views, extraction and final timing

@@ -60,5 +60,45 @@ eight threads, 17.1 GB at its peak), the first pass of this block to route clean
    110520 31974 28211 3293 1133 520 272 157 107 103 47 41 41 4 4 3 3 3 3 1 1 0
    [INFO FLW-0071] antenna: 0 nets in violation after detailed routing
 
-The clone was brought to 8188f12 before the ECO stage, which changes that stage and records only. Not yet done
-when this was written: the ECO rounds, the final stage, sign-off and the hand-off views.
+The clone was brought to 8188f12 before the ECO stage, which changes that stage and records only.
+
+ECO, first round
+----------------
+
+Extraction of the routed database read setup -51.2 ps and hold -16.7 ps (full-05 routed: -57.4 and -17.5). The
+repair took setup to -34.1 ps at 6 endpoints (``u_ingress.i0_first_at_most[2]_reg/D`` the worst; RSZ-0062, the
+rebuffering of the ``u_ingress.i0_sid_lane`` registers' outputs failing with RSZ-0075) and met hold with 470
+buffers: 736 cells new, resized or moved, 6,047 cells beside them, 1,728 + 11,179 nets to route again.
+
+.. code-block:: text
+
+   [INFO FLW-0091] before ECO: setup -51.2 ps, hold -16.7 ps
+   [INFO FLW-0079] eco: port registers from 23 ps early to 42 ps late, 25 more than 30 ps late
+   [INFO FLW-0092] ECO: 736 cells new, resized or moved, 6047 cells beside them, 11179 more nets to route again
+
+The route with the unchanged wires kept stopped with DRT-1231 three times, each at D pins of flip-flops:
+
+==========  =======================================================  ===========================
+Attempt     Pins named by DRT-1231                                   Time to the stop
+==========  =======================================================  ===========================
+1           ``u_ctx_pipe.entry_data[411]_reg/D``,                    14 min
+            ``u_stage_fifo.gen_side[207].side_value[13]_reg/D``
+2           ``u_idle_flush.age_q[1150]_reg/D``                        44 min, in pass 2
+3           ``u_idle_flush.age_q[1151]_reg/D``                        42 min, in pass 2
+==========  =======================================================  ===========================
+
+Each of the four nets kept its wire, and none of the four cells lies in an abutting row cluster with a changed
+cell: the nearest changed cell in the same row was 13 to 303 um away (a scratch session on the round's
+global-route database and the routed one). So the stops do not come from neighbours that the ECO moved. The
+session ended during the first attempt; the second to fourth attempts ran from a copy of ``flow/eco.sh`` that
+starts at attempt 2, with the same scripts. The fourth attempt took up every signal wire (120,779 nets) and
+routed the round's global routes again; it ran beside full-07's detailed route and had 89 violations after its
+thirteenth pass, three hours in, when this was written:
+
+.. code-block:: text
+
+   110836 30766 28009 3433 1220 548 344 280 255 207 137 95 89
+
+Since 5fe8a9c every ECO round routes every wire on its first attempt, and since e4934ff the stage runs one round
+by default and starts again where it stopped. Not yet done: the final stage, sign-off and the hand-off views of
+this pass.

@@ -1,0 +1,25 @@
+full-07: clean build for the release
+====================================
+
+A clean clone of a900b33 in a folder of its own, with ``make -k signoff handoff THREADS=8 SIGNOFF_ARGS=--record``
+started at 07:30 UTC, the candidate for the release build. During its global-route stage the clone was brought to
+5fe8a9c, whose changes reach only the ECO stage's route (``flow/eco.sh``, ``flow/eco_route.tcl``) and documents;
+the stages are rerun by the hashes of their inputs, so every stage runs as a clean build of 5fe8a9c would.
+
+From synthesis to the stitched database its stages equal full-06's to the byte (``md5sum`` of ``synth.v``,
+``2_floorplan.odb``, ``3_pdn.odb`` and ``4_stitch.odb``): full-06 ran the same stage scripts from its floorplan
+on, and the flow repeats exactly at a fixed thread count. Its tree, cts and global-route stages gave full-06's
+figures, and its detailed route the same counts pass by pass:
+
+.. code-block:: text
+
+   synth:  119,615 cells, 28,327.0 um2
+   [INFO FLW-0031] place: WNS -519.8 ps, TNS -633070.8 ps, hold 12.3 ps
+   [INFO FLW-0051] scan: 8 chains of 2975, 2976, 2976, 2975, 2976, 2976, 2976, 10 flip-flops
+   [INFO FLW-0031] cts: WNS -118.2 ps, TNS -519.6 ps, hold 7.5 ps
+   [INFO FLW-0031] grt: WNS -78.6 ps, TNS -386.5 ps, hold 10.0 ps
+   route: 110520 31974 ...
+
+Synthesis to the tree stage took 23 minutes, the tree and cts stages 33 minutes, global routing 1 h 19 min. The
+pass was in its detailed route, beside full-06's ECO route, when this was written. The ECO stage, sign-off and
+the hand-off views follow in the same make.

@@ -15,9 +15,11 @@ against listed misses: one routing violation, two DRC rules (M6 strap ends besid
 static drop of 3.016% on VSS against 3%, setup -57.4 ps and hold -17.5 ps in the ingress, port-register skew of
 61.4 ps against 50 with 32 clock pins over the 60 ps slew limit, and one pin over the 320 ps signal slew limit
 (runs/full-05.rst). The flow has changed since, at the cause of each of these (grid, pin via, tree, chain ends,
-ECO rounds, hand-off models; see Open items), and the sixth pass, full-06, had routed clean on those changes
-and was in its ECO stage when this was written (runs/full-06.rst). Each figure below names the run and commit it comes from, all
-at or before 0e26102.
+ECO rounds, hand-off models; see Open items). The sixth pass, full-06, routed clean on those changes, and its
+ECO round was in its detailed route when this was written (runs/full-06.rst). The seventh, full-07, is a clean
+build for the release at e4934ff, byte for byte equal to full-06 up to the stitched database and with its
+figures through global routing, and was in detailed routing (runs/full-07.rst). Neither has been through
+sign-off. Each figure below names the run and commit it comes from, all at or before 0e26102.
 
 ## Targets and measured results
 
@@ -116,22 +118,26 @@ equal the same way and has not yet been through a pass.
 
 Open, with the figures above. Every miss stands in signoff/pending with its figure.
 
-- **full-06.** A clean clone of d825ca2 synthesized; from the floorplan on, the pass runs at ab1aad1 with the
-  fixes below (runs/full-06.rst). Global route: WNS -78.6 ps, TNS -0.39 ns, hold +10 ps, no overflow. Detailed
-  routing ended with no violation after 22 passes (2 h 05 min), and the ECO stage was running when this was
-  written; nothing of it has been through sign-off yet.
-- **ECO stage.** Since 5a141df the stage runs two rounds (`flow/eco.sh`). Each extracts its input's wires in a
-  session of its own, repairs, writes a global-route database, and routes in a session of its own
-  (`flow/eco_route.tcl`). A round on full-05b's ECO database (runs/eco-02.rst) took setup from -126.7 to -17.1 ps
-  before routing, but its route stopped three times with DRT-1231, at five scan-enable pins and one scan input of
-  cells far from any change, the last time in the router's fourth pass; pin access alone finds an access point on
-  each. Since 0e26102 the route takes up every test-enable leaf net beforehand, restarts from the round's
-  global-route database with the named pins' nets taken up, and routes every net again on its fourth attempt.
-  With the test-enable leaf nets taken up, that round routed clean (0 violations after 12 passes, 51 min on six
-  threads), and sign-off's slack and electrical checks on it find hold and every electrical limit met and setup
-  at -90.1 ps (6 endpoints), from an SDFHx1 port register that no repair may size. A third round on it stopped
-  in repair with RSZ-0074, so since this commit a later round that stops in repair leaves the last routed round
-  as the result. No ECO database has yet been through the whole sign-off.
+- **full-06 and full-07.** full-06 is a clean clone of d825ca2 synthesized; from the floorplan on, the pass runs
+  at ab1aad1 with the fixes below (runs/full-06.rst). Global route: WNS -78.6 ps, TNS -0.39 ns, hold +10 ps, no
+  overflow. Detailed routing ended with no violation after 22 passes (2 h 05 min). Its ECO round repaired setup
+  from -51.2 to -34.1 ps (6 endpoints) and met hold with 470 buffers before routing; the route with unchanged
+  wires kept stopped three times with DRT-1231, and the route of every wire had 89 violations after 13 passes when
+  this was written. full-07 (runs/full-07.rst) is the release candidate: a clean clone, equal to full-06 stage by
+  stage so far, that takes the ECO stage below. Nothing of either has been through sign-off yet.
+- **ECO stage.** Each round extracts its input's wires in a session of its own, repairs, writes a global-route
+  database, and routes in a session of its own (`flow/eco.sh`, `flow/eco_route.tcl`). With the unchanged wires
+  kept, the route stopped with DRT-1231 at pins far from any change in every ECO route of this block (full-02,
+  full-05, full-05b, full-06), and each retry with the named pins' nets taken up stopped again at new pins. Since
+  5fe8a9c the route takes up every signal wire and routes the round's global routes again; full-06's round is the
+  first such route. The round on full-05b's ECO database that routed clean with only the test-enable leaf nets
+  taken up read WNS -90.1 ps and hold +8.2 ps, with every electrical limit met at sign-off (runs/eco-02.rst).
+  Since e4934ff the stage runs one round by default, as each round is a whole detailed route,
+  and a stopped stage starts again at the round and step where it stopped. Since then too, its setup repair only
+  sizes cells and swaps threshold voltages and pins, and its hold repair keeps a 20 ps margin, since a whole route
+  judged clones on old wires (-12.5 ps as judged, -126.7 ps once routed) and moved hold by 11.5 ps on full-05b
+  (runs/eco-01.rst). None of this has run on a full pass yet. A third round on full-05b stopped in
+  repair with RSZ-0074; a later round that stops in repair leaves the last routed round as the result.
 - **Setup and hold.** full-05 misses setup by 57.4 ps in the ingress (111 endpoints) and hold by 17.5 ps at the
   ingress port registers, on sign-off's reading without the ECO stage. The first ECO round on full-05b left
   -126.7 ps at 10 endpoints and -1.5 ps of hold, judged on its clones' new wires; the second round repairs on them.
