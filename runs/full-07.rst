@@ -2,9 +2,12 @@ full-07: clean build for the release
 ====================================
 
 A clean clone of a900b33 in a folder of its own, with ``make -k signoff handoff THREADS=8 SIGNOFF_ARGS=--record``
-started at 07:30 UTC, the candidate for the release build. During its global-route stage the clone was brought to
-5fe8a9c, whose changes reach only the ECO stage's route (``flow/eco.sh``, ``flow/eco_route.tcl``) and documents;
-the stages are rerun by the hashes of their inputs, so every stage runs as a clean build of 5fe8a9c would.
+started at 07:30 UTC, the candidate for the release build. During its global-route and routing stages the clone
+was brought to 5fe8a9c and then to 9c6ae60, whose changes reach only the ECO stage (``flow/eco.sh``,
+``flow/eco.tcl``, ``flow/eco_route.tcl``, the stage's settings in ``flow/flow.mk``) and documents. The stages
+rerun by the hashes of their inputs, so every stage runs as in a clean build of 9c6ae60. Since make reads its
+makefiles once, its process was stopped during the detailed route (the router ran on) and started again once the
+routed database was written.
 
 From synthesis to the stitched database its stages equal full-06's to the byte (``md5sum`` of ``synth.v``,
 ``2_floorplan.odb``, ``3_pdn.odb`` and ``4_stitch.odb``): full-06 ran the same stage scripts from its floorplan

@@ -17,7 +17,7 @@ static drop of 3.016% on VSS against 3%, setup -57.4 ps and hold -17.5 ps in the
 (runs/full-05.rst). The flow has changed since, at the cause of each of these (grid, pin via, tree, chain ends,
 ECO rounds, hand-off models; see Open items). The sixth pass, full-06, routed clean on those changes, and its
 ECO round was in its detailed route when this was written (runs/full-06.rst). The seventh, full-07, is a clean
-build for the release at e4934ff, byte for byte equal to full-06 up to the stitched database and with its
+build for the release at 9c6ae60, byte for byte equal to full-06 up to the stitched database and with its
 figures through global routing, and was in detailed routing (runs/full-07.rst). Neither has been through
 sign-off. Each figure below names the run and commit it comes from, all at or before 0e26102.
 
