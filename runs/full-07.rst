@@ -11,8 +11,8 @@ routed database was written.
 
 From synthesis to the stitched database its stages equal full-06's to the byte (``md5sum`` of ``synth.v``,
 ``2_floorplan.odb``, ``3_pdn.odb`` and ``4_stitch.odb``): full-06 ran the same stage scripts from its floorplan
-on, and the flow repeats exactly at a fixed thread count. Its tree, cts and global-route stages gave full-06's
-figures, and its detailed route the same counts pass by pass:
+on, and the flow repeats exactly at a fixed thread count. Its routed database equals full-06's too (``5_cts.odb``, ``5_1_grt.odb`` and ``5_2_route.odb`` by
+``md5sum``), with the same figures and the same violation count pass by pass, no violation after 22 passes:
 
 .. code-block:: text
 
@@ -21,8 +21,11 @@ figures, and its detailed route the same counts pass by pass:
    [INFO FLW-0051] scan: 8 chains of 2975, 2976, 2976, 2975, 2976, 2976, 2976, 10 flip-flops
    [INFO FLW-0031] cts: WNS -118.2 ps, TNS -519.6 ps, hold 7.5 ps
    [INFO FLW-0031] grt: WNS -78.6 ps, TNS -386.5 ps, hold 10.0 ps
-   route: 110520 31974 ...
+   110520 31974 28211 3293 1133 520 272 157 107 103 47 41 41 4 4 3 3 3 3 1 1 0
+   [INFO FLW-0071] antenna: 0 nets in violation after detailed routing
 
-Synthesis to the tree stage took 23 minutes, the tree and cts stages 33 minutes, global routing 1 h 19 min. The
-pass was in its detailed route, beside full-06's ECO route, when this was written. The ECO stage, sign-off and
-the hand-off views follow in the same make.
+Synthesis to the tree stage took 23 minutes, the tree and cts stages 33 minutes, global routing 1 h 19 min and
+detailed routing 2 h 32 min, beside full-06's ECO route. Its make was started again at 12:14 and was in the ECO
+stage's first repair when this was written. The ECO stage, the final views, sign-off and the hand-off views
+follow in the same make and stop with the session if unfinished; since e4934ff the ECO stage starts again where
+it stopped.

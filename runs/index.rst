@@ -36,7 +36,7 @@ HB hold cells, scan_en tree      full-05           sign-off    -57.4      -1.49 
 ECO stage, extraction apart      eco-01            ECO         -67.9      none       10         none      none   none
 ECO round, route apart           eco-02            ECO         -17.1      none       10         none      none   none
 Row-end straps, known ends       full-06           routing     -78.6      -0.39      10         0         0      32,353
-Clean build for the release      full-07           routing     -78.6      -0.39      10         0         none   32,353
+Clean build for the release      full-07           routing     -78.6      -0.39      10         0         0      32,353
 ===============================  ================  ==========  =========  =========  =========  ========  =====  ===========
 
 cts-01 and cts-02 ran on the place-03 netlist with hold repair only. route-01 and route-02 stopped in detailed

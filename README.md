@@ -17,8 +17,8 @@ static drop of 3.016% on VSS against 3%, setup -57.4 ps and hold -17.5 ps in the
 (runs/full-05.rst). The flow has changed since, at the cause of each of these (grid, pin via, tree, chain ends,
 ECO rounds, hand-off models; see Open items). The sixth pass, full-06, routed clean on those changes, and its
 ECO round was in its detailed route when this was written (runs/full-06.rst). The seventh, full-07, is a clean
-build for the release at 9c6ae60, byte for byte equal to full-06 up to the stitched database and with its
-figures through global routing, and was in detailed routing (runs/full-07.rst). Neither has been through
+build for the release at 9c6ae60, byte for byte equal to full-06 up to the
+routed database (no violation after 22 passes), and was in its ECO stage (runs/full-07.rst). Neither has been through
 sign-off. Each figure below names the run and commit it comes from, all at or before 0e26102.
 
 ## Targets and measured results
@@ -123,8 +123,8 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
   overflow. Detailed routing ended with no violation after 22 passes (2 h 05 min). Its ECO round repaired setup
   from -51.2 to -34.1 ps (6 endpoints) and met hold with 470 buffers before routing; the route with unchanged
   wires kept stopped three times with DRT-1231, and the route of every wire had 89 violations after 13 passes when
-  this was written. full-07 (runs/full-07.rst) is the release candidate: a clean clone, equal to full-06 stage by
-  stage so far, that takes the ECO stage below. Nothing of either has been through sign-off yet.
+  this was written. full-07 (runs/full-07.rst) is the release candidate: a clean clone, equal to full-06 byte for
+  byte through the routed database, that takes the ECO stage below. Nothing of either has been through sign-off yet.
 - **ECO stage.** Each round extracts its input's wires in a session of its own, repairs, writes a global-route
   database, and routes in a session of its own (`flow/eco.sh`, `flow/eco_route.tcl`). With the unchanged wires
   kept, the route stopped with DRT-1231 at pins far from any change in every ECO route of this block (full-02,
