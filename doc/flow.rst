@@ -177,8 +177,9 @@ detailed route in that same session found 7,054,474 violations after its first p
 then trims the port registers, repairs slew, setup and hold, and legalizes with every cell locked except the new
 and resized ones. Setup repair there only sizes cells, swaps threshold voltages and swaps pins, since the route
 that follows gives every net new wires and clones judged on the old ones made full-05b's worst path 114 ps worse
-(runs/eco-01.rst); hold repair keeps a margin of its own, ``ECO_HOLD_MARGIN_PS`` (20 ps), since the same route
-moved the worst hold slack by 11.5 ps. The nets of new or moved pins lose their wires, and so do the nets on every cell within a micron
+(runs/eco-01.rst); hold repair has a margin of its own, ``ECO_HOLD_MARGIN_PS``. The same route moved the worst hold slack by
+11.5 ps on full-05b, but at a 20 ps margin full-07's routed database had 15,777 endpoints to repair, against
+418 at 10 ps, since every earlier repair leaves its endpoints just above 10 ps; the margin stays at 10 ps. The nets of new or moved pins lose their wires, and so do the nets on every cell within a micron
 of a changed cell in its own row or the rows beside it, and all of them are routed globally
 (``flow/eco.tcl``). The detailed route, fill and antenna check follow in a session of their own
 (``flow/eco_route.tcl``), which takes up every signal wire and routes the round's global routes again. With the

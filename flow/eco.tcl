@@ -91,8 +91,9 @@ if {$::env(REPAIR_SETUP)} {
     -max_utilization $::env(MAX_UTILIZATION) -skip_gate_cloning -skip_buffering -skip_buffer_removal
 }
 # Hold repair with the kit's delay cells, as in the cts stage
-# The margin is the ECO's own: the same whole route moved the worst hold slack from the 10 ps margin to
-# -1.5 ps in full-05b's first ECO (runs/eco-01.rst).
+# The margin is the ECO's own setting (flow/flow.mk). The same whole route moved the worst hold slack from
+# the 10 ps margin to -1.5 ps in full-05b's first ECO (runs/eco-01.rst); a wider margin asked for repair at
+# 15,777 endpoints of full-07's routed database, so it stays at 10 ps.
 unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 clock_branches::release_tree $block

@@ -53,9 +53,10 @@ DRT_END_ITERATION ?= 64
 # (ECO_ROUNDS=2) repairs on the first one's wires; it has not run since the route became whole.
 ECO ?= 1
 ECO_ROUNDS ?= 1
-# The ECO's hold margin covers its whole route, which moved the worst hold slack by 11.5 ps in full-05b's
-# first ECO (runs/eco-01.rst)
-ECO_HOLD_MARGIN_PS ?= 20
+# The ECO's hold margin. Its whole route moved the worst hold slack by 11.5 ps in full-05b's first ECO
+# (runs/eco-01.rst), but at 20 ps full-07's routed database had 15,777 endpoints to repair against 418 at
+# 10 ps, since every earlier repair leaves its endpoints just above 10 ps, so it stays at 10 ps.
+ECO_HOLD_MARGIN_PS ?= 10
 ROUTED_ODB := $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_2_route.odb)
 
 SDC_FUNC := constraints/func.sdc

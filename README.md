@@ -134,9 +134,12 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
   taken up read WNS -90.1 ps and hold +8.2 ps, with every electrical limit met at sign-off (runs/eco-02.rst).
   Since e4934ff the stage runs one round by default, as each round is a whole detailed route,
   and a stopped stage starts again at the round and step where it stopped. Since then too, its setup repair only
-  sizes cells and swaps threshold voltages and pins, and its hold repair keeps a 20 ps margin, since a whole route
-  judged clones on old wires (-12.5 ps as judged, -126.7 ps once routed) and moved hold by 11.5 ps on full-05b
-  (runs/eco-01.rst). None of this has run on a full pass yet. A third round on full-05b stopped in
+  sizes cells and swaps threshold voltages and pins, since a whole route judged clones on old wires (-12.5 ps as
+  judged, -126.7 ps once routed on full-05b, runs/eco-01.rst). The same route moved hold by 11.5 ps there, so
+  the ECO's hold margin is a setting of its own; at 20 ps full-07's routed database had 15,777 endpoints to repair
+  against 418 at 10 ps, and it stays at 10 ps, so a whole route may leave hold misses of a few ps. On full-07 the
+  setup repair without clones reached -34.1 ps at 6 endpoints, as full-06's with them did. None of this has run
+  on a full pass yet. A third round on full-05b stopped in
   repair with RSZ-0074; a later round that stops in repair leaves the last routed round as the result.
 - **Setup and hold.** full-05 misses setup by 57.4 ps in the ingress (111 endpoints) and hold by 17.5 ps at the
   ingress port registers, on sign-off's reading without the ECO stage. The first ECO round on full-05b left
