@@ -3,9 +3,9 @@ full-07: clean build for the release
 
 A clean clone of a900b33 in a folder of its own, with ``make -k signoff handoff THREADS=8 SIGNOFF_ARGS=--record``
 started at 07:30 UTC, the candidate for the release build. During its global-route and routing stages the clone
-was brought to 5fe8a9c and then to 9c6ae60, whose changes reach only the ECO stage (``flow/eco.sh``,
+was brought to 5fe8a9c, 9c6ae60 and then 5307c00, whose changes reach only the ECO stage (``flow/eco.sh``,
 ``flow/eco.tcl``, ``flow/eco_route.tcl``, the stage's settings in ``flow/flow.mk``) and documents. The stages
-rerun by the hashes of their inputs, so every stage runs as in a clean build of 9c6ae60. Since make reads its
+rerun by the hashes of their inputs, so every stage runs as in a clean build of 5307c00. Since make reads its
 makefiles once, its process was stopped during the detailed route (the router ran on) and started again once the
 routed database was written.
 
@@ -25,7 +25,17 @@ on, and the flow repeats exactly at a fixed thread count. Its routed database eq
    [INFO FLW-0071] antenna: 0 nets in violation after detailed routing
 
 Synthesis to the tree stage took 23 minutes, the tree and cts stages 33 minutes, global routing 1 h 19 min and
-detailed routing 2 h 32 min, beside full-06's ECO route. Its make was started again at 12:14 and was in the ECO
-stage's first repair when this was written. The ECO stage, the final views, sign-off and the hand-off views
-follow in the same make and stop with the session if unfinished; since e4934ff the ECO stage starts again where
-it stopped.
+detailed routing 2 h 32 min, beside full-06's ECO route. Its make was started again at 12:14 at 9c6ae60 and ran
+the ECO stage's first round:
+
+.. code-block:: text
+
+   [INFO FLW-0091] before ECO: setup -51.2 ps, hold -16.7 ps
+   setup repair, sizing and swaps only:  -51.248 -> -34.088 ps, 58 -> 6 endpoints, 288 cells resized, 94 pin swaps
+   [INFO RSZ-0046] Found 15777 endpoints with hold violations.
+
+Without clones the setup repair reached the same -34.1 ps as full-06's repair with its 9 clones. At the 20 ps hold
+margin of 9c6ae60, 15,777 endpoints needed repair (full-06 at 10 ps: 418), since every earlier repair leaves its
+endpoints just above 10 ps. The make was stopped there, during the hold repair, and the margin went back to 10 ps
+(5307c00). The clone was brought to 5307c00; its ECO stage, the final views, sign-off and the hand-off views run
+when the make starts again.

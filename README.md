@@ -17,8 +17,8 @@ static drop of 3.016% on VSS against 3%, setup -57.4 ps and hold -17.5 ps in the
 (runs/full-05.rst). The flow has changed since, at the cause of each of these (grid, pin via, tree, chain ends,
 ECO rounds, hand-off models; see Open items). The sixth pass, full-06, routed clean on those changes, and its
 ECO round was in its detailed route when this was written (runs/full-06.rst). The seventh, full-07, is a clean
-build for the release at 9c6ae60, byte for byte equal to full-06 up to the
-routed database (no violation after 22 passes), and was in its ECO stage (runs/full-07.rst). Neither has been through
+build for the release at 5307c00, byte for byte equal to full-06 up to the
+routed database (no violation after 22 passes), whose ECO stage starts next (runs/full-07.rst). Neither has been through
 sign-off. Each figure below names the run and commit it comes from, all at or before 0e26102.
 
 ## Targets and measured results
