@@ -179,7 +179,12 @@ and resized ones. Setup repair there only sizes cells, swaps threshold voltages 
 that follows gives every net new wires and clones judged on the old ones made full-05b's worst path 114 ps worse
 (runs/eco-01.rst); hold repair has a margin of its own, ``ECO_HOLD_MARGIN_PS``. The same route moved the worst hold slack by
 11.5 ps on full-05b, but at a 20 ps margin full-07's routed database had 15,777 endpoints to repair, against
-418 at 10 ps, since every earlier repair leaves its endpoints just above 10 ps; the margin stays at 10 ps. The nets of new or moved pins lose their wires, and so do the nets on every cell within a micron
+418 at 10 ps, since every earlier repair leaves its endpoints just above 10 ps; the margin stays at 10 ps. Between setup and hold repair, registers that sizing left short of setup get delay buffers at their clock pins
+(``flow/useful_skew.tcl``, ``ECO_USEFUL_SKEW``), one at a time, each timed again, while a port register stays
+within 40 ps of the mean clock arrival at SS (the specification's band is 50 ps), the paths that it launches keep
+30 ps of setup slack and its D pin 12 ps of hold slack; then sizing runs once more. On full-07's routed database
+the six ingress port registers that sizing left at up to -34.1 ps took eight buffers, and the estimate before
+routing read -5.7 ps (runs/full-07.rst); no routed result of it yet. The nets of new or moved pins lose their wires, and so do the nets on every cell within a micron
 of a changed cell in its own row or the rows beside it, and all of them are routed globally
 (``flow/eco.tcl``). The detailed route, fill and antenna check follow in a session of their own
 (``flow/eco_route.tcl``), which takes up every signal wire and routes the round's global routes again. With the

@@ -48,7 +48,7 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
       echo "eco round $round: repair stopped, round $((round - 1)) is the result"
       break
     fi
-    grep -h "FLW-009[12]" "$logs/eco_$round.log"
+    grep -h "FLW-009[12]\|FLW-0146" "$logs/eco_$round.log"
     echo "$key" > "$ECO_GLOBAL_ROUTE.key"
   fi
 

@@ -90,6 +90,18 @@ if {$::env(REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
     -max_utilization $::env(MAX_UTILIZATION) -skip_gate_cloning -skip_buffering -skip_buffer_removal
 }
+# Late clocks for the registers that sizing left short (flow/useful_skew.tcl)
+if {$::env(ECO_USEFUL_SKEW)} {
+  source [file join [file dirname [info script]] useful_skew.tcl]
+  utl::info FLW 146 "useful skew: [useful_skew::run $block eco$::env(ECO_ROUND) $::env(CTS_BUFFER)]"
+  utl::info FLW 91 "after useful skew: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+  # Sizing once more on the paths that the late clocks left short: on full-07's routed database one
+  # register stopped at -5.1 ps, where a second buffer would have taken it past the band.
+  if {$::env(REPAIR_SETUP) && [sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
+      -max_utilization $::env(MAX_UTILIZATION) -skip_gate_cloning -skip_buffering -skip_buffer_removal
+  }
+}
 # Hold repair with the kit's delay cells, as in the cts stage
 # The margin is the ECO's own setting (flow/flow.mk). The same whole route moved the worst hold slack from
 # the 10 ps margin to -1.5 ps in full-05b's first ECO (runs/eco-01.rst); a wider margin asked for repair at

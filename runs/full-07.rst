@@ -39,3 +39,47 @@ margin of 9c6ae60, 15,777 endpoints needed repair (full-06 at 10 ps: 418), since
 endpoints just above 10 ps. The make was stopped there, during the hold repair, and the margin went back to 10 ps
 (5307c00). The clone was brought to 5307c00; its ECO stage, the final views, sign-off and the hand-off views run
 when the make starts again.
+
+Sign-off without the ECO stage (full-07n)
+-----------------------------------------
+
+While the ECO stage ran, a copy of the build folder up to the routed database (``/work/full07n``, a clean clone of
+fa375b9 on full-07's stage databases) went to the final views and sign-off without it: ``make -k signoff THREADS=6
+ECO=0``, with no ``--record``. The final stage read WNS -51.2 ps, TNS -794.2 ps and hold -16.7 ps. Sign-off took
+106 minutes on six jobs beside the ECO route:
+
+.. code-block:: text
+
+   SIGNOFF FAIL catamarca_rae (not signed off): 23 passed; failed: routing, ir, drc, clocks; open: slack,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+routing, ir, drc and clocks failed only because nothing failed under their pending rows. Against full-05n:
+
+==================  ======================================  ======================================
+Check               full-05n                                full-07n
+==================  ======================================  ======================================
+routing             1 violation (M2 beside staging bank 2)  no violation, open or short
+drc                 M6.AUX.3 15, V1.S.3 169 markers, in     no violation; the deck ran 258 rules
+                    139 of 693 windows                      over the whole layout
+lvs                 clean                                   clean (693 ports, 133,543 nets)
+ir                  VSS 3.016%, VDD 2.90%                   VSS 2.73% (19.1 mV) at clkbuf_leaf_828_clk
+                                                            (228.7, 108.5) um; VDD 2.70% (18.9 mV) at
+                                                            clkbuf_leaf_888_clk (320.7, 57.5) um
+clocks              port registers 61.4 ps from the mean;   port registers within 47.7 ps (SS), 36.7
+                    clock-pin slew 87.7 ps at 32 pins       (TT), 35.0 (FF); clock-pin slew at TT
+                                                            52.2 ps, no pin over 60
+electrical          1 pin over 320 ps at SS                 6 pins over 320 ps at SS, worst
+                                                            _187515_/A2 at 332.3 ps; none at TT, FF
+slack               setup -57.4 ps, hold -17.5 ps           setup -51.2 ps at SS (59 endpoints), worst
+                                                            u_ingress.i0_sid_lane[6]_reg/QN to
+                                                            ready_heavy_q_reg/D; hold -17.4 ps at SS,
+                                                            -9.4 ps at TT and FF, from in_sid[9] to
+                                                            u_ingress.skid_sid[9]_reg/D
+power               105.5 mW                                105.8 mW (typical-only SRAM views, an
+                                                            estimate)
+==================  ======================================  ======================================
+
+So the grid, strap and pin-via changes of ab1aad1 and 5a141df and the tree changes of 9b473c7 removed every
+routing, DRC, IR and clock miss of full-05 on this layout. Its own checks: Vt mix passes (SLVT 2,541 of 131,699
+cells, 1.93%), the GDS holds 56,396,093 shapes on 39 layers, none above M7, and the four-state reset check passes
+all three runs on the RTL and on the final netlist (full-05's netlist failed all three).
