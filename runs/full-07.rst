@@ -59,8 +59,8 @@ routing, ir, drc and clocks failed only because nothing failed under their pendi
 Check               full-05n                                full-07n
 ==================  ======================================  ======================================
 routing             1 violation (M2 beside staging bank 2)  no violation, open or short
-drc                 M6.AUX.3 15, V1.S.3 169 markers, in     no violation; the deck ran 258 rules
-                    139 of 693 windows                      over the whole layout
+drc                 M6.AUX.3 15, V1.S.3 169 markers, in     no violation of 258 rules in the 139 of
+                    139 of 693 windows                      693 windows that the deck ran on
 lvs                 clean                                   clean (693 ports, 133,543 nets)
 ir                  VSS 3.016%, VDD 2.90%                   VSS 2.73% (19.1 mV) at clkbuf_leaf_828_clk
                                                             (228.7, 108.5) um; VDD 2.70% (18.9 mV) at
