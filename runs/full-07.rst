@@ -40,6 +40,23 @@ endpoints just above 10 ps. The make was stopped there, during the hold repair, 
 (5307c00). The clone was brought to 5307c00; its ECO stage, the final views, sign-off and the hand-off views run
 when the make starts again.
 
+The make started again at 13:16 at fa375b9. The ECO's repair at the 10 ps margin read as full-06's had:
+
+.. code-block:: text
+
+   [INFO FLW-0091] before ECO: setup -51.2 ps, hold -16.7 ps
+   setup repair, sizing and swaps only:  -51.248 -> -34.088 ps, 58 -> 6 endpoints, 288 cells resized, 94 pin swaps
+   hold repair: 418 endpoints, 470 buffers, -51.808 -> +10.001 ps
+   [INFO FLW-0092] ECO: 1705 nets to route again
+   [INFO FLW-0092] ECO: 720 cells new, resized or moved, 5862 cells beside them, 10790 more nets to route again
+
+Its route of every wire (110,820 violations after pass 0, 31,080, 27,903) was killed by the kernel for lack of
+memory at 15:08, during its fourth pass, while a second whole ECO route (the late-clock trial below, 17 GB), the
+sign-off of full-07n and a CI run ran beside it on the machine's 47 GB. The six endpoints left by the sizing were
+all ingress port registers with room on their clocks (below), so the clone was brought to 74300d0, which adds the
+late clocks to the ECO, and its make started again at 15:17. Its ECO stage reruns from the extraction, since its
+stamp changed; the stages before it are kept.
+
 Sign-off without the ECO stage (full-07n)
 -----------------------------------------
 
@@ -83,3 +100,42 @@ So the grid, strap and pin-via changes of ab1aad1 and 5a141df and the tree chang
 routing, DRC, IR and clock miss of full-05 on this layout. Its own checks: Vt mix passes (SLVT 2,541 of 131,699
 cells, 1.93%), the GDS holds 56,396,093 shapes on 39 layers, none above M7, and the four-state reset check passes
 all three runs on the RTL and on the final netlist (full-05's netlist failed all three).
+
+Late clocks for the ingress registers (trial eco-03)
+----------------------------------------------------
+
+A scratch STA session on the routed database with its extracted SPEF listed every register whose D pin missed
+setup, with its clock against the mean arrival at SS, the setup slack of the paths that it launches and the hold
+slack of its D pin. The six that the ECO's sizing left failing are ingress port registers:
+
+==============================================  ============  ==========  ===========  ==========
+Register                                        After sizing  Clock       Outputs'     D hold
+                                                              vs mean     setup slack  slack
+==============================================  ============  ==========  ===========  ==========
+``u_ingress.i0_first_at_most[2]_reg``           -34.1 ps      -9.9 ps     598 ps       46.7 ps
+``u_ingress.i0_first_at_most[0]_reg``           -26.6 ps      -1.0 ps     95 ps        31.2 ps
+``u_ingress.i0_first_at_most[1]_reg``           -19.9 ps      -7.1 ps     498 ps       41.3 ps
+``u_ingress.ready_heavy_q_reg``                 -4.8 ps       +12.5 ps    308 ps       55.5 ps
+``u_ingress.i0_first_rem_low[5]_reg``           -3.0 ps       -2.0 ps     107 ps       43.8 ps
+``u_ingress.ready_light_q_reg``                 -2.5 ps       +12.5 ps    309 ps       51.6 ps
+==============================================  ============  ==========  ===========  ==========
+
+(clock, outputs' and hold slack on the routed database before the ECO.) ``flow/useful_skew.tcl`` gives each a
+BUFx12 delay buffer at its clock pin, one at a time, while a port register stays within 40 ps of the mean, its
+outputs keep 30 ps of setup slack and its D pin 12 ps of hold slack. In a copy of this build folder
+(``/work/eco03``, the ECO stage only, six threads) its first form read:
+
+.. code-block:: text
+
+   useful skew: u_ingress.i0_first_at_most[0]_reg: -26.6 -> -5.1 ps with 1 buffers, clock +26.2 ps on the mean (band)
+   useful skew: u_ingress.i0_first_at_most[1]_reg: -19.9 -> 19.6 ps with 2 buffers, clock +38.0 ps on the mean (met)
+   useful skew: u_ingress.i0_first_at_most[2]_reg: -34.1 -> 5.6 ps with 2 buffers, clock +35.6 ps on the mean (band)
+   useful skew: u_ingress.i0_first_rem_low[5]_reg: -3.0 -> 18.9 ps with 1 buffers, clock +25.5 ps on the mean (met)
+   useful skew: u_ingress.ready_heavy_q_reg: -4.8 -> 15.6 ps with 1 buffers, clock +34.4 ps on the mean (met)
+   useful skew: u_ingress.ready_light_q_reg: -2.5 -> 18.3 ps with 1 buffers, clock +35.0 ps on the mean (met)
+   useful skew: 6 registers missing setup, 6 delayed by 8 buffers
+   after useful skew: setup -5.7 ps, hold -51.8 ps (before hold repair)
+
+A second buffer would have taken ``i0_first_at_most[0]_reg`` to 48.6 ps past the mean, over the band. The new
+clock nets have no parasitics before routing, so these are estimates. 74300d0 adds a second sizing pass after
+the late clocks; the trial ran without it and went on to its whole route.
