@@ -55,8 +55,9 @@ Scan
 
 The block has eight scan chains, seven in the core domain and one in the reference domain, on ``scan_in[i]`` and
 ``scan_out[i]``. They are stitched after placement by location, so their order comes from the flow and is delivered
-as the scan chain list with the hand-off views. The lengths below are those of the last full pass (full-04); a pass
-with another placement gives the same count per chain within one flip-flop.
+as the scan chain list with the hand-off views. The lengths below are those of the last full pass (full-07: 2,975, 2,976, 2,976,
+2,975, 2,976, 2,976, 2,976 and 10); a pass with another placement gives the same count per chain within one
+flip-flop.
 
 =====  ============  ===========  ==========================================
 Chain  Clock         Flip-flops   Notes
@@ -166,10 +167,13 @@ The port arcs themselves do not pass through a macro, because the egress and des
 Power
 -----
 
-Every power figure is an estimate until it is measured on the final layout with the testbench's activity. The
-nine SRAM macros are assumed to take 3 mW each at full load, 27 mW in all. Standard-cell power at full load and with
-the link up and no traffic will be taken from the power runs on the sustained workload and the idle run, and the
-idle figure must be at most 15% of the full-load figure.
+Every power figure rests on the typical-only SRAM views and is therefore an estimate. Sign-off's power check on
+full-07's routed layout without the ECO stage (full-07n, runs/full-07.rst), with its extracted parasitics and the
+bench's workload at 1.0 GHz at TT, reads 105.8 mW: 52.0 mW in the nine macros as their views give it, 18.5 mW in
+the clock network and 1.4 mW of leakage. The specification's planning figure for the macros was 3 mW each at full
+load, 27 mW in all. The idle-to-full ratio of the standard cells (``make own-checks``, doc/own_checks.rst) must be
+at most 15%; on full-05's final netlist it read 8.83%. The static drop at that power is 2.73% on VSS and 2.70% on
+VDD (full-07n), inside the block's 3% share (Metal stack and supply, above).
 
 What the neighbours must guarantee
 ----------------------------------
