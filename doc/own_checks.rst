@@ -48,8 +48,11 @@ strap of ``6_final.odb`` into a table, which the first two checks read.
 The abstract check (``check-handoff-lef``) compares every pin of ``catamarca_rae.lef`` with the database: its name,
 direction and use, and the layer and rectangle of each shape, to the database unit of 1 nm. The edge that each pin
 touches is compared first, so that a pin on the wrong edge is reported as such. The macro's size must equal the
-die. Every M7 strap of VDD and VSS must lie inside a shape of that net's LEF pin, and every shape of a supply pin
-must lie on a strap and on M7.
+die. The supply pins' shapes must equal the database's, every full-height M7 strap of VDD and VSS must lie
+inside a shape of that net's LEF pin, and every shape of a supply pin must lie on a strap and on M7. The shorter
+row-end M7 straps beside the macros (``flow/pdn_straps.tcl``) carry no pin in the database, since supply enters on
+the full-height straps, so they carry none in the abstract either; the check counts them. Before this rule it
+failed on full-07n's abstract at those 11 straps (5 of VDD, 6 of VSS), which the database gives no pin.
 
 The pin order check (``check-handoff-pin-order``) sorts the database's signal pins along each edge, west to east on
 the north and south edges and south to north on the east and west edges. The file must list the same pins on the
@@ -166,9 +169,10 @@ project, with its figure and the run that found it.
    * - Hand-off abstract
      - ``check-handoff-lef``
      - every pin's name, direction, use, edge, layer and rectangle equal to the database's, supply pins on every
-       M7 strap
+       full-height M7 strap
      - ``build/handoff/catamarca_rae.lef`` and the pin table of ``6_final.odb``
-     - a three-pin block whose east pin is moved 0.144 um, and whose VDD pin misses one of its two straps
+     - a three-pin block whose east pin is moved 0.144 um, whose VDD pin misses one of its two straps, and whose
+       database and abstract both leave a full-height strap without a pin
    * - Hand-off pin order
      - ``check-handoff-pin-order``
      - the database's signal pins, in order along each edge, with layer and centre

@@ -191,6 +191,7 @@ pin VSS GROUND INOUT M7 7.56 1 8.104 9
 strap VDD M7 2.16 1 2.704 9
 strap VDD M7 12.96 1 13.504 9
 strap VSS M7 7.56 1 8.104 9
+strap VSS M7 17.28 3 17.824 7
 """
 
 HANDOFF_LEF = """VERSION 5.8 ;
@@ -361,6 +362,9 @@ def handoff(folder):
     write(os.path.join(folder, "moved_pin.lef"), moved)
     bare = HANDOFF_LEF.replace("        RECT  12.96 1 13.504 9 ;\n", "")
     write(os.path.join(folder, "bare_strap.lef"), bare)
+    # A full-height strap with no pin in the database either
+    unpinned = HANDOFF_TABLE.replace("pin VDD POWER INOUT M7 12.96 1 13.504 9\n", "")
+    write(os.path.join(folder, "unpinned_strap.txt"), unpinned)
     m8 = HANDOFF_LEF.replace("      LAYER M7 ;\n        RECT  0 0 20 10 ;", "      LAYER M8 ;\n        RECT  0 0 20 10 ;")
     write(os.path.join(folder, "m8_obstruction.lef"), m8)
     write(os.path.join(folder, "good_pin_order.txt"), HANDOFF_PIN_ORDER)
@@ -380,7 +384,7 @@ def handoff(folder):
     write(os.path.join(folder, "unreadable.lib"), unread)
     missing = HANDOFF_PORT_TIMING + "load c_out 3\nclock_to_output c_out clk rise 150.000 150.000\n"
     write(os.path.join(folder, "extra_path.txt"), missing)
-    if len({HANDOFF_LEF, moved, bare, m8}) != 4 or swapped == HANDOFF_PIN_ORDER \
+    if len({HANDOFF_LEF, moved, bare, m8}) != 4 or swapped == HANDOFF_PIN_ORDER or unpinned == HANDOFF_TABLE \
             or len({HANDOFF_LIBERTY, off, unread, loaded}) != 4 or early.count("00000") != HANDOFF_LIBERTY.count("00000") \
             or len({HANDOFF_LIBERTY, early}) != 2:
         raise SystemExit("bad_inputs: a faulty copy came out unchanged")

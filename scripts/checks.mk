@@ -162,6 +162,8 @@ handoff-check-selftest: $(KIT_TECH_LEF)
 	  $(SELFTEST_DIR)/handoff/moved_pin.lef)
 	$(call expect_failure,handoff-lef-bare-strap,python3 scripts/handoff_pins.py lef $(SELFTEST_DIR)/handoff/final_pins.txt \
 	  $(SELFTEST_DIR)/handoff/bare_strap.lef)
+	$(call expect_failure,handoff-lef-unpinned-strap,python3 scripts/handoff_pins.py lef $(SELFTEST_DIR)/handoff/unpinned_strap.txt \
+	  $(SELFTEST_DIR)/handoff/bare_strap.lef)
 	$(call expect_failure,handoff-pin-order-moved,python3 scripts/handoff_pins.py pin-order \
 	  $(SELFTEST_DIR)/handoff/final_pins.txt $(SELFTEST_DIR)/handoff/moved_pin_order.txt)
 	$(call expect_failure,handoff-lef-m8,python3 scripts/lef_layers.py $(SELFTEST_DIR)/handoff/m8_obstruction.lef \

@@ -180,6 +180,7 @@ def check_lef(table, lef):
 
     # Supply pins on the M7 straps
     supplies = 0
+    unpinned = 0
     for net, wires in sorted(straps.items()):
         abstract = lef_pins.get(net)
         if abstract is None:
@@ -191,17 +192,29 @@ def check_lef(table, lef):
         shapes = abstract["shapes"]
         if not shapes or any(shape[0] != "M7" for shape in shapes):
             misses.append(f"{net}: LEF pin shapes on {sorted({shape[0] for shape in shapes})}, not M7 alone")
+        # The database's supply pins are the abstract's: the full-height straps carry them, and the short
+        # row-end straps beside the macros (flow/pdn_straps.tcl) carry none, since supply enters on the
+        # full-height ones. A full-height strap without a pin fails even where the database lacks it too.
+        database = shifted.get(net, {}).get("shapes", set())
+        if not same_shapes(database, shapes):
+            misses.append(f"{net}: {len(shapes)} LEF pin shapes differ from the database's {len(database)}")
         wires = [(wire[0], wire[1] - die[0], wire[2] - die[1], wire[3] - die[0], wire[4] - die[1]) for wire in wires]
+        full = max(wire[4] - wire[2] for wire in wires)
         bare = [wire for wire in wires if not any(within(wire, shape) for shape in shapes)]
+        short = [wire for wire in bare if wire[4] - wire[2] < full - NEAR_UM]
+        bare = [wire for wire in bare if wire not in short]
+        unpinned += len(short)
         stray = [shape for shape in shapes if not any(within(shape, wire) for wire in wires)]
         if bare:
-            misses.append(f"{net}: {len(bare)} of {len(wires)} M7 straps have no LEF pin shape, first at x {bare[0][1]:.3f}")
+            misses.append(f"{net}: {len(bare)} of {len(wires)} full-height M7 straps have no LEF pin shape, "
+                          f"first at x {bare[0][1]:.3f}")
         if stray:
             misses.append(f"{net}: {len(stray)} LEF pin shapes lie on no strap, first at x {stray[0][1]:.3f}")
     if not signals or not supplies:
         raise Unreadable(f"{signals} signal pins and {supplies} supply pins compared")
     return misses, f"{signals} signal pins and {supplies} supply pins of {macro}, " \
-                   f"{sum(len(wires) for wires in straps.values())} M7 straps"
+                   f"{sum(len(wires) for wires in straps.values())} M7 straps ({unpinned} shorter row-end straps " \
+                   f"without a pin, as in the database)"
 
 
 def check_pin_order(table, order):
