@@ -99,7 +99,9 @@ power               105.5 mW                                105.8 mW (typical-on
 So the grid, strap and pin-via changes of ab1aad1 and 5a141df and the tree changes of 9b473c7 removed every
 routing, DRC, IR and clock miss of full-05 on this layout. Its own checks: Vt mix passes (SLVT 2,541 of 131,699
 cells, 1.93%), the GDS holds 56,396,093 shapes on 39 layers, none above M7, and the four-state reset check passes
-all three runs on the RTL and on the final netlist (full-05's netlist failed all three).
+all three runs on the RTL and on the final netlist (full-05's netlist failed all three). The idle-to-full ratio
+passes at 8.85% (standard cells 4.763 mW idle against 53.811 mW on the workload, with the final SPEF, every pin
+annotated).
 
 Late clocks for the ingress registers (trial eco-03)
 ----------------------------------------------------

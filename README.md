@@ -39,7 +39,7 @@ views are typical only, so every timing figure through them is an estimate.
 | Detailed routing | no violation, no open | full-07n: no routing violation, open or short at sign-off; the kit's DRC deck (258 rules) finds nothing in the 139 of 693 windows it ran on; LVS clean (693 ports, 133,543 nets). full-05: 1 violation and two DRC rules | runs/full-07.rst, fa375b9 |
 | Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | full-07n: port registers within 47.7 ps of the mean at SS, 36.7 at TT, 35.0 at FF; clock-pin slew at TT 52.2 ps, no pin over 60 (full-05: 61.4 ps and 87.7 ps at 32 pins) | runs/full-07.rst, fa375b9 |
 | SLVT share | at most 35% of cells | 1.93% (2,541 of 131,699 cells) on full-07n's final netlist | `make own-checks`, runs/full-07.rst, fa375b9 |
-| Idle-to-full standard-cell power | at most 15% | 8.83% on full-05's final netlist (without the ECO stage) with its SPEF (4.720 of 53.447 mW) | `make own-checks`, runs/full-05.rst, 54a7956 |
+| Idle-to-full standard-cell power | at most 15% | 8.85% on full-07n's final netlist (without the ECO stage) with its SPEF (4.763 of 53.811 mW, every pin annotated) | `make own-checks`, runs/full-07.rst, fa375b9 |
 | Static IR drop | 3% per rail | sign-off on full-07n: VSS 2.73% (19.1 mV) at `clkbuf_leaf_828_clk` (228.7, 108.5) um, VDD 2.70% at `clkbuf_leaf_888_clk` (320.7, 57.5) um (full-05: 3.016%) | runs/full-07.rst, fa375b9 |
 | Power | (no limit) | 105.8 mW on the workload at TT (full-07n, sign-off), with typical-only SRAM views, so an estimate | runs/full-07.rst, fa375b9 |
 | Coverage | 90% of lines and branches | 99.61% of lines, 98.25% of branches, no exclusions | `signoff --only coverage`, 76e60ab |
