@@ -141,3 +141,20 @@ outputs keep 30 ps of setup slack and its D pin 12 ps of hold slack. In a copy o
 A second buffer would have taken ``i0_first_at_most[0]_reg`` to 48.6 ps past the mean, over the band. The new
 clock nets have no parasitics before routing, so these are estimates. 74300d0 adds a second sizing pass after
 the late clocks; the trial ran without it and went on to its whole route.
+
+Pictures
+--------
+
+``runs/full-07n-layout.png`` (placed cell area per 2.7 um bin, the SRAMs by role, the supply straps in a window at
+the core's centre) and ``runs/full-07-grt-staging.png`` (global-route usage around the staging banks) are written
+by ``make picture THREADS=2 ECO=0`` (``flow/picture.tcl``, ``flow/congestion.tcl``, ``flow/picture.py``) on
+full-07n's final database and on full-07's global-route database, routed again for its usage:
+
+.. code-block:: text
+
+   [INFO FLW-0041] global route overflow 0 (horizontal 0, vertical 0)
+   [INFO FLW-0044] routing usage all      mean 67.9%, peak 100.0%, cells over 90% 45406, over 100% 0 of 208150
+   [INFO FLW-0044] routing usage staging  mean 86.5%, peak 100.0%, cells over 90% 23005, over 100% 0 of 38793
+
+The staging channel and the M5 to M7 tracks over the banks carry the load, as in full-05 (86%); the router
+finished with no violation there.

@@ -6,7 +6,7 @@ them into TLS 1.3 records for the encrypt engine, one 32-byte beat per cycle. A 
 to the DMA. The block is hardened flat as `catamarca_rae` on ASAP7 at 1.0 GHz with metal layers M1 to M7 only,
 with nine SRAM macros.
 
-![full-05 routed: cell area per bin, the nine SRAMs by role, the supply straps](runs/full-05-layout.png)
+![full-07 routed, without the ECO stage (full-07n): cell area per bin, the nine SRAMs by role, the supply straps; drawn by make picture](runs/full-07n-layout.png)
 
 The block is **not signed off**, and release 1.0 has not been built. The RTL is frozen at commit d358711 and passes
 its testbench. The seventh full pass, full-07 (runs/full-07.rst), is a clean build of the frozen design through the
