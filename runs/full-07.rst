@@ -156,5 +156,5 @@ full-07n's final database and on full-07's global-route database, routed again f
    [INFO FLW-0044] routing usage all      mean 67.9%, peak 100.0%, cells over 90% 45406, over 100% 0 of 208150
    [INFO FLW-0044] routing usage staging  mean 86.5%, peak 100.0%, cells over 90% 23005, over 100% 0 of 38793
 
-The staging channel and the M5 to M7 tracks over the banks carry the load, as in full-05 (86%); the router
-finished with no violation there.
+The staging window's mean usage is 86.5% (full-05: 86%), with no cell over capacity, and detailed routing finished
+with no violation there. The usage per layer over the banks was not read.
