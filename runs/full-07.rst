@@ -101,7 +101,17 @@ routing, DRC, IR and clock miss of full-05 on this layout. Its own checks: Vt mi
 cells, 1.93%), the GDS holds 56,396,093 shapes on 39 layers, none above M7, and the four-state reset check passes
 all three runs on the RTL and on the final netlist (full-05's netlist failed all three). The idle-to-full ratio
 passes at 8.85% (standard cells 4.763 mW idle against 53.811 mW on the workload, with the final SPEF, every pin
-annotated).
+annotated). The scan flush passes through all 8 chains (longest 2,976 flip-flops).
+
+The hand-off views of full-07n (``make handoff handoff-check ECO=0 THREADS=4``, 21 views) pass their checks: the
+pin order (691 pins: east 302, north 68, south 20, west 301), the GDS and abstract layers (none above M7), and
+all eight Liberty models within 0.03 ps of STA (1,994 port arcs in each functional model, 2,004 in each shift
+model). The abstract check failed first: 5 of 65 VDD and 6 of 66 VSS M7 straps had no LEF pin shape. They are the
+short row-end straps, which ``flow/pdn_straps.tcl`` leaves without a pin since ab1aad1, as supply enters on the
+full-height straps, so the abstract was true to the database. Since 6a6e349 the check asks for supply shapes
+equal to the database's and a pin on every full-height strap, and counts the shorter ones; on the same abstract
+it passes (120 straps with pins, 11 without). A first run of the timing check for the shift model at FF read a
+table that two makes in the same folder had written at once; run again alone, it passed.
 
 Late clocks for the ingress registers (trial eco-03)
 ----------------------------------------------------

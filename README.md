@@ -44,9 +44,9 @@ views are typical only, so every timing figure through them is an estimate.
 | Power | (no limit) | 105.8 mW on the workload at TT (full-07n, sign-off), with typical-only SRAM views, so an estimate | runs/full-07.rst, fa375b9 |
 | Coverage | 90% of lines and branches | 99.61% of lines, 98.25% of branches, no exclusions | `signoff --only coverage`, 76e60ab |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 20 of 20 at sign-off's default draw. A second draw (seed 1) gives 21 of 30 and 20 of 20: seven of its nine survivors are equivalent (four proved), and two change the ports only within what the interface allows | `signoff --only mutants`, runs/verification_coverage.rst, 49bd995 |
-| Scan flush | every chain shifts | pass, 8 chains, longest 2,976 flip-flops, on full-05's final netlist (without the ECO stage) | `make own-checks`, runs/full-05.rst, 54a7956 |
+| Scan flush | every chain shifts | pass, 8 chains, longest 2,976 flip-flops, on full-07n's final netlist (without the ECO stage) | `make own-checks`, runs/full-07.rst, fa375b9 |
 | Four-state reset | no unknown control output | pass in all three runs on the RTL and on full-07n's final netlist (full-05's netlist left `scan_out[2]` and `scan_out[4]` unknown) | `make own-checks`, runs/full-07.rst, fa375b9 |
-| Hand-off views | pins, layers and port timing equal to the final database | on full-05's database without the ECO stage: abstract (691 signal pins, VDD and VSS on 120 M7 straps) and pin order equal to the final pins, no layer above M7 in the GDS or the abstract. The Liberty models' setup and hold arcs equal STA at SS and FF in both modes; the clock-to-output arcs miss the 5 ps bar (late up to 28.4 ps at SS, early up to 166.2 ps), listed in signoff/pending | `make handoff-check`, runs/full-05.rst, 54a7956; doc/own_checks.rst |
+| Hand-off views | pins, layers and port timing equal to the final database | on full-07n's database without the ECO stage: abstract (691 signal pins, VDD and VSS on the 120 full-height M7 straps; the 11 short row-end straps carry no pin in the database either) and pin order equal to the final pins, no layer above M7 in the GDS or the abstract; the eight Liberty models' 1,994 to 2,004 port arcs each within 0.03 ps of STA at SS and FF in both modes | `make handoff-check`, runs/full-07.rst, 6a6e349 on fa375b9's database; doc/own_checks.rst |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on full-07n without the ECO stage: 23 checks pass; routing, ir, drc and clocks failed only on their pending rows, since removed; slack and electrical open against listed misses | runs/full-07.rst, fa375b9 |
 
 ## Documents
@@ -142,10 +142,11 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
   The ECO's repair_design buffers 15 such pins on the extracted wires; not yet through sign-off.
 - **Global-route balance.** Adding a trunk buffer at the global-route stage stops it (EST-0104 by odb, a crash in
   `insert_buffer`'s legalizer), so since dea9fc1 the stage only measures the two branches' gap (14 ps in full-05).
-- **Hand-off timing models.** On full-05's database the clock-to-output arcs differed from STA by up to 28.4 ps
-  late and 166.2 ps early, against a 5 ps bar. Since 1c81aa2 each mode and corner gets a max and a min model whose
-  output tables pass through STA's late and early arrival at the SDC's loads; on full-05's database all eight pass
-  (within 0.03 ps), not yet on a new pass (doc/own_checks.rst).
+- **Hand-off views.** Built from full-07n's final database, not yet from the release build. The clock-to-output
+  arcs that missed by up to 166.2 ps on full-05 now pass in all eight models, since each mode and corner gets a
+  max and a min model (1c81aa2). The abstract check failed first on full-07n at the 11 short row-end M7 straps,
+  which carry no pin in the database since ab1aad1; since 6a6e349 it asks for a pin on every full-height strap
+  and for supply shapes equal to the database's (doc/own_checks.rst).
 - **Rate limits.** One-bank traffic at `FWD_DEPTH` 4 (654) and one-beat coalescing PDUs at granule 32 (500), in
   the targets above and the specification's Latency and throughput section.
 - **Mutants.** At seed 1 the check reaches 21 of 30 against its bar of 26. Of the nine survivors, seven are
