@@ -168,3 +168,58 @@ full-07n's final database and on full-07's global-route database, routed again f
 
 The staging window's mean usage is 86.5% (full-05: 86%), with no cell over capacity, and detailed routing finished
 with no violation there. The usage per layer over the banks was not read.
+
+ECO stage at 74300d0
+--------------------
+
+The make started again at 15:17 at 74300d0; the ECO stage ran again from the extraction, on eight threads, with
+the machine to itself from 15:35 on apart from a CI run and full-07n's own checks:
+
+.. code-block:: text
+
+   [INFO FLW-0091] before ECO: setup -51.2 ps, hold -16.7 ps
+   slew repair: 15 violations, 12 buffers
+   setup repair, sizing and swaps only:  -51.248 -> -34.088 ps, 58 -> 6 endpoints, 288 cells resized, 94 pin swaps
+   useful skew: 6 registers missing setup, 6 delayed by 8 buffers
+   [INFO FLW-0091] after useful skew: setup -5.7 ps, hold -51.8 ps
+   second sizing: -5.7 -> -3.144 ps, 1 endpoint (u_ingress.i0_first_at_most[0]_reg/D), 2 pin swaps
+   hold repair: 472 buffers, +10.001 ps
+   [INFO FLW-0092] ECO: 1717 nets to route again
+   [INFO FLW-0092] ECO: 730 cells new, resized or moved, 5958 cells beside them, 10963 more nets to route again
+   [INFO FLW-0099] 121002 nets taken up before routing, 0 pins from earlier attempts
+   110196 30446 27824 3192 1106 511 321 198 180 136 96 52 39 27 27 25 25 37 24 24 24 2 2 2 2 2 2 1 1 0
+   [INFO FLW-0071] antenna: 0 nets in violation after the ECO
+   [INFO FLW-0031] final: WNS -34.6 ps, TNS -156.6 ps, hold 2.1 ps
+
+Extraction and repair took 17 minutes and the route session 1 h 37 min (the router's own 1 h 29 min, 30 passes,
+no violation). The final stage's
+timing on the extracted wires is the flow's own, not sign-off's. A scratch STA session on ``6_final.odb`` with
+``6_final.spef`` read the registers again:
+
+==============================================  ===========  ===========  ==========  ==========
+Register                                        Setup,       Setup,       Clock vs    Hold
+                                                estimate     routed       mean        (routed)
+==============================================  ===========  ===========  ==========  ==========
+``u_ingress.ready_heavy_q_reg``                 +15.6 ps     -25.1 ps     +34.7 ps    36.9 ps
+``u_ingress.ready_light_q_reg``                 +18.3 ps     -24.3 ps     +34.7 ps    34.2 ps
+``u_ingress.i0_first_at_most[0]_reg``           -3.1 ps      -6.9 ps      +36.7 ps    13.4 ps
+``u_ingress.i0_first_at_most[2]_reg``           +5.6 ps      -1.2 ps      +40.5 ps    17.5 ps
+``u_ingress.i0_first_at_most[1]_reg``           +19.6 ps     +13.1 ps     +42.3 ps    11.9 ps
+``u_ingress.i0_first_rem_low[5]_reg``           +18.9 ps     +12.9 ps     +35.6 ps    26.3 ps
+==============================================  ===========  ===========  ==========  ==========
+
+The late clocks came out as placed: each register's clock moved by the buffers' delay, 22 ps at
+``ready_heavy_q_reg`` (capture edge at 1,431.7 ps before the ECO, 1,453.4 ps after). The data did not: the worst
+arrival at ``ready_heavy_q_reg/D`` was 1,469.7 ps before the ECO (from ``i0_sid_lane[6]_reg``) and 1,465.1 ps
+after it (from ``i0_sid_lane[29]_reg``), so the sizing that the ECO judged worth 46 ps on the old wires gave 5 ps
+once every net was routed again. On the new wires the 32 ``i0_sid_lane`` paths of nearly equal depth take turns
+as the worst; the one from lane 29 runs through a BUFx12f driving 20.3 fF at 69.8 ps. Which of the resized cells
+lost their gain, and why, was not read. The worst path of the block is now elsewhere: ``u_aligner.queue_head[1]_reg`` to staging
+bank 3's ``wd_in[110]`` at -34.6 ps, met before the ECO, where the new route gives the last two gates 99 and
+116 ps of slew into 24.7 fF. Other endpoints below zero on the routed database: ``u_aligner.a7_control[60]_reg``
+(-14.6 ps) and ``[63]`` (-9.2 ps), ``u_stage_fifo.arrival_side[49]_reg`` (-5.1 ps), and six more above -2.2 ps.
+
+So on this block the ECO's whole route moves setup by up to about 40 ps at paths that it did not change, which
+is as large as the miss it repairs. What the ECO gains on a path judged on the old wires does not survive the
+route. Neither a second round (which judges on the new wires and routes everything again) nor a setup margin in
+the ECO's repair has been tried.
