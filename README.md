@@ -16,9 +16,11 @@ static IR (2.73% on VSS), the clock checks and the grid all clean (DRC in the 13
 runs on). Open are setup at SS (-51.2 ps in the ingress),
 hold (-17.4 ps at the ingress port registers) and six pins over the signal slew limit, all of which the ECO stage
 is there to repair. routing, ir, drc and clocks failed only on their pending rows, which left the list. full-07's
-own ECO stage, with the late clocks of 74300d0 for the registers that sizing leaves short, was in its detailed
-route when this was written; its sign-off, the hand-off views and the release follow it. Each figure below names
-the run and commit it comes from.
+own ECO stage at 74300d0 (late clocks for the registers that sizing leaves short, then a route of every wire)
+routed clean in 30 passes, but its final stage reads setup -34.6 ps and hold +2.1 ps on the extracted wires: the
+late clocks moved as placed, while the sizing's gains, judged on the old wires, did not survive the route, and a
+path into staging bank 3 that was met before became the worst. Its sign-off was still running when this was
+written, so no release was built. Each figure below names the run and commit it comes from.
 
 ## Targets and measured results
 
@@ -31,7 +33,7 @@ views are typical only, so every timing figure through them is an estimate.
 | Sustained egress, back-to-back one-beat PDUs of coalescing streams at granule 32 | at least 990 beats per 1,000 cycles | 500 (1,000 at granules 1 and 16). At granule 32 a trailer can take two beats and the pacing allows one for every first beat, so the ingress takes a first beat only every second cycle. Listed in signoff/pending | `make depth-study`, `test=rates`, 4a3df0c |
 | Throughput against window depth, one-bank contexts | unchanged over `FWD_DEPTH` 4 to 16 | 654 beats per 1,000 cycles at `FWD_DEPTH` 4, 900 at 8, 998 at 16 (one-beat PDUs of 16 coalescing streams, every context in bank 0); 991 on the workload at every depth. Every context read and write-back falls in one single-port bank, and the window drains only when that bank is idle | `make depth-study DEPTH_STUDY="4 8 16"`, `test=banks`, 6e5fac7 |
 | Ingress to egress without backpressure | at most 14 cycles | 13 (worst byte of the workload) | `make bench`, d358711 |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | sign-off -51.2 ps on full-07's routed layout without the ECO stage (full-07n), 59 endpoints, worst `u_ingress.i0_sid_lane[6]_reg/QN` to `u_ingress.ready_heavy_q_reg/D` (full-05: -57.4 ps; full-02: -121 ps). The ECO's sizing on full-07's extracted wires reached -34.1 ps at 6 endpoints, and the late clocks of 74300d0 -5.7 ps, both estimates before routing | runs/full-07.rst, fa375b9 and 74300d0 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | sign-off -51.2 ps on full-07's routed layout without the ECO stage (full-07n), 59 endpoints, worst `u_ingress.i0_sid_lane[6]_reg/QN` to `u_ingress.ready_heavy_q_reg/D` (full-05: -57.4 ps; full-02: -121 ps). After full-07's ECO stage the final stage (the flow's STA, not sign-off's) reads -34.6 ps, worst `u_aligner.queue_head[1]_reg` to staging bank 3's `wd_in[110]`, and -25.1 ps at `ready_heavy_q_reg` | runs/full-07.rst, fa375b9 and 74300d0 |
 | Hold at SS and FF | slack at least 0 | sign-off -17.4 ps at SS, -9.4 ps at TT and FF, from `in_sid[9]` to `u_ingress.skid_sid[9]_reg/D` (7 and 23 endpoints) on full-07n without the ECO stage, whose hold repair meets them on the extracted wires | runs/full-07.rst, fa375b9 |
 | Instances | about 50,000 (sign-off size check: 150,000) | 119,606 synthesized cells (sign-off's count), 131,699 placed cells in full-07n's final netlist | runs/full-07.rst, fa375b9 |
 | Floorplan | 1.6:1 at 50% starting utilization; die at most 67,892 um2 | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); 49.3% of the core in full-07n at sign-off | runs/place-01.rst, runs/full-07.rst, fa375b9 |
@@ -133,11 +135,13 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
   with DRT-1231 in every ECO route of this block (full-02, full-05, full-05b, full-06).
 - **Setup and hold.** Setup at SS misses by 51.2 ps at 59 endpoints on full-07n, all in the ingress, on paths of
   about 25 levels of logic from its port registers to its port registers; hold misses by 17.4 ps at its input port
-  registers. On full-07's extracted wires, the ECO's sizing reached -34.1 ps at 6 endpoints and met hold with 470
-  buffers. The six were ingress port registers whose clocks lay within 13 ps of the mean, with 80 ps or more of
-  slack on the paths that they launch. Since 74300d0 the ECO gives such registers delay buffers at their clock
-  pins within a 40 ps band around the mean (the specification's is 50 ps): eight buffers, -5.7 ps as estimated
-  before routing. Whether that holds once routed, and at sign-off, is open.
+  registers. full-07's ECO stage at 74300d0 sized cells on the extracted wires (-34.1 ps at 6 endpoints, as
+  judged), gave the six ingress port registers left short eight delay buffers at their clock pins within 40 ps of
+  the mean (-5.7 ps, then -3.1 ps after a second sizing, as judged), met hold with 472 buffers, and routed every
+  wire again with no violation. Its final stage reads -34.6 ps and hold +2.1 ps: the late clocks held (22 ps at
+  `ready_heavy_q_reg`), but the data arrival there improved by 5 ps of the 46 ps judged, and
+  `u_aligner.queue_head[1]_reg` to staging bank 3's `wd_in[110]`, met before, fell to -34.6 ps on its new wires
+  (runs/full-07.rst). The whole route moves setup by up to about 40 ps on paths that the ECO did not change.
 - **Electrical.** Six pins over the 320 ps slew limit at SS on full-07n (worst 332.3 ps), none at TT and FF.
   The ECO's repair_design buffers 15 such pins on the extracted wires; not yet through sign-off.
 - **Global-route balance.** Adding a trunk buffer at the global-route stage stops it (EST-0104 by odb, a crash in
