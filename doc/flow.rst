@@ -184,7 +184,9 @@ that follows gives every net new wires and clones judged on the old ones made fu
 within 40 ps of the mean clock arrival at SS (the specification's band is 50 ps), the paths that it launches keep
 30 ps of setup slack and its D pin 12 ps of hold slack; then sizing runs once more. On full-07's routed database
 the six ingress port registers that sizing left at up to -34.1 ps took eight buffers, and the estimate before
-routing read -5.7 ps (runs/full-07.rst); no routed result of it yet. The nets of new or moved pins lose their wires, and so do the nets on every cell within a micron
+routing read -5.7 ps (-3.1 ps after the second sizing). Once routed, the clocks held, but the final stage read
+-34.6 ps: the sizing's gains judged on the old wires did not survive the route of every wire, and a path into a
+staging bank that was met before fell to the worst (runs/full-07.rst). The nets of new or moved pins lose their wires, and so do the nets on every cell within a micron
 of a changed cell in its own row or the rows beside it, and all of them are routed globally
 (``flow/eco.tcl``). The detailed route, fill and antenna check follow in a session of their own
 (``flow/eco_route.tcl``), which takes up every signal wire and routes the round's global routes again. With the
