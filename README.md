@@ -11,16 +11,16 @@ with nine SRAM macros.
 The block is **not signed off**, and release 1.0 has not been built. The RTL is frozen at commit d358711 and passes
 its testbench. The seventh full pass, full-07 (runs/full-07.rst), is a clean build of the frozen design through the
 routed database: no routing violation after 22 passes. That routed layout went through sign-off without the ECO
-stage (full-07n, commit fa375b9): SIGNOFF FAIL with 23 checks passing, and routing, DRC, LVS,
-static IR (2.73% on VSS), the clock checks and the grid all clean (DRC in the 139 of 693 windows that the deck
-runs on). Open are setup at SS (-51.2 ps in the ingress),
-hold (-17.4 ps at the ingress port registers) and six pins over the signal slew limit, all of which the ECO stage
-is there to repair. routing, ir, drc and clocks failed only on their pending rows, which left the list. full-07's
-own ECO stage at 74300d0 (late clocks for the registers that sizing leaves short, then a route of every wire)
-routed clean in 30 passes, but its final stage reads setup -34.6 ps and hold +2.1 ps on the extracted wires: the
-late clocks moved as placed, while the sizing's gains, judged on the old wires, did not survive the route, and a
-path into staging bank 3 that was met before became the worst. Its sign-off was still running when this was
-written, so no release was built. Each figure below names the run and commit it comes from.
+stage (full-07n, commit fa375b9): SIGNOFF FAIL with 23 checks passing, and routing, DRC, LVS, static IR (2.73% on
+VSS), the clock checks and the grid all clean (DRC in the 139 of 693 windows that the deck runs on). Open are setup
+at SS (-51.2 ps in the ingress), hold (-17.4 ps at the ingress port registers) and six pins over the signal slew
+limit, all of which the ECO stage is there to repair. routing, ir, drc and clocks failed only on their pending
+rows, which left the list. full-07's own ECO stage at 74300d0 (late clocks for the registers that sizing leaves
+short, then a route of every wire) routed clean in 30 passes, but its final stage reads setup -34.6 ps and hold
++2.1 ps on the extracted wires: the late clocks moved as placed, while the sizing's gains, judged on the old wires,
+did not survive the route, and a path into staging bank 3 that was met before became the worst. Its sign-off was
+still running when this was written, so no release was built. Each figure below names the run and commit it comes
+from.
 
 ## Targets and measured results
 
