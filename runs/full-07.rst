@@ -223,3 +223,21 @@ So on this block the ECO's whole route moves setup by up to about 40 ps at paths
 is as large as the miss it repairs. What the ECO gains on a path judged on the old wires does not survive the
 route. Neither a second round (which judges on the new wires and routes everything again) nor a setup margin in
 the ECO's repair has been tried.
+
+Sign-off's timing on full-07's final database
+---------------------------------------------
+
+While the make's own sign-off ran, ``signoff run signoff/catamarca_rae.toml --only slack,electrical,clocks -j 4
+--out /var/cache/catamarca_rae/full07_timing`` judged the same final database at 74300d0's pending list:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 1456 s
+           fail pending/*: nothing fails under the pending row catamarca_rae:electrical: remove the row
+   OPEN  slack        35 of 36 items passed, 1457 s
+           fail setup/func/SS: -0.034622 ns (at least 0), u_aligner.queue_head[1]_reg/QN to
+           u_stage_fifo.u_stage_bank3.u_macro/wd_in[110]; 21 of 46285 endpoints miss, by 0.1584 ns in all
+
+Its STA reports give hold at +8.8 ps (SS), +9.1 ps (TT) and +2.1 ps (FF) in both modes, and the worst slew at
+307.2 ps (SS, ``_186601_/B``) against 320. So after the ECO only setup at SS in the functional mode stays open;
+the electrical row left the list.

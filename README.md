@@ -33,8 +33,8 @@ views are typical only, so every timing figure through them is an estimate.
 | Sustained egress, back-to-back one-beat PDUs of coalescing streams at granule 32 | at least 990 beats per 1,000 cycles | 500 (1,000 at granules 1 and 16). At granule 32 a trailer can take two beats and the pacing allows one for every first beat, so the ingress takes a first beat only every second cycle. Listed in signoff/pending | `make depth-study`, `test=rates`, 4a3df0c |
 | Throughput against window depth, one-bank contexts | unchanged over `FWD_DEPTH` 4 to 16 | 654 beats per 1,000 cycles at `FWD_DEPTH` 4, 900 at 8, 998 at 16 (one-beat PDUs of 16 coalescing streams, every context in bank 0); 991 on the workload at every depth. Every context read and write-back falls in one single-port bank, and the window drains only when that bank is idle | `make depth-study DEPTH_STUDY="4 8 16"`, `test=banks`, 6e5fac7 |
 | Ingress to egress without backpressure | at most 14 cycles | 13 (worst byte of the workload) | `make bench`, d358711 |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | sign-off -51.2 ps on full-07's routed layout without the ECO stage (full-07n), 59 endpoints, worst `u_ingress.i0_sid_lane[6]_reg/QN` to `u_ingress.ready_heavy_q_reg/D` (full-05: -57.4 ps; full-02: -121 ps). After full-07's ECO stage the final stage (the flow's STA, not sign-off's) reads -34.6 ps, worst `u_aligner.queue_head[1]_reg` to staging bank 3's `wd_in[110]`, and -25.1 ps at `ready_heavy_q_reg` | runs/full-07.rst, fa375b9 and 74300d0 |
-| Hold at SS and FF | slack at least 0 | sign-off -17.4 ps at SS, -9.4 ps at TT and FF, from `in_sid[9]` to `u_ingress.skid_sid[9]_reg/D` (7 and 23 endpoints) on full-07n without the ECO stage, whose hold repair meets them on the extracted wires | runs/full-07.rst, fa375b9 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | sign-off -34.6 ps after full-07's ECO stage, 21 endpoints (158.4 ps in all), worst `u_aligner.queue_head[1]_reg/QN` to staging bank 3's `wd_in[110]`, met before the ECO; the ingress's `ready_heavy_q_reg` at -25.1 ps (the flow's STA). Without the ECO stage (full-07n): -51.2 ps at 59 endpoints in the ingress (full-05: -57.4 ps; full-02: -121 ps) | runs/full-07.rst, 74300d0; fa375b9 |
+| Hold at SS and FF | slack at least 0 | met after full-07's ECO stage at every corner in both modes (sign-off's reports: worst +2.1 ps at FF, +8.8 ps at SS). Without the ECO stage (full-07n): -17.4 ps at SS from `in_sid[9]` to `u_ingress.skid_sid[9]_reg/D` | runs/full-07.rst, 74300d0; fa375b9 |
 | Instances | about 50,000 (sign-off size check: 150,000) | 119,606 synthesized cells (sign-off's count), 131,699 placed cells in full-07n's final netlist | runs/full-07.rst, fa375b9 |
 | Floorplan | 1.6:1 at 50% starting utilization; die at most 67,892 um2 | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); 49.3% of the core in full-07n at sign-off | runs/place-01.rst, runs/full-07.rst, fa375b9 |
 | Stack | M1 to M7, nothing above M7 | GDS of full-07n: 56,396,093 shapes on 39 layers, none above M7 | `make own-checks`, runs/full-07.rst, fa375b9 |
@@ -121,7 +121,9 @@ Closed on full-07's routed layout at sign-off (full-07n, runs/full-07.rst), at t
 routing (one M2 spacing in full-05), DRC (M6.AUX.3 where core M6 straps ran into the SRAM grids' straps, and
 V1.S.3 at the router's pin vias; none in the 139 of 693 windows that the deck ran on), static IR (3.016% on VSS), the clock
 checks (port registers 61.4 ps from the mean, 32 clock pins over the slew limit) and the four-state reset check on
-the final netlist (two chains that ended on pipeline registers). Their pending rows are gone.
+the final netlist (two chains that ended on pipeline registers). After full-07's ECO stage sign-off's electrical
+check passes too (worst slew 307.2 ps at SS against 320) and hold is met in every mode and corner. Their pending
+rows are gone.
 
 Open, with the figures above. Every miss stands in signoff/pending with its figure.
 
@@ -142,8 +144,7 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
   `ready_heavy_q_reg`), but the data arrival there improved by 5 ps of the 46 ps judged, and
   `u_aligner.queue_head[1]_reg` to staging bank 3's `wd_in[110]`, met before, fell to -34.6 ps on its new wires
   (runs/full-07.rst). The whole route moves setup by up to about 40 ps on paths that the ECO did not change.
-- **Electrical.** Six pins over the 320 ps slew limit at SS on full-07n (worst 332.3 ps), none at TT and FF.
-  The ECO's repair_design buffers 15 such pins on the extracted wires; not yet through sign-off.
+  Sign-off's slack check on full-07's final database: setup -34.6 ps at 21 endpoints, hold met everywhere.
 - **Global-route balance.** Adding a trunk buffer at the global-route stage stops it (EST-0104 by odb, a crash in
   `insert_buffer`'s legalizer), so since dea9fc1 the stage only measures the two branches' gap (14 ps in full-05).
 - **Hand-off views.** Built from full-07n's final database, not yet from the release build. The clock-to-output
