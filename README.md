@@ -39,7 +39,7 @@ views are typical only, so every timing figure through them is an estimate.
 | Floorplan | 1.6:1 at 50% starting utilization; die at most 67,892 um2 | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); 49.3% of the core in full-07n at sign-off | runs/place-01.rst, runs/full-07.rst, fa375b9 |
 | Stack | M1 to M7, nothing above M7 | GDS of full-07n: 56,396,093 shapes on 39 layers, none above M7 | `make own-checks`, runs/full-07.rst, fa375b9 |
 | Detailed routing | no violation, no open | full-07n: no routing violation, open or short at sign-off; the kit's DRC deck (258 rules) finds nothing in the 139 of 693 windows it ran on; LVS clean (693 ports, 133,543 nets). full-05: 1 violation and two DRC rules | runs/full-07.rst, fa375b9 |
-| Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | full-07n: port registers within 47.7 ps of the mean at SS, 36.7 at TT, 35.0 at FF; clock-pin slew at TT 52.2 ps, no pin over 60 (full-05: 61.4 ps and 87.7 ps at 32 pins) | runs/full-07.rst, fa375b9 |
+| Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | after full-07's ECO stage: port registers within 47.4 ps of the mean at SS, 36.6 at TT, 38.7 at FF; clock-pin slew at TT 53.4 ps, no pin over 60 (full-07n: 47.7 ps, 52.2 ps; full-05: 61.4 ps and 87.7 ps at 32 pins) | runs/full-07.rst, 74300d0 |
 | SLVT share | at most 35% of cells | 1.93% (2,541 of 131,699 cells) on full-07n's final netlist | `make own-checks`, runs/full-07.rst, fa375b9 |
 | Idle-to-full standard-cell power | at most 15% | 8.85% on full-07n's final netlist (without the ECO stage) with its SPEF (4.763 of 53.811 mW, every pin annotated) | `make own-checks`, runs/full-07.rst, fa375b9 |
 | Static IR drop | 3% per rail | sign-off on full-07n: VSS 2.73% (19.1 mV) at `clkbuf_leaf_828_clk` (228.7, 108.5) um, VDD 2.70% at `clkbuf_leaf_888_clk` (320.7, 57.5) um (full-05: 3.016%) | runs/full-07.rst, fa375b9 |
@@ -122,7 +122,8 @@ routing (one M2 spacing in full-05), DRC (M6.AUX.3 where core M6 straps ran into
 V1.S.3 at the router's pin vias; none in the 139 of 693 windows that the deck ran on), static IR (3.016% on VSS), the clock
 checks (port registers 61.4 ps from the mean, 32 clock pins over the slew limit) and the four-state reset check on
 the final netlist (two chains that ended on pipeline registers). After full-07's ECO stage sign-off's electrical
-check passes too (worst slew 307.2 ps at SS against 320) and hold is met in every mode and corner. Their pending
+check passes too (worst slew 307.2 ps at SS against 320), hold is met in every mode and corner, and the clock
+check holds with the ECO's late clocks (port registers within 47.4 ps of the mean at SS). Their pending
 rows are gone.
 
 Open, with the figures above. Every miss stands in signoff/pending with its figure.
