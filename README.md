@@ -9,16 +9,15 @@ with nine SRAM macros.
 ![full-07 routed, without the ECO stage (full-07n): cell area per bin, the nine SRAMs by role, the supply straps; drawn by make picture](runs/full-07n-layout.png)
 
 The block is **not signed off**, and release 1.0 has not been built. The RTL is frozen at commit d358711 and passes
-its testbench. The seventh full pass, full-07 (runs/full-07.rst), is a clean build of the frozen design through the
-routed database: no routing violation after 22 passes. That routed layout went through sign-off without the ECO
-stage (full-07n, commit fa375b9): SIGNOFF FAIL with 23 checks passing, and routing, DRC, LVS, static IR (2.73% on
-VSS), the clock checks and the grid all clean (DRC in the 139 of 693 windows that the deck runs on). Open are setup
-at SS (-51.2 ps in the ingress), hold (-17.4 ps at the ingress port registers) and six pins over the signal slew
-limit, all of which the ECO stage is there to repair. routing, ir, drc and clocks failed only on their pending
-rows, which left the list. full-07's own ECO stage at 74300d0 (late clocks for the registers that sizing leaves
-short, then a route of every wire) routed clean in 30 passes, but its final stage reads setup -34.6 ps and hold
-+2.1 ps on the extracted wires: the late clocks moved as placed, while the sizing's gains, judged on the old wires,
-did not survive the route, and a path into staging bank 3 that was met before became the worst. Its sign-off was
+its testbench. The seventh full pass, full-07 (runs/full-07.rst), is a clean build of the frozen design at 8
+threads; its ECO stage ran at 74300d0, which gives registers that sizing leaves short of setup late clocks within
+the port band and then routes every wire again, with no routing violation after 30 passes. On its final database
+sign-off finds one miss: setup at SS in the functional mode, -34.6 ps at 21 endpoints, worst into staging bank 3 on
+a path that the ECO's route gave new wires. Hold, signal slew, the clock checks, LVS, DRC (in the 139 of 693
+windows that the deck runs on), static IR and the netlist checks pass; drc, ir, clocks and electrical failed only
+on pending rows that nothing failed under, which left the list. The same routed layout without the ECO stage
+(full-07n, commit fa375b9) read SIGNOFF FAIL with 23 checks passing: setup -51.2 ps, hold -17.4 ps and six slew
+pins open, routing, DRC, IR and clocks clean. full-07's whole sign-off, its own checks and its hand-off views were
 still running when this was written, so no release was built. Each figure below names the run and commit it comes
 from.
 
