@@ -242,5 +242,6 @@ Its STA reports give hold at +8.8 ps (SS), +9.1 ps (TT) and +2.1 ps (FF) in both
 307.2 ps (SS, ``_186601_/B``) against 320. The same run's clocks check passed every item (it failed only on the pending row that 74300d0 still had): port
 registers within 47.4 ps of the mean at SS, 36.6 ps at TT and 38.7 ps at FF, the late-clocked ingress registers
 among them, and clock-pin slew at TT 53.4 ps. The make's own sign-off, at the same time, read lvs, power and rtl
-passing and drc and ir failing only on their pending rows. So after the ECO only setup at SS in the functional
+passing and drc and ir failing only on their pending rows; its ir logs read VSS 2.73% (19.1 mV) and VDD 2.70%
+(18.9 mV), as on full-07n. So after the ECO only setup at SS in the functional
 mode stays open of what has been judged so far; the electrical row left the list.

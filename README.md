@@ -41,7 +41,7 @@ views are typical only, so every timing figure through them is an estimate.
 | Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | after full-07's ECO stage: port registers within 47.4 ps of the mean at SS, 36.6 at TT, 38.7 at FF; clock-pin slew at TT 53.4 ps, no pin over 60 (full-07n: 47.7 ps, 52.2 ps; full-05: 61.4 ps and 87.7 ps at 32 pins) | runs/full-07.rst, 74300d0 |
 | SLVT share | at most 35% of cells | 1.93% (2,541 of 131,699 cells) on full-07n's final netlist | `make own-checks`, runs/full-07.rst, fa375b9 |
 | Idle-to-full standard-cell power | at most 15% | 8.85% on full-07n's final netlist (without the ECO stage) with its SPEF (4.763 of 53.811 mW, every pin annotated) | `make own-checks`, runs/full-07.rst, fa375b9 |
-| Static IR drop | 3% per rail | sign-off on full-07n: VSS 2.73% (19.1 mV) at `clkbuf_leaf_828_clk` (228.7, 108.5) um, VDD 2.70% at `clkbuf_leaf_888_clk` (320.7, 57.5) um (full-05: 3.016%) | runs/full-07.rst, fa375b9 |
+| Static IR drop | 3% per rail | sign-off on full-07 after its ECO stage: VSS 2.73% (19.1 mV), VDD 2.70% (18.9 mV), from the PSM log of its ir check; on full-07n VSS 2.73% at `clkbuf_leaf_828_clk` (228.7, 108.5) um and VDD 2.70% at `clkbuf_leaf_888_clk` (320.7, 57.5) um (full-05: 3.016%) | runs/full-07.rst, 74300d0; fa375b9 |
 | Power | (no limit) | 105.8 mW on the workload at TT (full-07n, sign-off), with typical-only SRAM views, so an estimate | runs/full-07.rst, fa375b9 |
 | Coverage | 90% of lines and branches | 99.61% of lines, 98.25% of branches, no exclusions | `signoff --only coverage`, 76e60ab |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 20 of 20 at sign-off's default draw. A second draw (seed 1) gives 21 of 30 and 20 of 20: seven of its nine survivors are equivalent (four proved), and two change the ports only within what the interface allows | `signoff --only mutants`, runs/verification_coverage.rst, 49bd995 |
