@@ -245,3 +245,21 @@ among them, and clock-pin slew at TT 53.4 ps. The make's own sign-off, at the sa
 passing and drc and ir failing only on their pending rows; its ir logs read VSS 2.73% (19.1 mV) and VDD 2.70%
 (18.9 mV), as on full-07n. So after the ECO only setup at SS in the functional
 mode stays open of what has been judged so far; the electrical row left the list.
+
+Whole sign-off of full-07
+-------------------------
+
+The make's own ``signoff run`` (``-j 8 --record``, 74300d0's pending list) took 64 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL catamarca_rae (not signed off): 22 passed; failed: routing, ir, drc, clocks, electrical;
+   open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+routing, ir, drc, clocks and electrical failed only because nothing failed under their pending rows, which the
+commits after 74300d0 remove; with that list the one open check is slack (setup -34.6 ps at SS in the functional
+mode, 21 endpoints). Its figures, written to ``runs/signoff.csv``: 132,199 placed cells, 19,632 um2 of cells
+(49.4% of the core), 1,381,490 um of wire and 1,830,036 vias, 105.95 mW on the workload at TT (typical-only SRAM
+views, an estimate), static drop VSS 2.73% and VDD 2.70%, no routing violation and no DRC violation in the
+windows run, LVS clean (693 ports, 134,043 nets), hold +2.1 ps (FF). The own checks and the hand-off views of the
+make were still running when this record was written, and are not reported here.
