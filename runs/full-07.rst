@@ -261,5 +261,8 @@ commits after 74300d0 remove; with that list the one open check is slack (setup 
 mode, 21 endpoints). Its figures, written to ``runs/signoff.csv``: 132,199 placed cells, 19,632 um2 of cells
 (49.4% of the core), 1,381,490 um of wire and 1,830,036 vias, 105.95 mW on the workload at TT (typical-only SRAM
 views, an estimate), static drop VSS 2.73% and VDD 2.70%, no routing violation and no DRC violation in the
-windows run, LVS clean (693 ports, 134,043 nets), hold +2.1 ps (FF). The own checks and the hand-off views of the
-make were still running when this record was written, and are not reported here.
+windows run, LVS clean (693 ports, 134,043 nets), hold +2.1 ps (FF). Of the make's own checks that followed, these had finished
+when this record was written: the Vt mix passes (SLVT 2,684 of 132,199 cells, 2.03%), the GDS holds 56,386,737
+shapes on 39 layers, none above M7, and the four-state reset check passes all three runs on the RTL and on the
+final netlist. The idle-to-full ratio, the scan flush and the hand-off views were still running, and are not
+reported here.

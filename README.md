@@ -36,17 +36,17 @@ views are typical only, so every timing figure through them is an estimate.
 | Hold at SS and FF | slack at least 0 | met after full-07's ECO stage at every corner in both modes (sign-off's reports: worst +2.1 ps at FF, +8.8 ps at SS). Without the ECO stage (full-07n): -17.4 ps at SS from `in_sid[9]` to `u_ingress.skid_sid[9]_reg/D` | runs/full-07.rst, 74300d0; fa375b9 |
 | Instances | about 50,000 (sign-off size check: 150,000) | 119,606 synthesized cells (sign-off's count), 132,199 placed cells in full-07's final netlist after its ECO stage | runs/full-07.rst, 74300d0 |
 | Floorplan | 1.6:1 at 50% starting utilization; die at most 67,892 um2 | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); 49.4% of the core in full-07 at sign-off | runs/place-01.rst, runs/full-07.rst, 74300d0 |
-| Stack | M1 to M7, nothing above M7 | GDS of full-07n: 56,396,093 shapes on 39 layers, none above M7 | `make own-checks`, runs/full-07.rst, fa375b9 |
+| Stack | M1 to M7, nothing above M7 | GDS of full-07 after its ECO stage: 56,386,737 shapes on 39 layers, none above M7 | `make own-checks`, runs/full-07.rst, 74300d0 |
 | Detailed routing | no violation, no open | full-07 after its ECO route (30 passes): no routing violation, open or short at sign-off; the kit's DRC deck finds nothing in the 139 of 693 windows it ran on; LVS clean (693 ports, 134,043 nets). full-05: 1 violation and two DRC rules | runs/full-07.rst, 74300d0 |
 | Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | after full-07's ECO stage: port registers within 47.4 ps of the mean at SS, 36.6 at TT, 38.7 at FF; clock-pin slew at TT 53.4 ps, no pin over 60 (full-07n: 47.7 ps, 52.2 ps; full-05: 61.4 ps and 87.7 ps at 32 pins) | runs/full-07.rst, 74300d0 |
-| SLVT share | at most 35% of cells | 1.93% (2,541 of 131,699 cells) on full-07n's final netlist | `make own-checks`, runs/full-07.rst, fa375b9 |
+| SLVT share | at most 35% of cells | 2.03% (2,684 of 132,199 cells) on full-07's final netlist after its ECO stage (full-07n: 1.93%) | `make own-checks`, runs/full-07.rst, 74300d0 |
 | Idle-to-full standard-cell power | at most 15% | 8.85% on full-07n's final netlist (without the ECO stage) with its SPEF (4.763 of 53.811 mW, every pin annotated) | `make own-checks`, runs/full-07.rst, fa375b9 |
 | Static IR drop | 3% per rail | sign-off on full-07 after its ECO stage: VSS 2.73% (19.1 mV), VDD 2.70% (18.9 mV), from the PSM log of its ir check; on full-07n VSS 2.73% at `clkbuf_leaf_828_clk` (228.7, 108.5) um and VDD 2.70% at `clkbuf_leaf_888_clk` (320.7, 57.5) um (full-05: 3.016%) | runs/full-07.rst, 74300d0; fa375b9 |
 | Power | (no limit) | 105.95 mW on the workload at TT (full-07 after its ECO stage, sign-off), 52.0 mW of it in the nine macros as their views give it, with typical-only SRAM views, so an estimate | runs/full-07.rst, 74300d0 |
 | Coverage | 90% of lines and branches | 99.61% of lines, 98.25% of branches, no exclusions | `signoff --only coverage`, 76e60ab |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 20 of 20 at sign-off's default draw. A second draw (seed 1) gives 21 of 30 and 20 of 20: seven of its nine survivors are equivalent (four proved), and two change the ports only within what the interface allows | `signoff --only mutants`, runs/verification_coverage.rst, 49bd995 |
 | Scan flush | every chain shifts | pass, 8 chains, longest 2,976 flip-flops, on full-07n's final netlist (without the ECO stage) | `make own-checks`, runs/full-07.rst, fa375b9 |
-| Four-state reset | no unknown control output | pass in all three runs on the RTL and on full-07n's final netlist (full-05's netlist left `scan_out[2]` and `scan_out[4]` unknown) | `make own-checks`, runs/full-07.rst, fa375b9 |
+| Four-state reset | no unknown control output | pass in all three runs on the RTL and on full-07's final netlist after its ECO stage (and on full-07n's; full-05's netlist left `scan_out[2]` and `scan_out[4]` unknown) | `make own-checks`, runs/full-07.rst, 74300d0 |
 | Hand-off views | pins, layers and port timing equal to the final database | on full-07n's database without the ECO stage: abstract (691 signal pins, VDD and VSS on the 120 full-height M7 straps; the 11 short row-end straps carry no pin in the database either) and pin order equal to the final pins, no layer above M7 in the GDS or the abstract; the eight Liberty models' 1,994 to 2,004 port arcs each within 0.03 ps of STA at SS and FF in both modes | `make handoff-check`, runs/full-07.rst, 6a6e349 on fa375b9's database; doc/own_checks.rst |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on full-07 after its ECO stage: 22 checks pass; routing, ir, drc, clocks and electrical failed only on their pending rows, since removed; slack open (setup -34.6 ps at SS) | runs/full-07.rst, 74300d0; runs/signoff.csv |
 
