@@ -129,12 +129,13 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
 
 - **full-07 and its ECO stage.** full-07 (runs/full-07.rst) is a clean clone built at 8 threads, equal to
   full-06 byte for byte through the routed database (no violation after 22 passes). Its first ECO route, at
-  5307c00, was killed by the kernel for lack of memory in its third pass, while a second whole route and a
-  sign-off ran beside it. It runs again at 74300d0, the release candidate's settings: one ECO round that extracts
-  the routed wires in a session of its own, trims the port registers, repairs slew, setup by sizing, Vt and pin
-  swaps only, then delays the clocks of registers still short (below), repairs hold at a 10 ps margin, and
-  routes every signal wire again (`flow/eco.sh`, doc/flow.rst). A route with the unchanged wires kept stopped
-  with DRT-1231 in every ECO route of this block (full-02, full-05, full-05b, full-06).
+  5307c00, was killed by the kernel for lack of memory in its fourth pass, while a second whole route and a
+  sign-off ran beside it. It ran again at 74300d0: one ECO round that extracts the routed wires in a session of
+  its own, trims the port registers, repairs slew, setup by sizing, Vt and pin swaps only, then delays the
+  clocks of registers still short (below), repairs hold at a 10 ps margin, and routes every signal wire again
+  (`flow/eco.sh`, doc/flow.rst): no violation after 30 passes. A route with the unchanged wires kept stopped with
+  DRT-1231 in every ECO route of this block (full-02, full-05, full-05b, full-06). The release waits for full-07's
+  own checks and hand-off views, and for `signoff run --release`.
 - **Setup and hold.** Setup at SS misses by 51.2 ps at 59 endpoints on full-07n, all in the ingress, on paths of
   about 25 levels of logic from its port registers to its port registers; hold misses by 17.4 ps at its input port
   registers. full-07's ECO stage at 74300d0 sized cells on the extracted wires (-34.1 ps at 6 endpoints, as
