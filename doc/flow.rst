@@ -189,8 +189,13 @@ routing read -5.7 ps (-3.1 ps after the second sizing). Once routed, the clocks 
 staging bank that was met before fell to the worst (runs/full-07.rst). The nets of new or moved pins lose their wires, and so do the nets on every cell within a micron
 of a changed cell in its own row or the rows beside it, and all of them are routed globally
 (``flow/eco.tcl``). The detailed route, fill and antenna check follow in a session of their own
-(``flow/eco_route.tcl``), which takes up every signal wire and routes the round's global routes again. With the
-unchanged wires kept, the router stopped with DRT-1231 (a pin without an access point, with a kept wire ending on
+(``flow/eco_route.tcl``), which takes up every signal wire and routes the round's global routes again, except
+the wires of nets near the setup limit that the round did not change: nets whose driver has less than
+``ECO_KEEP_SLACK_PS`` (40 ps) of setup slack as the round judges it, once its changes are made
+(``flow/eco_keep.tcl``). On full-07 the route of every wire moved setup by about 40 ps on paths that the ECO
+had not touched, hence the margin; a stop with DRT-1231 adds the named pins' nets to those taken up and the
+route runs again, three attempts at most (``flow/eco.sh``). With every
+unchanged wire kept, the router stopped with DRT-1231 (a pin without an access point, with a kept wire ending on
 it) on nets that the ECO did not touch, in every first attempt on this block: full-02 and full-05
 (runs/eco-01.rst), full-05b (runs/eco-02.rst) and full-06's first round, at scan-enable pins and, once every
 test-enable leaf net was taken up as well, at D pins of flip-flops whose row neighbours the ECO had not changed.
