@@ -255,7 +255,7 @@ $(FLOW_DIR)/stamps/eco.sum: FORCE $(FLOW_DIR)/5_2_route.odb
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco.sum
 	$(call run_stage,eco,$(LATE_ENV) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_USEFUL_SKEW=$(ECO_USEFUL_SKEW) ECO_KEEP_SLACK_PS=$(ECO_KEEP_SLACK_PS) flow/eco.sh)
-	@grep "FLW-009[12]\|FLW-0071\|FLW-0143" $(FLOW_DIR)/logs/eco.log
+	@grep "FLW-009[12]\|FLW-0071\|FLW-0143\|FLW-0099" $(FLOW_DIR)/logs/eco.log
 
 # Final views, extraction and final timing
 final: $(FLOW_DIR)/6_final.odb

@@ -266,3 +266,26 @@ when this record was written: the Vt mix passes (SLVT 2,684 of 132,199 cells, 2.
 shapes on 39 layers, none above M7, and the four-state reset check passes all three runs on the RTL and on the
 final netlist. The idle-to-full ratio, the scan flush and the hand-off views were still running, and are not
 reported here.
+
+Own checks and hand-off views of full-07
+----------------------------------------
+
+The clone was brought to 04f25d5, whose changes after 74300d0 reach only records and check scripts, and ran
+``make -k handoff own-checks THREADS=8``; no flow stage ran again. Every check passed:
+
+.. code-block:: text
+
+   IDLE POWER PASS: idle 8.92% of full load against 15% (with build/flow/6_final.spef)
+      idle: standard cells 4.813 mW, macros 3.060 mW; workload: standard cells 53.946 mW, macros 24.930 mW
+   SCAN FLUSH PASS: 8 chains, longest 2976 flops, in build/flow/6_final.v
+   LEF PINS PASS: 691 signal pins and 2 supply pins of catamarca_rae, 131 M7 straps (11 shorter row-end
+      straps without a pin, as in the database) equal the final database
+   PIN ORDER PASS: 691 pins (east 302, north 68, south 20, west 301) equal the final database
+   GDS LAYERS PASS: 56386737 shapes on 39 layers, none above M7 in build/handoff/catamarca_rae.gds
+   LEF LAYERS PASS: LVTN, LVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7, none above M7
+   LIBERTY ARCS PASS: 1994 port arcs (func, SS and FF) and 2004 (shift, SS and FF), each model within
+      0.03 ps of STA at its corner
+
+Each Liberty model is written in an openroad session with its one corner loaded (``flow/handoff.mk``,
+``FLOW_CORNERS``), so the fast models carry the fast corner's delays: the core clock's longest tree path reads
+514.0 ps (rise) in the SS model and 326.5 ps in the FF one.

@@ -1,0 +1,64 @@
+full-08: the ECO route keeps the wires of nets near the setup limit
+===================================================================
+
+full-07's ECO stage at 74300d0 judged its repair at -3.1 ps and read -34.6 ps once routed (runs/full-07.rst).
+Its route took up every signal wire. This pass keeps full-07's database up to the routed one and runs the ECO
+stage again at 84857f3, which keeps the routed wires of nets near the setup limit that the round did not change
+(``flow/eco_keep.tcl``, ``ECO_KEEP_SLACK_PS`` = 40).
+
+Why 40 ps
+---------
+
+Two scratch STA sessions on full-07's databases, each with every endpoint under 80 ps of setup slack
+(``find_timing_paths``, one path per endpoint, SS, functional mode), compared the ECO's judgement with the routed
+result. The judged state is the round's global-route database (``5_3_eco_1_grt.odb``) with the extraction of the
+routed input (``5_3_eco_1_before.spef``), so the ECO's new nets carry no wire there; the routed state is
+``6_final.odb`` with ``6_final.spef``.
+
+.. code-block:: text
+
+   endpoints under 80 ps in both: 1,728
+   routed minus judged: mean -4.1 ps, standard deviation 12.6 ps, from -65.5 to +51.0 ps
+   endpoints below zero once routed: 21, judged from -12.5 to +30.9 ps; none judged at 40 ps or more
+
+==================================================  ==========  ==========
+Endpoint below zero once routed (the worst ten)     Judged      Routed
+==================================================  ==========  ==========
+``u_stage_fifo.u_stage_bank3.u_macro/wd_in[110]``   +30.9 ps    -34.6 ps
+``u_ingress.ready_heavy_q_reg/D``                   -0.8 ps     -25.1 ps
+``u_ingress.ready_light_q_reg/D``                   +1.8 ps     -24.3 ps
+``u_aligner.a7_control[60]_reg/D``                  +9.3 ps     -14.6 ps
+``u_stage_fifo.u_stage_bank2.u_macro/wd_in[170]``   +0.2 ps     -11.9 ps
+``u_aligner.a7_control[63]_reg/D``                  +15.0 ps    -9.2 ps
+``u_ingress.i0_first_at_most[0]_reg/D``             -12.5 ps    -6.9 ps
+``u_stage_fifo.arrival_side[49]_reg/D``             +1.8 ps     -5.1 ps
+``u_stage_fifo.u_stage_bank2.u_macro/wd_in[18]``    +3.3 ps     -4.9 ps
+``u_stage_fifo.u_stage_bank3.u_macro/wd_in[108]``   +18.0 ps    -4.9 ps
+==================================================  ==========  ==========
+
+Every endpoint that the route took below zero was judged under 40 ps, so a net counts as near the limit when its
+driver's worst setup slack, as the round judges it after its changes, is under 40 ps. On full-07's final
+database 6,719 nets qualify, about 5% of the signal nets. With every unchanged wire kept, earlier ECO routes
+stopped with DRT-1231 at one to three pins of some 110,000 kept nets (runs/eco-02.rst, runs/full-06.rst); with
+a few thousand kept the chance of a stop is small, and a stop now routes again with the named pins' nets taken
+up, three attempts at most.
+
+ECO stage at 84857f3
+--------------------
+
+A clone of 84857f3 with full-07's build folder copied up to the routed database (no stage before the ECO ran
+again), ``make eco final THREADS=8``. The repair is the same as full-07's to the figure, since its inputs and
+scripts are unchanged up to the list of kept nets:
+
+.. code-block:: text
+
+   [INFO FLW-0091] before ECO: setup -51.2 ps, hold -16.7 ps
+   [INFO FLW-0146] useful skew: 6 registers missing setup, 6 delayed by 8 buffers
+   [INFO FLW-0091] after useful skew: setup -5.7 ps, hold -51.8 ps
+   [INFO FLW-0092] ECO: 1717 nets to route again
+   [INFO FLW-0092] ECO: 730 cells new, resized or moved, 5958 cells beside them, 10963 more nets to route again
+   [INFO FLW-0148] eco keep: 6010 nets driven under 40 ps of setup slack, 4652 of them keep their wires
+   [INFO FLW-0099] 116350 nets taken up before routing, 4652 kept as routed, 0 pins from earlier attempts
+
+The other 1,358 nets under 40 ps belong to cells that the round changed or to their neighbours, and are routed
+again.
