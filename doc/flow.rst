@@ -189,13 +189,8 @@ routing read -5.7 ps (-3.1 ps after the second sizing). Once routed, the clocks 
 staging bank that was met before fell to the worst (runs/full-07.rst). The nets of new or moved pins lose their wires, and so do the nets on every cell within a micron
 of a changed cell in its own row or the rows beside it, and all of them are routed globally
 (``flow/eco.tcl``). The detailed route, fill and antenna check follow in a session of their own
-(``flow/eco_route.tcl``), which takes up every signal wire and routes the round's global routes again, except
-the wires of nets near the setup limit that the round did not change: nets whose driver has less than
-``ECO_KEEP_SLACK_PS`` (40 ps) of setup slack as the round judges it, once its changes are made
-(``flow/eco_keep.tcl``). On full-07 the route of every wire moved setup by about 40 ps on paths that the ECO
-had not touched, hence the margin; a stop with DRT-1231 adds the named pins' nets to those taken up and the
-route runs again, three attempts at most (``flow/eco.sh``). With every
-unchanged wire kept, the router stopped with DRT-1231 (a pin without an access point, with a kept wire ending on
+(``flow/eco_route.tcl``), which takes up every signal wire and routes the round's global routes again. With the
+unchanged wires kept, the router stopped with DRT-1231 (a pin without an access point, with a kept wire ending on
 it) on nets that the ECO did not touch, in every first attempt on this block: full-02 and full-05
 (runs/eco-01.rst), full-05b (runs/eco-02.rst) and full-06's first round, at scan-enable pins and, once every
 test-enable leaf net was taken up as well, at D pins of flip-flops whose row neighbours the ECO had not changed.
@@ -205,7 +200,10 @@ the stopped session would do anyway, since the stopped router has already taken 
 min). A later round that stops in its repair leaves the last routed round as the stage's result, since a third round over full-05b's database stopped there with RSZ-0074 (runs/eco-02.rst). A second round judges the first round's new wires: on full-05b the first round's clones, placed
 on the old wires' parasitics, read 126.7 ps of setup miss once routed (runs/eco-01.rst). Since each round's route
 became a whole detailed route, the stage runs one round unless ``ECO_ROUNDS`` asks for more; a second round has
-not run since. A run that stops part way, with the session or the machine, starts again at the round and step
+not run since. A trial that kept the routed wires of nets under 40 ps of setup slack that the round did not change (84857f3,
+full-08 in runs/full-08.rst) routed its first passes as fast as the route of every wire, then stayed at 25 to 27
+violations from its twentieth pass on; it was not finished before this release, and the stage here is
+74300d0's. A run that stops part way, with the session or the machine, starts again at the round and step
 where it stopped: each round's global-route and routed databases carry a key file that hashes the stage's stamp,
 the round's number and the previous round's key.
 

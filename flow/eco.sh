@@ -20,7 +20,6 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   export ECO_SPEF=$FLOW_DIR/5_3_eco_${round}_before.spef
   export ECO_GLOBAL_ROUTE=$FLOW_DIR/5_3_eco_${round}_grt.odb
   export ECO_CLEAR_PINS=$FLOW_DIR/reports/eco_${round}_clear_pins.txt
-  export ECO_KEEP_NETS=$FLOW_DIR/reports/eco_${round}_keep_nets.txt
   export ECO_VIOLATIONS=$FLOW_DIR/reports/eco_${round}_violations.rpt
   export ECO_ANTENNA=$FLOW_DIR/reports/eco_${round}_antenna.rpt
   export ECO_OUTPUT=$FLOW_DIR/5_3_eco_${round}.odb
@@ -34,7 +33,7 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   if [ -f "$ECO_GLOBAL_ROUTE" ] && [ "$(cat "$ECO_GLOBAL_ROUTE.key" 2>/dev/null)" = "$key" ]; then
     echo "eco round $round: repair kept from a run on the same inputs"
   else
-    rm -f "$ECO_CLEAR_PINS" "$ECO_KEEP_NETS" "$ECO_GLOBAL_ROUTE" "$ECO_GLOBAL_ROUTE.key"
+    rm -f "$ECO_CLEAR_PINS" "$ECO_GLOBAL_ROUTE" "$ECO_GLOBAL_ROUTE.key"
 
     echo "eco round $round: extraction"
     $openroad_cmd flow/eco_extract.tcl > "$logs/eco_extract_$round.log" 2>&1
@@ -53,29 +52,17 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
     echo "$key" > "$ECO_GLOBAL_ROUTE.key"
   fi
 
-  # The route takes up every signal wire but those of the nets near the setup limit that the round did
-  # not change (flow/eco_keep.tcl), and routes the round's global routes again. With every unchanged
-  # wire kept, the router stopped with DRT-1231 at pins far from any change in every first attempt at
+  # The route takes up every signal wire and routes the round's global routes again. With the unchanged
+  # wires kept, the router stopped with DRT-1231 at pins far from any change in every first attempt at
   # this size (full-02 and full-05 in runs/eco-01.rst, full-05b in runs/eco-02.rst, full-06's first
   # round), and every retry with the named pins' nets taken up as well stopped again at new pins (twice
-  # in full-05b's round, twice in full-06's, 42 and 44 minutes a retry; runs/full-06.rst). A stop here
-  # adds the named pins to the round's list, whose nets then lose their wires too, and the route runs
-  # again, three attempts at most.
+  # in full-05b's round, twice in full-06's, 42 and 44 minutes a retry; runs/full-06.rst).
+  echo "eco round $round: detailed route"
   export ECO_ROUTE_ALL=1
-  attempt=1
-  while true; do
-    echo "eco round $round: detailed route, attempt $attempt"
-    if $openroad_cmd flow/eco_route.tcl > "$logs/eco_route_$round.log" 2>&1; then
-      break
-    fi
+  if ! $openroad_cmd flow/eco_route.tcl > "$logs/eco_route_$round.log" 2>&1; then
     tail -n 20 "$logs/eco_route_$round.log"
-    if [ "$attempt" -ge 3 ] || ! grep -q "FLW-0143" "$logs/eco_route_$round.log"; then
-      exit 1
-    fi
-    cp "$logs/eco_route_$round.log" "$logs/eco_route_${round}_attempt_$attempt.log"
-    attempt=$((attempt + 1))
-  done
-  grep -h "FLW-0099" "$logs/eco_route_$round.log"
+    exit 1
+  fi
   grep -h "FLW-0071" "$logs/eco_route_$round.log"
   echo "$key" > "$ECO_OUTPUT.key"
   input=$ECO_OUTPUT

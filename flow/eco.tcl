@@ -196,13 +196,4 @@ dict for {name other} $neighbours {
 utl::info FLW 92 "ECO: [llength $changed] cells new, resized or moved, [dict size $neighbours] cells beside them, $cleared more nets to route again"
 global_route -end_incremental
 
-# Nets near the setup limit that keep their wires in the route (flow/eco_keep.tcl)
-source [file join [file dirname [info script]] eco_keep.tcl]
-# ECO_KEEP_SLACK_PS=off keeps none, as before 2026-12-27's change.
-if {$::env(ECO_KEEP_SLACK_PS) eq "off"} {
-  eco_keep::write $::env(ECO_KEEP_NETS) {}
-} else {
-  eco_keep::write $::env(ECO_KEEP_NETS) [eco_keep::nets $block $::env(ECO_KEEP_SLACK_PS)]
-}
-
 write_db $::env(ECO_GLOBAL_ROUTE)

@@ -11,31 +11,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 
 # Wires taken up before routing
 # flow/eco.sh sets ECO_ROUTE_ALL, and every signal wire is taken up and the round's global routes are
-# routed again, except the wires of the nets listed in ECO_KEEP_NETS: nets near the setup limit that the
-# round did not change (flow/eco_keep.tcl). With every unchanged wire kept, the router stopped with
-# DRT-1231 (a pin without access point) on pins with a kept wire ending on them, on nets that the ECO
-# did not touch and far from any change: on full-05b's ECO database five of the six such pins were
-# scan-enable pins of flip-flops, so every test-enable leaf net is taken up in any case, and the stops
-# then came at D pins (full-06). The nets of pins named in ECO_CLEAR_PINS lose their wires too. On a
-# stop the named pins are added to that list, and flow/eco.sh routes again.
+# routed again. With the unchanged wires kept, the router stopped with DRT-1231 (a pin without access
+# point) on pins with a kept wire ending on them, on nets that the ECO did not touch and far from any
+# change: on full-05b's ECO database five of the six such pins were scan-enable pins of flip-flops, so
+# every test-enable leaf net is taken up in any case, and the stops then came at D pins (full-06). The
+# nets of pins named in ECO_CLEAR_PINS lose their wires too. On a stop the named pins are added to that
+# list for the record.
 set pins {}
 if {[file exists $::env(ECO_CLEAR_PINS)]} {
   set channel [open $::env(ECO_CLEAR_PINS) r]
   set pins [split [string trim [read $channel]] "\n"]
   close $channel
 }
-set keep {}
-if {$::env(ECO_KEEP_NETS) ne ""} {
-  source [file join [file dirname [info script]] eco_keep.tcl]
-  foreach name [eco_keep::read $::env(ECO_KEEP_NETS)] {
-    dict set keep $name 1
-  }
-}
 set cleared {}
 if {$::env(ECO_ROUTE_ALL)} {
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"
-        && ![dict exists $keep [$net getName]]} {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       lappend cleared [$net getName]
     }
@@ -64,14 +55,7 @@ foreach pin $pins {
   lappend cleared [$net getName]
 }
 global_route -end_incremental
-set kept 0
-foreach name [dict keys $keep] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    incr kept
-  }
-}
-utl::info FLW 99 "[llength [lsort -unique $cleared]] nets taken up before routing, $kept kept as routed, [llength $pins] pins from earlier attempts"
+utl::info FLW 99 "[llength [lsort -unique $cleared]] nets taken up before routing, [llength $pins] pins from earlier attempts"
 
 # Routing
 utl::teeStringBegin

@@ -60,10 +60,6 @@ ECO_HOLD_MARGIN_PS ?= 10
 # Delay buffers at the clock pins of registers that still miss setup after the ECO's sizing, within the
 # port band and the slack of their own outputs and hold (flow/useful_skew.tcl)
 ECO_USEFUL_SKEW ?= 1
-# Nets whose driver has less setup slack than this, as the ECO judges it, keep their routed wires in the
-# ECO's route unless the ECO changed them (flow/eco_keep.tcl); off keeps none. The whole route moved
-# full-07's setup by about 40 ps on paths that its ECO did not change (runs/full-07.rst).
-ECO_KEEP_SLACK_PS ?= 40
 ROUTED_ODB := $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_2_route.odb)
 
 SDC_FUNC := constraints/func.sdc
@@ -250,12 +246,12 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/stamps/route.sum
 eco: $(FLOW_DIR)/5_3_eco.odb
 
 $(FLOW_DIR)/stamps/eco.sum: FORCE $(FLOW_DIR)/5_2_route.odb
-	$(call content_stamp,$(FLOW_DIR)/5_2_route.odb flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/port_unbuffer.tcl flow/useful_skew.tcl flow/eco_keep.tcl flow/clock_branches.tcl $(LATE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules,$(PLACE_VT) \
-	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_SETUP) $(REPAIR_TNS_PERCENT) $(MAX_UTILIZATION) $(DRT_END_ITERATION) $(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ECO_USEFUL_SKEW) $(ECO_KEEP_SLACK_PS))
+	$(call content_stamp,$(FLOW_DIR)/5_2_route.odb flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/port_unbuffer.tcl flow/useful_skew.tcl flow/clock_branches.tcl $(LATE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules,$(PLACE_VT) \
+	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_SETUP) $(REPAIR_TNS_PERCENT) $(MAX_UTILIZATION) $(DRT_END_ITERATION) $(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ECO_USEFUL_SKEW))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco.sum
-	$(call run_stage,eco,$(LATE_ENV) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_USEFUL_SKEW=$(ECO_USEFUL_SKEW) ECO_KEEP_SLACK_PS=$(ECO_KEEP_SLACK_PS) flow/eco.sh)
-	@grep "FLW-009[12]\|FLW-0071\|FLW-0143\|FLW-0099" $(FLOW_DIR)/logs/eco.log
+	$(call run_stage,eco,$(LATE_ENV) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_USEFUL_SKEW=$(ECO_USEFUL_SKEW) flow/eco.sh)
+	@grep "FLW-009[12]\|FLW-0071\|FLW-0143" $(FLOW_DIR)/logs/eco.log
 
 # Final views, extraction and final timing
 final: $(FLOW_DIR)/6_final.odb

@@ -62,3 +62,22 @@ scripts are unchanged up to the list of kept nets:
 
 The other 1,358 nets under 40 ps belong to cells that the round changed or to their neighbours, and are routed
 again.
+
+Route
+-----
+
+The route's violation count by pass, on eight threads beside full-07's ``signoff run --release`` (four jobs) and
+then alone:
+
+.. code-block:: text
+
+   117270 20490 14723 2783 1034 503 302 183 158 134 83 83 39 39 35 34 34 34 34 27 27 27 27 27 27 28 27 27 25 25 25
+
+The first passes fell faster than in full-07's route of every wire (110196 30446 27824 3192 1106 511 ...), but
+from the twentieth pass on the count stayed at 25 to 27, in windows small enough that each pass ran on one
+thread for four to five minutes. At pass 27 the 27 violations were 15 shorts (10 on M3), 6 metal spacings, 3
+corner spacings, a cut spacing on V3 and one recheck. full-07's route stood at 24 for four passes and then
+reached none in its thirtieth. Where these lie, and whether they touch kept wires, is not yet read: the router
+writes its violation report only at the end. Since the remaining passes would have taken the session's time
+before a sign-off could run, the release was built from full-07 with the ECO stage of 74300d0, and the flow
+went back to it; full-08's route went on in the background.
