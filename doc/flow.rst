@@ -4,7 +4,8 @@ Catamarca-RAE implementation flow
 The flow is a chain of OpenROAD and Yosys scripts under ``flow/``, one make target per stage. Each stage writes a
 database under ``build/flow`` and reruns only when the hash of its inputs, scripts and settings changes. Stages up to
 placement time the slow corner alone; from the clock tree on, every stage times the slow and fast corners together.
-The SRAMs have a typical view only, which both corners use under the SDC's 10% derate.
+The SRAMs have a typical view only, which both corners use under the SDC's 10% derate. Release 1.0's build, stage
+by stage with its figures and times, is recorded in runs/release-1.0.rst.
 
 =========  ==========================  ================================================================================
 Target     Database                    What it does
@@ -201,9 +202,9 @@ min). A later round that stops in its repair leaves the last routed round as the
 on the old wires' parasitics, read 126.7 ps of setup miss once routed (runs/eco-01.rst). Since each round's route
 became a whole detailed route, the stage runs one round unless ``ECO_ROUNDS`` asks for more; a second round has
 not run since. A trial that kept the routed wires of nets under 40 ps of setup slack that the round did not change (84857f3,
-full-08 in runs/full-08.rst) routed its first passes as fast as the route of every wire, then stayed at 25 to 27
-violations from its twentieth pass on; it was not finished before this release, and the stage here is
-74300d0's. A run that stops part way, with the session or the machine, starts again at the round and step
+full-08 in runs/full-08.rst) cut its violation count faster than the route of every wire in its first passes, then
+stayed at 25 to 27 violations from its twentieth pass on; it was stopped in its 33rd pass with no timing known,
+and the stage here is 74300d0's. A run that stops part way, with the session or the machine, starts again at the round and step
 where it stopped: each round's global-route and routed databases carry a key file that hashes the stage's stamp,
 the round's number and the previous round's key.
 

@@ -19,6 +19,10 @@ Clock         Source                                 Functional  Scan shift  Not
 The TCP transmit engine, the encrypt engine and the DMA's descriptor port must run on the same ``core_clk`` as the
 block. The port budgets (400 ps on the ingress, 450 ps on the egress and 550 ps on the descriptor port) are
 measured from ``core_clk`` at the block's pin, and the block's own clock insertion delay is in its Liberty model.
+In release 1.0's models (full-07, runs/full-07.rst) the tree from the ``core_clk`` pin to the registers takes
+371.7 to 514.0 ps at SS and 226.2 to 326.5 ps at FF on a rising edge (shortest and longest path), and the
+``ref_clk`` tree 45.9 to 47.5 ps at SS; the chip's tree should allow for the longest of these where it balances
+the block against its neighbours.
 ``ref_clk`` only drives the microsecond tick of the idle flush, so it must run whenever records may be left open on
 an idle link.
 
@@ -168,12 +172,14 @@ Power
 -----
 
 Every power figure rests on the typical-only SRAM views and is therefore an estimate. Sign-off's power check on
-full-07's routed layout without the ECO stage (full-07n, runs/full-07.rst), with its extracted parasitics and the
-bench's workload at 1.0 GHz at TT, reads 105.8 mW: 52.0 mW in the nine macros as their views give it, 18.5 mW in
-the clock network and 1.4 mW of leakage. The specification's planning figure for the macros was 3 mW each at full
-load, 27 mW in all. The idle-to-full ratio of the standard cells (``make own-checks``, doc/own_checks.rst) must be
-at most 15%; on full-05's final netlist it read 8.83%. The static drop at that power is 2.73% on VSS and 2.70% on
-VDD (full-07n), inside the block's 3% share (Metal stack and supply, above).
+release 1.0's layout (full-07 after its ECO stage, runs/full-07.rst), with its extracted parasitics and the
+bench's workload at 1.0 GHz at TT, reads 105.95 mW, 52.0 mW of it in the nine macros as their views give it. On
+the same routed layout without the ECO stage (full-07n) the check read 105.8 mW, of which 18.5 mW in the clock
+network and 1.4 mW of leakage; that split was not read for full-07. The specification's planning figure for the
+macros was 3 mW each at full load, 27 mW in all. The idle-to-full ratio of the standard cells (``make
+own-checks``, doc/own_checks.rst) must be at most 15%; on full-07's final netlist with its SPEF it reads 8.92%
+(4.813 of 53.946 mW). The static drop at the workload's power is 2.73% on VSS and 2.70% on VDD (full-07,
+sign-off's ``ir`` check), inside the block's 3% share (Metal stack and supply, above).
 
 What the neighbours must guarantee
 ----------------------------------

@@ -71,7 +71,7 @@ then alone:
 
 .. code-block:: text
 
-   117270 20490 14723 2783 1034 503 302 183 158 134 83 83 39 39 35 34 34 34 34 27 27 27 27 27 27 28 27 27 25 25 25
+   117270 20490 14723 2783 1034 503 302 183 158 134 83 83 39 39 35 34 34 34 34 27 27 27 27 27 27 28 27 27 25 25 25 25
 
 The first passes fell faster than in full-07's route of every wire (110196 30446 27824 3192 1106 511 ...), but
 from the twentieth pass on the count stayed at 25 to 27, in windows small enough that each pass ran on one
@@ -80,4 +80,8 @@ corner spacings, a cut spacing on V3 and one recheck. full-07's route stood at 2
 reached none in its thirtieth. Where these lie, and whether they touch kept wires, is not yet read: the router
 writes its violation report only at the end. Since the remaining passes would have taken the session's time
 before a sign-off could run, the release was built from full-07 with the ECO stage of 74300d0, and the flow
-went back to it; full-08's route went on in the background.
+went back to it (9c4864c). full-08's route went on beside the release's two sign-off runs until the machine's
+free memory reached zero, and was stopped at 22:05 in its 33rd pass, with 25 violations after the 32nd. No
+routed database, final timing or violation report of full-08 exists, so whether kept wires hold setup through
+the route is still open. A next attempt needs the machine to itself, and the router's violation places read
+against the kept wires.

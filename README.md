@@ -6,20 +6,23 @@ them into TLS 1.3 records for the encrypt engine, one 32-byte beat per cycle. A 
 to the DMA. The block is hardened flat as `catamarca_rae` on ASAP7 at 1.0 GHz with metal layers M1 to M7 only,
 with nine SRAM macros.
 
-![full-07 routed, without the ECO stage (full-07n): cell area per bin, the nine SRAMs by role, the supply straps; drawn by make picture](runs/full-07n-layout.png)
+![Release 1.0, full-07 after its ECO stage: cell area per bin, the nine SRAMs by role, the supply straps; drawn by make picture](runs/full-07-layout.png)
 
-The block is **not signed off**, and release 1.0 has not been built. The RTL is frozen at commit d358711 and passes
-its testbench. The seventh full pass, full-07 (runs/full-07.rst), is a clean build of the frozen design at 8
-threads; its ECO stage ran at 74300d0, which gives registers that sizing leaves short of setup late clocks within
-the port band and then routes every wire again, with no routing violation after 30 passes. Its sign-off (`make
-signoff` there) reads SIGNOFF FAIL with 22 checks passing and one miss: setup at SS in the functional mode, -34.6
-ps at 21 endpoints, worst into staging bank 3 on a path that the ECO's route gave new wires. Hold, signal slew, the
-clock checks, LVS, DRC (in the 139 of 693 windows that the deck runs on), static IR (2.73%) and the netlist checks
-pass; routing, ir, drc, clocks and electrical failed only on pending rows that nothing failed under, which left the
-list, so at this commit's list that layout is open on setup alone. The same routed layout without the ECO stage
-(full-07n, commit fa375b9) read setup -51.2 ps, hold -17.4 ps and six slew pins. full-07's own checks and hand-off
-views were still running when this was written, so no release was built; the own-check and hand-off figures below
-are full-07n's. Each figure below names the run and commit it comes from.
+**Release 1.0.** The block is **not signed off**: setup at SS in the functional mode misses by 34.6 ps, and
+that is the one open item of sign-off. Release 1.0 is built from full-07 (runs/full-07.rst, runs/release-1.0.rst),
+a clean clone of the frozen design built at 8 threads, with its ECO stage run at 74300d0. At commit 9c4864c, whose
+flow and constraints equal 74300d0's, `make -k signoff handoff THREADS=8` on that build folder ran no flow stage
+again (each stage reruns only when the content of its inputs changes), built the hand-off views and ran the own
+checks, and `signoff run` ran there twice on the same final database, once with `--record` and once with
+`--release`; runs/release-1.0.rst gives both verdicts. Every figure below is full-07's unless its row names
+another run, and names the run and commit it comes from.
+
+full-07's sign-off passes every check but one: routing (no violation, open or short), DRC (none in the 139 of
+693 windows that the deck runs on), LVS, static IR (2.73%), the clock checks, signal slew, hold at every corner in
+both modes, and the netlist checks. Setup at SS misses by 34.6 ps at 21 endpoints, worst into staging bank 3 on a
+path that the ECO's route gave new wires; it stands in signoff/pending with its attempts. The own checks (Vt mix,
+GDS layers, four-state reset, idle power, scan flush) and the hand-off checks (abstract, pin order, layers, eight
+Liberty models against STA) pass on the same build.
 
 ## Targets and measured results
 
@@ -40,14 +43,14 @@ views are typical only, so every timing figure through them is an estimate.
 | Detailed routing | no violation, no open | full-07 after its ECO route (30 passes): no routing violation, open or short at sign-off; the kit's DRC deck finds nothing in the 139 of 693 windows it ran on; LVS clean (693 ports, 134,043 nets). full-05: 1 violation and two DRC rules | runs/full-07.rst, 74300d0 |
 | Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | after full-07's ECO stage: port registers within 47.4 ps of the mean at SS, 36.6 at TT, 38.7 at FF; clock-pin slew at TT 53.4 ps, no pin over 60 (full-07n: 47.7 ps, 52.2 ps; full-05: 61.4 ps and 87.7 ps at 32 pins) | runs/full-07.rst, 74300d0 |
 | SLVT share | at most 35% of cells | 2.03% (2,684 of 132,199 cells) on full-07's final netlist after its ECO stage (full-07n: 1.93%) | `make own-checks`, runs/full-07.rst, 74300d0 |
-| Idle-to-full standard-cell power | at most 15% | 8.85% on full-07n's final netlist (without the ECO stage) with its SPEF (4.763 of 53.811 mW, every pin annotated) | `make own-checks`, runs/full-07.rst, fa375b9 |
+| Idle-to-full standard-cell power | at most 15% | 8.92% on full-07's final netlist with its SPEF (4.813 of 53.946 mW, every pin annotated; full-07n without the ECO stage: 8.85%) | `make own-checks`, runs/full-07.rst, 9c4864c on 74300d0's build |
 | Static IR drop | 3% per rail | sign-off on full-07 after its ECO stage: VSS 2.73% (19.1 mV), VDD 2.70% (18.9 mV), from the PSM log of its ir check; on full-07n VSS 2.73% at `clkbuf_leaf_828_clk` (228.7, 108.5) um and VDD 2.70% at `clkbuf_leaf_888_clk` (320.7, 57.5) um (full-05: 3.016%) | runs/full-07.rst, 74300d0; fa375b9 |
 | Power | (no limit) | 105.95 mW on the workload at TT (full-07 after its ECO stage, sign-off), 52.0 mW of it in the nine macros as their views give it, with typical-only SRAM views, so an estimate | runs/full-07.rst, 74300d0 |
 | Coverage | 90% of lines and branches | 99.61% of lines, 98.25% of branches, no exclusions | `signoff --only coverage`, 76e60ab |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 20 of 20 at sign-off's default draw. A second draw (seed 1) gives 21 of 30 and 20 of 20: seven of its nine survivors are equivalent (four proved), and two change the ports only within what the interface allows | `signoff --only mutants`, runs/verification_coverage.rst, 49bd995 |
-| Scan flush | every chain shifts | pass, 8 chains, longest 2,976 flip-flops, on full-07n's final netlist (without the ECO stage) | `make own-checks`, runs/full-07.rst, fa375b9 |
+| Scan flush | every chain shifts | pass, 8 chains, longest 2,976 flip-flops, on full-07's final netlist | `make own-checks`, runs/full-07.rst, 9c4864c on 74300d0's build |
 | Four-state reset | no unknown control output | pass in all three runs on the RTL and on full-07's final netlist after its ECO stage (and on full-07n's; full-05's netlist left `scan_out[2]` and `scan_out[4]` unknown) | `make own-checks`, runs/full-07.rst, 74300d0 |
-| Hand-off views | pins, layers and port timing equal to the final database | on full-07n's database without the ECO stage: abstract (691 signal pins, VDD and VSS on the 120 full-height M7 straps; the 11 short row-end straps carry no pin in the database either) and pin order equal to the final pins, no layer above M7 in the GDS or the abstract; the eight Liberty models' 1,994 to 2,004 port arcs each within 0.03 ps of STA at SS and FF in both modes | `make handoff-check`, runs/full-07.rst, 6a6e349 on fa375b9's database; doc/own_checks.rst |
+| Hand-off views | pins, layers and port timing equal to the final database | on full-07's final database: abstract (691 signal pins, VDD and VSS on the 120 full-height M7 straps; the 11 short row-end straps carry no pin in the database either) and pin order equal to the final pins, no layer above M7 in the GDS (56,386,737 shapes) or the abstract; the eight Liberty models' 1,994 (func) and 2,004 (shift) port arcs each within 0.03 ps of STA at SS and FF | `make handoff handoff-check`, runs/full-07.rst, 9c4864c on 74300d0's build; doc/own_checks.rst |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on full-07 after its ECO stage: 22 checks pass; routing, ir, drc, clocks and electrical failed only on their pending rows, since removed; slack open (setup -34.6 ps at SS) | runs/full-07.rst, 74300d0; runs/signoff.csv |
 
 ## Documents
@@ -128,14 +131,11 @@ rows are gone.
 Open, with the figures above. Every miss stands in signoff/pending with its figure.
 
 - **full-07 and its ECO stage.** full-07 (runs/full-07.rst) is a clean clone built at 8 threads, equal to
-  full-06 byte for byte through the routed database (no violation after 22 passes). Its first ECO route, at
-  5307c00, was killed by the kernel for lack of memory in its fourth pass, while a second whole route and a
-  sign-off ran beside it. It ran again at 74300d0: one ECO round that extracts the routed wires in a session of
-  its own, trims the port registers, repairs slew, setup by sizing, Vt and pin swaps only, then delays the
-  clocks of registers still short (below), repairs hold at a 10 ps margin, and routes every signal wire again
-  (`flow/eco.sh`, doc/flow.rst): no violation after 30 passes. A route with the unchanged wires kept stopped with
-  DRT-1231 in every ECO route of this block (full-02, full-05, full-05b, full-06). The release waits for full-07's
-  own checks and hand-off views, and for `signoff run --release`.
+  full-06 byte for byte through the routed database (no violation after 22 passes). Its ECO stage ran at 74300d0:
+  one round that extracts the routed wires in a session of its own, trims the port registers, repairs slew,
+  setup by sizing, Vt and pin swaps only, then delays the clocks of registers still short (below), repairs hold
+  at a 10 ps margin, and routes every signal wire again (`flow/eco.sh`, doc/flow.rst): no violation after 30
+  passes. Release 1.0 is this build (runs/release-1.0.rst).
 - **Setup and hold.** Setup at SS misses by 51.2 ps at 59 endpoints on full-07n, all in the ingress, on paths of
   about 25 levels of logic from its port registers to its port registers; hold misses by 17.4 ps at its input port
   registers. full-07's ECO stage at 74300d0 sized cells on the extracted wires (-34.1 ps at 6 endpoints, as
@@ -144,15 +144,20 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
   wire again with no violation. Its final stage reads -34.6 ps and hold +2.1 ps: the late clocks held (22 ps at
   `ready_heavy_q_reg`), but the data arrival there improved by 5 ps of the 46 ps judged, and
   `u_aligner.queue_head[1]_reg` to staging bank 3's `wd_in[110]`, met before, fell to -34.6 ps on its new wires
-  (runs/full-07.rst). The whole route moves setup by up to about 40 ps on paths that the ECO did not change.
+  (runs/full-07.rst). The whole route moves setup by up to about 40 ps on paths that the ECO did not change:
+  every endpoint that it took below zero was judged under 40 ps before the route (runs/full-08.rst).
   Sign-off's slack check on full-07's final database: setup -34.6 ps at 21 endpoints, hold met everywhere.
+  full-08 (84857f3, runs/full-08.rst) ran the same ECO but kept the routed wires of 4,652 nets under 40 ps of
+  setup slack that the round did not change; its route stayed at 25 to 27 violations from its twentieth pass
+  and was stopped in its 33rd, for memory, while release 1.0 was signed off, so its timing is not known. A route with every unchanged
+  wire kept stopped with DRT-1231 in every ECO of this block (full-02, full-05, full-05b, full-06).
 - **Global-route balance.** Adding a trunk buffer at the global-route stage stops it (EST-0104 by odb, a crash in
   `insert_buffer`'s legalizer), so since dea9fc1 the stage only measures the two branches' gap (14 ps in full-05).
-- **Hand-off views.** Built from full-07n's final database, not yet from the release build. The clock-to-output
-  arcs that missed by up to 166.2 ps on full-05 now pass in all eight models, since each mode and corner gets a
-  max and a min model (1c81aa2). The abstract check failed first on full-07n at the 11 short row-end M7 straps,
-  which carry no pin in the database since ab1aad1; since 6a6e349 it asks for a pin on every full-height strap
-  and for supply shapes equal to the database's (doc/own_checks.rst).
+- **Hand-off views.** Built from full-07's final database by `make handoff` at 9c4864c and checked there; the
+  clock-to-output arcs that missed by up to 166.2 ps on full-05 pass in all eight models, since each mode and
+  corner gets a max and a min model (1c81aa2), each written in a session with its one corner loaded. The
+  abstract check asks for a pin on every full-height M7 strap and for supply shapes equal to the database's
+  (6a6e349, doc/own_checks.rst).
 - **Rate limits.** One-bank traffic at `FWD_DEPTH` 4 (654) and one-beat coalescing PDUs at granule 32 (500), in
   the targets above and the specification's Latency and throughput section.
 - **Mutants.** At seed 1 the check reaches 21 of 30 against its bar of 26. Of the nine survivors, seven are
