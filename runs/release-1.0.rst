@@ -37,12 +37,54 @@ alone.
 Sign-off
 --------
 
-To be written from the two runs at 9c4864c.
+The make was given ``SIGNOFF_ARGS="--record --release"``, and its sign-off step stopped at once:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+So ``signoff run`` ran twice by hand at 9c4864c on the same final database, side by side, each with an --out of
+its own: ``-j 8 --record`` (92 minutes) and ``-j 6 --release`` (95 minutes).
+
+.. code-block:: text
+
+   --record:  SIGNOFF OPEN catamarca_rae (not signed off): 27 passed; open: slack; not applicable: frozen,
+              antenna, rebuilt, levels, faults, record
+   --release: SIGNOFF FAIL catamarca_rae (not signed off): 28 passed; failed: slack; not applicable: frozen,
+              antenna, rebuilt, levels, faults
+
+   slack: fail setup/func/SS: -0.034622 ns (at least 0), u_aligner.queue_head[1]_reg/QN to
+          u_stage_fifo.u_stage_bank3.u_macro/wd_in[110]; 21 of 46285 endpoints miss, by 0.1584 ns in all
+
+Under the release bars the open setup item fails, as it must; every other check passes in both runs, and the
+release run's ``record`` check finds the figures within 2% of ``runs/signoff.csv``. The --record run wrote
+``runs/signoff.csv`` equal to the committed file, byte for byte: the figures of full-07's sign-off at 74300d0
+(runs/full-07.rst) came out again. The release run printed one more pass than the record run, the
+``record`` check, which a --record run does not apply.
 
 Own checks and hand-off checks
 ------------------------------
 
-To be written from the make at 9c4864c.
+The same make, at 9c4864c, went on with ``make -k own-checks`` and ``make handoff`` (21 views in
+``build/handoff``), and every check passed:
+
+.. code-block:: text
+
+   VT MIX PASS: SLVT 2684 of 132199 cells, 2.03% against 35%
+   GDS LAYERS PASS: 56386737 shapes on 39 layers, none above M7 in build/flow/6_final.gds
+   FOUR STATE PASS: no control output unknown after reset on the rtl in any of the three runs
+   FOUR STATE PASS: no control output unknown after reset on the netlist in any of the three runs
+   IDLE POWER PASS: idle 8.92% of full load against 15% (with build/flow/6_final.spef)
+   SCAN FLUSH PASS: 8 chains, longest 2976 flops, in build/flow/6_final.v
+   LEF PINS PASS: 691 signal pins and 2 supply pins of catamarca_rae, 131 M7 straps (11 shorter row-end
+      straps without a pin, as in the database) equal the final database
+   PIN ORDER PASS: 691 pins (east 302, north 68, south 20, west 301) equal the final database
+   GDS LAYERS PASS: 56386737 shapes on 39 layers, none above M7 in build/handoff/catamarca_rae.gds
+   LEF LAYERS PASS: LVTN, LVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7, none above M7
+   LIBERTY ARCS PASS: 1994 port arcs (func) and 2004 (shift) at SS and at FF, within 1 ps (setup, hold)
+      and 5 ps (clock to output, input to output)
+
+The make itself ended with an error, from its sign-off step above.
 
 What stayed unchecked or open
 -----------------------------

@@ -13,8 +13,9 @@ that is the one open item of sign-off. Release 1.0 is built from full-07 (runs/f
 a clean clone of the frozen design built at 8 threads, with its ECO stage run at 74300d0. At commit 9c4864c, whose
 flow and constraints equal 74300d0's, `make -k signoff handoff THREADS=8` on that build folder ran no flow stage
 again (each stage reruns only when the content of its inputs changes), built the hand-off views and ran the own
-checks, and `signoff run` ran there twice on the same final database, once with `--record` and once with
-`--release`; runs/release-1.0.rst gives both verdicts. Every figure below is full-07's unless its row names
+checks, and `signoff run` ran there twice on the same final database: with `--record` it reads SIGNOFF OPEN
+(27 checks pass, slack open), and with `--release` SIGNOFF FAIL (28 pass, slack fails), as runs/release-1.0.rst
+records. Every figure below is full-07's unless its row names
 another run, and names the run and commit it comes from.
 
 full-07's sign-off passes every check but one: routing (no violation, open or short), DRC (none in the 139 of
@@ -51,7 +52,7 @@ views are typical only, so every timing figure through them is an estimate.
 | Scan flush | every chain shifts | pass, 8 chains, longest 2,976 flip-flops, on full-07's final netlist | `make own-checks`, runs/full-07.rst, 9c4864c on 74300d0's build |
 | Four-state reset | no unknown control output | pass in all three runs on the RTL and on full-07's final netlist after its ECO stage (and on full-07n's; full-05's netlist left `scan_out[2]` and `scan_out[4]` unknown) | `make own-checks`, runs/full-07.rst, 74300d0 |
 | Hand-off views | pins, layers and port timing equal to the final database | on full-07's final database: abstract (691 signal pins, VDD and VSS on the 120 full-height M7 straps; the 11 short row-end straps carry no pin in the database either) and pin order equal to the final pins, no layer above M7 in the GDS (56,386,737 shapes) or the abstract; the eight Liberty models' 1,994 (func) and 2,004 (shift) port arcs each within 0.03 ps of STA at SS and FF | `make handoff handoff-check`, runs/full-07.rst, 9c4864c on 74300d0's build; doc/own_checks.rst |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on full-07 after its ECO stage: 22 checks pass; routing, ir, drc, clocks and electrical failed only on their pending rows, since removed; slack open (setup -34.6 ps at SS) | runs/full-07.rst, 74300d0; runs/signoff.csv |
+| Sign-off | SIGNOFF PASS | not signed off. At 9c4864c on full-07's final database: `signoff run --record` SIGNOFF OPEN, 27 checks pass, slack open (setup -34.6 ps at SS in the functional mode, 21 endpoints, in signoff/pending); `signoff run --release` SIGNOFF FAIL, 28 pass, slack fails | runs/release-1.0.rst, 9c4864c on 74300d0's build; runs/signoff.csv |
 
 ## Documents
 
