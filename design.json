@@ -11,6 +11,7 @@
     "rtl/rae_crc32c.sv",
     "rtl/rae_ctx_pipe.sv",
     "rtl/rae_hdr_extract.sv",
+    "rtl/rae_ingress_port.sv",
     "rtl/rae_ingress.sv",
     "rtl/rae_boundary.sv",
     "rtl/rae_aligner.sv",

@@ -51,9 +51,11 @@ foreach setting $::env(SYNTH_PARAMETERS) {
 read_slang --top $top --keep-hierarchy --compat=vcs --ignore-assertions --no-implicit-memories -j 1 {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
-# Units of the top keep their boundary until mapping, for the per-unit count
+# Units of the top keep their boundary until mapping, for the per-unit count. So does the ingress's port
+# logic, since ABC maps without input delays and would otherwise share its terms with logic of registered
+# signals, which put the port's late lane enables back at the start of 20-level paths.
 foreach module [tee -q -s result.string select -list-mod *] {
-  if {[regexp "^\[^\$\]+\\\$${top}\\.u_\[A-Za-z0-9_\]+\$" $module]} {
+  if {[regexp "^\[^\$\]+\\\$${top}\\.u_\[A-Za-z0-9_\]+\$" $module] || [regexp {^rae_ingress_port(\$.*)?$} $module]} {
     setattr -mod -set keep_hierarchy 1 $module
   }
 }

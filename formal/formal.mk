@@ -11,17 +11,29 @@ $(FORMAL_DIR)/frozen/rae_ingress.sv: FORCE
 	@mkdir -p $(dir $@)
 	@git show $(INGRESS_FROZEN):rtl/rae_ingress.sv > $@
 
-# The proof fails unless the two sides have the same registers and every pair is proven
+# The proof fails unless the two sides have the same registers but for the listed changes, and every pair but
+# the two stream-table lookups is proven. The lookups are proven by induction from reset with the clocks
+# stepped (formal/ingress_lookup.sby), since the current unit reads them from words loaded with the beat.
 equiv-ingress: $(FORMAL_DIR)/frozen/rae_ingress.sv
 	@rm -f $(FORMAL_DIR)/status.txt
 	@FORMAL_DIR=$(FORMAL_DIR) GOLD_RTL=$< GATE_RTL=$(INGRESS_GATE) \
 	  yosys -q -l $(FORMAL_DIR)/equiv.log -c formal/ingress_equiv.tcl > /dev/null 2>&1 \
-	  || { grep -s -e "Of those" -e Unproven $(FORMAL_DIR)/status.txt; grep -m 3 ERROR $(FORMAL_DIR)/equiv.log; \
-	       echo "equiv-ingress: FAIL"; exit 1; }
-	@diff <(sort $(FORMAL_DIR)/gold.registers) <(sort $(FORMAL_DIR)/gate.registers) > /dev/null \
-	  || { echo "equiv-ingress: FAIL, the register sets differ"; exit 1; }
+	  || { grep -m 3 ERROR $(FORMAL_DIR)/equiv.log; echo "equiv-ingress: FAIL"; exit 1; }
+	@grep -q "Of those cells" $(FORMAL_DIR)/status.txt || { echo "equiv-ingress: FAIL, no status"; exit 1; }
+	@grep Unproven $(FORMAL_DIR)/status.txt | sed 's/.*\\u_ingress\.\([a-z_0-9]*\)_gold.*/\1/' | sort > $(FORMAL_DIR)/unproven.txt; \
+	  printf '%s\n' coalesce_lookup near_full_lookup | diff - $(FORMAL_DIR)/unproven.txt > /dev/null \
+	  || { grep Unproven $(FORMAL_DIR)/status.txt | head -n 5; echo "equiv-ingress: FAIL, unproven pairs"; exit 1; }
+	@diff <(sort $(FORMAL_DIR)/gold.registers) <(sort $(FORMAL_DIR)/gate.registers) \
+	  | grep '^[<>]' | sed 's/^\([<>]\) .*u_ingress\./\1 /' | sort -u > $(FORMAL_DIR)/register_changes.txt; \
+	  diff $(FORMAL_DIR)/register_changes.txt formal/ingress_register_changes.txt > /dev/null \
+	  || { echo "equiv-ingress: FAIL, the register sets differ other than formal/ingress_register_changes.txt lists"; \
+	       cat $(FORMAL_DIR)/register_changes.txt; exit 1; }
+	@rm -rf $(FORMAL_DIR)/ingress_lookup
+	@timeout 1800 sby -f -d $(FORMAL_DIR)/ingress_lookup formal/ingress_lookup.sby > $(FORMAL_DIR)/lookup.log 2>&1; \
+	  grep -q "DONE (PASS" $(FORMAL_DIR)/lookup.log \
+	  || { tail -n 4 $(FORMAL_DIR)/lookup.log; echo "equiv-ingress: FAIL, lookup proof"; exit 1; }
 	@grep -m 1 "Of those cells" $(FORMAL_DIR)/status.txt
-	@echo "equiv-ingress: PASS, $$(wc -l < $(FORMAL_DIR)/gold.registers) register nets paired"
+	@echo "equiv-ingress: PASS, $$(comm -12 <(sort $(FORMAL_DIR)/gold.registers) <(sort $(FORMAL_DIR)/gate.registers) | wc -l) register nets paired, $$(wc -l < $(FORMAL_DIR)/register_changes.txt) changed as listed, lookups proven by k-induction"
 
 # Synthesis as the flow's, then setup at SS without wires, for the frozen unit and the current one
 ingress-depth: $(FORMAL_DIR)/frozen/rae_ingress.sv

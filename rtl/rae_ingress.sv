@@ -109,7 +109,6 @@ module rae_ingress
   logic [255:0] i0_data;
   logic [5:0]   i0_count;
   logic [9:0]   i0_sid;
-  logic [31:0]  i0_sid_group;
   logic [31:0]  i0_sid_lane;
   logic         i0_config_sid;
   logic         i0_last;
@@ -144,15 +143,28 @@ module rae_ingress
     return 32'd1 << index;
   endfunction
 
-  // Lane enables are contiguous from lane 0, so the count is one past the highest enabled lane
-  always_comb begin
-    in_count = 6'd0;
-    for (int lane = 0; lane < 32; lane++) begin
-      if (in_keep[lane]) begin
-        in_count = 6'(lane + 1);
-      end
-    end
-  end
+  // Lane count and first-beat terms of the port beat, mapped on their own for depth from the pins
+  logic [3:0]   port_at_most;
+  logic         port_exact;
+  logic [6:0]   port_rem_low;
+  logic [1:0]   port_count_match;
+  logic [1:0]   heavy_class;
+  logic [1:0]   light_class;
+  logic [2:0][5:0] track_last_count;
+
+  rae_ingress_port u_port (
+    .lanes          (in_data[63:0]),
+    .keep           (in_keep),
+    .last           (in_last),
+    .expected_count (track_last_count[1:0]),
+    .count          (in_count),
+    .first_at_most  (port_at_most),
+    .first_exact    (port_exact),
+    .first_rem_low  (port_rem_low),
+    .count_match    (port_count_match),
+    .heavy_class    (heavy_class),
+    .light_class    (light_class)
+  );
 
   assign transfer = in_valid && in_ready_q;
   assign i0_load = i0_free && (skid_valid || transfer);
@@ -189,7 +201,6 @@ module rae_ingress
     i0_data <= skid_valid ? skid_data : in_data;
     i0_count <= skid_valid ? skid_count : in_count;
     i0_sid <= skid_valid ? skid_sid : in_sid;
-    i0_sid_group <= skid_valid ? one_hot(skid_sid[9:5]) : one_hot(in_sid[9:5]);
     i0_sid_lane <= skid_valid ? one_hot(skid_sid[4:0]) : one_hot(in_sid[4:0]);
     i0_config_sid <= skid_valid ? (skid_sid == CONFIG_SID) : (in_sid == CONFIG_SID);
     i0_last <= skid_valid ? skid_last : in_last;
@@ -263,7 +274,7 @@ module rae_ingress
   (* keep *) first_terms_t port_first;
   (* keep *) first_terms_t skid_first;
 
-  assign port_first = first_terms(in_data[63:0], in_count);
+  assign port_first = {port_at_most, port_exact, port_rem_low};
   assign skid_first = first_terms(skid_data[63:0], skid_count);
 
   always_ff @(posedge i0_clk) begin
@@ -298,15 +309,16 @@ module rae_ingress
   assign trailer_max = (granule_local == GRANULE_1 || granule_local == GRANULE_16) ? 2'd1 : 2'd2;
 
   // The beat in the port register looks up its stream from the registered stream ID, never from the pins. Only
-  // this beat issues, so every stream write issued before it is already in the table.
-  // The port register keeps its stream ID also as two one-hot halves, so a lookup is an AND-OR tree
-  function automatic logic table_bit(input logic [1023:0] table_bits, input logic [31:0] group,
-                                     input logic [31:0] lane);
-    logic [31:0] group_bits;
+  // this beat issues, so every stream write issued before it is already in the table. The 32 bits of each table
+  // that hold the beat's group of streams are read as the beat is loaded, from the stream ID that the header
+  // decoder sees, and they take every table write of the group while the beat waits, so I0 only selects the lane.
+  function automatic logic [31:0] table_word(input logic [1023:0] table_bits, input logic [31:0] group);
+    logic [31:0] word;
+    word = '0;
     for (int index = 0; index < 32; index++) begin
-      group_bits[index] = (table_bits[32 * index +: 32] & lane) != 32'd0;
+      word = word | (table_bits[32 * index +: 32] & {32{group[index]}});
     end
-    return (group_bits & group) != 32'd0;
+    return word;
   endfunction
 
   // A stream write reaches the table a cycle after its issue, and the beat that follows it reads it from the
@@ -314,10 +326,63 @@ module rae_ingress
   logic         coalesce_write_q;
   logic [9:0]   coalesce_target_q;
   logic         coalesce_value_q;
+  logic [31:0]  coalesce_word;
+  logic [31:0]  near_full_word;
+  logic [1:0][31:0] coalesce_word_next;
+  logic [1:0][31:0] near_full_word_next;
+  logic         word_load;
+  logic         table_clock_on;
+
+  // The words load where the port register's clock gate opens, and take a table write or reset only where the
+  // root clock gate lets the tables' clock through
+  assign word_load = i0_load || scan_en;
+  assign table_clock_on = clk_enable_q || scan_en;
+
+  // Words for a beat being loaded and for the beat that stays, selected last by the load
+  always_comb begin
+    coalesce_word_next[1] = table_word(coalesce_table, one_hot(hdr_sid[9:5]));
+    near_full_word_next[1] = table_word(near_full_table, one_hot(hdr_sid[9:5]));
+    coalesce_word_next[0] = coalesce_word;
+    near_full_word_next[0] = near_full_word;
+    if (table_clock_on && coalesce_write_q && (coalesce_target_q[9:5] == hdr_sid[9:5])) begin
+      coalesce_word_next[1][coalesce_target_q[4:0]] = coalesce_value_q;
+    end
+    if (table_clock_on && coalesce_write_q && (coalesce_target_q[9:5] == i0_sid[9:5])) begin
+      coalesce_word_next[0][coalesce_target_q[4:0]] = coalesce_value_q;
+    end
+    if (table_clock_on && room_valid && (room_sid[9:5] == hdr_sid[9:5])) begin
+      near_full_word_next[1][room_sid[4:0]] = room_near_full;
+    end
+    if (table_clock_on && room_valid && (room_sid[9:5] == i0_sid[9:5])) begin
+      near_full_word_next[0][room_sid[4:0]] = room_near_full;
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n && table_clock_on) begin
+      coalesce_word <= '0;
+      near_full_word <= '0;
+    end else begin
+      coalesce_word <= coalesce_word_next[word_load];
+      near_full_word <= near_full_word_next[word_load];
+    end
+  end
 
   assign coalesce_lookup = (coalesce_write_q && (coalesce_target_q == i0_sid)) ? coalesce_value_q :
-                           table_bit(coalesce_table, i0_sid_group, i0_sid_lane);
-  assign near_full_lookup = table_bit(near_full_table, i0_sid_group, i0_sid_lane);
+                           ((coalesce_word & i0_sid_lane) != 32'd0);
+  assign near_full_lookup = ((near_full_word & i0_sid_lane) != 32'd0);
+
+  // Lookup checks for a beat in the port register, proven from reset by formal/ingress_lookup.sby
+  always_ff @(posedge clk_free) begin
+    if (rst_n && i0_valid) begin
+      assert (i0_sid_lane == one_hot(i0_sid[4:0]));
+      assert (coalesce_word == coalesce_table[32 * i0_sid[9:5] +: 32]);
+      assert (near_full_word == near_full_table[32 * i0_sid[9:5] +: 32]);
+      assert (near_full_lookup == near_full_table[i0_sid]);
+      assert (coalesce_lookup == ((coalesce_write_q && (coalesce_target_q == i0_sid)) ? coalesce_value_q :
+                                  coalesce_table[i0_sid]));
+    end
+  end
 
   // Trailer beats for a record with this much room left. The padding depends on the content modulo the
   // granule, and the content is the limit less the room, so no full subtraction is needed.
@@ -366,7 +431,6 @@ module rae_ingress
   logic [2:0]   track_last_drain;
   logic [2:0][2:0] track_last_lead;
   logic [2:0]   track_last_ok;
-  logic [2:0][5:0] track_last_count;
   logic         track_paused;
 
   // Tail of a split beat, issued in the cycle after its head
@@ -957,27 +1021,6 @@ module rae_ingress
     logic       port_light;
   } check_t;
 
-  // The port beat's count against constants and against the lookahead, from its lane enables rather than its
-  // encoded count, to keep the pins' path short. A count is above T when a lane from T up is on, and it is C when
-  // lane C-1 is on and no lane from C up is.
-  function automatic logic keep_count_is(input logic [31:0] keep, input logic [5:0] count);
-    logic [31:0] at;
-    logic [31:0] above;
-    for (int lane = 0; lane < 32; lane++) begin
-      at[lane] = (6'(lane + 1) == count);
-      above[lane] = (6'(lane) >= count);
-    end
-    return ((count == 6'd0) || ((keep & at) != 32'd0)) && ((keep & above) == 32'd0);
-  endfunction
-
-  logic [1:0]   port_count_above;
-  logic [1:0]   port_count_match;
-
-  assign port_count_above[0] = |in_keep[31:24];
-  assign port_count_above[1] = |in_keep[31:28];
-  assign port_count_match[0] = keep_count_is(in_keep, track_last_count[0]);
-  assign port_count_match[1] = keep_count_is(in_keep, track_last_count[1]);
-
   // One check for each case of the port: idle, then a transfer of each class below, with the port beat's bound
   // and with the guess. Each is its own block rather than a function of the port case, because a simulator may
   // evaluate a function only when its arguments change. The owed count arrives late, so each case is checked for
@@ -1229,12 +1272,6 @@ module rae_ingress
   logic [PORT_CLASSES-1:0] light_port_light;
   logic [1:0] heavy_by_accept;
   logic [1:0] light_by_accept;
-  logic   port_header_digest;
-  logic   port_data_digest;
-  logic [7:0] port_hlen;
-  logic   port_one_beat;
-  logic [1:0] heavy_class;
-  logic [1:0] light_class;
   logic   ready_idle;
   logic   ready_port;
   logic   ready_heavy;
@@ -1252,25 +1289,6 @@ module rae_ingress
     assign light_port_light[class_index] = g_check[1 + PORT_CLASSES + class_index].result.port_light;
   end
 
-  // Class of the port beat
-  assign port_header_digest = in_data[8 * HDR_FLAGS_LANE + FLAG_HDGSTF];
-  assign port_data_digest = in_data[8 * HDR_FLAGS_LANE + FLAG_DDGSTF];
-  assign port_hlen = in_data[8 * HDR_HLEN_LANE +: 8];
-
-  always_comb begin
-    if (port_header_digest && port_data_digest) begin
-      port_one_beat = port_count_above[0];
-    end else if (port_header_digest || port_data_digest) begin
-      port_one_beat = port_count_above[1];
-    end else begin
-      port_one_beat = 1'b0;
-    end
-  end
-
-  assign heavy_class[1] = in_last;
-  assign heavy_class[0] = in_last ? port_one_beat : (port_header_digest && (port_hlen <= 8'd64));
-  assign light_class[1] = in_last;
-  assign light_class[0] = port_header_digest && (port_hlen > 8'd32) && (port_hlen <= 8'd64);
   assign heavy_by_accept = heavy_by_class[heavy_class];
   assign light_by_accept = light_by_class[light_class];
 

@@ -24,12 +24,13 @@ foreach file $liberty {
 }
 
 read_slang --top rae_ingress_decode --keep-hierarchy --compat=vcs --ignore-assertions --no-implicit-memories -j 1 \
-  rtl/rae_pkg.sv rtl/rae_clock_gate.sv rtl/rae_hdr_extract.sv $rtl formal/rae_ingress_decode.sv
+  rtl/rae_pkg.sv rtl/rae_clock_gate.sv rtl/rae_hdr_extract.sv rtl/rae_ingress_port.sv $rtl formal/rae_ingress_decode.sv
 hierarchy -check -top rae_ingress_decode
 
 # The unit and the decoder keep their boundary until mapping, as in the block
 foreach module [tee -q -s result.string select -list-mod *] {
-  if {[regexp {^[^$]+\$rae_ingress_decode\.u_[A-Za-z0-9_]+$} $module]} {
+  if {[regexp {^[^$]+\$rae_ingress_decode\.u_[A-Za-z0-9_]+$} $module] ||
+      [regexp {^rae_ingress_port(\$.*)?$} $module]} {
     setattr -mod -set keep_hierarchy 1 $module
   }
 }

@@ -1,0 +1,177 @@
+// Ingress with its clocks stepped, the root clock gate as in the block and reset held for two edges at the start
+module ingress_lookup (
+  input  wire rst_n,
+  input  wire scan_en,
+  input  wire in_valid,
+  output wire in_ready,
+  input  wire [255:0] in_data,
+  input  wire [31:0] in_keep,
+  input  wire [9:0] in_sid,
+  input  wire in_last,
+  output wire [63:0] hdr_lanes,
+  output wire [5:0] hdr_count,
+  output wire [9:0] hdr_sid,
+  output wire hdr_last,
+  input  wire hx_header_digest,
+  input  wire hx_data_digest,
+  input  wire [7:0] hx_hlen,
+  input  wire [7:0] hx_pdo,
+  input  wire [31:0] hx_plen,
+  input  wire hx_header_ok,
+  input  wire hx_config_ok,
+  input  wire [7:0] hx_config_opcode,
+  input  wire [15:0] hx_config_target,
+  input  wire [31:0] hx_config_value,
+  input  wire flush_valid,
+  input  wire [9:0] flush_sid,
+  output wire flush_take,
+  input  wire sweep_busy,
+  input  wire [8:0] fifo_free,
+  input  wire [8:0] desc_free,
+  input  wire [4:0] owed_base,
+  input  wire room_valid,
+  input  wire [9:0] room_sid,
+  input  wire room_near_full,
+  input  wire req_hold,
+  output wire req_valid,
+  output wire req_read,
+  output wire [9:0] req_sid,
+  output wire c1_valid,
+  output wire c1_beat,
+  output wire c1_tail,
+  output wire c1_config,
+  output wire c1_flush,
+  output wire [9:0] c1_sid,
+  output wire c1_first,
+  output wire c1_last,
+  output wire [255:0] c1_data,
+  output wire [5:0] c1_count,
+  output wire c1_drop,
+  output wire c1_frame_error,
+  output wire [14:0] c1_plen,
+  output wire [5:0] c1_egress,
+  output wire c1_header_gap,
+  output wire [5:0] c1_header_position,
+  output wire c1_data_gap,
+  output wire [4:0] c1_carry,
+  output wire c1_head,
+  output wire [5:0] c1_split,
+  output wire c1_header_crc_valid,
+  output wire [5:0] c1_header_crc_high,
+  output wire c1_header_crc_first,
+  output wire c1_header_crc_last,
+  output wire c1_data_crc_valid,
+  output wire [5:0] c1_data_crc_low,
+  output wire [5:0] c1_data_crc_high,
+  output wire c1_data_crc_first,
+  output wire c1_data_crc_last,
+  output wire c1_config_ok,
+  output wire c1_stream_write,
+  output wire [2:0] c1_cost,
+  input  wire others_busy,
+  output wire clk_enable
+);
+
+  reg clk_free = 1'b0;
+  reg [1:0] edges = 2'd0;
+  wire clk;
+
+  always @($global_clock) begin
+    clk_free <= !clk_free;
+  end
+
+  always @(posedge clk_free) begin
+    if (edges != 2'd3) begin
+      edges <= edges + 2'd1;
+    end
+  end
+
+  always @* begin
+    if (edges < 2'd2) begin
+      assume (!rst_n);
+    end
+  end
+
+  rae_clock_gate u_root_gate (
+    .clk         (clk_free),
+    .enable      (clk_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk)
+  );
+
+  rae_ingress u_ingress (
+    .clk_free            (clk_free),
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .in_valid            (in_valid),
+    .in_ready            (in_ready),
+    .in_data             (in_data),
+    .in_keep             (in_keep),
+    .in_sid              (in_sid),
+    .in_last             (in_last),
+    .hdr_lanes           (hdr_lanes),
+    .hdr_count           (hdr_count),
+    .hdr_sid             (hdr_sid),
+    .hdr_last            (hdr_last),
+    .hx_header_digest    (hx_header_digest),
+    .hx_data_digest      (hx_data_digest),
+    .hx_hlen             (hx_hlen),
+    .hx_pdo              (hx_pdo),
+    .hx_plen             (hx_plen),
+    .hx_header_ok        (hx_header_ok),
+    .hx_config_ok        (hx_config_ok),
+    .hx_config_opcode    (hx_config_opcode),
+    .hx_config_target    (hx_config_target),
+    .hx_config_value     (hx_config_value),
+    .flush_valid         (flush_valid),
+    .flush_sid           (flush_sid),
+    .flush_take          (flush_take),
+    .sweep_busy          (sweep_busy),
+    .fifo_free           (fifo_free),
+    .desc_free           (desc_free),
+    .owed_base           (owed_base),
+    .room_valid          (room_valid),
+    .room_sid            (room_sid),
+    .room_near_full      (room_near_full),
+    .req_hold            (req_hold),
+    .req_valid           (req_valid),
+    .req_read            (req_read),
+    .req_sid             (req_sid),
+    .c1_valid            (c1_valid),
+    .c1_beat             (c1_beat),
+    .c1_tail             (c1_tail),
+    .c1_config           (c1_config),
+    .c1_flush            (c1_flush),
+    .c1_sid              (c1_sid),
+    .c1_first            (c1_first),
+    .c1_last             (c1_last),
+    .c1_data             (c1_data),
+    .c1_count            (c1_count),
+    .c1_drop             (c1_drop),
+    .c1_frame_error      (c1_frame_error),
+    .c1_plen             (c1_plen),
+    .c1_egress           (c1_egress),
+    .c1_header_gap       (c1_header_gap),
+    .c1_header_position  (c1_header_position),
+    .c1_data_gap         (c1_data_gap),
+    .c1_carry            (c1_carry),
+    .c1_head             (c1_head),
+    .c1_split            (c1_split),
+    .c1_header_crc_valid (c1_header_crc_valid),
+    .c1_header_crc_high  (c1_header_crc_high),
+    .c1_header_crc_first (c1_header_crc_first),
+    .c1_header_crc_last  (c1_header_crc_last),
+    .c1_data_crc_valid   (c1_data_crc_valid),
+    .c1_data_crc_low     (c1_data_crc_low),
+    .c1_data_crc_high    (c1_data_crc_high),
+    .c1_data_crc_first   (c1_data_crc_first),
+    .c1_data_crc_last    (c1_data_crc_last),
+    .c1_config_ok        (c1_config_ok),
+    .c1_stream_write     (c1_stream_write),
+    .c1_cost             (c1_cost),
+    .others_busy         (others_busy),
+    .clk_enable          (clk_enable)
+  );
+
+endmodule

@@ -95,7 +95,7 @@ proof against the frozen RTL (`make equiv-ingress`), the flow through placement
 | `make signoff` | the flow to the GDS, then `signoff run signoff/catamarca_rae.toml` (every check, both modes) and the own checks |
 | `make handoff`, `handoff-check` | the hand-off views in `build/handoff/` (doc/integration.rst), and their checks against the final database (doc/own_checks.rst) |
 | `make power-sources` | regenerates signoff/power_sources.toml from the power grid |
-| `make equiv-ingress`, `ingress-depth` | the ingress unit proven equal to the frozen RTL, and its setup estimate before and after (runs/ingress-depth-01.rst) |
+| `make equiv-ingress`, `ingress-depth` | the ingress unit proven equal to the frozen RTL at every output and every register that both keep (the two stream-table lookups by k-induction from reset, `formal/ingress_lookup.sby`), and its setup estimate before and after (runs/ingress-depth-01.rst, runs/ingress-depth-02.rst) |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan-swap targets on the placed database |
 | `make own-checks`, `own-checks-selftest` | Vt mix, metal stack, four-state reset, idle power, scan flush, the hand-off checks, and their self-tests |
 | `make picture` | the layout picture (cell area per bin, SRAMs by role, straps) and the staging block's global-route usage of a pass |
