@@ -496,7 +496,9 @@ difference lies in the details of the test's traffic and not in the RTL.
 In the second case each PDU makes exactly one egress beat, but the pacing must allow a two-beat trailer for every
 first beat at granule 32 (see Flow control and pacing). The ingress therefore takes a first beat only every second
 cycle, and the egress runs half empty. At granules 1 and 16 every trailer fits in one beat, and the same traffic
-runs at full rate. ``test=rates`` holds all three granules to 990, so ``make depth-study`` fails on this case.
+runs at full rate. ``test=rates`` holds all three granules to 990, and ``make depth-study`` holds the one-bank figure
+of ``test=banks`` to the same rate. The study therefore fails on the second case at every depth and on the first at
+``FWD_DEPTH`` 4 and 8.
 
 Clock tree and cells
 ~~~~~~~~~~~~~~~~~~~~

@@ -512,3 +512,25 @@ check written from it can catch them. Seed 1 therefore cannot reach 26 with chec
 The ``rates`` run of ``make depth-study`` (outside sign-off's bench) fails at granule 32 with 500 egress beats
 per 1,000 cycles against 990, on the frozen RTL at every window depth. It stands in signoff/pending as
 ``depth-study-rates``.
+
+``make depth-study`` also holds the one-bank figure of its ``banks`` run to 990. ``make depth-study
+DEPTH_STUDY="4 8 16"`` on a6f138f's RTL and testbench gives these egress beats per 1,000 cycles:
+
+==================================  ===============  ===============  ================
+Run                                 ``FWD_DEPTH`` 4  ``FWD_DEPTH`` 8  ``FWD_DEPTH`` 16
+==================================  ===============  ===============  ================
+``workload``                        991              991              991
+``banks``, round robin              1,000            1,000            1,000
+``banks``, every context in bank 0  654 (fails)      900 (fails)      998
+``rates``, granule 32               500 (fails)      500 (fails)      500 (fails)
+==================================  ===============  ===============  ================
+
+The study prints, for example:
+
+.. code-block:: text
+
+   FWD_DEPTH 4 banks onebank_beats_per_kcycle 654
+   FWD_DEPTH 4 banks: one-bank traffic gave 654 egress beats per 1,000 cycles, below 990
+
+The bench's own one-bank runs over each bank in turn, which it holds only to their first run, read 652 at depth 4,
+830 to 848 at depth 8 and 1,000 at depth 16. The one-bank rate stands in signoff/pending as ``depth-study-banks``.

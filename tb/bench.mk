@@ -51,6 +51,10 @@ bench: $(BENCH_BUILD)/bench/bench
 # Throughput at the two ends of the forwarding window's range, outside sign-off's bench
 DEPTH_STUDY := 4 16
 
+# test=banks prints its one-bank rate without a bar, so the study holds it to the sustained rate, as test=rates
+# holds its own
+DEPTH_STUDY_RATE := 990
+
 $(BENCH_BUILD)/depth%/bench: $(BENCH_DEPENDS)
 	mkdir -p $(BENCH_BUILD)
 	$(BENCH_VERILATOR) --Mdir $(BENCH_BUILD)/depth$* -o bench --top-module depth_study_tb -GDEPTH=$* \
@@ -66,6 +70,16 @@ depth-study: $(foreach depth,$(DEPTH_STUDY),$(BENCH_BUILD)/depth$(depth)/bench)
 	    last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $$log | tail -n 1); \
 	    [ "$$last" = "BENCH PASS" ] || { echo "FWD_DEPTH $$depth $$test: $$last"; failed=1; }; \
 	    grep '^FIGURE' $$log | grep -v -e idle_ -e latency | sed "s/^FIGURE/FWD_DEPTH $$depth $$test/"; \
+	    if [ $$test = banks ]; then \
+	      rate=$$(sed -n 's/^FIGURE onebank_beats_per_kcycle \([0-9]*\)$$/\1/p' $$log); \
+	      if [ -z "$$rate" ]; then \
+	        echo "FWD_DEPTH $$depth banks: no one-bank figure"; \
+	        failed=1; \
+	      elif [ $$rate -lt $(DEPTH_STUDY_RATE) ]; then \
+	        echo "FWD_DEPTH $$depth banks: one-bank traffic gave $$rate egress beats per 1,000 cycles, below $(DEPTH_STUDY_RATE)"; \
+	        failed=1; \
+	      fi; \
+	    fi; \
 	  done; \
 	done; \
 	exit $$failed
