@@ -15,7 +15,7 @@ SIGNOFF_CONFIG := signoff/catamarca_rae.toml
 -include scripts/checks.mk
 -include formal/formal.mk
 
-.PHONY: help lint quick early ci ci-signoff signoff
+.PHONY: help lint quick early ci ci-signoff signoff record release
 
 help:
 	@echo "make ci          the checks that run on every landing (README)"
@@ -27,6 +27,8 @@ help:
 	@echo "make early       signoff --early on the placed database"
 	@echo "make stitch | cts | grt | route | final | gds   the flow after placement"
 	@echo "make signoff     the flow to GDS, every sign-off check in both modes, and the own checks"
+	@echo "make record      the flow to GDS, then signoff --record, which writes runs/signoff.csv"
+	@echo "make release     signoff --release on the built final database, once runs/signoff.csv is committed"
 	@echo "make handoff     GDS, LEF, Liberty for both modes at SS and FF, netlists, SPEF, SDC, pin order, stack script"
 	@echo "make handoff-check   the hand-off views against the final database"
 	@echo "make picture     layout and staging-block usage pictures of a pass (build/flow/reports)"
@@ -61,3 +63,23 @@ signoff: gds
 	exit $$status
 
 ci: ci-signoff equiv-ingress place early check-floorplan
+
+# Record and release
+# signoff refuses --record and --release in one run, and a release compares its figures with runs/signoff.csv.
+# The record run therefore comes first, and its file is committed before the release run.
+SIGNOFF_RECORD := runs/signoff.csv
+RELEASE_FILES := $(addprefix $(FLOW_DIR)/,synth.v 6_final.odb 6_final.gds)
+
+record: gds
+	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) --out $(BUILD)/signoff/record
+
+# No flow stage is a prerequisite, so that a release judges the database that the record run judged
+release:
+	@git ls-files --error-unmatch $(SIGNOFF_RECORD) > /dev/null 2>&1 \
+	  || { echo "release: $(SIGNOFF_RECORD) is not tracked; run make record and commit the file"; exit 1; }
+	@[ -z "$$(git status --porcelain -- $(SIGNOFF_RECORD))" ] \
+	  || { echo "release: $(SIGNOFF_RECORD) has changes that are not committed; commit the record run's file first"; exit 1; }
+	@for file in $(RELEASE_FILES); do \
+	  [ -f $$file ] || { echo "release: $$file is missing; build the flow and run make record first"; exit 1; }; \
+	done
+	signoff run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release

@@ -93,6 +93,8 @@ proof against the frozen RTL (`make equiv-ingress`), the flow through placement
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `place`, `stitch`, `tree`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage, each rerun when its inputs' content changes (doc/flow.rst) |
 | `make signoff` | the flow to the GDS, then `signoff run signoff/catamarca_rae.toml` (every check, both modes) and the own checks |
+| `make record` | the flow to the GDS, then `signoff run signoff/catamarca_rae.toml --record`, which writes runs/signoff.csv |
+| `make release` | `signoff run signoff/catamarca_rae.toml --release` alone, on the final database already built. It stops before sign-off starts when runs/signoff.csv is untracked or has uncommitted changes, or when the database is missing |
 | `make handoff`, `handoff-check` | the hand-off views in `build/handoff/` (doc/integration.rst), and their checks against the final database (doc/own_checks.rst) |
 | `make power-sources` | regenerates signoff/power_sources.toml from the power grid |
 | `make equiv-ingress`, `ingress-depth` | the ingress unit proven equal to the frozen RTL, and its setup estimate before and after (runs/ingress-depth-01.rst) |
@@ -101,6 +103,16 @@ proof against the frozen RTL (`make equiv-ingress`), the flow through placement
 | `make picture` | the layout picture (cell area per bin, SRAMs by role, straps) and the staging block's global-route usage of a pass |
 | `make ir-estimate` | static drop on the grid rebuilt at given strap pitches, outside sign-off (runs/pdn-02.rst) |
 | `make estimate-compare` | setup on the tree database on placement estimates and on global routes (runs/repair-01.rst) |
+
+A release takes two sign-off runs on one build, because `signoff` refuses `--record` and `--release` in one run
+and a release compares its figures with the committed runs/signoff.csv. The record run is made first, and its
+file is committed (if the run changed it) before the release run:
+
+    make record THREADS=8
+    git commit runs/signoff.csv
+    make release THREADS=8
+
+Neither target runs the own checks, which `make -k own-checks` runs on the same build.
 
 ## Open items
 
