@@ -28,13 +28,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* 
 source $::env(KIT_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
-# Synthesis buffers
-# ABC buffers every net of more than ten loads as a chain of BUFx2 at fanout 10, blind to timing. In the
-# ingress unit such chains put 150 to 170 ps ahead of the first gate on i0_count and track_in_pdu, whose paths
-# run into in_ready. They are taken out here, and repair_design after placement and the repairs of the later
-# stages buffer those nets again as trees.
-remove_buffers
-
 # Port buffers
 # buffer_ports leaves out the test controls, so they get theirs by name.
 buffer_ports -inputs -outputs
