@@ -106,8 +106,28 @@ input to arrive, so each check is made for every count that can pass and the cou
 14-cycle bound (see Budgets).
 
 Two 1,024-bit tables in I0 feed the estimates. One holds each stream's coalescing setting and is written in the cycle
-after a stream write is issued, while the beat behind the write reads the new setting from the write register. The other holds a bit per stream that is set while its open record is near the limit, so that
-rule 2 may close it, and is written from B3. Together they cost 2,048 flip-flops.
+after a stream write is issued, while the beat behind the write reads the new setting from the write register. The
+other holds a bit per stream that is set while its open record is near the limit, so that rule 2 may close it, and
+is written from B3. Together they cost 2,048 flip-flops.
+
+The pacing checks start from the two bits of the beat in I0, so we read the tables a cycle early. As a beat is
+loaded into the port register, the 32 bits of each table that hold its group of streams (``sid[9:5]``) are loaded
+into two word registers beside it, and I0 only selects the lane (``sid[4:0]``, kept one-hot). While the beat waits,
+a table write or reset of its group is applied to the word in the same cycle as to the table. The tables run on
+the gated core clock and the words on the free-running clock, so a word takes a write or a reset only in a cycle
+in which the root clock gate lets the tables' clock through. The words then equal the tables' bits in every cycle,
+and the pacing is the same as when I0 read the tables directly. This took the 1,024-to-1 selections, about ten
+levels and the wires across 2,048 flip-flops, off the paths into ``in_ready``. In full-07n the 32 ``i0_sid_lane``
+paths of nearly equal depth took turns as the worst of the block (-51.2 ps). With the port logic below, the unit
+grew from 19,335 to 20,455 cells in the unit synthesis of ``make ingress-depth`` (runs/ingress-depth-02.rst), and
+``make equiv-ingress`` proves the words equal to the table bits from reset.
+
+The port's lane enables and data arrive 400 ps into the cycle, and they decide the lane count, the first-beat
+length terms, the port beat's class for the ``in_ready`` checks and its count against the lookahead. These live in
+``rae_ingress_port``, which synthesis keeps apart until mapping. ABC maps without input delays, and inside the
+ingress it had built the count as a chain over the 32 lanes and shared the port's terms with the checks, so a late
+lane enable started paths of 20 levels. The count and the terms are found from the "some lane at or above j"
+vector, a parallel prefix of five levels, and from the one-hot highest lane.
 
 Whether the beat taken in a cycle adds an egress beat is known only after it is taken, but ``in_ready`` must come
 from a register. It is therefore a choice between two registers, selected by a registered bit. One register assumes
