@@ -14,6 +14,7 @@ SIGNOFF_CONFIG := signoff/catamarca_rae.toml
 -include model/murphi/model.mk
 -include scripts/checks.mk
 -include formal/formal.mk
+-include scripts/stage_depth.mk
 
 .PHONY: help lint quick early ci ci-signoff signoff
 
@@ -32,6 +33,7 @@ help:
 	@echo "make picture     layout and staging-block usage pictures of a pass (build/flow/reports)"
 	@echo "make ir-estimate static drop on the grid rebuilt at PDN_M6/M7_PITCH_UM, outside sign-off"
 	@echo "make estimate-compare   setup on the tree database, placement estimate against global routes"
+	@echo "make stage-depth setup at SS without wires on the aligner, staging FIFO and egress, release 1.0 against now"
 
 # RTL lint
 lint:
