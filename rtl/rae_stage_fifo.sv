@@ -2,8 +2,10 @@
 // The aligner's output queue offers two beats a cycle. When the FIFO is empty the first goes straight to the
 // egress and the second is written; otherwise both are written. A two-entry register head in front of the banks
 // is filled from writes while the banks are empty and from bank reads otherwise, so the egress can take a beat
-// every cycle. A write whose bank is being read waits one cycle in that bank's holding register. The sideband of
-// each entry (byte count, stream, record flags) is kept in flip-flops behind a clock gate per entry.
+// every cycle. Every bank write first loads that bank's write register, which drives the macro's data pin
+// alone and commits in the next cycle that the bank is not read, and a read of an entry still in its register
+// is served from the register. The sideband of each entry (byte count, stream, record flags) is kept in
+// flip-flops behind a clock gate per entry.
 module rae_stage_fifo (
   input  logic         clk,
   input  logic         rst_n,
@@ -48,10 +50,18 @@ module rae_stage_fifo (
   logic [1:0]   fetch_bank;
   sideband_t    fetch_side;
 
-  // Holding registers
-  logic [3:0]   hold_valid;
-  logic [3:0][5:0] hold_address;
-  logic [3:0][255:0] hold_data;
+  // Write registers, one per bank
+  logic [3:0]   write_pending;
+  logic [3:0][5:0] write_address;
+  logic [3:0][255:0] write_data;
+  logic [3:0]   write_load;
+  logic [3:0]   write_commit;
+
+  // Bank reads, decided a cycle ahead up to the egress room
+  logic [3:0]   read_always;
+  logic [3:0]   read_if_room;
+  logic [3:0]   read_select;
+  logic         fetch_hit;
 
   // Banks
   logic [3:0]   bank_enable;
@@ -81,7 +91,6 @@ module rae_stage_fifo (
   logic         bank_a_valid;
   logic         bank_b_valid;
   logic [7:0]   bank_b_entry;
-  logic [3:0]   hold_load;
   sideband_t    even_side;
   sideband_t    odd_side;
   logic         fetch_issue;
@@ -148,57 +157,81 @@ module rae_stage_fifo (
     end
   end
 
-  // Bank ports: a read wins, a held write commits, a new write goes straight in or waits
+  // Write registers load every bank write in the cycle that the output queue offers it
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_enable[bank] = 1'b0;
-      bank_write[bank] = 1'b0;
-      bank_address[bank] = hold_address[bank];
-      bank_write_data[bank] = hold_valid[bank] ? hold_data[bank] : bank_new_data[bank];
-      hold_load[bank] = 1'b0;
-      if (fetch_issue && (read_bank == 2'(bank))) begin
-        bank_enable[bank] = 1'b1;
-        bank_address[bank] = read_pointer[7:2];
-        hold_load[bank] = (bank_a_valid && (write_pointer[1:0] == 2'(bank))) ||
-                          (bank_b_valid && (bank_b_entry[1:0] == 2'(bank)));
-      end else if (hold_valid[bank]) begin
-        bank_enable[bank] = 1'b1;
-        bank_write[bank] = 1'b1;
-      end else if (bank_a_valid && (write_pointer[1:0] == 2'(bank))) begin
-        bank_enable[bank] = 1'b1;
-        bank_write[bank] = 1'b1;
-        bank_address[bank] = write_pointer[7:2];
-      end else if (bank_b_valid && (bank_b_entry[1:0] == 2'(bank))) begin
-        bank_enable[bank] = 1'b1;
-        bank_write[bank] = 1'b1;
-        bank_address[bank] = bank_b_entry[7:2];
+      write_load[bank] = (bank_a_valid && (write_pointer[1:0] == 2'(bank))) ||
+                         (bank_b_valid && (bank_b_entry[1:0] == 2'(bank)));
+    end
+  end
+
+  // Bank read selects, two gates from flip-flops. The read condition with the egress room factored out is
+  // registered for the next cycle's read pointer, so only the room joins it here.
+  logic [1:0]   head_fill_next;
+  logic         fetch_valid_next;
+  logic [8:0]   bank_count_next;
+  logic [7:0]   read_pointer_next;
+  logic         read_base_always;
+  logic         read_base_room;
+
+  assign read_select = read_always | (read_if_room & {4{head_room}});
+
+  assign head_fill_next = head_after_pop + arrivals;
+  assign fetch_valid_next = fetch_issue;
+  assign bank_count_next = bank_count + 9'(bank_writes) - 9'(fetch_issue);
+  assign read_pointer_next = read_pointer + 8'(fetch_issue);
+  assign read_base_always = (bank_count_next != 9'd0) &&
+                            ((head_fill_next == 2'd0) || ((head_fill_next == 2'd1) && !fetch_valid_next));
+  assign read_base_room = (bank_count_next != 9'd0) &&
+                          ((head_fill_next == 2'd1) || ((head_fill_next == 2'd2) && !fetch_valid_next));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_always <= 4'd0;
+      read_if_room <= 4'd0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        read_always[bank] <= read_base_always && (read_pointer_next[1:0] == 2'(bank));
+        read_if_room[bank] <= read_base_room && (read_pointer_next[1:0] == 2'(bank));
       end
     end
   end
 
-  // Holding registers catch a write that meets a read of its bank. The next read of that bank comes at least
-  // three reads later, so a held write always commits in the following cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid <= 4'd0;
-    end else begin
-      hold_valid <= hold_load;
+  // Bank ports: a read wins, and a pending write commits in the first cycle without one. The address is the
+  // only select in front of a pin.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      write_commit[bank] = write_pending[bank] && !read_select[bank];
+      bank_enable[bank] = read_select[bank] || write_pending[bank];
+      bank_write[bank] = write_commit[bank];
+      bank_address[bank] = read_select[bank] ? read_pointer[7:2] : write_address[bank];
+      bank_write_data[bank] = write_data[bank];
     end
   end
 
-  for (genvar bank = 0; bank < 4; bank++) begin : gen_hold
-    logic hold_clk;
+  // A pending write waits at most one cycle for a read, and the next write of its bank comes at least two
+  // cycles after its own, so one register per bank is enough.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 4'd0;
+    end else begin
+      write_pending <= write_load | (write_pending & read_select);
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_write
+    logic write_clk;
     logic [5:0] address;
     logic [255:0] data;
 
     rae_clock_gate u_gate (
       .clk         (clk),
-      .enable      (hold_load[bank]),
+      .enable      (write_load[bank]),
       .test_enable (scan_en),
-      .gated_clk   (hold_clk)
+      .gated_clk   (write_clk)
     );
 
-    always_ff @(posedge hold_clk) begin
+    always_ff @(posedge write_clk) begin
       if (bank_a_valid && (write_pointer[1:0] == 2'(bank))) begin
         address <= write_pointer[7:2];
       end else begin
@@ -207,8 +240,8 @@ module rae_stage_fifo (
       data <= bank_new_data[bank];
     end
 
-    assign hold_address[bank] = address;
-    assign hold_data[bank] = data;
+    assign write_address[bank] = address;
+    assign write_data[bank] = data;
   end
 
   rae_stage_ram u_stage_bank0 (
@@ -289,15 +322,17 @@ module rae_stage_fifo (
     end
   end
 
+  // An entry read in the cycle after its write is still in its write register, which holds it one more cycle
   always_ff @(posedge clk) begin
     if (fetch_issue) begin
       fetch_bank <= read_bank;
+      fetch_hit <= write_pending[read_bank] && (write_address[read_bank] == read_pointer[7:2]);
       fetch_side <= side_store[read_pointer];
     end
   end
 
   // Register head: arrivals in order after the survivors of a pop
-  assign fetch_data = bank_read_data[fetch_bank];
+  assign fetch_data = fetch_hit ? write_data[fetch_bank] : bank_read_data[fetch_bank];
 
   always_comb begin
     arrivals = 2'd0;
@@ -331,7 +366,7 @@ module rae_stage_fifo (
     if (!rst_n) begin
       head_fill <= 2'd0;
     end else begin
-      head_fill <= head_after_pop + arrivals;
+      head_fill <= head_fill_next;
     end
   end
 
@@ -385,7 +420,7 @@ module rae_stage_fifo (
     end
   end
 
-  assign busy = !fifo_empty || (hold_valid != 4'd0);
+  assign busy = !fifo_empty || (write_pending != 4'd0);
 
   // Structure checks
   always_ff @(posedge clk) begin
@@ -393,10 +428,12 @@ module rae_stage_fifo (
       assert (!bank_a_valid || (a_from_second == write0_direct));
       assert (bank_count + 9'(bank_writes) <= 9'd256);
       assert (!(head_after_pop == 2'd2 && arrivals != 2'd0));
+      assert ((write_pending == 4'd0) || !fifo_empty);
+      assert (!(fetch_valid && fetch_hit && !write_pending[fetch_bank]));
       for (int bank = 0; bank < 4; bank++) begin
-        assert (!(hold_valid[bank] && hold_load[bank]));
-        assert (!(hold_valid[bank] && bank_a_valid && (write_pointer[1:0] == 2'(bank))));
-        assert (!(hold_valid[bank] && bank_b_valid && (bank_b_entry[1:0] == 2'(bank))));
+        assert (read_select[bank] == (fetch_issue && (read_bank == 2'(bank))));
+        assert (!(write_load[bank] && write_pending[bank] && !write_commit[bank]));
+        assert (!(write_pending[bank] && read_select[bank] && fetch_valid && (fetch_bank == 2'(bank))));
       end
     end
   end
