@@ -322,13 +322,21 @@ module rae_stage_fifo (
     end
   end
 
-  // An entry read in the cycle after its write is still in its write register, which holds it one more cycle
-  always_ff @(posedge clk) begin
-    if (fetch_issue) begin
-      fetch_bank <= read_bank;
-      fetch_hit <= write_pending[read_bank] && (write_address[read_bank] == read_pointer[7:2]);
-      fetch_side <= side_store[read_pointer];
-    end
+  // Bank read in flight, loaded through a clock gate so that the read decision stays off the sideband's path.
+  // An entry read in the cycle after its write is still in its write register, which holds it one more cycle.
+  logic         fetch_clk;
+
+  rae_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_issue),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_bank <= read_bank;
+    fetch_hit <= write_pending[read_bank] && (write_address[read_bank] == read_pointer[7:2]);
+    fetch_side <= side_store[read_pointer];
   end
 
   // Register head: arrivals in order after the survivors of a pop
