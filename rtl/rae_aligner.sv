@@ -158,11 +158,12 @@ module rae_aligner
     a4_control.post_beats = (op_post_length == 6'd0) ? 2'd0 : ((op_post_length > 6'd32) ? 2'd2 : 2'd1);
   end
 
+  // Only the valid flags are reset. Every other field is read only under its valid flag, so a reset there would
+  // only put the core reset net on the D pins of about 190 stage flip-flops.
   always_ff @(posedge clk) begin
+    a5_control <= a4_control;
     if (!rst_n) begin
-      a5_control <= '0;
-    end else begin
-      a5_control <= a4_control;
+      a5_control.valid <= 1'b0;
     end
   end
 
@@ -198,10 +199,9 @@ module rae_aligner
   end
 
   always_ff @(posedge clk) begin
+    a6_control <= a5_control;
     if (!rst_n) begin
-      a6_control <= '0;
-    end else begin
-      a6_control <= a5_control;
+      a6_control.valid <= 1'b0;
     end
   end
 
@@ -229,10 +229,9 @@ module rae_aligner
   end
 
   always_ff @(posedge clk) begin
+    a7_control <= a6_control;
     if (!rst_n) begin
-      a7_control <= '0;
-    end else begin
-      a7_control <= a6_control;
+      a7_control.valid <= 1'b0;
     end
   end
 

@@ -1,10 +1,10 @@
-# Unit testbenches of the context, CRC, descriptor, staging, control, idle-flush, clock and reset units
+# Unit testbenches of the context, CRC, descriptor, staging, aligner, control, idle-flush, clock and reset units
 
 UNIT_BUILD ?= build/unit
 UNIT_RTL ?= rtl
 UNIT_VERILATOR := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2
 
-UNIT_TESTS := ctx_pipe_4 ctx_pipe_16 crc32c desc_queue stage_fifo ctrl idle_flush ref_timer sync reset_sync clock_gate
+UNIT_TESTS := ctx_pipe_4 ctx_pipe_16 crc32c desc_queue stage_fifo aligner ctrl idle_flush ref_timer sync reset_sync clock_gate
 
 UNIT_CTX_SOURCES := $(UNIT_RTL)/rae_pkg.sv tests/unit/icg_model.sv tb/models/fakeram_256x128.sv \
                     $(UNIT_RTL)/rae_clock_gate.sv $(UNIT_RTL)/rae_ctx_ram.sv $(UNIT_RTL)/rae_ctx_pipe.sv \
@@ -27,7 +27,7 @@ $(UNIT_BUILD)/desc_queue/sim: $(UNIT_RTL)/rae_pkg.sv tests/unit/icg_model.sv tb/
                               $(UNIT_RTL)/rae_desc_ram.sv $(UNIT_RTL)/rae_desc_queue.sv \
                               tests/unit/rae_desc_queue_tb.sv
 
-# The staging FIFO runs beside its release 1.0 RTL, taken from git at build time and renamed
+# The staging FIFO and the aligner run beside their release 1.0 RTL, taken from git at build time and renamed
 UNIT_RELEASE ?= a6f138f
 
 $(UNIT_BUILD)/release/rae_%_release.sv: FORCE
@@ -40,6 +40,11 @@ $(UNIT_BUILD)/stage_fifo/sim: UNIT_TOP := rae_stage_fifo_tb
 $(UNIT_BUILD)/stage_fifo/sim: tests/unit/icg_model.sv tb/models/fakeram7_64x256.sv $(UNIT_RTL)/rae_clock_gate.sv \
                               $(UNIT_RTL)/rae_stage_ram.sv $(UNIT_RTL)/rae_stage_fifo.sv \
                               $(UNIT_BUILD)/release/rae_stage_fifo_release.sv tests/unit/rae_stage_fifo_tb.sv
+
+$(UNIT_BUILD)/aligner/sim: UNIT_TOP := rae_aligner_tb
+$(UNIT_BUILD)/aligner/sim: $(UNIT_RTL)/rae_pkg.sv tests/unit/icg_model.sv $(UNIT_RTL)/rae_clock_gate.sv \
+                           $(UNIT_RTL)/rae_aligner.sv $(UNIT_BUILD)/release/rae_aligner_release.sv \
+                           tests/unit/rae_aligner_tb.sv
 
 $(UNIT_BUILD)/ctrl/sim: UNIT_TOP := rae_ctrl_tb
 $(UNIT_BUILD)/ctrl/sim: $(UNIT_RTL)/rae_pkg.sv tests/unit/icg_model.sv $(UNIT_RTL)/rae_clock_gate.sv \
