@@ -220,6 +220,12 @@ the next beat of a PDU does not follow in the next cycle, it sends the bytes tha
 than keep them waiting. The beat structure that results is given in the interface specification, Egress beats, and the
 padding rule in the interface specification, Records.
 
+Only the valid flags of the A5 to A7 control registers are reset. Every other field is read only under its valid
+flag, and a reset on it would only put the core reset net on the D pins of about 190 flip-flops. In release 1.0 the
+reset net and the previous stage's register were the only paths into ``a7_control``, and ``a7_control[60]`` and
+``[63]`` (``sid`` bits 2 and 5, counted from the struct's least significant bit) fell from +9.3 and +15.0 ps to
+-14.6 and -9.2 ps once routed again (runs/full-08.rst). The stage registers are now fed from the previous stage alone.
+
 Its output queue holds 8 entries. A trailer beat is kept as flags only, and data beats go to a separate store of
 4 beats. The queue hands the staging FIFO two entries a cycle. When the FIFO is empty, one goes straight to the
 egress head and the other is written. The worst bursts are a rule-2 close at granule 32 with a full first beat
@@ -231,15 +237,93 @@ Staging FIFO
 ------------
 
 The staging FIFO holds 256 entries in four 64x256 banks, with entry *i* in bank *i* mod 4. Up to two writes and one
-read proceed each cycle. Two writes of one cycle always fall in different banks. A write whose bank is being read
-waits in that bank's holding register and commits in the next cycle, and a read of a held entry is served from the
-register. The write decisions steer every data bit of the four banks, so they depend on flip-flops only. The output
-queue's two head flags are registered in the aligner, and the FIFO reads whether the egress has room rather than
-whether it takes a beat, which comes to the same since the egress takes the head whenever it has room.
+read proceed each cycle. Two writes of one cycle are consecutive entries, so they always fall in different banks.
+The write decisions depend on flip-flops only. The output queue's two head flags are registered in the aligner, and
+the FIFO reads whether the egress has room rather than whether it takes a beat, which comes to the same since the
+egress takes the head whenever it has room.
 
 When the FIFO holds two beats or fewer, beats pass through its two-entry register head instead of the banks, so an
 empty FIFO costs only the one F8 cycle. Each entry's sideband (byte count, ``sid``, ``sor`` and ``eor``, 18 bits) is
-kept in flip-flops in a strip beside the bank block, not in its channel.
+kept in flip-flops in a strip beside the bank block, not in its channel. It is read through a 256-to-1 multiplexer
+into a register that loads through a clock gate, so the read decision drives only the gate's enable.
+
+Write registers
+~~~~~~~~~~~~~~~
+
+Every bank has a write register (256 data bits, a 6-bit address and a pending flag) in the staging channel at its
+pins. Every bank write goes through it. The output queue's beat loads the register of its bank, and the register
+commits to the macro in the next cycle unless the bank is read in that cycle, in which case it commits one cycle
+later. The register alone drives the macro's write-data pins. The macros are single-port, so the address pins take
+either the read pointer or the register's address through one two-input select of flip-flops. The chip enable is
+the read select or the pending flag, and the write enable is the pending flag without the read select.
+
+The read select is two gates from flip-flops. The read condition is registered for the next cycle's read pointer
+in two terms, one that reads whatever the egress does and one that reads only if the egress has room. The egress
+room (a NAND of the egress valid flags) then joins them in one AND-OR. We cannot decide the whole read a cycle
+earlier, because the room depends on ``out_ready`` of the cycle before, and a later read would refill the register
+head a cycle late and change what the egress sees.
+
+We chose this structure because the paths into the macros were the ones that the ECO route of full-07 moved most.
+In release 1.0 the write data passed the output queue's multiplexers, a bank select and the holding register's
+select before the pin, and the path from ``u_aligner.queue_head[1]_reg`` to bank 3's ``wd_in[110]`` went from
++30.9 ps to -34.6 ps when the nearby wires were routed again and the last two gates drove their long wires at 99
+and 116 ps of slew (runs/full-08.rst). That path now ends at a write register's D pin, and each macro input is
+reached from a flip-flop alone or through the one address select.
+
+=======================================  ===========================================================================
+Case                                     Outcome
+=======================================  ===========================================================================
+two writes in one cycle                  entries *i* and *i* + 1 load the registers of two different banks
+a pending write meets a read of its      the read takes the port and the write commits in the next cycle. The next
+bank                                     read of that bank is at least four reads later, so a write never waits twice
+a write to a bank whose register is      the register loads at the edge where the older write commits. Entries *i*
+pending                                  and *i* + 4 are written at least two cycles apart, and a pending write
+                                         commits within two cycles
+a read of an entry still in its          only possible in the cycle after the entry's write. The bank is read as
+register                                 usual, and its data is replaced by the register's in the next cycle, when
+                                         the register still holds the entry
+full FIFO                                the ingress keeps the writes within ``free_count``, so a write never meets
+                                         an unread entry 256 places back
+empty FIFO                               beats join the register head directly while the banks are empty, as before
+no egress room                           no read is issued, so every pending write commits in its next cycle
+=======================================  ===========================================================================
+
+A pending write always has its entry counted in the FIFO, or its read data in flight, so ``busy`` is unchanged and
+the root gate stays open until the write commits. Assertions in ``rtl/rae_stage_fifo.sv`` check each row above, the
+read select against the read decision, and the pending flag against ``busy``. The unit testbench
+``tests/unit/rae_stage_fifo_tb.sv`` runs the FIFO beside the release 1.0 FIFO on the same random stimulus (bursts of
+two writes a cycle, egress stalls of over 1,000 cycles, the full and the empty edge) and compares every output in
+every cycle.
+
+Depth estimate
+~~~~~~~~~~~~~~
+
+``make stage-depth`` synthesizes the aligner, the staging FIFO and the egress register as one unit with the flow's
+settings, from the release 1.0 RTL (a6f138f) and from the working tree. OpenSTA then times it at SS with ideal
+clocks, a 1,000 ps period, 30 ps of uncertainty, the unit's inputs at 0 ps except ``out_ready`` at 450 ps, and the
+macro's own Liberty. There are no wires and no buffering of high fanout, so every figure is an estimate. Slack is in
+ps, with the cells of the worst path in parentheses.
+
+===========================================  =================  =================
+Endpoints                                    Release 1.0        Now
+===========================================  =================  =================
+staging macros' write data                   345.6 (16)         826.1 (3)
+the same from ``u_aligner.queue_head``       410.2 (15)         no path
+write or holding registers' D                415.6 (15)         379.1 (17)
+the same from ``u_aligner.queue_head``       487.1 (14)         501.8 (14)
+staging macros' address                      342.9 (15)         473.4 (11)
+staging macros' chip and write enables       394.9 (13)         485.4 (10)
+``u_aligner.a7_control[60]`` to ``[63]``     827.9 (3)          894.9 (2)
+sideband read register (``arrival_side``)    450.4 (14)         512.8 (13)
+register head sideband                       401.2 (17)         361.6 (17)
+register head data                           369.0 (17)         362.8 (17)
+register head data from a bank read          570.9 (7)          560.3 (9)
+===========================================  =================  =================
+
+The address and enable paths count 10 and 11 cells because the egress room also feeds the rest of the FIFO's
+decisions and is buffered for that fanout. The sideband strip's write select drives 128 flip-flops per bit without a
+buffer here (-30.8 ps before, -0.1 ps now), which placement buffers. These figures leave out the 60 ps by which the
+macros' clock pins are tapped early.
 
 Descriptor queue
 ----------------
@@ -368,7 +452,8 @@ the gate opens.
 The enable keeps the gate open during a core reset and until the context sweep ends, and from each tick edge until
 its 32-cycle age sweep ends, so idle records are aged and flushed with no traffic. Local gates cover the ingress data
 flip-flops (open only for a load, so the late load decision drives a gate instead of every data bit), the window
-entries, the age array, the counters and the FIFO sideband. All gates are ``rae_clock_gate`` instances.
+entries, the age array, the counters, the FIFO's write registers and its sideband. All gates are
+``rae_clock_gate`` instances.
 
 Floorplan
 ---------
@@ -392,8 +477,8 @@ directly north of them, so the context read-modify-write loop stays next to its 
 aligner occupy the middle of the core.
 
 The staging banks form a 2 x 2 block toward the east. The west column is mirrored so that all pins face a central
-staging channel, at least 20 um wide plus halos. The channel holds only the holding registers and the bank
-multiplexers. The sideband flip-flops and their multiplexers stand in a strip just north of the block, beside the
+staging channel, at least 20 um wide plus halos. The channel holds only the write registers and the address
+selects. The sideband flip-flops and their multiplexers stand in a strip just north of the block, beside the
 FIFO control. The block is about 86.5 um wide (2 x 33.25 um plus the 20 um channel) before halos and 93.6 um tall,
 so it may reach into the middle third to leave the egress register its column at the east edge.
 
@@ -526,7 +611,7 @@ age array              1,024 streams x (open bit + 3-bit age)            4,096
 FIFO sideband          256 entries x (6 + 10 + 1 + 1) bits               4,608
 ingress stream tables  2 x 1,024 bits                                    2,048
 forwarding window      ``FWD_DEPTH`` x (10 + 128 + 1), at depth 8        1,112
-holding registers      4 banks x 256 bits                                1,024
+write registers        4 banks x 256 bits                                1,024
 egress skid            256 + 32 + 10 + 2 bits                            300
 counters               8 x 32 bits                                       256
 =====================  ================================================  ============
