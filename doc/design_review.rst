@@ -163,3 +163,115 @@ plan. The testbench names these cases a to f.
        earlier.
      - ``test=reset`` (case f: a credit at exactly edge 3 is counted)
      - fixed
+
+Review of the pacing and staging rework
+---------------------------------------
+
+Before release 1.1, the plan of the two structural changes (stream-table words read at the port register's load
+with the port's logic in a unit of its own, and staging writes through a register at each bank) was reviewed in the
+same way. Two reviews got only the requirements, the plan of the change and the specification's sections on pacing
+and the staging FIFO. They worked the 14-cycle bound at owed counts 0 to 7, back-to-back first beats, configuration
+packets, near-full updates while a beat waits, backpressure release, resets, the window and bank collisions and
+the staging FIFO's full and empty edges. The second also ran a cycle model of its own reading of the staging plan.
+No case showed a fault in the rework as built. The findings are cases that the plan left unstated, each answered
+below with the test, proof or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 29 24 10
+
+   * - Case
+     - Severity
+     - Answer
+     - Test, proof or run
+     - Status
+   * - A beat of the written stream waits in the skid behind a stream-write configuration packet. If the lookup
+       lost the write register's bypass, its coalescing bit would be stale for one cycle, and a trailer of one or two
+       beats would be left out of the pacing.
+     - high
+     - The bypass stays after the lane select, and the claim is that the lookup equals the frozen unit's,
+       bypass included.
+     - ``make equiv-ingress``: ``formal/ingress_lookup.sby`` asserts the coalescing lookup equal to the write
+       register's value in the cycle of a write of the beat's stream and to the table bit otherwise
+     - closed
+   * - If the word registers sat behind the ingress's local clock gate, they would miss B3's near-full writes
+       while a beat waits with the port idle.
+     - high
+     - The words are on the free-running clock, and each takes a write or reset of its group exactly where the
+       tables take it.
+     - ``formal/ingress_lookup.sby`` with the kit's clock gates modelled with their latch and the root gate as in
+       the block; a copy without the waiting beat's near-full write fails it
+     - closed
+   * - The port's stream ID now drives the group selection of 64 table bits into the words, a new path with the
+       400 ps input delay.
+     - medium
+     - Measured. The unit estimate puts it at +76.8 ps over 15 cells, three of them a BUFx2 chain for the group
+       lines' fanout.
+     - ``make ingress-depth`` (runs/ingress-depth-02.rst); global route of full-09c (runs/full-09.rst)
+     - open until full-09c reads it
+   * - The claim that the port's terms equal the old ones for every lane-enable pattern, non-contiguous ones
+       included.
+     - medium
+     - The equivalence takes the lane enables as free inputs.
+     - ``make equiv-ingress``: ``i0_first_at_most``, ``i0_first_exact``, ``i0_first_rem_low`` and
+       ``i0_count`` proven equal to the frozen unit's
+     - closed
+   * - A flush slot inserted while the port register is empty in the middle of a PDU.
+     - medium
+     - The slot needs both an empty port register and no PDU in progress (``track_in_pdu`` clear), as release 1.0
+       had it. The specification now says so.
+     - ``test=flush``; the slot issue is among the proven registers of ``make equiv-ingress``
+     - closed
+   * - An owed count of 8 or more after backpressure.
+     - low
+     - The count saturates at 31, and every check fails at 8 or more, so ``in_ready`` stays low until it drains.
+     - ``test=backpressure`` (two seeds)
+     - closed
+   * - A core reset of one cycle while the root gate is closed leaves the gated tables as they were.
+     - low
+     - The words take the reset only where the tables' clock passes, so they stay equal to the tables.
+     - ``formal/ingress_lookup.sby`` (reset is a free input after the first two edges)
+     - closed
+   * - Staging: the read select and the write enables could depend on ``out_ready``, a late input on the east edge.
+     - medium
+     - They depend on the egress head's room, which is registered state (Staging FIFO), and the read select is
+       registered a cycle ahead with the room last. A write register is never reloaded while its write is
+       pending, unless it commits at that edge.
+     - RTL assertion in ``rtl/rae_stage_fifo.sv``, exercised by ``make unit-stage_fifo``; ``make stage-depth``
+     - closed
+   * - Staging: where the bank's data is replaced for a read of an entry still in its write register, and on what
+       condition.
+     - medium
+     - Between the macro's output and the register head, on a registered hit that compares the pending flag and
+       the entry's address with the read.
+     - ``make unit-stage_fifo`` (cycle-by-cycle against release 1.0's FIFO, 306,919 cycles, 720 reads served from a
+       write register); a copy without the replacement fails it
+     - closed
+   * - Staging: the bypass rule when the FIFO goes from two to three entries.
+     - low
+     - Release 1.0's rule, unchanged: the outputs equal release 1.0's cycle for cycle.
+     - ``make unit-stage_fifo``
+     - closed
+   * - Staging: hold at the macros' write-data pins, now driven straight from flip-flops, rests on the macro
+       clock's early tap at the fast corner.
+     - medium
+     - To be read at FF on every ``u_stage_bank*`` input pin.
+     - global route of full-09c; sign-off's hold check on the next routed database
+     - open
+   * - Staging: no bank may be read in two consecutive cycles while it holds a pending write.
+     - low
+     - Asserted.
+     - RTL assertion, exercised by ``make unit-stage_fifo``
+     - closed
+   * - Staging: a core reset with a write pending.
+     - low
+     - The pending flags and the hit flag are reset. A write pending at the reset still commits in that cycle
+       into a slot that the reset empties.
+     - ``make unit-stage_fifo`` (resets in the random stimulus); ``make check-four-state``
+     - closed
+   * - Staging: during scan shift the macro enables come from scan flip-flops, so the macros see random accesses.
+     - low
+     - As in release 1.0. The enables are not gated by ``scan_en``. The scan flush check shifts through every
+       chain on the final netlist, where the macros are outside the chains.
+     - ``make check-scan`` on the next final netlist
+     - open

@@ -154,8 +154,8 @@ Engine slots
 
 An idle flush and a configuration packet each take one slot in the context pipeline. B3 holds the running state of
 the PDU in progress in registers, so a slot may enter only between PDUs. A queued flush holds ``in_ready`` low
-ahead of the next PDU's first beat, and the flush slot is inserted only when I0 holds no beat, so that a slot never
-goes ahead of a beat already taken. A configuration packet is its own slot. It is a one-beat packet on its own
+ahead of the next PDU's first beat, and the flush slot is inserted only when I0 holds no beat and no PDU is in
+progress, so that a slot never goes ahead of a beat already taken. A configuration packet is its own slot. It is a one-beat packet on its own
 stream, so it always arrives between PDUs, and B3 applies a stream write as that stream's context write in its own
 cycle. This keeps a stream write in order with the PDUs on either side of it.
 

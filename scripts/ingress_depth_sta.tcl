@@ -69,8 +69,14 @@ foreach {name pattern} {
   guess_pending u_ingress.guess_held_reg/D
   i0_first_need u_ingress.i0_first_need*_reg/D
   i0_hx_header_ok u_ingress.i0_hx_header_ok_reg/D
+  coalesce_word u_ingress.coalesce_word*_reg/D
+  near_full_word u_ingress.near_full_word*_reg/D
 } {
-  set ends [get_pins $pattern]
+  set ends [get_pins -quiet $pattern]
+  if {$ends eq ""} {
+    puts [format "SLACK %-18s %8s" $name none]
+    continue
+  }
   lassign [worst $ends] slack cells
   lassign [worst $ends $ports] port_slack port_cells
   lassign [worst $ends $skid] skid_slack skid_cells
