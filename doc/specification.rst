@@ -289,8 +289,10 @@ no egress room                           no read is issued, so every pending wri
 =======================================  ===========================================================================
 
 A pending write always has its entry counted in the FIFO, or its read data in flight, so ``busy`` is unchanged and
-the root gate stays open until the write commits. Assertions in ``rtl/rae_stage_fifo.sv`` check each row above, the
-read select against the read decision, and the pending flag against ``busy``. The unit testbench
+the root gate stays open until the write commits. Assertions in ``rtl/rae_stage_fifo.sv`` check that no write loads a register
+whose pending write does not commit, that a pending write never meets a second read, that a read served from a
+register finds it pending, the occupancy bound, the read select against the read decision, and the pending flag
+against ``busy``. The unit testbench
 ``tests/unit/rae_stage_fifo_tb.sv`` runs the FIFO beside the release 1.0 FIFO on the same random stimulus (bursts of
 two writes a cycle, egress stalls of over 1,000 cycles, the full and the empty edge) and compares every output in
 every cycle.

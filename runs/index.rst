@@ -40,6 +40,7 @@ Clean build for the release      full-07           sign-off    -34.6      -0.16 
 full-07 routed, no ECO stage     full-07n          sign-off    -51.2      -0.79      -17.4      0         0      32,120
 ECO keeps near-critical wires    full-08           ECO route   none       none       none       none      25     none
 Release 1.0 (full-07 build)      release-1.0       sign-off    -34.6      -0.16      2.1        0         0      32,177
+Staging writes, stage resets     stage-02          synthesis   none       none       none       none      none   none
 ===============================  ================  ==========  =========  =========  =========  ========  =====  ===========
 
 cts-01 and cts-02 ran on the place-03 netlist with hold repair only. route-01 and route-02 stopped in detailed
