@@ -66,8 +66,26 @@ if {$::env(REPAIR_SETUP)} {
     -max_utilization $::env(MAX_UTILIZATION)
 }
 # Hold repair with the kit's delay cells, as in the cts stage
+# The registers that capture a data input get a wider margin. In full-05 to full-07 their hold read +10.0 ps here
+# and -16.7 to -17.5 ps at SS (-9.4 ps at TT and FF) once routed and extracted, worst from in_sid[9] to
+# u_ingress.skid_sid[9]_reg/D. The input delay counts from the register nearest the mean clock arrival, and on
+# full-09b's tree database the choice of that register (two corners, SS alone, FF alone) moved this path by
+# 1.1 ps at most, so the fall comes with the routed wires. The margin covers it until a routed database shows
+# its cause. A pin's hold uncertainty replaces the clock's, and the constraints are read again by every later
+# stage, so this margin holds for this repair only.
 unset_dont_use {HB*xp67_ASAP7*}
+set input_capture {}
+foreach pin [get_fanout -from [get_ports {in_valid in_data* in_keep* in_sid* in_last out_ready desc_credit}] \
+             -endpoints_only -flat] {
+  if {![$pin is_top_level_port]} {
+    lappend input_capture [get_full_name [$pin instance]]/CLK
+  }
+}
+set input_capture [get_pins [lsort -unique $input_capture]]
+set_clock_uncertainty -hold [expr {8 + $::env(PORT_HOLD_MARGIN_PS)}] $input_capture
+utl::info FLW 154 "grt: hold margin of [expr {$::env(HOLD_MARGIN_PS) + $::env(PORT_HOLD_MARGIN_PS)}] ps at [llength $input_capture] input-capturing registers"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+unset_clock_uncertainty -hold $input_capture
 clock_branches::release_tree $block
 detailed_placement
 check_placement -verbose
