@@ -116,6 +116,7 @@ module rae_ingress
   logic [255:0] skid_data;
   logic [5:0]   skid_count;
   logic [9:0]   skid_sid;
+  logic [31:0]  skid_group;
   logic         skid_last;
 
   logic         in_ready_q;
@@ -151,10 +152,23 @@ module rae_ingress
   logic [1:0]   heavy_class;
   logic [1:0]   light_class;
   logic [2:0][5:0] track_last_count;
+  logic [31:0]  port_group;
+
+  // A stream write reaches the table a cycle after its issue, and the beat that follows it reads it from the
+  // write register meanwhile
+  logic         coalesce_write_q;
+  logic [9:0]   coalesce_target_q;
+  logic         coalesce_value_q;
+
+  logic         port_coalesce_hit;
+  logic         port_room_hit;
 
   rae_ingress_port u_port (
     .lanes          (in_data[63:0]),
     .keep           (in_keep),
+    .sid            (in_sid),
+    .coalesce_group (coalesce_target_q[9:5]),
+    .room_group     (room_sid[9:5]),
     .last           (in_last),
     .expected_count (track_last_count[1:0]),
     .count          (in_count),
@@ -163,7 +177,10 @@ module rae_ingress
     .first_rem_low  (port_rem_low),
     .count_match    (port_count_match),
     .heavy_class    (heavy_class),
-    .light_class    (light_class)
+    .light_class    (light_class),
+    .group          (port_group),
+    .coalesce_hit   (port_coalesce_hit),
+    .room_hit       (port_room_hit)
   );
 
   assign transfer = in_valid && in_ready_q;
@@ -210,6 +227,7 @@ module rae_ingress
     skid_data <= in_data;
     skid_count <= in_count;
     skid_sid <= in_sid;
+    skid_group <= port_group;
     skid_last <= in_last;
   end
 
@@ -321,11 +339,7 @@ module rae_ingress
     return word;
   endfunction
 
-  // A stream write reaches the table a cycle after its issue, and the beat that follows it reads it from the
-  // write register meanwhile
-  logic         coalesce_write_q;
-  logic [9:0]   coalesce_target_q;
-  logic         coalesce_value_q;
+  // Stream-table words
   logic [31:0]  coalesce_word;
   logic [31:0]  near_full_word;
   logic [1:0][31:0] coalesce_word_next;
@@ -338,19 +352,29 @@ module rae_ingress
   assign word_load = i0_load || scan_en;
   assign table_clock_on = clk_enable_q || scan_en;
 
-  // Words for a beat being loaded and for the beat that stays, selected last by the load
+  // Words for a beat being loaded and for the beat that stays, selected last by the load. The group of a beat
+  // being loaded is one-hot, decoded in the port unit for a port beat and registered with a skid beat, so the
+  // port's stream ID meets no select shared with the header decoder.
+  logic [31:0]  load_group;
+  logic         load_coalesce_hit;
+  logic         load_room_hit;
+
+  assign load_group = skid_valid ? skid_group : port_group;
+  assign load_coalesce_hit = skid_valid ? (coalesce_target_q[9:5] == skid_sid[9:5]) : port_coalesce_hit;
+  assign load_room_hit = skid_valid ? (room_sid[9:5] == skid_sid[9:5]) : port_room_hit;
+
   always_comb begin
-    coalesce_word_next[1] = table_word(coalesce_table, one_hot(hdr_sid[9:5]));
-    near_full_word_next[1] = table_word(near_full_table, one_hot(hdr_sid[9:5]));
+    coalesce_word_next[1] = table_word(coalesce_table, load_group);
+    near_full_word_next[1] = table_word(near_full_table, load_group);
     coalesce_word_next[0] = coalesce_word;
     near_full_word_next[0] = near_full_word;
-    if (table_clock_on && coalesce_write_q && (coalesce_target_q[9:5] == hdr_sid[9:5])) begin
+    if (table_clock_on && coalesce_write_q && load_coalesce_hit) begin
       coalesce_word_next[1][coalesce_target_q[4:0]] = coalesce_value_q;
     end
     if (table_clock_on && coalesce_write_q && (coalesce_target_q[9:5] == i0_sid[9:5])) begin
       coalesce_word_next[0][coalesce_target_q[4:0]] = coalesce_value_q;
     end
-    if (table_clock_on && room_valid && (room_sid[9:5] == hdr_sid[9:5])) begin
+    if (table_clock_on && room_valid && load_room_hit) begin
       near_full_word_next[1][room_sid[4:0]] = room_near_full;
     end
     if (table_clock_on && room_valid && (room_sid[9:5] == i0_sid[9:5])) begin
@@ -374,6 +398,9 @@ module rae_ingress
 
   // Lookup checks for a beat in the port register, proven from reset by formal/ingress_lookup.sby
   always_ff @(posedge clk_free) begin
+    if (rst_n && skid_valid) begin
+      assert (skid_group == one_hot(skid_sid[9:5]));
+    end
     if (rst_n && i0_valid) begin
       assert (i0_sid_lane == one_hot(i0_sid[4:0]));
       assert (coalesce_word == coalesce_table[32 * i0_sid[9:5] +: 32]);

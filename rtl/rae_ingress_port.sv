@@ -1,4 +1,4 @@
-// Lane count, first-beat length terms and pacing class of the beat on the ingress port
+// Lane count, first-beat length terms, pacing class and stream group of the beat on the ingress port
 // The port's inputs arrive late in the cycle, and synthesis maps the block without input delays. Kept as a unit
 // of its own until mapping, this logic is mapped for depth from the pins, and none of its terms is shared with
 // the pacing checks, where a shared term once put the lane enables at the start of a 20-level path.
@@ -7,6 +7,9 @@ module rae_ingress_port
 (
   input  logic [63:0] lanes,
   input  logic [31:0] keep,
+  input  logic [9:0]  sid,
+  input  logic [4:0]  coalesce_group,
+  input  logic [4:0]  room_group,
   input  logic        last,
   input  logic [1:0][5:0] expected_count,
   output logic [5:0]  count,
@@ -15,7 +18,10 @@ module rae_ingress_port
   output logic [6:0]  first_rem_low,
   output logic [1:0]  count_match,
   output logic [1:0]  heavy_class,
-  output logic [1:0]  light_class
+  output logic [1:0]  light_class,
+  output logic [31:0] group,
+  output logic        coalesce_hit,
+  output logic        room_hit
 );
 
   // Lanes above each lane, as a parallel prefix
@@ -122,5 +128,10 @@ module rae_ingress_port
   assign heavy_class[0] = last ? one_beat : (header_digest && (hlen <= 8'd64));
   assign light_class[1] = last;
   assign light_class[0] = header_digest && (hlen > 8'd32) && (hlen <= 8'd64);
+
+  // Stream group, one-hot, for the stream-table words, and whether a table write falls in it
+  assign group = 32'd1 << sid[9:5];
+  assign coalesce_hit = (coalesce_group == sid[9:5]);
+  assign room_hit = (room_group == sid[9:5]);
 
 endmodule
