@@ -61,7 +61,7 @@ first beat.
 Lane   Field     Use
 =====  ========  =========================================================================
 0      PDU-type  not interpreted
-1      FLAGS     bit 0 HDGSTF (header digest present), bit 1 DDGSTF (data digest present)
+1      FLAGS     bit 0 HDGSTF (header digest present), bit 1 DDGSTF (data digest present), other bits not interpreted
 2      HLEN      header length in bytes
 3      PDO       PDU data offset, 0 when the PDU has no data
 4-7    PLEN      total PDU length in bytes, little-endian, including both digests
@@ -96,13 +96,13 @@ that shows the error and every later beat of the PDU up to ``in_last`` are dropp
 already been forwarded, with HDGST when they reach HLEN. DDGST is never sent for a PDU with an error.
 
 On a framing error the stream's open record closes with the error flag in its descriptor. When the stream has no
-open record, a descriptor of length 0 with the error flag is sent instead, and the sequence number does not
-advance. Records that a split closed earlier in the same PDU keep their descriptors without the error flag, and a
-split that falls exactly at the end of the last good beat leaves no record open, so the error then gives the
-length-0 descriptor. A length-0 descriptor carries the sequence number that the stream's next record will use. The
-checks of a first beat come before rule 2, so an open record that a bad PDU would not fit
-closes with the error flag and not as a rule-2 close. The stream then enters the error state. Every PDU of a stream in the error state is dropped whole, with no
-descriptor, until a stream configuration write clears the state.
+open record, a descriptor of length 0 with the error flag is sent instead, and the sequence number does not advance.
+Records that a split closed earlier in the same PDU keep their descriptors without the error flag, and a split that
+falls exactly at the end of the last good beat leaves no record open, so the error then gives the length-0
+descriptor. A length-0 descriptor carries the sequence number that the stream's next record will use. The checks of
+a first beat come before rule 2, so an open record that a bad PDU would not fit closes with the error flag and not
+as a rule-2 close. The stream then enters the error state. Every PDU of a stream in the error state is dropped
+whole, with no descriptor, until a stream configuration write clears the state.
 
 Records
 -------
@@ -186,7 +186,8 @@ Bits     Field       Counter descriptor (kind 1)
 =======  ==========  ===================================================================
 
 Descriptors leave in the order in which their records close and their reads are made, which is the order in which
-the beats and idle flushes that caused them entered the pipeline. A record's descriptor may leave before or after the record's bytes on the egress.
+the beats and idle flushes that caused them entered the pipeline. A record's descriptor may leave before or after
+the record's bytes on the egress.
 
 Each stream's sequence number starts at 0 after a core reset, advances by one for every record that it closes
 (including error closes of open records), and returns to 0 on a stream write with the reset bit.
@@ -207,8 +208,8 @@ Lane   Field    Use
 =====  =======  ==============================================
 
 A beat on stream 1023 without ``in_last``, with fewer than eight lanes, with another opcode, a global write to an
-unknown register, or a stream write with a target above 1022 is a configuration error. It is counted, and it and
-the following beats up to ``in_last`` are dropped.
+unknown register, or a stream write with a target above 1022 is a configuration error. It is counted once, and it
+and the following beats up to ``in_last`` are dropped.
 
 A configuration packet travels through the pipeline in order with the PDUs. Every PDU taken before it is handled
 with the old settings and every PDU taken after it with the new ones.
@@ -216,14 +217,14 @@ with the old settings and every PDU taken after it with the new ones.
 Global registers
 ~~~~~~~~~~~~~~~~
 
-=====  ==========  ======  ========================================================
+=====  ==========  ======  ==========================================================================================
 Index  Register    Reset   Meaning
-=====  ==========  ======  ========================================================
+=====  ==========  ======  ==========================================================================================
 0      granule     0       value[1:0]: 0 for 1 byte, 1 for 16, 2 or 3 for 32
-1      flush_age   2       value[2:0]: idle ticks before a flush, 0 disables, 7 acts as 6
-=====  ==========  ======  ========================================================
+1      flush_age   2       value[2:0]: idle ticks before a flush, 0 disables and no age advances while it is 0, 7 acts as 6
+=====  ==========  ======  ==========================================================================================
 
-A record uses the granule in force when it closes.
+Other value bits are ignored. A record uses the granule in force when it closes.
 
 Stream write
 ~~~~~~~~~~~~
@@ -238,8 +239,8 @@ Bit    Name           Meaning
 2      reset_seq      1 sets the sequence number of the next record to 0
 =====  =============  ========================================================
 
-Bit 0 replaces the stream's coalescing setting on every write. After a core reset every stream has coalescing off,
-no error and sequence number 0.
+Other value bits are ignored. Bit 0 replaces the stream's coalescing setting on every write. After a core reset
+every stream has coalescing off, no error and sequence number 0.
 
 Counters
 ~~~~~~~~
@@ -255,7 +256,7 @@ Index  Counter           Counts
 1      records           record descriptors (zero-length error descriptors too)
 2      splits            records closed at the limit (rule 3)
 3      flushes           records closed by an idle flush (not by a stream write)
-4      framing_errors    framing errors
+4      framing_errors    framing errors, not counting PDUs of a stream in the error state
 5      config_packets    well-formed configuration packets
 6      config_errors     configuration errors
 7      dropped_beats     ingress beats dropped (framing and configuration errors, streams in the error state)
@@ -269,8 +270,10 @@ stream with an open record advances by one, and a beat of the stream clears it. 
 ``flush_age``, the engine closes the record with the flush flag, its trailer and its descriptor, between PDUs and
 with no traffic at all. A record that is left open and idle is therefore closed between ``flush_age - 1`` and
 ``flush_age`` microseconds after its last beat, plus at most 2 microseconds for the sweep and queueing when there
-is no traffic. Under traffic a flush also waits for the end of the PDU in progress and for room in the staging FIFO
-and the descriptor queue, so it can be delayed for as long as the egress or the credits are held back. A flush that
+is no traffic, as long as the trailers of the records that expire on one tick fit in a microsecond of egress.
+Beyond that a record also waits for the trailers ahead of it. Under traffic the same bound holds, extended by the
+end of the PDU in progress and by any wait for room in the staging FIFO and the descriptor queue, so a flush can be
+delayed for as long as the egress or the credits are held back. A flush that
 has been queued closes whatever record the stream has open when it is carried out, even if a PDU has arrived since.
 When the stream has no open record by then, the flush does nothing.
 
@@ -300,19 +303,21 @@ make more egress beats than ingress beats, so ``in_ready`` falls when the egress
 new beat too long, and when the staging FIFO or the descriptor queue could not hold what is in flight.
 
 Without backpressure every ingress byte leaves the egress within 14 cycles of its ingress transfer: a byte taken at
-rising edge ``t`` is sent at an edge no later than ``t + 14``, when ``out_ready`` has been high at every edge since
-the last edge at which ``out_valid`` was low. After backpressure the bound holds again once the backlog has
-drained. With ``out_ready`` and credits held high and PDUs of mixed sizes always offered over streams spread across
-the four context banks, the egress carries at least 990 beats per 1,000 cycles. PDUs whose contexts all lie in one
-bank can halve that (see Requests that meet).
+rising edge ``t`` is sent at an edge no later than ``t + 14`` when no edge from the last edge at or before ``t`` at
+which ``out_valid`` was low up to ``t + 14`` has ``out_valid`` high and ``out_ready`` low. After backpressure the
+bound holds again once the backlog has drained. With ``out_ready`` and credits held high and PDUs of mixed sizes
+always offered over streams spread across the four context banks, the egress carries at least 990 beats per 1,000
+cycles. Each rate is the mean over at least 20,000 cycles of such traffic, from any starting state. PDUs whose
+contexts all lie in one bank can halve that (see Requests that meet).
 
 Resets
 ------
 
-``core_rst_n`` may fall at any time. It is synchronized in two stages, and its synchronized copy clears every core
-register. ``in_ready``, ``out_valid`` and ``desc_valid`` fall at the same edge at which the synchronized reset
-asserts, through a register, so a handshake never changes within a clock cycle. Beats and descriptors inside the
-engine are lost.
+``core_rst_n`` may fall at any time. It is synchronized in two stages. Counting as for the release below, from the
+first edge at which ``core_rst_n`` is low, the synchronized reset asserts at edge 2. Its synchronized copy clears
+every core register. ``in_ready``, ``out_valid`` and ``desc_valid`` fall at the same edge at which the synchronized
+reset asserts, through a register, so a handshake never changes within a clock cycle. Beats and descriptors inside
+the engine are lost.
 
 ===================  ============================  ==============================================================
 Reset                Minimum length                What it does alone
@@ -321,7 +326,7 @@ Reset                Minimum length                What it does alone
                                                    descriptor queue, the counters, the global registers and the
                                                    credits, and rewrites all 1,024 contexts
 ``ref_rst_n``        3 ``ref_clk`` cycles          stops the ticks; they resume when it ends. The tick level
-                                                   returning to zero can give one extra tick
+                                                   returning to zero as the reset asserts can give one extra tick
 ===================  ============================  ==============================================================
 
 Number the rising edges of ``core_clk`` from the first one at which ``core_rst_n`` is high as edge 1. The
@@ -345,6 +350,8 @@ two streams of one context bank in consecutive PDUs           both proceed. A ru
                                                               window costs one cycle of ``in_ready`` per extra collision
 an idle flush and a PDU of the same stream                    ordered by pipeline entry. A flush only enters between PDUs
 a stream write and a PDU of the same stream                   in ingress order
+an idle flush and a stream write of the same stream           ordered by pipeline entry. The first closes the record, and
+                                                              ``flushes`` counts it only when the flush came first
 a stream write under a live record                            the record closes first (flush flag), then the write applies
 a global granule write under open records                     each record uses the granule in force when it closes
 a counter read and events in the same cycle                   events of earlier beats are counted, its own beat's are not
