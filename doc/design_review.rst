@@ -207,8 +207,10 @@ below with the test, proof or run that covers it.
      - medium
      - Measured. The unit estimate puts it at +76.8 ps over 15 cells, three of them a BUFx2 chain for the group
        lines' fanout.
-     - ``make ingress-depth`` (runs/ingress-depth-02.rst); global route of full-09c (runs/full-09.rst)
-     - open until full-09c reads it
+     - ``make ingress-depth`` (runs/ingress-depth-02.rst); full-09b's global route (runs/full-09.rst) read the
+       words' first form at -28.5 ps from ``in_sid[9]``, and the group registered with the skid (fc3b1a5) has not
+       been through a global route
+     - open until the next global route reads it
    * - The claim that the port's terms equal the old ones for every lane-enable pattern, non-contiguous ones
        included.
      - medium
@@ -256,7 +258,8 @@ below with the test, proof or run that covers it.
        clock's early tap at the fast corner.
      - medium
      - To be read at FF on every ``u_stage_bank*`` input pin.
-     - global route of full-09c; sign-off's hold check on the next routed database
+     - sign-off's hold check on the next routed database (full-09c, which was to read it at global route, was
+       lost before that stage ended)
      - open
    * - Staging: no bank may be read in two consecutive cycles while it holds a pending write.
      - low

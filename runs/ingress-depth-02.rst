@@ -101,6 +101,6 @@ Check                               Result
 ==================================  ==========================================================================
 ``make bench``                      12 of 12 runs pass; workload 991 beats per kcycle, worst latency 13 cycles
 ``make check-four-state``           passes in all three runs on the RTL
-``make depth-study``                unchanged (runs/full-09.rst): the pacing decision is the same in every
-                                    cycle, so ``test=rates`` at granule 32 stays at 500 and keeps its row
+``make depth-study``                the same figures at a6f138f and a5bc880: the pacing decision is the same in
+                                    every cycle, so ``test=rates`` at granule 32 stays at 500 and keeps its row
 ==================================  ==========================================================================
