@@ -98,8 +98,9 @@ endef
 .PHONY: stack synth outline floorplan pdn power-sources ir-estimate place stitch tree cts grt route eco final gds picture check-floorplan congestion estimate-compare flow-clean FORCE
 
 # Seven-metal stack
-STACK_INPUTS := flow/stack.tcl $(addprefix $(PLATFORM_DIR)/,lef/asap7_tech_1x_201209.lef KLayout/asap7.lyt \
-  KLayout/asap7.lyp setRC.tcl openRoad/make_tracks.tcl rcx_patterns.rules)
+STACK_FILES := lef/asap7_tech_1x_201209.lef KLayout/asap7.lyt KLayout/asap7.lyp setRC.tcl openRoad/make_tracks.tcl \
+  rcx_patterns.rules
+STACK_INPUTS := flow/stack.tcl scripts/stack_removes_only.py $(addprefix $(PLATFORM_DIR)/,$(STACK_FILES))
 KIT_TECH_LEF := $(KIT_DIR)/asap7_tech_1x_201209.lef
 
 stack: $(KIT_TECH_LEF)
@@ -110,6 +111,8 @@ $(KIT_DIR)/stack.sum: FORCE
 $(KIT_TECH_LEF): $(KIT_DIR)/stack.sum
 	@echo "flow: stack"
 	@PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) tclsh flow/stack.tcl
+	@python3 scripts/stack_removes_only.py $(foreach file,$(STACK_FILES),$(PLATFORM_DIR)/$(file) $(KIT_DIR)/$(notdir $(file))) \
+	  || { rm -f $@; exit 1; }
 
 # Synthesis
 synth: $(FLOW_DIR)/synth.v

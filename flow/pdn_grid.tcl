@@ -48,6 +48,28 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 pdn_straps::trim_row_end $row_ends
+
+# End caps on the stacks' V1 cuts
+# pdngen ends the stacks' M2 5 nm past their outer V1 cuts, which the kit's DRC deck does not count as an
+# end cap, and the kit's pin via (VIA12) ends the same way. Two uncapped cuts need 30 nm corner to corner
+# (V1.S.3), and the router set pin vias on the first M2 track 28.5 to 29.2 nm from the stacks' outer
+# cuts (169 markers in full-05). With the stack's M2 ending 6 nm past the cut, such a pair needs 27 nm
+# (V1.S.4), which the first track always leaves.
+set capped_vias 0
+foreach via [[ord::get_db_block] getVias] {
+  if {[[$via getBottomLayer] getName] eq "M1" && [[$via getTopLayer] getName] eq "M2" && [$via hasParams]} {
+    set params [$via getViaParams]
+    if {[$params getXTopEnclosure] < 6} {
+      $params setXTopEnclosure 6
+      $via setViaParams $params
+      incr capped_vias
+    }
+  }
+}
+if {$capped_vias == 0} {
+  utl::error FLW 89 "no M1 to M2 via of the grid to give an end cap"
+}
+utl::info FLW 90 "stack V1 vias with a 6 nm M2 end: $capped_vias"
 utl::info FLW 88 "row-end M7 straps: [llength $row_ends]"
 
 # Wide horizontal M6 straps, each centred on a rail of its own net

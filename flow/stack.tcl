@@ -68,21 +68,7 @@ foreach line [split [read_text $platform/lef/asap7_tech_1x_201209.lef] "\n"] {
   }
   lappend output $line
 }
-set text [join $output "\n"]
-
-# Pin via with a longer M2 end
-# The kit's VIA12 ends its M2 5 nm past the cut, which the kit's DRC deck does not count as an end
-# cap, so two such cuts need 30 nm corner to corner (V1.S.3). The outer V1 cuts of the rail stacks
-# end the same way, and the router set pin vias on the first M2 track 28.5 to 29.2 nm from them:
-# 169 markers in full-05. With 6 nm the pin via has a cap and the pair needs 27 nm (V1.S.4), which
-# the first track always leaves.
-set stock "VIA VIA12 Default\n  LAYER M1 ;\n RECT -0.009 -0.011 0.009 0.011 ;\n  LAYER M2 ;\n RECT -0.014 -0.009 0.014 0.009 ;"
-set capped "VIA VIA12 Default\n  LAYER M1 ;\n RECT -0.009 -0.011 0.009 0.011 ;\n  LAYER M2 ;\n RECT -0.015 -0.009 0.015 0.009 ;"
-if {[string first $stock $text] < 0} {
-  puts stderr "stack: VIA12 in $platform is not the via this copy lengthens"
-  exit 2
-}
-write_text $kit/asap7_tech_1x_201209.lef [string map [list $stock $capped] $text]
+write_text $kit/asap7_tech_1x_201209.lef [join $output "\n"]
 
 # KLayout technology
 # The layer map loses the removed layers' entries, and connectivity loses each line naming one.

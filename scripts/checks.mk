@@ -24,7 +24,7 @@ define expect_failure
 	echo "SELFTEST PASS $(1): rejected with exit $$code"
 endef
 
-.PHONY: own-checks own-checks-selftest check-vt check-vt-selftest check-gds-layers check-gds-layers-selftest \
+.PHONY: own-checks own-checks-selftest check-stack-selftest check-vt check-vt-selftest check-gds-layers check-gds-layers-selftest \
         check-four-state check-four-state-netlist check-four-state-selftest check-idle-power \
         check-idle-power-estimate check-idle-power-selftest check-scan check-scan-selftest \
         handoff-check handoff-check-selftest check-handoff-lef check-handoff-pin-order check-handoff-layers \
@@ -33,7 +33,21 @@ endef
 own-checks: check-vt check-gds-layers check-four-state check-four-state-netlist check-idle-power check-scan handoff-check
 
 own-checks-selftest: check-vt-selftest check-gds-layers-selftest check-four-state-selftest check-idle-power-selftest \
-                     check-scan-selftest handoff-check-selftest
+                     check-scan-selftest handoff-check-selftest check-stack-selftest
+
+# Seven-metal copies of the kit's files, against copies with a line and a layer-map entry added
+STACK_SELFTEST_DIR := $(SELFTEST_DIR)/stack
+
+check-stack-selftest: $(KIT_TECH_LEF)
+	@mkdir -p $(STACK_SELFTEST_DIR)
+	@sed 's/^\( *LAYER M2 ;\)$$/\1\n  WIDTH 0.018 ;/' $(KIT_TECH_LEF) > $(STACK_SELFTEST_DIR)/added_line.lef
+	@sed "s/layer_map(/layer_map('M8 : 40\/0';/" $(KIT_DIR)/asap7.lyt > $(STACK_SELFTEST_DIR)/added_entry.lyt
+	$(call expect_failure,stack-added-line,python3 scripts/stack_removes_only.py \
+	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(STACK_SELFTEST_DIR)/added_line.lef)
+	$(call expect_failure,stack-added-entry,python3 scripts/stack_removes_only.py \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt $(STACK_SELFTEST_DIR)/added_entry.lyt)
+	$(call expect_failure,stack-missing-copy,python3 scripts/stack_removes_only.py \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyp $(STACK_SELFTEST_DIR)/missing.lyp)
 
 # Threshold-voltage mix
 check-vt:
