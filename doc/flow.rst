@@ -211,13 +211,13 @@ the round's number and the previous round's key.
 Routing and views
 -----------------
 
-Signals route on M2 to M7 and clocks on M4 to M7. The run-time copy of the technology LEF gives the router's pin
-via (VIA12) an M2 pad that ends 6 nm past the cut instead of the kit's 5 nm. The kit's DRC deck counts only a longer
-end as an end cap, and two uncapped V1 cuts need 30 nm corner to corner (V1.S.3). The outer V1 cuts of the rail
-stacks end uncapped too, and in full-05 the router set pin vias on the first M2 track 27 to 29 nm from them, which
-gave 169 V1.S.3 markers. A capped pin via needs 27 nm from them (V1.S.4), which the first track always leaves. On
-two 40 x 30 um crops of full-05's global-route database routed again, the markers went from 15 and 23 to none, for
-0.4% and 1.4% more vias (a trial outside the flow). Plain fillers of each threshold-voltage flavour follow detailed
+Signals route on M2 to M7 and clocks on M4 to M7. The kit's pin via (VIA12) ends its M2 pad 5 nm past the cut.
+The kit's DRC deck counts only a longer end as an end cap, and two uncapped V1 cuts need 30 nm corner to corner
+(V1.S.3). pdngen ends the rail stacks' M2 5 nm past their outer V1 cuts too, and in full-05 the router set pin vias
+on the first M2 track 28.5 to 29.2 nm from them, which gave 169 V1.S.3 markers. The grid stage therefore gives the
+stacks' V1 via an M2 end of 6 nm (``flow/pdn_grid.tcl``), so such a pair needs only 27 nm (V1.S.4), which the first
+track always leaves. This changes the block's own via definition in the database, and the kit's files stay as the
+stack script leaves them. Plain fillers of each threshold-voltage flavour follow detailed
 routing, as in the stock flow. They hold only the M1 rails, so they cannot break spacing to the routed wires as
 decoupling cells could. The kit has no antenna diode, so the router's own layer changes are the only
 antenna repair. The GDS is streamed from the DEF with a run-time copy of the kit's technology file that names each

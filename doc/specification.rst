@@ -513,8 +513,8 @@ Power grid and metal stack
 --------------------------
 
 The product stack is M1 to M7. A build-time script (flow/stack.tcl) copies the installed kit's technology LEF and
-the other files that name layers, removes M8, M9, V7 and V8 from the copies and changes nothing else. Because it
-only removes, the kit's DRC and LVS decks apply unchanged. The flow, the sign-off platform settings and the hand-off
+the other files that name layers, removes M8, M9 and every layer above them with their vias from the copies, and
+changes nothing else. Because it only removes, the kit's DRC and LVS decks apply unchanged. The flow, the sign-off platform settings and the hand-off
 views use those copies. Signals route on M2 to M7, and M7 is the top signal layer and the top supply layer.
 
 The grid is M1 rails under the cell rows with horizontal M6 straps and vertical M7 straps, which also carry signals.
