@@ -15,6 +15,9 @@
       "insertion": test_insertion();
       "banks": test_banks();
       "rates": test_rates();
+      "flush_bound": test_flush_bound();
+      "flush_many": test_flush_many();
+      "flush_traffic": test_flush_traffic();
       default: begin
         error($sformatf("unknown test %s", test_name));
         verdict();
@@ -1144,6 +1147,182 @@
     end
     foreach (streams[index])
       stream_write(streams[index], 0);
+    finish_test();
+    verdict();
+  endtask
+
+  // Whether every record of the given streams has its one flush since the counts were taken
+  function automatic bit all_flushed(int streams[$], int counts[CONFIG_SID]);
+    foreach (streams[index])
+      if (flush_count[streams[index]] == counts[streams[index]])
+        return 0;
+    return 1;
+  endfunction
+
+  // One record per stream, each against its own latest edge for the flush descriptor. A record still open at the
+  // end of the wait counts as late by the wait.
+  function automatic void flush_lateness(string name, int streams[$], int counts[CONFIG_SID], longint latest[$]);
+    int late;
+    int unflushed;
+    longint worst_late;
+    longint worst_delay;
+    late = 0;
+    unflushed = 0;
+    worst_late = 0;
+    worst_delay = 0;
+    foreach (streams[index]) begin
+      int sid;
+      longint closed;
+      sid = streams[index];
+      if (flush_count[sid] == counts[sid]) begin
+        closed = edge_count;
+        unflushed++;
+      end
+      else begin
+        closed = last_flush_edge[sid];
+        if (flush_count[sid] - counts[sid] != 1 || closed <= last_beat_edge[sid])
+          error($sformatf("%s: stream %0d has %0d flushes, the last at edge %0d, for a record last written at edge %0d",
+                          name, sid, flush_count[sid] - counts[sid], closed, last_beat_edge[sid]));
+      end
+      if (closed - last_beat_edge[sid] > worst_delay)
+        worst_delay = closed - last_beat_edge[sid];
+      if (closed > latest[index]) begin
+        late++;
+        if (closed - latest[index] > worst_late)
+          worst_late = closed - latest[index];
+      end
+    end
+    $display("bench: %s, %0d records, the slowest flushed %0d cycles (%0.2f us) after its last beat", name,
+             streams.size(), worst_delay, worst_delay / board.tick_cycles);
+    if (late > 0)
+      error($sformatf("%s: %0d of %0d records closed late (%0d still open), the worst %0d cycles late", name, late,
+                      streams.size(), unflushed, worst_late));
+  endfunction
+
+  // Case a of the idle flush bound: one 8-byte PDU on each coalescing stream, back to back, then no traffic. Every
+  // record must close within flush_age + 2 us of its last beat.
+  task automatic idle_burst(string name, int streams[$], int age);
+    int counts[CONFIG_SID];
+    longint latest[$];
+    longint window_start;
+    longint wait_end;
+    counts = flush_count;
+    window_start = edge_count;
+    foreach (streams[index])
+      void'(push_pdu(streams[index], 8'h05, 0, 8, 0, 8, 8));
+    wait_sent();
+    foreach (streams[index])
+      latest.push_back(last_beat_edge[streams[index]] + longint'($floor((age + 2) * board.tick_cycles)));
+    wait_end = last_ingress_edge + longint'((age + 5) * board.tick_cycles);
+    while (!all_flushed(streams, counts) && edge_count < wait_end)
+      @(posedge core_clk);
+    flush_lateness(name, streams, counts, latest);
+    board.watch_flushes(window_start, edge_count, 0, 0);
+    drain();
+  endtask
+
+  // Case a at granule 32, where a trailer takes two egress beats, at flush ages 2 and 1. Every stream's record
+  // expires within about 2 us, at most about 500 on one tick. The same at granule 1, and 300 streams at granule 32.
+  task automatic flush_many_cases();
+    int streams[$];
+    credit_mode = 1;
+    ready_mode = 0;
+    set_granule(2);
+    set_flush_age(2);
+    for (int sid = 0; sid < CONFIG_SID; sid++)
+      stream_write(sid, 1);
+    wait_sent();
+    for (int sid = 0; sid < CONFIG_SID; sid++)
+      streams.push_back(sid);
+    idle_burst("case a, granule 32, flush age 2", streams, 2);
+    set_flush_age(1);
+    idle_burst("case a, granule 32, flush age 1", streams, 1);
+    set_granule(0);
+    set_flush_age(2);
+    idle_burst("case a, granule 1, flush age 2", streams, 2);
+    set_granule(2);
+    streams = streams[0:299];
+    idle_burst("case a, granule 32, 300 streams", streams, 2);
+  endtask
+
+  // Case b of the idle flush bound: 29 coalescing streams among 512 to 1022 send one short PDU each, then streams
+  // 0 to 511 send PDUs back to back for 6 us, with the egress and credits never held back. A flush may also wait
+  // for the end of the PDU in progress when its bound comes.
+  task automatic flush_traffic_case();
+    int streams[$];
+    int counts[CONFIG_SID];
+    longint latest[$];
+    longint window_start;
+    longint wait_end;
+    int beats;
+    credit_mode = 1;
+    ready_mode = 0;
+    set_granule(0);
+    set_flush_age(2);
+    while (streams.size() < 29) begin
+      int sid;
+      sid = random.range(512, CONFIG_SID - 1);
+      if (!(sid inside {streams}))
+        streams.push_back(sid);
+    end
+    foreach (streams[index])
+      stream_write(streams[index], 1);
+    for (int sid = 0; sid < 512; sid++)
+      stream_write(sid, 0);
+    wait_sent();
+    counts = flush_count;
+    window_start = edge_count;
+    foreach (streams[index]) begin
+      int plen;
+      plen = random.range(9, 68);
+      void'(push_pdu(streams[index], 8'h07, 0, 8, 8, plen, plen));
+    end
+    beats = 0;
+    while (beats < 6000)
+      beats += push_shaped(random.below(512), 8'h07, random.chance(50), random.chance(50), 24, 0,
+                           random.range(1, 480));
+    wait_sent();
+
+    // Each record's bound, moved to the end of a PDU in progress there
+    foreach (streams[index]) begin
+      longint bound;
+      bound = last_beat_edge[streams[index]] + longint'($floor(4 * board.tick_cycles));
+      foreach (board.model.packets[position])
+        if (board.model.packets[position].beat_edge.size() > 0 && board.model.packets[position].beat_edge[0] <= bound
+            && board.model.packets[position].last_edge() > bound)
+          bound = board.model.packets[position].last_edge();
+      latest.push_back(bound);
+    end
+    wait_end = window_start + longint'(10 * board.tick_cycles);
+    while (!all_flushed(streams, counts) && edge_count < wait_end)
+      @(posedge core_clk);
+    flush_lateness("case b, 29 records under traffic", streams, counts, latest);
+    board.watch_flushes(window_start, edge_count, 0, 0);
+    drain();
+  endtask
+
+  // Idle flush bound, both cases in one run
+  task automatic test_flush_bound();
+    watchdog_cycles = 60000;
+    power_up();
+    flush_traffic_case();
+    flush_many_cases();
+    finish_test();
+    verdict();
+  endtask
+
+  task automatic test_flush_many();
+    watchdog_cycles = 50000;
+    power_up();
+    flush_many_cases();
+    finish_test();
+    verdict();
+  endtask
+
+  task automatic test_flush_traffic();
+    watchdog_cycles = 20000;
+    power_up();
+    flush_traffic_case();
     finish_test();
     verdict();
   endtask
