@@ -48,6 +48,13 @@ bench: $(BENCH_BUILD)/bench/bench
 	echo "bench: $$total s of simulation in all"; \
 	exit $$failed
 
+# Idle flush bound with no traffic and under traffic, outside sign-off's bench
+FLUSH_RUNS := test=flush_bound test=flush_traffic,seed=4 test=flush_traffic,seed=8
+
+.PHONY: flush-tests
+flush-tests: $(BENCH_BUILD)/bench/bench
+	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(FLUSH_RUNS)"
+
 # Throughput at the two ends of the forwarding window's range, outside sign-off's bench
 DEPTH_STUDY := 4 16
 
