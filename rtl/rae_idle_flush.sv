@@ -1,9 +1,9 @@
 // Idle flush with an open bit and a 3-bit age for every stream, aged by reference ticks
 // The array is 32 groups of 32 streams that rotate past a fixed head. A tick sweep ages the head group, queues the
 // streams that reach the limit one a cycle, and moves the group to the tail, so after 32 moves every stream is
-// back in its place. A sweep waits at a group while it has more streams to queue and the queue has room. Each
-// stream has its own clock gate, opened by a move or by a B3 update, which is written where the stream sits after
-// that cycle's move.
+// back in its place. A sweep waits at a group until every due stream of it is queued, as fast as the ingress takes
+// flushes, and stops waiting only when the next tick comes first. Each stream has its own clock gate, opened by a
+// move or by a B3 update, which is written where the stream sits after that cycle's move.
 module rae_idle_flush
   import rae_pkg::*;
 (
@@ -27,8 +27,8 @@ module rae_idle_flush
   localparam int GROUPS = 32;
   localparam int WIDTH = AGE_SWEEP_STREAMS;
 
-  // Four queued flushes let a sweep keep queueing one stream a cycle from a group with several due streams while the
-  // ingress waits for a gap between PDUs. A stream that finds the queue full waits for the next tick.
+  // Four queued flushes let a sweep queue a few due streams and move on while the ingress waits for a gap between
+  // PDUs, so that the later groups are still aged close to the tick.
   localparam int QUEUE_DEPTH = 4;
 
   // Tick edges on the free clock
@@ -152,21 +152,22 @@ module rae_idle_flush
   endfunction
 
   // Whether to wait at the next head is decided a cycle ahead and registered, because the move that it controls
-  // opens every stream's clock gate. A stale decision costs a cycle or leaves a stream for the next tick. The
-  // move itself is registered too, so that the gates' fanout starts at a flip-flop. The decision does not count
-  // a take that the ingress makes in the same cycle, since the queue sees it a cycle later.
+  // opens every stream's clock gate. The move itself is registered too, so that the gates' fanout starts at a
+  // flip-flop. The decision does not count a take that the ingress makes in the same cycle, since the queue sees
+  // it a cycle later, so a stale decision costs a cycle.
   logic       stall_q;
   logic       shift_q;
   logic       starting;
+  logic       tick_waiting;
   logic       stall_hold;
   logic       active_next;
   logic [1:0] next_due;
-  logic       stall_next;
+  logic [7:0] hold_by_count;
 
   assign shift = shift_q;
   assign stall = sweep_active && stall_q;
   assign starting = !sweep_active && tick_pending && limit != 3'd0;
-  assign stall_hold = stall_next && (queue_left + 3'(insert)) <= 3'(QUEUE_DEPTH - 2);
+  assign tick_waiting = sweep_active && tick_pending;
 
   // Before a sweep the head's eligible set equals its due set, because the head is not yet aged and takes no
   // update. One count, over the next group's due set during a move and the head's eligible set otherwise, then
@@ -176,15 +177,30 @@ module rae_idle_flush
   assign counted = shift ? due(open_q[1], age_q[1], limit) : eligible;
   assign next_due = count_to_three(counted);
 
+  // A move queues one stream of the head it leaves, so the sweep waits while the next head keeps two or more due
+  // streams, or one that may find the queue full. Once the next tick is pending the sweep moves on every cycle, so
+  // that it ends long before the tick after and no tick is lost. The streams it passes stay at the limit, and the
+  // next sweep, which starts at once, queues them. The count and the insert come late, so the decision is found
+  // for each of their values and selected by them last.
   always_comb begin
-    if (stall) begin
-      stall_next = next_due >= 2'd2 + 2'(insert);
-    end else if (shift) begin
-      stall_next = sweep_step != 5'd31 && next_due >= 2'd2;
-    end else begin
-      stall_next = starting && next_due >= 2'd2;
+    for (int taken = 0; taken < 2; taken++) begin
+      for (int count = 0; count < 4; count++) begin
+        int   left;
+        logic full;
+        if (stall) begin
+          left = count - taken;
+        end else if (shift) begin
+          left = (sweep_step != 5'd31) ? count : 0;
+        end else begin
+          left = starting ? count : 0;
+        end
+        full = queue_left + 3'(taken) == 3'(QUEUE_DEPTH);
+        hold_by_count[4 * taken + count] = !tick_waiting && (left >= 2 || (left == 1 && full));
+      end
     end
   end
+
+  assign stall_hold = hold_by_count[{insert, next_due}];
 
   // Sweep control
   always_comb begin

@@ -130,6 +130,7 @@ module rae_idle_flush_tb;
   int flushes [1024];
   int early = 0;
   int late = 0;
+  int deferred = 0;
   int closed_flushes = 0;
   int duplicates = 0;
   int taken = 0;
@@ -140,6 +141,15 @@ module rae_idle_flush_tb;
   endfunction
 
   int closed_cycles = 0;
+
+  // Sweeps started, one for every tick unless a tick is lost
+  int sweeps = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.starting) begin
+      sweeps++;
+    end
+  end
 
   always @(posedge clk_free) begin
     if (rst_n && tick_seen) begin
@@ -175,6 +185,9 @@ module rae_idle_flush_tb;
       end
       if (idle_ticks > effective_limit() + 2) begin
         late++;
+      end
+      if (idle_ticks > effective_limit()) begin
+        deferred++;
       end
       queued_model[s] = 1'b1;
     end
@@ -226,6 +239,7 @@ module rae_idle_flush_tb;
     end
     early = 0;
     late = 0;
+    deferred = 0;
     closed_flushes = 0;
     duplicates = 0;
   endtask
@@ -257,6 +271,8 @@ module rae_idle_flush_tb;
   initial begin
     int seed;
     int stream;
+    int ticks_before;
+    int sweeps_before;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -304,7 +320,33 @@ module rae_idle_flush_tb;
                     missing(0), late));
     ref_half_period = 1.185ns;
 
-    // Slow takes keep the queue full, so streams wait at their limit for a later sweep
+    // Takes every other cycle on average, as with two-beat trailers, and ticks at the real rate. All 300 streams
+    // are due on one tick and must be queued by that tick's sweep.
+    ref_half_period = 5ns;
+    core_reset();
+    flush_limit = 3'd2;
+    take_percent = 50;
+    begin
+      logic level;
+      level = dut.tick_level;
+      while (dut.tick_level == level) begin
+        idle(1);
+      end
+    end
+    idle(40);
+    cycle(1'b0, '0, 1'b0, 1'b1);
+    for (int s = 0; s < 300; s++) begin
+      cycle(1'b1, 10'(s * 3 + 1), 1'b1, s != 299);
+    end
+    idle(3500);
+    check(deferred == 0 && missing(0) == 0 && duplicates == 0 && early == 0,
+          $sformatf("300 streams due on one tick queued by its sweep at half the take rate (deferred %0d, missing %0d)",
+                    deferred, missing(0)));
+    take_percent = 100;
+    ref_half_period = 1.185ns;
+
+    // Slow takes keep the queue full past the next tick, so the sweep moves on and streams wait at their limit for
+    // a later sweep. Every tick still starts a sweep.
     core_reset();
     flush_limit = 3'd2;
     take_percent = 2;
@@ -312,7 +354,12 @@ module rae_idle_flush_tb;
     for (int s = 0; s < 300; s++) begin
       cycle(1'b1, 10'(s * 3), 1'b1, s != 299);
     end
+    ticks_before = ticks;
+    sweeps_before = sweeps;
     idle(30000);
+    check(ticks - ticks_before > 100 && sweeps - sweeps_before >= ticks - ticks_before - 1,
+          $sformatf("a sweep held by a full queue loses no tick (%0d ticks, %0d sweeps)", ticks - ticks_before,
+                    sweeps - sweeps_before));
     take_percent = 100;
     idle(3000);
     check(missing(40) == 0 && duplicates == 0 && early == 0 && closed_flushes == 0,
