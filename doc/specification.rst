@@ -380,16 +380,22 @@ The reference domain holds only a prescaler (``rae_ref_timer``) that toggles a l
 which is one microsecond. A two-stage synchronizer on the free-running core clock brings the toggle across, and each
 edge of it is one tick.
 
-Each stream has an open bit and a 3-bit age in flip-flops. A tick sweeps 32 streams a cycle, so the whole array
-takes 32 cycles, and ages every open stream by one. Every beat or slot that B3 handles for a stream clears its age
-and records whether its record is still open. An age that reaches the flush limit queues a flush, and the age code 7
-marks a stream as queued so that it is queued once. When the flush queue is full, the stream stays at its limit and
-a later sweep queues it. A flush takes one slot in the context pipeline, closes the record and emits its trailer and
-descriptor. A limit of 0 turns the idle flush off, and 7 acts as 6.
+Each stream has an open bit and a 3-bit age in flip-flops. A tick sweeps 32 streams a cycle and ages every open
+stream by one. Every beat or slot that B3 handles for a stream clears its age and records whether its record is
+still open. An age that reaches the flush limit queues a flush, one stream a cycle, and the age code 7 marks a
+stream as queued so that it is queued once. A flush takes one slot in the context pipeline, closes the record and
+emits its trailer and descriptor. A limit of 0 turns the idle flush off, and 7 acts as 6.
+
+The flush queue holds four entries. The sweep waits at a group until every due stream of it is queued, so a sweep
+takes 32 cycles when few streams are due, and longer when the ingress takes flushes more slowly than the sweep
+finds them. For example, 500 due streams at granule 32, where a trailer takes two egress beats, hold the
+sweep for about 1,000 cycles. When the next tick comes before the sweep ends, the sweep stops waiting and visits the
+remaining groups one a cycle, so that no tick is lost. The streams that it passes stay at their limit, and the next
+sweep, which starts at once, queues them.
 
 The ingress takes a flush late in its cycle, so it registers the take and the queue moves its head in the next
 cycle, offering the entry after the head in the meantime. The sweep's decision to wait at a group and the room for
-a new entry do not count the take of the same cycle, which at worst leaves a stream for the next tick. The flush
+a new entry do not count the take of the same cycle, which at worst costs the sweep a cycle. The flush
 limit is registered again beside the age array, so a new limit reaches the sweep one cycle after the global
 register.
 
@@ -472,7 +478,7 @@ therefore leads the first gated stage by one cycle, and the free-running port re
 the gate opens.
 
 The enable keeps the gate open during a core reset and until the context sweep ends, and from each tick edge until
-its 32-cycle age sweep ends, so idle records are aged and flushed with no traffic. Local gates cover the ingress data
+its age sweep ends, so idle records are aged and flushed with no traffic. Local gates cover the ingress data
 flip-flops (open only for a load, so the late load decision drives a gate instead of every data bit), the window
 entries, the age array, the counters, the FIFO's write registers and its sideband. All gates are
 ``rae_clock_gate`` instances.
