@@ -419,8 +419,10 @@
     ready_mode = 0;
     credit_mode = 0;
 
-    // Review case 1: an idle coalesced record is flushed with no traffic, and credits granted while idle count
+    // Review case 1: an idle coalesced record is flushed with no traffic, and credits granted while idle count.
+    // The granule write after flush_age must leave flush_age as it is.
     set_flush_age(2);
+    set_granule(0);
     stream_write(5, 1);
     void'(push_shaped(5, 8'h05, 1, 0, 24, 0, 0));
     wait_sent();
