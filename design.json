@@ -74,7 +74,9 @@
       "+test=insertion",
       "+test=banks",
       "+test=reset +seed=2",
-      "+test=backpressure +seed=3"
+      "+test=backpressure +seed=3",
+      "+test=split_framing",
+      "+test=split_pause"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,7 +13,8 @@ BENCH_DEPENDS := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_SOURCES) tb
 
 # The runs of design.json, one word each, fields joined by commas
 BENCH_RUNS := test=workload test=idle test=long test=config test=reset test=flush test=backpressure test=framing \
-              test=insertion test=banks test=reset,seed=2 test=backpressure,seed=3
+              test=insertion test=banks test=reset,seed=2 test=backpressure,seed=3 \
+              test=split_framing test=split_pause
 
 # As sign-off builds the bench
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \

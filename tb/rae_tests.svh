@@ -15,6 +15,8 @@
       "insertion": test_insertion();
       "banks": test_banks();
       "rates": test_rates();
+      "split_framing": test_split_framing();
+      "split_pause": test_split_pause();
       default: begin
         error($sformatf("unknown test %s", test_name));
         verdict();
@@ -1145,5 +1147,142 @@
     foreach (streams[index])
       stream_write(streams[index], 0);
     finish_test();
+    verdict();
+  endtask
+
+  // Record descriptors of one stream in the order they left
+  function automatic void stream_record_descriptors(int sid, ref observed_descriptor found[$]);
+    found = {};
+    foreach (board.descriptors[index])
+      if (board.descriptors[index].value[27:26] == 2'd0 && board.descriptors[index].value[25:16] == sid)
+        found.push_back(board.descriptors[index]);
+  endfunction
+
+  function automatic void expect_descriptors(string name, int sid, logic [63:0] expected[$]);
+    observed_descriptor found[$];
+    stream_record_descriptors(sid, found);
+    for (int index = 0; index < found.size() || index < expected.size(); index++) begin
+      if (index >= expected.size())
+        error($sformatf("%s: stream %0d sent an extra descriptor at edge %0d, %h (%s)", name, sid,
+                        found[index].clock_edge, found[index].value, describe_descriptor(found[index].value)));
+      else if (index >= found.size())
+        error($sformatf("%s: stream %0d sent no descriptor %0d, expected %h (%s)", name, sid, index,
+                        expected[index], describe_descriptor(expected[index])));
+      else if (found[index].value != expected[index])
+        error($sformatf("%s: stream %0d descriptor %0d at edge %0d is %h (%s), expected %h (%s)", name, sid, index,
+                        found[index].clock_edge, found[index].value, describe_descriptor(found[index].value),
+                        expected[index], describe_descriptor(expected[index])));
+    end
+  endfunction
+
+  // Counter descriptors in the order they left, against index and value pairs
+  function automatic void expect_counters(string name, int indices[$], int values[$]);
+    int seen;
+    seen = 0;
+    foreach (board.descriptors[index]) begin
+      logic [63:0] value;
+      value = board.descriptors[index].value;
+      if (value[27:26] == 2'd1) begin
+        if (seen >= indices.size())
+          error($sformatf("%s: an extra counter descriptor, %s", name, describe_descriptor(value)));
+        else if (value[7:0] != indices[seen] || value[63:32] != values[seen])
+          error($sformatf("%s: counter read %0d gave index %0d value %0d, expected index %0d value %0d", name, seen,
+                          value[7:0], value[63:32], indices[seen], values[seen]));
+        seen++;
+      end
+    end
+    if (seen < indices.size())
+      error($sformatf("%s: %0d counter descriptors, expected %0d", name, seen, indices.size()));
+  endfunction
+
+  // Egress byte 16,384 ends an ingress beat, and a framing error follows. The split closes the full record at
+  // that beat, so the error finds no record open and sends the length-0 descriptor. Streams 100 and 101 use
+  // FLAGS 0x00, HLEN 8, PDO 8 and full beats.
+  task automatic test_split_framing();
+    watchdog_cycles = 20000;
+    power_up();
+    credit_mode = 1;
+    ready_mode = 0;
+
+    // PLEN 20,000 with 16,389 bytes: beats 1 to 512 full, beat 513 of 5 bytes with in_last
+    void'(push_pdu(100, 8'h04, 8'h00, 8, 8, 20000, 16389));
+    push_config(OP_COUNTER_READ, COUNT_SPLITS, 0);
+    push_config(OP_COUNTER_READ, COUNT_RECORDS, 0);
+    wait_sent();
+
+    // PLEN 40,000 with 32,768 + 31 bytes: the second split also falls at a beat's end
+    void'(push_pdu(101, 8'h04, 8'h00, 8, 8, 40000, 32799));
+    push_config(OP_COUNTER_READ, COUNT_SPLITS, 0);
+    push_config(OP_COUNTER_READ, COUNT_RECORDS, 0);
+    finish_test();
+
+    expect_descriptors("split at beat 512, short at beat 513", 100,
+                       '{64'h0000000010644011, 64'h0000000100648000});
+    expect_descriptors("splits at beats 512 and 1024, short at beat 1025", 101,
+                       '{64'h0000000010654011, 64'h0000000110654011, 64'h0000000200658000});
+    expect_counters("splits and records", '{COUNT_SPLITS, COUNT_RECORDS, COUNT_SPLITS, COUNT_RECORDS},
+                    '{1, 2, 3, 5});
+    verdict();
+  endtask
+
+  // Edges, from a PDU's beat, of the stream's first descriptor and its first beat with out_eor
+  function automatic void close_after_beat(int sid, int beat, output longint beat_edge, output longint trailer,
+                                           output longint descriptor);
+    observed_descriptor found[$];
+    beat_edge = -1;
+    trailer = -1;
+    descriptor = -1;
+    foreach (board.model.packets[index])
+      if (board.model.packets[index].sid == sid && board.model.packets[index].beats() > beat)
+        beat_edge = board.model.packets[index].beat_edge[beat];
+    foreach (board.beats[index])
+      if (trailer < 0 && board.beats[index].sid == sid && board.beats[index].eor)
+        trailer = board.beats[index].clock_edge - beat_edge;
+    stream_record_descriptors(sid, found);
+    if (found.size() > 0)
+      descriptor = found[0].clock_edge - beat_edge;
+  endfunction
+
+  // The TCP engine pauses for 2,000 cycles after beat 512 of a PDU of PLEN 16,584, whose egress byte 16,384 ends
+  // that beat. The full record's trailer and descriptor must leave within the latency bound of beat 512, as they do
+  // when a header digest moves the split inside the beat (stream 101, HDGSTF, PDO 12).
+  task automatic test_split_pause();
+    int first;
+    longint beat_edge;
+    longint trailer;
+    longint descriptor;
+    longint digest_trailer;
+    longint digest_descriptor;
+    watchdog_cycles = 20000;
+    power_up();
+    credit_mode = 1;
+    ready_mode = 0;
+
+    first = ingress_queue.size();
+    void'(push_pdu(100, 8'h04, 8'h00, 8, 8, 16584, 16584));
+    ingress_queue[first + 512].gap = 2000;
+    wait_sent();
+    drain();
+    first = ingress_queue.size();
+    void'(push_pdu(101, 8'h04, 8'h01, 8, 12, 16588, 16584));
+    ingress_queue[first + 512].gap = 2000;
+    finish_test();
+
+    expect_descriptors("split at the end of beat 512", 100, '{64'h0000000010644011, 64'h00000001006400D9});
+    expect_descriptors("split inside beat 512", 101, '{64'h0000000010654011, 64'h00000001006500DD});
+    close_after_beat(100, 511, beat_edge, trailer, descriptor);
+    close_after_beat(101, 511, beat_edge, digest_trailer, digest_descriptor);
+    $display("bench: split at the end of beat 512, trailer %0d and descriptor %0d cycles after it; inside the beat %0d and %0d",
+             trailer, descriptor, digest_trailer, digest_descriptor);
+    if (trailer < 0 || trailer > LATENCY_LIMIT)
+      error($sformatf("split at the end of beat 512: the record's last trailer beat left %0d cycles after the beat, limit %0d",
+                      trailer, LATENCY_LIMIT));
+    if (descriptor < 0 || descriptor > LATENCY_LIMIT)
+      error($sformatf("split at the end of beat 512: the record's descriptor left %0d cycles after the beat, limit %0d",
+                      descriptor, LATENCY_LIMIT));
+    if (digest_trailer < 0 || digest_trailer > LATENCY_LIMIT || digest_descriptor < 0 ||
+        digest_descriptor > LATENCY_LIMIT)
+      error($sformatf("split inside beat 512: trailer %0d and descriptor %0d cycles after the beat, limit %0d",
+                      digest_trailer, digest_descriptor, LATENCY_LIMIT));
     verdict();
   endtask
