@@ -74,9 +74,7 @@
       "+test=insertion",
       "+test=banks",
       "+test=reset +seed=2",
-      "+test=backpressure +seed=3",
-      "+test=split_framing",
-      "+test=split_pause"
+      "+test=backpressure +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

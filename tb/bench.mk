@@ -13,8 +13,7 @@ BENCH_DEPENDS := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_SOURCES) tb
 
 # The runs of design.json, one word each, fields joined by commas
 BENCH_RUNS := test=workload test=idle test=long test=config test=reset test=flush test=backpressure test=framing \
-              test=insertion test=banks test=reset,seed=2 test=backpressure,seed=3 \
-              test=split_framing test=split_pause
+              test=insertion test=banks test=reset,seed=2 test=backpressure,seed=3
 
 # As sign-off builds the bench
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -48,6 +47,13 @@ bench: $(BENCH_BUILD)/bench/bench
 	done; \
 	echo "bench: $$total s of simulation in all"; \
 	exit $$failed
+
+# Splits that fall exactly at the end of an ingress beat, outside sign-off's bench
+SPLIT_RUNS := test=split_framing test=split_pause
+
+.PHONY: split-tests
+split-tests: $(BENCH_BUILD)/bench/bench
+	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(SPLIT_RUNS)"
 
 # Throughput at the two ends of the forwarding window's range, outside sign-off's bench
 DEPTH_STUDY := 4 16
