@@ -72,11 +72,12 @@ The header is decoded in I0 rather than C1, because the pacing needs PLEN, HLEN 
 in I0. The header extractor decodes the beat on its way into the I0 register, and the register keeps the decoded
 fields with the beat, together with the first-beat length compares that need only the beat itself.
 
-A beat that a split cuts enters the pipeline twice, as a head item and a tail item, which costs one ingress cycle
-per split. I0 predicts every split exactly. A PDU that can split always starts a fresh record, because rule 2
-closes any open record that it does not fit, so its splits fall at multiples of 16,384 egress bytes from its first
-byte. B3 still makes the 16-bit subtract, compare and select on its count register, and an assertion checks that
-the result agrees with the prediction.
+A beat that a split cuts enters the pipeline twice, as a head item and a tail item, which costs one ingress cycle. A
+split that falls exactly at the end of a beat cuts nothing, so that beat enters once and closes the record, and the
+PDU's next beat opens the next one. I0 predicts every split exactly. A PDU that can split always starts a fresh
+record, because rule 2 closes any open record that it does not fit, so its splits fall at multiples of 16,384 egress
+bytes from its first byte. B3 still makes the 16-bit subtract, compare and select on its count register, and an
+assertion checks that the result agrees with the prediction.
 
 The egress register has a one-beat skid behind it. ``out_ready`` has an input delay of 450 ps, so it only steers the
 output multiplexers, and whether E9 takes a new beat from the FIFO depends on registered state alone. The skid

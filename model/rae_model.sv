@@ -444,6 +444,11 @@ package rae_model;
       while (index < egress_bytes.size()) begin
         egress_item segment;
         int take;
+        if (!open) begin
+          open = 1;
+          count = 0;
+          new_record = 1;
+        end
         take = RECORD_LIMIT - count;
         if (take > egress_bytes.size() - index)
           take = egress_bytes.size() - index;
@@ -457,19 +462,21 @@ package rae_model;
         new_record = 0;
         count += take;
         index += take;
-        if (index < egress_bytes.size()) begin
+
+        // A full record closes as soon as PLEN says more bytes follow, even when none has been forwarded yet
+        if (count == RECORD_LIMIT && index < plen)
           void'(close(0, 1, 0, granule_code, packet.position));
-          open = 1;
-          count = 0;
-          new_record = 1;
-        end
       end
 
-      // Framing error after the first beat closes the record it reached
+      // Framing error after the first beat closes the record it reached, or sends the length-0 descriptor when
+      // a split left none open
       if (error_beat > 0) begin
         packet.framing_errors = 1;
         packet.dropped_beats = packet.beats() - error_beat;
-        void'(close(1, 0, 0, granule_code, packet.position));
+        if (open)
+          void'(close(1, 0, 0, granule_code, packet.position));
+        else
+          void'(emit(record_descriptor(0, 1, sid, 0, 0, seq), packet.position));
         error_state = 1;
         return;
       end

@@ -336,9 +336,11 @@ module rae_boundary
   assign ctx_coalesce = from_memory ? b3_ctx[CTX_COALESCE] : run_coalesce;
   assign ctx_seq = from_memory ? b3_ctx[CTX_SEQ_HI:CTX_SEQ_LO] : run_seq;
 
-  // Room in the record: the one-cycle subtract and compare of back-to-back beats
+  // Room in the record: the one-cycle subtract and compare of back-to-back beats. A beat that fills the record
+  // exactly splits too unless it is the PDU's last, so that the full record closes without waiting for the next
+  // beat.
   assign room = LIMIT - 16'(run_count);
-  assign split_now = 16'(b3_item.egress) > room;
+  assign split_now = (16'(b3_item.egress) > room) || ((16'(b3_item.egress) == room) && !b3_item.last);
 
   // Side terms computed in parallel with the decision: the room of a context read from memory (rule 2 compares
   // PLEN with it), the next sequence number, and the low bits of the count after this beat
@@ -511,7 +513,7 @@ module rae_boundary
         next_count = 15'd0;
         next_carry = 5'd0;
       end else begin
-        // Later beat that fits
+        // Later beat that fits, opening the next record after a split at the end of the beat before
         new_valid = 1'b1;
         new_data_enable = 1'b1;
         new_crc = 1'b1;
@@ -519,6 +521,8 @@ module rae_boundary
         new_merge = run_carry;
         new_take = 7'(run_carry) + 7'(b3_item.egress);
         new_emit_all = b3_item.last;
+        new_sor = !run_open;
+        next_open = 1'b1;
         next_count = run_count + 15'(b3_item.egress);
         next_carry = b3_item.last ? 5'd0 : 5'(7'(run_carry) + 7'(b3_item.egress));
         if (b3_item.last && !ctx_coalesce) begin

@@ -496,12 +496,14 @@ module rae_ingress
   logic [5:0]   i0_data_crc_low;
   logic [14:0]  i0_room;
   logic         i0_split;
+  logic         i0_cut;
   logic [5:0]   i0_split_at;
   logic [5:0]   i0_tail_egress;
   logic [14:0]  i0_room_next;
   logic [4:0]   i0_room_after_low;
   logic [3:0]   i0_inserted;
   logic signed [16:0] i0_room_less;
+  logic         i0_room_short;
   logic         i0_room_after_zero;
   logic [4:0]   i0_carry_next;
   logic [2:0]   i0_cost;
@@ -584,12 +586,17 @@ module rae_ingress
     // The room less the beat's count does not wait for the digest gaps, so room compares take it and the
     // inserted bytes
     i0_room_less = $signed(17'(i0_room) - 17'(i0_count));
-    i0_split = !i0_drop && !i0_config && i0_big && (i0_room_less < $signed(17'(i0_inserted)));
+    i0_room_short = (i0_room_less < $signed(17'(i0_inserted)));
+    i0_room_after_zero = (i0_room_less == $signed(17'(i0_inserted)));
+
+    // A beat that fills the record exactly closes it too, unless it is the PDU's last. Only a beat that the split
+    // cuts leaves a tail item.
+    i0_cut = !i0_drop && !i0_config && i0_big && i0_room_short;
+    i0_split = !i0_drop && !i0_config && i0_big && (i0_room_short || (i0_room_after_zero && !i0_last));
     i0_split_at = 6'(i0_room);
 
     // Room after the beat in its low bits, the same with and without a split, since the limit is a multiple of 32
     i0_room_after_low = 5'(i0_room[4:0] - i0_egress[4:0]);
-    i0_room_after_zero = !i0_split && (i0_room_less == $signed(17'(i0_inserted)));
     i0_tail_egress = i0_egress - i0_split_at;
     if (i0_split) begin
       i0_room_next = LIMIT - 15'(i0_tail_egress);
@@ -645,12 +652,13 @@ module rae_ingress
     return (a > b) ? a : b;
   endfunction
 
-  // Outcome of one beat. The caller gives the split decision, the room ahead of the split and the low bits and
-  // zero test of the room after the beat, all found from the room before the first beat of the lookahead.
-  function automatic outcome_t beat_outcome(input logic [4:0] carry, input logic split, input logic [6:0] room,
-                                            input logic [6:0] egress, input logic last, input logic coalesce,
-                                            input logic [1:0] granule, input logic [4:0] after_low,
-                                            input logic after_zero);
+  // Outcome of one beat. The caller gives the split decisions (a split that cuts the beat, or one at its end), the
+  // room ahead of the split and the low bits and zero test of the room after the beat, all found from the room
+  // before the first beat of the lookahead.
+  function automatic outcome_t beat_outcome(input logic [4:0] carry, input logic split, input logic exact,
+                                            input logic [6:0] room, input logic [6:0] egress, input logic last,
+                                            input logic coalesce, input logic [1:0] granule,
+                                            input logic [4:0] after_low, input logic after_zero);
     outcome_t   result;
     logic [6:0]  total;
     logic [6:0]  tail;
@@ -682,10 +690,12 @@ module rae_ingress
       end
       cost = head_cost + cost - 5'sd2;
     end else begin
+      // A split at the end of the beat adds the full record's one-beat trailer. The carry that it sends is
+      // already counted as a beat.
       total = 7'(carry) + egress;
       beats = last ? ceil_beats(total) : {1'b0, total[6:5]};
       carry_out = last ? 5'd0 : total[4:0];
-      cost = 5'(beats) + 5'(carry_out != 5'd0) - 5'(carry != 5'd0);
+      cost = 5'(beats) + 5'(carry_out != 5'd0) - 5'(carry != 5'd0) + 5'(exact);
       if (last && !coalesce) begin
         cost = cost + 5'(trailer_beats_of(after_low, after_zero, granule));
       end
@@ -703,8 +713,9 @@ module rae_ingress
 
   // Each step is found from the state after this beat directly rather than from the step before it. Up to step
   // k the full beats add 32 bytes each and the header digest once. A record with a PDU longer than the limit
-  // splits at most once in the three steps, where the room before this beat falls short of the bytes so far, and
-  // from then on the carry is the bytes past the split.
+  // splits at most once in this beat and the three steps, where the room before this beat is at most the bytes so
+  // far, and from then on the carry is the bytes past the split. A last beat splits only where the room falls
+  // short of its bytes.
   always_comb begin
     logic [3:0]  at_most;
     logic [6:0]  rem_low;
@@ -720,6 +731,7 @@ module rae_ingress
     logic [6:0]  last_egress;
     logic        split_before;
     logic        split_full;
+    logic        exact_full;
     logic        split_last;
     logic [4:0]  carry;
     logic [6:0]  room_low;
@@ -762,22 +774,24 @@ module rae_ingress
       prior = 8'(32 * step) + (landed ? 8'd4 : 8'd0);
       reach = 7'(i0_egress) + 7'(prior);
       extra = 9'(i0_inserted) + 9'(prior);
-      split_before = i0_big && !i0_split && (i0_room_less < $signed(17'(extra)));
+      split_before = i0_big && (i0_room_less <= $signed(17'(extra)));
       carry = split_before ? 5'(reach[4:0] - i0_room[4:0]) : 5'(i0_carry_next + prior[4:0]);
       room_low = 7'(i0_room[6:0] - reach[6:0]);
 
       count = 7'(next_last_count[step]);
       lands_last = pending && (9'(header_ahead) <= 9'(32 * step) + 9'(count));
       last_egress = count + (lands_last ? 7'd4 : 7'd0) + (i0_data_digest ? 7'd4 : 7'd0);
-      split_last = i0_big && !i0_split && !split_before && (i0_room_less < $signed(17'(extra + 9'(last_egress))));
-      final_beat = beat_outcome(carry, split_last, room_low, last_egress, 1'b1, i0_coalesce, granule_local,
+      split_last = i0_big && !split_before && (i0_room_less < $signed(17'(extra + 9'(last_egress))));
+      final_beat = beat_outcome(carry, split_last, 1'b0, room_low, last_egress, 1'b1, i0_coalesce, granule_local,
                                 5'(i0_room[4:0] - reach[4:0] - last_egress[4:0]),
-                                !i0_split && !split_before && (i0_room_less == $signed(17'(extra + 9'(last_egress)))));
+                                !split_before && (i0_room_less == $signed(17'(extra + 9'(last_egress)))));
 
       lands_full = pending && (9'(header_ahead) <= 9'(32 * step + 32));
       full_egress = lands_full ? 7'd36 : 7'd32;
-      split_full = i0_big && !i0_split && !split_before && (i0_room_less < $signed(17'(extra + 9'(full_egress))));
-      full = beat_outcome(carry, split_full, room_low, full_egress, 1'b0, i0_coalesce, granule_local, 5'd0, 1'b0);
+      split_full = i0_big && !split_before && (i0_room_less < $signed(17'(extra + 9'(full_egress))));
+      exact_full = i0_big && !split_before && (i0_room_less == $signed(17'(extra + 9'(full_egress))));
+      full = beat_outcome(carry, split_full, exact_full, room_low, full_egress, 1'b0, i0_coalesce, granule_local,
+                          5'd0, 1'b0);
 
       if (!(i0_drop || i0_config || i0_last || (step > 0 && at_most[step]))) begin
         // As the last beat, with the count that ends the PDU
@@ -804,7 +818,7 @@ module rae_ingress
   assign tail_issue = c1_accept && tail_pending;
   assign slot_issue = c1_accept && !tail_pending && flush_valid && !track_in_pdu && !i0_valid && room_ok;
   assign i0_issue = c1_accept && !tail_pending && !slot_issue && i0_valid;
-  assign i0_done = tail_issue || (i0_issue && !i0_split);
+  assign i0_done = tail_issue || (i0_issue && !i0_cut);
   assign i0_free = !i0_valid || i0_done;
   assign pause = c1_accept && !tail_pending && !slot_issue && !i0_issue && track_in_pdu;
   // The take is registered for the flush queue, which moves its head a cycle later
@@ -868,7 +882,7 @@ module rae_ingress
         track_carry <= '0;
         track_paused <= track_paused || (track_carry != 5'd0);
       end
-      tail_pending <= i0_issue && i0_split;
+      tail_pending <= i0_issue && i0_cut;
     end
   end
 
@@ -1247,7 +1261,7 @@ module rae_ingress
 
         // The next cycle issues nothing when no beat waits and none arrives
         if (clk_enable_q && (!i0_valid || i0_done) && !skid_valid && !PORT_PRESENT && !flush_valid &&
-            !(i0_issue && i0_split)) begin
+            !(i0_issue && i0_cut)) begin
           position_owed = carry_through(position_owed, -4'sd1);
         end
 
