@@ -90,6 +90,7 @@ current state is an error: a first beat inside a PDU, a later beat with no PDU i
 write inside a PDU. The model also checks that:
 
 * every record holds at most 4 units
+* a record that holds 4 units is open only between PDUs, because a split closes it at once (decision 3)
 * every record opens once and closes once with exactly one descriptor, whose length equals the units that left in
   the record
 * a descriptor of length 0 carries the error flag and belongs to no record

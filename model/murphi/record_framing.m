@@ -328,5 +328,9 @@ end;
 invariant "record within the limit"
   egress_open -> egress_count <= LIMIT;
 
+-- rule 3 closes a full record inside a PDU at once, so only a PDU that ends at the limit leaves it open
+invariant "full record open only between PDUs"
+  record_state = Open -> (count < LIMIT | pdu = Between);
+
 liveness "every record closes and the error state clears"
   channel_count = 0 & !source_in_pdu & flush_requests = 0 & record_state = NoRecord & !egress_open;
