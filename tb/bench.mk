@@ -55,6 +55,13 @@ FLUSH_RUNS := test=flush_bound test=flush_traffic,seed=4 test=flush_traffic,seed
 flush-tests: $(BENCH_BUILD)/bench/bench
 	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(FLUSH_RUNS)"
 
+# Splits that fall exactly at the end of an ingress beat, outside sign-off's bench
+SPLIT_RUNS := test=split_framing test=split_pause
+
+.PHONY: split-tests
+split-tests: $(BENCH_BUILD)/bench/bench
+	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(SPLIT_RUNS)"
+
 # Throughput at the two ends of the forwarding window's range, outside sign-off's bench
 DEPTH_STUDY := 4 16
 
