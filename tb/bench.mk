@@ -48,6 +48,16 @@ bench: $(BENCH_BUILD)/bench/bench
 	echo "bench: $$total s of simulation in all"; \
 	exit $$failed
 
+# Pacing rates of one-beat PDUs near the record limit, two-beat PDUs and header digests at granule 32, run as
+# make bench runs its list. They stay outside sign-off's bench, which takes twelve runs at most.
+PACING_RUNS := test=limit_rates,granule=1 test=limit_rates,granule=16 test=limit_rates,granule=32 test=pair_rates \
+               test=digest_rates
+
+.PHONY: pacing-rates
+
+pacing-rates: $(BENCH_BUILD)/bench/bench
+	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(PACING_RUNS)"
+
 # Throughput at the two ends of the forwarding window's range, outside sign-off's bench
 DEPTH_STUDY := 4 16
 

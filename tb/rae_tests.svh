@@ -12,6 +12,9 @@
       "flush": test_flush();
       "backpressure": test_backpressure();
       "framing": test_framing();
+      "limit_rates": test_limit_rates();
+      "pair_rates": test_pair_rates();
+      "digest_rates": test_digest_rates();
       "insertion": test_insertion();
       "banks": test_banks();
       "rates": test_rates();
@@ -680,6 +683,126 @@
       void'(push_shaped(open, 8'h07, 0, 1, 24, 0, 33));
     end
     read_counters();
+    finish_test();
+    verdict();
+  endtask
+
+  // PDUs of the pacing cases: one 24-byte beat with HDGST (PLEN 28), beats of 32 and 8 bytes (PLEN 40), and beats
+  // of 32, 32 and 6 bytes with HDGST (PLEN 74)
+  function automatic void push_paced(int shape, int sid);
+    case (shape)
+      0: void'(push_shaped(sid, 8'h05, 1, 0, 24, 0, 0));
+      1: void'(push_shaped(sid, 8'h07, 0, 0, 8, 0, 32));
+      default: void'(push_shaped(sid, 8'h07, 1, 0, 8, 0, 62));
+    endcase
+  endfunction
+
+  // Back-to-back PDUs of one shape on streams 0 to streams - 1, in turn or at random, offered until a window of
+  // the given length has passed from their first egress beat. The rate is the window's egress beats per 1,000
+  // cycles, and closes counts the descriptors sent in the window.
+  task automatic paced_rate(int shape, int streams, bit in_turn, int window, output longint rate,
+                            output longint closes);
+    longint egress_before;
+    longint descriptors_before;
+    longint window_start;
+    int sid;
+    sid = 0;
+    egress_before = egress_beats;
+    descriptors_before = 0;
+    window_start = 0;
+    while (window_start == 0 || edge_count < window_start + window) begin
+      while (ingress_queue.size() < 64) begin
+        push_paced(shape, in_turn ? sid : random.below(streams));
+        sid = (sid + 1) % streams;
+      end
+      @(posedge core_clk);
+      if (window_start == 0 && egress_beats != egress_before) begin
+        window_start = edge_count;
+        descriptors_before = descriptor_count;
+      end
+    end
+    closes = descriptor_count - descriptors_before;
+    rate = longint'(history.transfers_between(window_start, window_start + window - 1)) * 1000 / window;
+    drain();
+  endtask
+
+  // One-beat PDUs with HDGST round robin over 16 coalescing streams for 40,000 cycles at each granule, long enough
+  // for every record to reach the limit. +granule=1, 16 or 32 runs one granule alone.
+  task automatic test_limit_rates();
+    int granules[$];
+    int only;
+    watchdog_cycles = 140000;
+    credit_mode = 1;
+    ready_mode = 0;
+    power_up();
+    for (int sid = 0; sid < 16; sid++)
+      stream_write(sid, 1);
+    granules = '{1, 16, 32};
+    if ($value$plusargs("granule=%d", only))
+      granules = '{only};
+    foreach (granules[index]) begin
+      longint rate;
+      longint closes;
+      int bar;
+      set_granule((granules[index] == 1) ? 0 : (granules[index] == 16) ? 1 : 2);
+      wait_sent();
+      paced_rate(0, 16, 1, 40000, rate, closes);
+      bar = (granules[index] == 32) ? 500 : 990;
+      $display("FIGURE limit_granule%0d_beats_per_kcycle %0d", granules[index], rate);
+      $display("bench: near the limit at granule %0d, %0d egress beats per 1,000 cycles, %0d records closed",
+               granules[index], rate, closes);
+      if (closes < 16)
+        error($sformatf("near the limit at granule %0d: %0d records closed in 40,000 cycles, fewer than the 16 streams",
+                        granules[index], closes));
+      if (rate < bar)
+        error($sformatf("one-beat PDUs near the record limit at granule %0d gave %0d egress beats per 1,000 cycles, below %0d",
+                        granules[index], rate, bar));
+    end
+    finish_test();
+    verdict();
+  endtask
+
+  // Two-beat PDUs (PLEN 40) on random coalescing streams among 0 to 255, 20,000 cycles at granules 1 and 16
+  task automatic test_pair_rates();
+    int granules[2];
+    watchdog_cycles = 50000;
+    credit_mode = 1;
+    ready_mode = 0;
+    granules = '{1, 16};
+    power_up();
+    for (int sid = 0; sid < 256; sid++)
+      stream_write(sid, 1);
+    for (int code = 0; code < 2; code++) begin
+      longint rate;
+      longint closes;
+      set_granule(code);
+      wait_sent();
+      paced_rate(1, 256, 0, 20000, rate, closes);
+      $display("FIGURE pairs_granule%0d_beats_per_kcycle %0d", granules[code], rate);
+      if (rate < 990)
+        error($sformatf("two-beat PDUs of coalescing streams at granule %0d gave %0d egress beats per 1,000 cycles, below 990",
+                        granules[code], rate));
+    end
+    finish_test();
+    verdict();
+  endtask
+
+  // Three-beat PDUs with HDGST (PLEN 74) on random coalescing streams among 0 to 255 at granule 32, 20,000 cycles
+  task automatic test_digest_rates();
+    longint rate;
+    longint closes;
+    watchdog_cycles = 30000;
+    credit_mode = 1;
+    ready_mode = 0;
+    power_up();
+    set_granule(2);
+    for (int sid = 0; sid < 256; sid++)
+      stream_write(sid, 1);
+    wait_sent();
+    paced_rate(2, 256, 0, 20000, rate, closes);
+    $display("FIGURE digest_granule32_beats_per_kcycle %0d", rate);
+    if (rate < 990)
+      error($sformatf("three-beat PDUs with HDGST at granule 32 gave %0d egress beats per 1,000 cycles, below 990", rate));
     finish_test();
     verdict();
   endtask
