@@ -1036,6 +1036,33 @@ module rae_ingress
     end
   end
 
+  // Second beat of the PDU whose first beat waits in I0, as its last beat. I0 knows the stream's coalescing
+  // setting and the first beat's header, so the beat owes a closing trailer only without coalescing, and a beat
+  // of overflow only where the digests can push its bytes past its own beat. A full first beat that took the
+  // header digest (HLEN 32 or less) carries 4 bytes, counted as a beat already, and the at most 36 bytes behind
+  // them fill two beats, so no overflow. Without that carry, the header digest landing here (HLEN 33 to 64) or
+  // DDGST can make a 36-byte beat, one beat beyond its own. A short first beat is bounded as the worst. A framing
+  // error closes with at most trailer_max beats, the beat itself included.
+  logic       second_overflow;
+  logic [2:0] second_last_bound;
+
+  always_comb begin
+    second_overflow = (i0_count != 6'd32) ||
+                      (i0_hx_header_digest && (i0_hx_hlen > 8'd32) && (i0_hx_hlen <= 8'd64)) ||
+                      (i0_hx_data_digest && !(i0_hx_header_digest && (i0_hx_hlen <= 8'd32)));
+    second_last_bound = max3(3'(trailer_max) - 3'd1,
+                             (i0_coalesce ? 3'd0 : 3'(trailer_max)) + 3'(second_overflow));
+  end
+
+  // The lookahead's own outcome of that beat is never above the bound. Checked only where the tracker stands as
+  // it does at every first beat, so that the check holds in any state.
+  always_comb begin
+    if (rst_n && i0_valid && !tail_pending && i0_first && !i0_last && !i0_drop && !i0_config &&
+        track_carry == 5'd0 && track_room == LIMIT && next_last_ok[0] && next_last_count[0] <= 6'd32) begin
+      assert (next_last_excess[0] <= second_last_bound);
+    end
+  end
+
   // Beats between the tracker and the next port transfer: the port register, then the skid or the port. A
   // registered beat of the PDU in progress takes the lookahead exactly; the beat on the port is bounded, since
   // its count may end the PDU short. A first beat is bounded from its own header lanes, and the two beats after
@@ -1190,7 +1217,7 @@ module rae_ingress
               end
               KIND_SECOND: begin
                 if (last[index]) begin
-                  bound = 3'(trailer_max) + 3'd1 - 3'(carry_two);
+                  bound = second_last_bound;
                 end else begin
                   bound = max3(3'(lands_two), error_excess);
                 end
@@ -1224,9 +1251,10 @@ module rae_ingress
                 port_light = track_full_ok[step] && (track_full_excess[step] == 3'd0);
               end
             end
+            // A last beat guessed light has the count that the lookahead expects, so it drains as that says
             if (index == 1 && !known[index] && PORT_GUESS) begin
               bound = 3'd0;
-              drain = 1'b0;
+              drain = last[index] && kind == KIND_LATER && !track_paused && track_last_drain[step];
             end
             if (index == 1) begin
               owed_before_port = position_owed;
