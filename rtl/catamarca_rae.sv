@@ -91,6 +91,7 @@ module catamarca_rae
   logic         room_valid;
   logic [9:0]   room_sid;
   logic         room_near_full;
+  logic         room_near_limit;
   logic         req_hold;
   logic         req_valid;
   logic         req_read;
@@ -176,6 +177,7 @@ module catamarca_rae
     .room_valid          (room_valid),
     .room_sid            (room_sid),
     .room_near_full      (room_near_full),
+    .room_near_limit     (room_near_limit),
     .req_hold            (req_hold),
     .req_valid           (req_valid),
     .req_read            (req_read),
@@ -396,6 +398,7 @@ module catamarca_rae
     .room_valid          (room_valid),
     .room_sid            (room_sid),
     .room_near_full      (room_near_full),
+    .room_near_limit     (room_near_limit),
     .busy                (boundary_busy)
   );
 

@@ -50,6 +50,7 @@ module rae_ingress
   input  logic         room_valid,
   input  logic [9:0]   room_sid,
   input  logic         room_near_full,
+  input  logic         room_near_limit,
 
   // Context pipeline request
   input  logic         req_hold,
@@ -101,6 +102,7 @@ module rae_ingress
   localparam int DESC_RESERVE = 24;
   localparam logic [14:0] LIMIT = 15'(RECORD_LIMIT);
   localparam int RULE2_SMALL_PDU = 768;
+  localparam int RULE2_ONE_BEAT_PDU = 40;
 
   // ------------------------------------------------------------------
   // Port register and skid
@@ -248,6 +250,7 @@ module rae_ingress
   logic         i0_first_exact;
   logic         i0_first_big;
   logic         i0_first_rule2_big;
+  logic         i0_first_rule2_beat;
   logic [6:0]   i0_first_need;
   logic [6:0]   i0_first_rem_low;
 
@@ -310,6 +313,7 @@ module rae_ingress
     i0_first_exact <= skid_valid ? skid_first.exact : port_first.exact;
     i0_first_big <= (hx_plen > 32'(RECORD_LIMIT));
     i0_first_rule2_big <= (hx_plen > 32'(RULE2_SMALL_PDU));
+    i0_first_rule2_beat <= (hx_plen > 32'(RULE2_ONE_BEAT_PDU));
     i0_first_need <= load_first_need;
     i0_first_rem_low <= skid_valid ? skid_first.rem_low : port_first.rem_low;
   end
@@ -323,6 +327,8 @@ module rae_ingress
   logic         coalesce_lookup;
   logic [1023:0] near_full_table;
   logic         near_full_lookup;
+  logic [1023:0] near_limit_table;
+  logic         near_limit_lookup;
 
   assign trailer_max = (granule_local == GRANULE_1 || granule_local == GRANULE_16) ? 2'd1 : 2'd2;
 
@@ -342,8 +348,10 @@ module rae_ingress
   // Stream-table words
   logic [31:0]  coalesce_word;
   logic [31:0]  near_full_word;
+  logic [31:0]  near_limit_word;
   logic [1:0][31:0] coalesce_word_next;
   logic [1:0][31:0] near_full_word_next;
+  logic [1:0][31:0] near_limit_word_next;
   logic         word_load;
   logic         table_clock_on;
 
@@ -366,8 +374,10 @@ module rae_ingress
   always_comb begin
     coalesce_word_next[1] = table_word(coalesce_table, load_group);
     near_full_word_next[1] = table_word(near_full_table, load_group);
+    near_limit_word_next[1] = table_word(near_limit_table, load_group);
     coalesce_word_next[0] = coalesce_word;
     near_full_word_next[0] = near_full_word;
+    near_limit_word_next[0] = near_limit_word;
     if (table_clock_on && coalesce_write_q && load_coalesce_hit) begin
       coalesce_word_next[1][coalesce_target_q[4:0]] = coalesce_value_q;
     end
@@ -376,9 +386,11 @@ module rae_ingress
     end
     if (table_clock_on && room_valid && load_room_hit) begin
       near_full_word_next[1][room_sid[4:0]] = room_near_full;
+      near_limit_word_next[1][room_sid[4:0]] = room_near_limit;
     end
     if (table_clock_on && room_valid && (room_sid[9:5] == i0_sid[9:5])) begin
       near_full_word_next[0][room_sid[4:0]] = room_near_full;
+      near_limit_word_next[0][room_sid[4:0]] = room_near_limit;
     end
   end
 
@@ -386,15 +398,18 @@ module rae_ingress
     if (!rst_n && table_clock_on) begin
       coalesce_word <= '0;
       near_full_word <= '0;
+      near_limit_word <= '0;
     end else begin
       coalesce_word <= coalesce_word_next[word_load];
       near_full_word <= near_full_word_next[word_load];
+      near_limit_word <= near_limit_word_next[word_load];
     end
   end
 
   assign coalesce_lookup = (coalesce_write_q && (coalesce_target_q == i0_sid)) ? coalesce_value_q :
                            ((coalesce_word & i0_sid_lane) != 32'd0);
   assign near_full_lookup = ((near_full_word & i0_sid_lane) != 32'd0);
+  assign near_limit_lookup = ((near_limit_word & i0_sid_lane) != 32'd0);
 
   // Lookup checks for a beat in the port register, proven from reset by formal/ingress_lookup.sby
   always_ff @(posedge clk_free) begin
@@ -406,6 +421,8 @@ module rae_ingress
       assert (coalesce_word == coalesce_table[32 * i0_sid[9:5] +: 32]);
       assert (near_full_word == near_full_table[32 * i0_sid[9:5] +: 32]);
       assert (near_full_lookup == near_full_table[i0_sid]);
+      assert (near_limit_word == near_limit_table[32 * i0_sid[9:5] +: 32]);
+      assert (near_limit_lookup == near_limit_table[i0_sid]);
       assert (coalesce_lookup == ((coalesce_write_q && (coalesce_target_q == i0_sid)) ? coalesce_value_q :
                                   coalesce_table[i0_sid]));
     end
@@ -556,8 +573,12 @@ module rae_ingress
     i0_stream_write = i0_config && i0_first && i0_hx_config_ok && (i0_hx_config_opcode == OP_STREAM_WRITE);
     i0_coalesce = i0_first ? coalesce_lookup : track_coalesce;
 
-    // Rule 2 can close a record ahead of this PDU only on a coalescing stream whose record may be near its limit
-    i0_rule2 = coalesce_lookup && (near_full_lookup || i0_first_rule2_big);
+    // Rule 2 can close a record ahead of this PDU only on a coalescing stream whose record may hold more than
+    // 16,384 - PLEN bytes. The tables lag B3 by at most four items of at most 40 bytes each, so a clear near-full
+    // bit (room 1,024 or more) leaves room for a PDU of RULE2_SMALL_PDU bytes, and a clear near-limit bit (room
+    // 200 or more) for a one-beat PDU of RULE2_ONE_BEAT_PDU bytes.
+    i0_rule2 = coalesce_lookup && (near_limit_lookup || (near_full_lookup && i0_first_rule2_beat) ||
+                                   i0_first_rule2_big);
 
     // Framing checks: header, and the beat's bytes against the length
     i0_prior_drop = !i0_first && track_drop;
@@ -925,6 +946,17 @@ module rae_ingress
     end
   end
 
+  // Records within 200 bytes of their limit, as B3 leaves them
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < 1024; stream++) begin
+      if (!rst_n) begin
+        near_limit_table[stream] <= 1'b0;
+      end else if (room_valid && (room_sid == 10'(stream))) begin
+        near_limit_table[stream] <= room_near_limit;
+      end
+    end
+  end
+
   // ------------------------------------------------------------------
   // C1 item register
 
@@ -1124,7 +1156,6 @@ module rae_ingress
         logic       header_digest;
         logic       data_digest;
         logic [7:0] first_hlen;
-        logic       carry_two;
         logic       lands_two;
         logic       lands_three;
         logic [2:0] bound;
@@ -1185,7 +1216,6 @@ module rae_ingress
         port_light = 1'b0;
         for (int index = 0; index < 2; index++) begin
           if (present[index]) begin
-            carry_two = header_digest && (first_hlen <= 8'd32);
             lands_two = header_digest && (first_hlen > 8'd32) && (first_hlen <= 8'd64);
             drain = 1'b0;
             case (kind)
@@ -1280,7 +1310,6 @@ module rae_ingress
         end
 
         // Lead of the next beat's bytes in its own beats
-        carry_two = header_digest && (first_hlen <= 8'd32);
         lands_two = header_digest && (first_hlen > 8'd32) && (first_hlen <= 8'd64);
         lands_three = header_digest && (first_hlen > 8'd64) && (first_hlen <= 8'd96);
         next_first = (kind == KIND_FIRST);
