@@ -801,7 +801,7 @@ module rae_boundary
     upd_open <= next_open;
     room_sid <= item_sid;
     room_near_full <= next_open && (next_count > 15'(RECORD_LIMIT - 1024));
-    room_near_limit <= next_open && (next_count > 15'(RECORD_LIMIT - 200));
+    room_near_limit <= next_open && (next_count > 15'(RECORD_LIMIT - 40));
   end
 
   // Descriptors take one more cycle, in which the trailer length is added to the content

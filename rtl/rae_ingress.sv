@@ -329,6 +329,7 @@ module rae_ingress
   logic         near_full_lookup;
   logic [1023:0] near_limit_table;
   logic         near_limit_lookup;
+  logic         stream_in_flight;
 
   assign trailer_max = (granule_local == GRANULE_1 || granule_local == GRANULE_16) ? 2'd1 : 2'd2;
 
@@ -575,10 +576,11 @@ module rae_ingress
 
     // Rule 2 can close a record ahead of this PDU only on a coalescing stream whose record may hold more than
     // 16,384 - PLEN bytes. The tables lag B3 by at most four items of at most 40 bytes each, so a clear near-full
-    // bit (room 1,024 or more) leaves room for a PDU of RULE2_SMALL_PDU bytes, and a clear near-limit bit (room
-    // 200 or more) for a one-beat PDU of RULE2_ONE_BEAT_PDU bytes.
-    i0_rule2 = coalesce_lookup && (near_limit_lookup || (near_full_lookup && i0_first_rule2_beat) ||
-                                   i0_first_rule2_big);
+    // bit (room 1,024 or more) leaves room for a PDU of RULE2_SMALL_PDU bytes. With no item of the stream among
+    // those four, the near-limit bit is the record's own, and a clear bit (room 40 or more) leaves room for a PDU
+    // of RULE2_ONE_BEAT_PDU bytes.
+    i0_rule2 = coalesce_lookup && (i0_first_rule2_big ||
+                                   (near_full_lookup && (i0_first_rule2_beat || near_limit_lookup || stream_in_flight)));
 
     // Framing checks: header, and the beat's bytes against the length
     i0_prior_drop = !i0_first && track_drop;
@@ -946,7 +948,7 @@ module rae_ingress
     end
   end
 
-  // Records within 200 bytes of their limit, as B3 leaves them
+  // Records within 40 bytes of their limit, as B3 leaves them
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < 1024; stream++) begin
       if (!rst_n) begin
@@ -956,6 +958,26 @@ module rae_ingress
       end
     end
   end
+
+  // Items between the C1 register and the tables: C2 and B3, as the C1 item moves on, then the B3 result that the
+  // tables take at the next edge
+  logic [1:0]      flight_valid;
+  logic [1:0][9:0] flight_sid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid <= '0;
+    end else begin
+      flight_valid <= {flight_valid[0], c1_valid && !req_hold};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_sid <= {flight_sid[0], c1_sid};
+  end
+
+  assign stream_in_flight = (c1_valid && (c1_sid == i0_sid)) || (flight_valid[0] && (flight_sid[0] == i0_sid)) ||
+                            (flight_valid[1] && (flight_sid[1] == i0_sid)) || (room_valid && (room_sid == i0_sid));
 
   // ------------------------------------------------------------------
   // C1 item register

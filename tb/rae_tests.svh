@@ -758,6 +758,12 @@
         error($sformatf("one-beat PDUs near the record limit at granule %0d gave %0d egress beats per 1,000 cycles, below %0d",
                         granules[index], rate, bar));
     end
+
+    // One stream alone through the limit, so that its own PDUs ahead in the pipeline decide rule 2 (latency)
+    stream_write(20, 1);
+    for (int index = 0; index < 1000; index++)
+      void'(push_plen(20, 40));
+    drain();
     finish_test();
     verdict();
   endtask
