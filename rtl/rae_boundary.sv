@@ -752,6 +752,14 @@ module rae_boundary
     end
   end
 
+  // An item never makes more beats than its estimate, with the carry counted as one. This holds the ingress's
+  // rule-2 charge of a first beat to the close that B3 makes.
+  always_ff @(posedge clk) begin
+    if (rst_n && b3_valid) begin
+      assert (5'(produced) + 5'(next_carry != 5'd0) <= 5'(b3_item.cost) + 5'(run_carry != 5'd0));
+    end
+  end
+
   // Outputs registered into A4
   always_ff @(posedge clk) begin
     if (!rst_n) begin
