@@ -112,6 +112,7 @@ module rae_boundary
   output logic          room_valid,
   output logic [9:0]    room_sid,
   output logic          room_near_full,
+  output logic          room_near_limit,
 
   output logic          busy
 );
@@ -755,6 +756,14 @@ module rae_boundary
     end
   end
 
+  // An item never makes more beats than its estimate, with the carry counted as one. This holds the ingress's
+  // rule-2 charge of a first beat to the close that B3 makes.
+  always_ff @(posedge clk) begin
+    if (rst_n && b3_valid) begin
+      assert (5'(produced) + 5'(next_carry != 5'd0) <= 5'(b3_item.cost) + 5'(run_carry != 5'd0));
+    end
+  end
+
   // Outputs registered into A4
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -804,6 +813,7 @@ module rae_boundary
     upd_open <= next_open;
     room_sid <= item_sid;
     room_near_full <= next_open && (next_count > 15'(RECORD_LIMIT - 1024));
+    room_near_limit <= next_open && (next_count > 15'(RECORD_LIMIT - 40));
   end
 
   // Descriptors take one more cycle, in which the trailer length is added to the content

@@ -50,6 +50,7 @@ module rae_ingress
   input  logic         room_valid,
   input  logic [9:0]   room_sid,
   input  logic         room_near_full,
+  input  logic         room_near_limit,
 
   // Context pipeline request
   input  logic         req_hold,
@@ -101,6 +102,7 @@ module rae_ingress
   localparam int DESC_RESERVE = 24;
   localparam logic [14:0] LIMIT = 15'(RECORD_LIMIT);
   localparam int RULE2_SMALL_PDU = 768;
+  localparam int RULE2_ONE_BEAT_PDU = 40;
 
   // ------------------------------------------------------------------
   // Port register and skid
@@ -248,6 +250,7 @@ module rae_ingress
   logic         i0_first_exact;
   logic         i0_first_big;
   logic         i0_first_rule2_big;
+  logic         i0_first_rule2_beat;
   logic [6:0]   i0_first_need;
   logic [6:0]   i0_first_rem_low;
 
@@ -310,6 +313,7 @@ module rae_ingress
     i0_first_exact <= skid_valid ? skid_first.exact : port_first.exact;
     i0_first_big <= (hx_plen > 32'(RECORD_LIMIT));
     i0_first_rule2_big <= (hx_plen > 32'(RULE2_SMALL_PDU));
+    i0_first_rule2_beat <= (hx_plen > 32'(RULE2_ONE_BEAT_PDU));
     i0_first_need <= load_first_need;
     i0_first_rem_low <= skid_valid ? skid_first.rem_low : port_first.rem_low;
   end
@@ -323,6 +327,9 @@ module rae_ingress
   logic         coalesce_lookup;
   logic [1023:0] near_full_table;
   logic         near_full_lookup;
+  logic [1023:0] near_limit_table;
+  logic         near_limit_lookup;
+  logic         stream_in_flight;
 
   assign trailer_max = (granule_local == GRANULE_1 || granule_local == GRANULE_16) ? 2'd1 : 2'd2;
 
@@ -342,8 +349,10 @@ module rae_ingress
   // Stream-table words
   logic [31:0]  coalesce_word;
   logic [31:0]  near_full_word;
+  logic [31:0]  near_limit_word;
   logic [1:0][31:0] coalesce_word_next;
   logic [1:0][31:0] near_full_word_next;
+  logic [1:0][31:0] near_limit_word_next;
   logic         word_load;
   logic         table_clock_on;
 
@@ -366,8 +375,10 @@ module rae_ingress
   always_comb begin
     coalesce_word_next[1] = table_word(coalesce_table, load_group);
     near_full_word_next[1] = table_word(near_full_table, load_group);
+    near_limit_word_next[1] = table_word(near_limit_table, load_group);
     coalesce_word_next[0] = coalesce_word;
     near_full_word_next[0] = near_full_word;
+    near_limit_word_next[0] = near_limit_word;
     if (table_clock_on && coalesce_write_q && load_coalesce_hit) begin
       coalesce_word_next[1][coalesce_target_q[4:0]] = coalesce_value_q;
     end
@@ -376,9 +387,11 @@ module rae_ingress
     end
     if (table_clock_on && room_valid && load_room_hit) begin
       near_full_word_next[1][room_sid[4:0]] = room_near_full;
+      near_limit_word_next[1][room_sid[4:0]] = room_near_limit;
     end
     if (table_clock_on && room_valid && (room_sid[9:5] == i0_sid[9:5])) begin
       near_full_word_next[0][room_sid[4:0]] = room_near_full;
+      near_limit_word_next[0][room_sid[4:0]] = room_near_limit;
     end
   end
 
@@ -386,15 +399,18 @@ module rae_ingress
     if (!rst_n && table_clock_on) begin
       coalesce_word <= '0;
       near_full_word <= '0;
+      near_limit_word <= '0;
     end else begin
       coalesce_word <= coalesce_word_next[word_load];
       near_full_word <= near_full_word_next[word_load];
+      near_limit_word <= near_limit_word_next[word_load];
     end
   end
 
   assign coalesce_lookup = (coalesce_write_q && (coalesce_target_q == i0_sid)) ? coalesce_value_q :
                            ((coalesce_word & i0_sid_lane) != 32'd0);
   assign near_full_lookup = ((near_full_word & i0_sid_lane) != 32'd0);
+  assign near_limit_lookup = ((near_limit_word & i0_sid_lane) != 32'd0);
 
   // Lookup checks for a beat in the port register, proven from reset by formal/ingress_lookup.sby
   always_ff @(posedge clk_free) begin
@@ -406,6 +422,8 @@ module rae_ingress
       assert (coalesce_word == coalesce_table[32 * i0_sid[9:5] +: 32]);
       assert (near_full_word == near_full_table[32 * i0_sid[9:5] +: 32]);
       assert (near_full_lookup == near_full_table[i0_sid]);
+      assert (near_limit_word == near_limit_table[32 * i0_sid[9:5] +: 32]);
+      assert (near_limit_lookup == near_limit_table[i0_sid]);
       assert (coalesce_lookup == ((coalesce_write_q && (coalesce_target_q == i0_sid)) ? coalesce_value_q :
                                   coalesce_table[i0_sid]));
     end
@@ -558,8 +576,13 @@ module rae_ingress
     i0_stream_write = i0_config && i0_first && i0_hx_config_ok && (i0_hx_config_opcode == OP_STREAM_WRITE);
     i0_coalesce = i0_first ? coalesce_lookup : track_coalesce;
 
-    // Rule 2 can close a record ahead of this PDU only on a coalescing stream whose record may be near its limit
-    i0_rule2 = coalesce_lookup && (near_full_lookup || i0_first_rule2_big);
+    // Rule 2 can close a record ahead of this PDU only on a coalescing stream whose record may hold more than
+    // 16,384 - PLEN bytes. The tables lag B3 by at most four items of at most 40 bytes each, so a clear near-full
+    // bit (room 1,024 or more) leaves room for a PDU of RULE2_SMALL_PDU bytes. With no item of the stream among
+    // those four, the near-limit bit is the record's own, and a clear bit (room 40 or more) leaves room for a PDU
+    // of RULE2_ONE_BEAT_PDU bytes.
+    i0_rule2 = coalesce_lookup && (i0_first_rule2_big ||
+                                   (near_full_lookup && (i0_first_rule2_beat || near_limit_lookup || stream_in_flight)));
 
     // Framing checks: header, and the beat's bytes against the length
     i0_prior_drop = !i0_first && track_drop;
@@ -939,6 +962,37 @@ module rae_ingress
     end
   end
 
+  // Records within 40 bytes of their limit, as B3 leaves them
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < 1024; stream++) begin
+      if (!rst_n) begin
+        near_limit_table[stream] <= 1'b0;
+      end else if (room_valid && (room_sid == 10'(stream))) begin
+        near_limit_table[stream] <= room_near_limit;
+      end
+    end
+  end
+
+  // Items between the C1 register and the tables: C2 and B3, as the C1 item moves on, then the B3 result that the
+  // tables take at the next edge
+  logic [1:0]      flight_valid;
+  logic [1:0][9:0] flight_sid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid <= '0;
+    end else begin
+      flight_valid <= {flight_valid[0], c1_valid && !req_hold};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_sid <= {flight_sid[0], c1_sid};
+  end
+
+  assign stream_in_flight = (c1_valid && (c1_sid == i0_sid)) || (flight_valid[0] && (flight_sid[0] == i0_sid)) ||
+                            (flight_valid[1] && (flight_sid[1] == i0_sid)) || (room_valid && (room_sid == i0_sid));
+
   // ------------------------------------------------------------------
   // C1 item register
 
@@ -1050,6 +1104,33 @@ module rae_ingress
     end
   end
 
+  // Second beat of the PDU whose first beat waits in I0, as its last beat. I0 knows the stream's coalescing
+  // setting and the first beat's header, so the beat owes a closing trailer only without coalescing, and a beat
+  // of overflow only where the digests can push its bytes past its own beat. A full first beat that took the
+  // header digest (HLEN 32 or less) carries 4 bytes, counted as a beat already, and the at most 36 bytes behind
+  // them fill two beats, so no overflow. Without that carry, the header digest landing here (HLEN 33 to 64) or
+  // DDGST can make a 36-byte beat, one beat beyond its own. A short first beat is bounded as the worst. A framing
+  // error closes with at most trailer_max beats, the beat itself included.
+  logic       second_overflow;
+  logic [2:0] second_last_bound;
+
+  always_comb begin
+    second_overflow = (i0_count != 6'd32) ||
+                      (i0_hx_header_digest && (i0_hx_hlen > 8'd32) && (i0_hx_hlen <= 8'd64)) ||
+                      (i0_hx_data_digest && !(i0_hx_header_digest && (i0_hx_hlen <= 8'd32)));
+    second_last_bound = max3(3'(trailer_max) - 3'd1,
+                             (i0_coalesce ? 3'd0 : 3'(trailer_max)) + 3'(second_overflow));
+  end
+
+  // The lookahead's own outcome of that beat is never above the bound. Checked only where the tracker stands as
+  // it does at every first beat, so that the check holds in any state.
+  always_comb begin
+    if (rst_n && i0_valid && !tail_pending && i0_first && !i0_last && !i0_drop && !i0_config &&
+        track_carry == 5'd0 && track_room == LIMIT && next_last_ok[0] && next_last_count[0] <= 6'd32) begin
+      assert (next_last_excess[0] <= second_last_bound);
+    end
+  end
+
   // Beats between the tracker and the next port transfer: the port register, then the skid or the port. A
   // registered beat of the PDU in progress takes the lookahead exactly; the beat on the port is bounded, since
   // its count may end the PDU short. A first beat is bounded from its own header lanes, and the two beats after
@@ -1111,7 +1192,6 @@ module rae_ingress
         logic       header_digest;
         logic       data_digest;
         logic [7:0] first_hlen;
-        logic       carry_two;
         logic       lands_two;
         logic       lands_three;
         logic [2:0] bound;
@@ -1172,7 +1252,6 @@ module rae_ingress
         port_light = 1'b0;
         for (int index = 0; index < 2; index++) begin
           if (present[index]) begin
-            carry_two = header_digest && (first_hlen <= 8'd32);
             lands_two = header_digest && (first_hlen > 8'd32) && (first_hlen <= 8'd64);
             drain = 1'b0;
             case (kind)
@@ -1204,7 +1283,7 @@ module rae_ingress
               end
               KIND_SECOND: begin
                 if (last[index]) begin
-                  bound = 3'(trailer_max) + 3'd1 - 3'(carry_two);
+                  bound = second_last_bound;
                 end else begin
                   bound = max3(3'(lands_two), error_excess);
                 end
@@ -1238,9 +1317,10 @@ module rae_ingress
                 port_light = track_full_ok[step] && (track_full_excess[step] == 3'd0);
               end
             end
+            // A last beat guessed light has the count that the lookahead expects, so it drains as that says
             if (index == 1 && !known[index] && PORT_GUESS) begin
               bound = 3'd0;
-              drain = 1'b0;
+              drain = last[index] && kind == KIND_LATER && !track_paused && track_last_drain[step];
             end
             if (index == 1) begin
               owed_before_port = position_owed;
@@ -1266,7 +1346,6 @@ module rae_ingress
         end
 
         // Lead of the next beat's bytes in its own beats
-        carry_two = header_digest && (first_hlen <= 8'd32);
         lands_two = header_digest && (first_hlen > 8'd32) && (first_hlen <= 8'd64);
         lands_three = header_digest && (first_hlen > 8'd64) && (first_hlen <= 8'd96);
         next_first = (kind == KIND_FIRST);
