@@ -363,6 +363,7 @@
           credit_mode = 0;
           credit_third_edge = 1;
           repeat (4 + random.below(3)) @(posedge core_clk);
+          void'(push_shaped(3, 8'h05, 1, 0, 24, 0, 0));
           #(period_ns * (0.3 + 0.5 * random.below(100) / 100.0));
           core_rst_n = 1;
           after_core_reset();
@@ -371,6 +372,7 @@
         default: begin
           credit_mode = 0;
           credit_third_edge = 1;
+          void'(push_shaped(3, 8'h05, 1, 0, 24, 0, 0));
           fork
             core_reset(4, period_ns * (0.2 + 0.6 * random.below(100) / 100.0));
             ref_reset(3, 0.5 + random.below(80) / 10.0);
@@ -1457,6 +1459,8 @@
     power_up();
     flush_traffic_case();
     finish_test();
+    verdict();
+  endtask
 
   // Record descriptors of one stream in the order they left
   function automatic void stream_record_descriptors(int sid, ref observed_descriptor found[$]);
