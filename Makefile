@@ -64,7 +64,7 @@ signoff: gds
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-ci: ci-signoff equiv-ingress place early check-floorplan
+ci: ci-signoff proof-ingress-lookup bench-more place early check-floorplan
 
 # Record and release
 # signoff refuses --record and --release in one run, and a release compares its figures with runs/signoff.csv.

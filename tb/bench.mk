@@ -72,6 +72,11 @@ PACING_RUNS := test=limit_rates,granule=1 test=limit_rates,granule=16 test=limit
 pacing-rates: $(BENCH_BUILD)/bench/bench
 	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(PACING_RUNS)"
 
+# Every run outside sign-off's bench, in one make, as CI runs them
+.PHONY: bench-more
+bench-more: $(BENCH_BUILD)/bench/bench
+	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(SPLIT_RUNS) $(FLUSH_RUNS) $(PACING_RUNS)"
+
 # Throughput at the two ends of the forwarding window's range, outside sign-off's bench
 DEPTH_STUDY := 4 16
 
