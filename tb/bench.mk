@@ -49,7 +49,9 @@ bench: $(BENCH_BUILD)/bench/bench
 	exit $$failed
 
 # Throughput at the two ends of the forwarding window's range, outside sign-off's bench
-DEPTH_STUDY := 4 16
+# The study passes test=banks the plusarg sustained, which measures its round robin and one-bank rates over the
+# long window of test=rates.
+DEPTH_STUDY := 4 8 16
 
 # test=banks prints its one-bank rate without a bar, so the study holds it to the sustained rate, as test=rates
 # holds its own
@@ -62,13 +64,22 @@ $(BENCH_BUILD)/depth%/bench: $(BENCH_DEPENDS)
 	  || { grep -m 5 '%Error' $(BENCH_BUILD)/depth$*.log; exit 1; }
 
 depth-study: $(foreach depth,$(DEPTH_STUDY),$(BENCH_BUILD)/depth$(depth)/bench)
-	@failed=0; \
+	@failed=0; total=0; \
 	for depth in $(DEPTH_STUDY); do \
 	  for test in workload banks rates; do \
 	    log=$(BENCH_BUILD)/depth$$depth.$$test.log; \
-	    $(BENCH_BUILD)/depth$$depth/bench +test=$$test +period_ns=1 > $$log 2>&1; \
+	    extra=; [ $$test = banks ] && extra=+sustained; \
+	    $(BENCH_BUILD)/depth$$depth/bench +test=$$test $$extra +period_ns=1 > $$log 2>&1; \
 	    last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $$log | tail -n 1); \
-	    [ "$$last" = "BENCH PASS" ] || { echo "FWD_DEPTH $$depth $$test: $$last"; failed=1; }; \
+	    cpu=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
+	    total=$$(awk "BEGIN { print $$total + $${cpu:-0} }"); \
+	    if [ "$$last" = "BENCH PASS" ]; then \
+	      echo "FWD_DEPTH $$depth $$test: PASS ($${cpu} s)"; \
+	    else \
+	      echo "FWD_DEPTH $$depth $$test: $$last ($${cpu} s)"; \
+	      grep -e 'BENCH ERROR' -e '%Error' $$log | sed "s/^/FWD_DEPTH $$depth $$test: /"; \
+	      failed=1; \
+	    fi; \
 	    grep '^FIGURE' $$log | grep -v -e idle_ -e latency | sed "s/^FIGURE/FWD_DEPTH $$depth $$test/"; \
 	    if [ $$test = banks ]; then \
 	      rate=$$(sed -n 's/^FIGURE onebank_beats_per_kcycle \([0-9]*\)$$/\1/p' $$log); \
@@ -76,10 +87,11 @@ depth-study: $(foreach depth,$(DEPTH_STUDY),$(BENCH_BUILD)/depth$(depth)/bench)
 	        echo "FWD_DEPTH $$depth banks: no one-bank figure"; \
 	        failed=1; \
 	      elif [ $$rate -lt $(DEPTH_STUDY_RATE) ]; then \
-	        echo "FWD_DEPTH $$depth banks: one-bank traffic gave $$rate egress beats per 1,000 cycles, below $(DEPTH_STUDY_RATE)"; \
+	        echo "FWD_DEPTH $$depth banks: one-bank traffic gave $$rate egress beats per 1,000 cycles from its slowest start, below $(DEPTH_STUDY_RATE)"; \
 	        failed=1; \
 	      fi; \
 	    fi; \
 	  done; \
 	done; \
+	echo "depth-study: $$total s of simulation in all"; \
 	exit $$failed

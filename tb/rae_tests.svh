@@ -1055,11 +1055,145 @@
              pair_offset.size() - uneven, pair_offset.size(), reference[0], reference[3]);
   endtask
 
+  // Traffic of the sustained-rate cases
+  localparam int TRAFFIC_CAPSULE = 0;
+  localparam int TRAFFIC_SHORT = 1;
+  localparam int TRAFFIC_MIXED = 2;
+
+  localparam int RATE_WARMUP = 1000;
+  localparam int RATE_WINDOW = 20000;
+  localparam int RATE_WINDOW_LIMIT = 200000;
+
+  // A 24-byte CapsuleResp or an 8-byte PDU round robin, or a PDU of random shape on a random stream
+  function automatic void push_rate_pdu(int traffic, int streams[$], int index, int first_gap);
+    case (traffic)
+      TRAFFIC_CAPSULE: void'(push_shaped(streams[index % streams.size()], 8'h05, 0, 0, 24, 0, 0, first_gap));
+      TRAFFIC_SHORT: void'(push_pdu(streams[index % streams.size()], random.below(256), 8'h00, 8, 0, 8, 8, first_gap));
+      default: void'(push_random(streams[random.below(streams.size())], 20000, 0));
+    endcase
+  endfunction
+
+  // Egress rate of back-to-back traffic with out_ready and credits high. Beats already queued go first, and the
+  // case's first PDUs follow them after the idle cycles of gaps, one entry each. The window opens 1,000 cycles
+  // after the first PDU is taken. It lasts at least 20,000 cycles, and until every stream of filled has taken
+  // 16,384 bytes inside it, so each of those streams closes a record at the limit inside the window.
+  task automatic sustained_rate(int traffic, int streams[$], int filled[$], int gaps[$], output longint rate,
+                                output longint first_rate, output longint length, output longint pdus);
+    longint window_start;
+    longint window_end;
+    longint bytes[int];
+    int first_packet;
+    int cursor;
+    int index;
+    int short_streams;
+    bit starved;
+    ready_mode = 0;
+    credit_mode = 1;
+    foreach (filled[position])
+      bytes[filled[position]] = 0;
+    short_streams = filled.size();
+    first_packet = board.model.packets.size();
+    foreach (ingress_queue[position])
+      if (ingress_queue[position].first)
+        first_packet++;
+    window_start = -1;
+    cursor = -1;
+    index = 0;
+    pdus = 0;
+    starved = 0;
+    while (window_start < 0 || edge_count < window_start + RATE_WINDOW || short_streams > 0) begin
+      while (ingress_queue.size() < 64) begin
+        push_rate_pdu(traffic, streams, index, (index < gaps.size()) ? gaps[index] : 0);
+        index++;
+      end
+      @(posedge core_clk);
+      if (window_start < 0 && board.model.packets.size() > first_packet)
+        window_start = board.model.packets[first_packet].beat_edge[0] + RATE_WARMUP;
+
+      // Ingress bytes per stream, from the PDUs taken inside the window
+      if (window_start >= 0 && edge_count == window_start)
+        cursor = board.model.packets.size();
+      else if (cursor >= 0)
+        while (cursor < board.model.packets.size() && board.model.packets[cursor].complete) begin
+          int sid;
+          sid = board.model.packets[cursor].sid;
+          pdus++;
+          if (bytes.exists(sid) && bytes[sid] < RECORD_LIMIT) begin
+            bytes[sid] += board.model.packets[cursor].bytes.size();
+            if (bytes[sid] >= RECORD_LIMIT)
+              short_streams--;
+          end
+          cursor++;
+        end
+      if (cursor >= 0 && !in_valid)
+        starved = 1;
+      if (window_start >= 0 && edge_count >= window_start + RATE_WINDOW_LIMIT) begin
+        error($sformatf("%0d streams had not taken 16,384 bytes after %0d cycles", short_streams, RATE_WINDOW_LIMIT));
+        break;
+      end
+    end
+    window_end = edge_count;
+    if (starved)
+      error("the ingress ran out of beats inside the rate window");
+    length = window_end - window_start;
+    rate = longint'(history.transfers_between(window_start + 1, window_end)) * 1000 / length;
+    first_rate = longint'(history.transfers_between(window_start + 1, window_start + RATE_WINDOW)) * 1000 / RATE_WINDOW;
+    drain();
+  endtask
+
+  // A core reset between cases, so that each starts from the state after reset
+  task automatic rate_reset();
+    drain();
+    credit_mode = 0;
+    core_reset(4, period_ns * 0.3);
+    wait_ready();
+    credit_mode = 1;
+  endtask
+
+  // One-beat PDUs of 16 coalescing streams whose contexts all lie in bank 0, from several starts. The rate settles
+  // into a pattern set by how the forwarding window first fills, so the least of the starts is the figure. Each
+  // start is a core reset, coalescing writes to the 40 streams 0 to 156 of bank 0, then the traffic after some
+  // idle cycles, with data of its own. Odd starts lead in with 48 PDUs 0 to 4 cycles apart, all inside the
+  // warm-up.
+  localparam int ONE_BANK_STARTS = 8;
+
+  task automatic one_bank_starts(output longint least);
+    int streams[$];
+    for (int sid = 0; sid < 64; sid += 4)
+      streams.push_back(sid);
+    least = 1000;
+    for (int start = 0; start < ONE_BANK_STARTS; start++) begin
+      int gaps[$];
+      longint rate;
+      longint first_rate;
+      longint length;
+      longint pdus;
+      rate_reset();
+      seed_value = seed_of("one-bank", seed * ONE_BANK_STARTS + start);
+      random = new(seed_value);
+      gaps.push_back((start == 0) ? 0 : random.below(64));
+      if (start % 2 == 1)
+        for (int index = 1; index < 48; index++)
+          gaps.push_back(random.below(5));
+      for (int sid = 0; sid < 160; sid += 4)
+        stream_write(sid, 1);
+      sustained_rate(TRAFFIC_SHORT, streams, streams, gaps, rate, first_rate, length, pdus);
+      $display("bench: one-bank start %0d, %0d idle cycles, %0s, %0d egress beats per 1,000 cycles over %0d cycles and %0d PDUs (%0d over the first 20,000)",
+               start, gaps[0], (gaps.size() > 1) ? "lead-in" : "no lead-in", rate, length, pdus, first_rate);
+      if (rate < least)
+        least = rate;
+    end
+  endtask
+
+  // The plusarg sustained, which only make depth-study passes, measures the round robin and one-bank rates over the
+  // long window of sustained_rate in place of the short runs that sign-off's bench times
   task automatic test_banks();
     longint round_robin;
     longint one_bank;
     longint mixed;
-    watchdog_cycles = 70000;
+    bit sustained;
+    sustained = $test$plusargs("sustained");
+    watchdog_cycles = sustained ? 2000000 : 70000;
     power_up();
     credit_mode = 1;
     ready_mode = 0;
@@ -1079,11 +1213,24 @@
     wait_sent();
 
     // Review case 7: one-beat PDUs round robin over 16 streams on all four banks, then all on bank 0
-    banks_traffic(0, 4000, round_robin);
+    if (sustained) begin
+      int streams[$];
+      longint first_rate;
+      longint length;
+      longint pdus;
+      for (int sid = 0; sid < 16; sid++)
+        streams.push_back(sid);
+      sustained_rate(TRAFFIC_CAPSULE, streams, streams, '{0}, round_robin, first_rate, length, pdus);
+      $display("bench: round robin, %0d egress beats per 1,000 cycles over %0d cycles and %0d PDUs (%0d over the first 20,000)",
+               round_robin, length, pdus, first_rate);
+    end
+    else
+      banks_traffic(0, 4000, round_robin);
     if (round_robin < 990)
       error($sformatf("one-beat PDUs of coalescing streams round robin gave %0d egress beats per 1,000 cycles, below 990",
                       round_robin));
-    banks_traffic(1, 2000, one_bank);
+    if (!sustained)
+      banks_traffic(1, 2000, one_bank);
     // Case b: streams 0 and 4 interleaved with other bank-0 streams
     banks_traffic(2, 2000, mixed);
     for (int sid = 0; sid < 64; sid++)
@@ -1094,6 +1241,8 @@
     window_case("a direct write and a drain meet on one bank", '{0, 0, 4, 0, 4}, '{0, 1, 3, 10, 11});
     window_case("a stale copy of a stream written straight to its bank", '{0, 0, 4, 0}, '{0, 1, 3, 5});
     read_counters();
+    if (sustained)
+      one_bank_starts(one_bank);
     finish_test();
     $display("FIGURE roundrobin_beats_per_kcycle %0d", round_robin);
     $display("FIGURE onebank_beats_per_kcycle %0d", one_bank);
@@ -1102,33 +1251,44 @@
     verdict();
   endtask
 
-  // Egress rate of one-beat PDUs round robin over the given streams
-  task automatic one_beat_measure(int streams[$], int pdus, output longint rate);
-    longint window_start;
-    longint window_end;
-    for (int index = 0; index < pdus; index++)
-      void'(push_shaped(streams[index % streams.size()], 8'h05, 0, 0, 24, 0, 0));
-    cycles(100);
-    window_start = edge_count;
-    while (ingress_queue.size() > 0)
-      @(posedge core_clk);
-    window_end = edge_count;
-    rate = longint'(history.transfers_between(window_start + 1, window_end)) * 1000 / (window_end - window_start);
-    drain();
-  endtask
-
-  // Back-to-back one-beat PDUs of 16 coalescing streams spread over the four banks, at each padding granule, held
-  // to the sustained rate of one beat a cycle. Outside sign-off's bench.
+  // Every stated rate but the one-bank rate, sustained: mixed PDUs over 64 streams at granule 32, and back-to-back
+  // one-beat PDUs of 16 coalescing streams over the four banks at each padding granule. Each is held to one beat
+  // a cycle (990 per 1,000). Outside sign-off's bench.
   task automatic test_rates();
     int streams[$];
+    int coalescing[$];
     int granules[3];
     longint rate;
-    watchdog_cycles = 40000;
+    longint first_rate;
+    longint length;
+    longint pdus;
+    watchdog_cycles = 2000000;
     granules = '{1, 16, 32};
     power_up();
     credit_mode = 1;
     ready_mode = 0;
+
+    // Mixed PDUs as test=workload, with idle flushes off so that the coalescing records fill
+    set_granule(2);
     set_flush_age(0);
+    pick_streams(64, streams);
+    foreach (streams[index])
+      if (index % 3 == 0) begin
+        stream_write(streams[index], 1);
+        coalescing.push_back(streams[index]);
+      end
+    wait_sent();
+    sustained_rate(TRAFFIC_MIXED, streams, coalescing, '{0}, rate, first_rate, length, pdus);
+    $display("bench: mixed traffic, %0d egress beats per 1,000 cycles over %0d cycles and %0d PDUs (%0d over the first 20,000)",
+             rate, length, pdus, first_rate);
+    $display("FIGURE mixed_beats_per_kcycle %0d", rate);
+    if (rate < 990)
+      error($sformatf("mixed traffic gave %0d egress beats per 1,000 cycles, below 990", rate));
+
+    // One-beat PDUs over the four banks
+    rate_reset();
+    set_flush_age(0);
+    streams = {};
     for (int sid = 0; sid < 16; sid++)
       streams.push_back(sid);
     foreach (streams[index])
@@ -1136,14 +1296,14 @@
     for (int code = 0; code < 3; code++) begin
       set_granule(code);
       wait_sent();
-      one_beat_measure(streams, 1000, rate);
+      sustained_rate(TRAFFIC_CAPSULE, streams, streams, '{0}, rate, first_rate, length, pdus);
+      $display("bench: granule %0d, %0d egress beats per 1,000 cycles over %0d cycles and %0d PDUs (%0d over the first 20,000)",
+               granules[code], rate, length, pdus, first_rate);
       $display("FIGURE coalescing_granule%0d_beats_per_kcycle %0d", granules[code], rate);
       if (rate < 990)
         error($sformatf("one-beat PDUs of coalescing streams at granule %0d gave %0d egress beats per 1,000 cycles, below 990",
                         granules[code], rate));
     end
-    foreach (streams[index])
-      stream_write(streams[index], 0);
     finish_test();
     verdict();
   endtask
