@@ -195,19 +195,20 @@ older than the bank, and a later drain would put the stale copy back.
 When the window is full and a write meets a read of its bank, the read yields, even when the write could have
 updated an entry in place. I0 and C1 hold for that cycle, and the I0 skid buffer catches the beat at the port. C1 can
 hold for up to three cycles in a row. No ``in_ready`` margin is kept for the window, so the depth matters only for
-runs of collisions in one bank. ``make depth-study DEPTH_STUDY="4 8 16"`` gives these egress beats per 1,000
-cycles:
+runs of collisions in one bank. ``make depth-study`` at ee2caf3 gives these egress beats per 1,000 cycles, each the
+mean over at least 20,000 cycles in which every stream of the traffic takes 16,384 bytes:
 
-=========================================  ===============  ===============  ================
-Traffic                                    ``FWD_DEPTH`` 4  ``FWD_DEPTH`` 8  ``FWD_DEPTH`` 16
-=========================================  ===============  ===============  ================
-workload (as ``test=workload``)            991              991              991
-one-beat PDUs round robin over 16 streams  1,000            1,000            1,000
-one-beat PDUs, every stream in bank 0      654              900              998
-=========================================  ===============  ===============  ================
+=============================================  ===============  ===============  ================
+Traffic                                        ``FWD_DEPTH`` 4  ``FWD_DEPTH`` 8  ``FWD_DEPTH`` 16
+=============================================  ===============  ===============  ================
+mixed PDUs as ``test=workload``                990              990              990
+one-beat PDUs round robin over 16 streams      975              975              975
+one-beat PDUs, every stream in bank 0 (least   647              824              954
+of eight starts)
+=============================================  ===============  ===============  ================
 
-The last row does not meet the requirement that throughput stays the same over the window's range. Latency and
-throughput describes it.
+The last two rows miss the sustained rate, and the last one also the requirement that throughput stays the same
+over the window's range. Latency and throughput describes both.
 
 After a core reset a sweep writes zero to all 1,024 contexts, four banks at a time over 256 cycles, and
 ``in_ready`` stays low until it ends.
@@ -575,37 +576,39 @@ trailers and splits.
 
 The sustained rate of one egress beat per cycle, which the interface specification states as at least 990 beats per
 1,000 cycles, covers PDUs of mixed sizes offered back to back over streams whose contexts are spread across the four
-banks, with ``out_ready`` and credits held high. ``test=workload`` runs such traffic at granule 32, where trailers
-are longest, and gives 991 at every window depth. The rate also covers back-to-back one-beat PDUs over the four banks
-at granules 1 and 16, which give 1,000. Two kinds of traffic run slower, and the frozen RTL keeps both:
+banks, with ``out_ready`` and credits held high. Each rate below is the mean over at least 20,000 cycles, 1,000
+cycles after the traffic starts, and long enough for every stream of the traffic to take 16,384 bytes inside it, so
+that each closes a record at the limit. For one-beat PDUs of 24 bytes on 16 streams that is the 20,000 cycles
+alone (about 19,500 PDUs at full rate, 683 per stream would do), and for the 8-byte PDUs of the one-bank case
+32,768 PDUs (2,048 per stream). Mixed PDUs (``test=rates``, granule 32, idle flushes off) give 990 at every window
+depth over 96,250 cycles and 4,075 PDUs. The figures are from ``make depth-study`` at ee2caf3, and the rest of this
+traffic runs slower:
 
 +--------------------------------------------+-----------------------------+------------------------------------------+
 | Traffic                                    | Egress beats per 1,000      | Measured by                              |
 |                                            | cycles                      |                                          |
 +============================================+=============================+==========================================+
-| one-beat PDUs of 16 coalescing streams,    | 654 at ``FWD_DEPTH`` 4, 900 | ``test=banks`` (one-bank traffic), in    |
-| every context in bank 0                    | at 8, 998 at 16             | ``make depth-study DEPTH_STUDY="4 8 16"``|
+| one-beat 8-byte PDUs of 16 coalescing      | 647 at ``FWD_DEPTH`` 4, 824 | ``test=banks +sustained``, the least of  |
+| streams, every context in bank 0, granule 1| at 8, 954 at 16             | eight starts                             |
 +--------------------------------------------+-----------------------------+------------------------------------------+
-| back-to-back one-beat PDUs of 16           | 500 at every depth          | ``test=rates``, in ``make depth-study``  |
-| coalescing streams over the four banks,    |                             |                                          |
-| granule 32                                 |                             |                                          |
+| back-to-back one-beat PDUs of 16           | 975 at granule 1, 958 at    | ``test=rates``; ``test=banks +sustained``|
+| coalescing streams over the four banks     | 16, 485 at 32, at every     | gives 975 for granule 1 with idle        |
+|                                            | depth                       | flushes on                               |
 +--------------------------------------------+-----------------------------+------------------------------------------+
 
 In the first case every context read and write-back falls in one single-port bank. Nearly every write-back then
 meets a read of its bank and waits in the forwarding window, and the window drains only in cycles when the bank
 is idle. Once the window is full, a colliding write makes the read yield and holds I0 and C1 for a cycle. How often
-that happens depends on how many of the streams in rotation the window can hold, so the rate rises with
-``FWD_DEPTH``, against the requirement that throughput does not change with the depth. Traffic spread over the
-four banks is not affected at any depth. The synthesis study of runs/synth-02.rst read 929 at depth 8 with the
-testbench of its commit (c6f2b8f). That RTL gives 900 with the present testbench, as the frozen RTL does, so the
-difference lies in the details of the test's traffic and not in the RTL.
+that happens depends on how many of the streams in rotation the window can hold and on how the window first fills,
+so the rate rises with ``FWD_DEPTH`` and differs between starts. Each start of the study is a core reset, coalescing
+writes to the 40 streams 0 to 156 of bank 0, 0 to 63 idle cycles and data of its own, and half of them lead in with
+48 PDUs 0 to 4 cycles apart. At ``FWD_DEPTH`` 8 the starts with a lead-in give 907 and the others 824. Other starts
+may give less than the least of these eight. Traffic spread over the four banks is not affected by the depth.
 
-In the second case each PDU makes exactly one egress beat, but the pacing must allow a two-beat trailer for every
-first beat at granule 32 (see Flow control and pacing). The ingress therefore takes a first beat only every second
-cycle, and the egress runs half empty. At granules 1 and 16 every trailer fits in one beat, and the same traffic
-runs at full rate. ``test=rates`` holds all three granules to 990, and ``make depth-study`` holds the one-bank figure
-of ``test=banks`` to the same rate. The study therefore fails on the second case at every depth and on the first at
-``FWD_DEPTH`` 4 and 8.
+In the second case each PDU makes exactly one egress beat, yet the ingress leaves cycles empty at every granule. At
+granule 32 the pacing must also allow a two-beat trailer for every first beat (see Flow control and pacing), so the
+ingress takes a first beat only every second cycle and the egress runs half empty. ``test=rates`` holds every case to 990, and ``make depth-study`` holds the
+one-bank figure of ``test=banks`` to the same rate. The study therefore fails on both cases at every depth.
 
 Clock tree and cells
 ~~~~~~~~~~~~~~~~~~~~

@@ -509,28 +509,33 @@ and have no formal proof. Mutants 10 and 25 change the ports, but only within wh
 allows (a flush one cycle earlier, a beat taken one cycle earlier that still meets the latency bound), so no
 check written from it can catch them. Seed 1 therefore cannot reach 26 with checks from the specification alone.
 
-The ``rates`` run of ``make depth-study`` (outside sign-off's bench) fails at granule 32 with 500 egress beats
-per 1,000 cycles against 990, on the frozen RTL at every window depth. It stands in signoff/pending as
-``depth-study-rates``.
+``make depth-study`` (outside sign-off's bench) reads every stated rate as the mean over at least 20,000 cycles,
+from 1,000 cycles after the traffic starts and until every stream of the traffic has taken 16,384 bytes, and holds
+it to 990. In its ``banks`` run the plusarg ``sustained`` replaces the short round robin and one-bank runs of
+sign-off's bench, and the one-bank rate is the least of eight starts. At ee2caf3 (RTL of fc3b1a5) it gives these
+egress beats per 1,000 cycles:
 
-``make depth-study`` also holds the one-bank figure of its ``banks`` run to 990. ``make depth-study
-DEPTH_STUDY="4 8 16"`` on a6f138f's RTL and testbench gives these egress beats per 1,000 cycles:
-
-==================================  ===============  ===============  ================
-Run                                 ``FWD_DEPTH`` 4  ``FWD_DEPTH`` 8  ``FWD_DEPTH`` 16
-==================================  ===============  ===============  ================
-``workload``                        991              991              991
-``banks``, round robin              1,000            1,000            1,000
-``banks``, every context in bank 0  654 (fails)      900 (fails)      998
-``rates``, granule 32               500 (fails)      500 (fails)      500 (fails)
-==================================  ===============  ===============  ================
+==========================================  ===============  ===============  ================
+Run                                         ``FWD_DEPTH`` 4  ``FWD_DEPTH`` 8  ``FWD_DEPTH`` 16
+==========================================  ===============  ===============  ================
+``rates``, mixed PDUs, granule 32           990              990              990
+``rates``, one-beat PDUs, granule 1         975 (fails)      975 (fails)      975 (fails)
+``rates``, one-beat PDUs, granule 16        958 (fails)      958 (fails)      958 (fails)
+``rates``, one-beat PDUs, granule 32        485 (fails)      485 (fails)      485 (fails)
+``banks``, round robin                      975 (fails)      975 (fails)      975 (fails)
+``banks``, every context in bank 0          647 (fails)      824 (fails)      954 (fails)
+==========================================  ===============  ===============  ================
 
 The study prints, for example:
 
 .. code-block:: text
 
-   FWD_DEPTH 4 banks onebank_beats_per_kcycle 654
-   FWD_DEPTH 4 banks: one-bank traffic gave 654 egress beats per 1,000 cycles, below 990
+   FWD_DEPTH 16 banks roundrobin_beats_per_kcycle 975
+   FWD_DEPTH 16 banks onebank_beats_per_kcycle 954
+   FWD_DEPTH 16 banks: one-bank traffic gave 954 egress beats per 1,000 cycles from its slowest start, below 990
 
-The bench's own one-bank runs over each bank in turn, which it holds only to their first run, read 652 at depth 4,
-830 to 848 at depth 8 and 1,000 at depth 16. The one-bank rate stands in signoff/pending as ``depth-study-banks``.
+The one-beat rates stand in signoff/pending as ``depth-study-rates`` and the one-bank rate as
+``depth-study-banks``. Sign-off's ``test=banks`` still reads its round robin (1,000) and one-bank traffic (654)
+over about 4,000 and 3,000 cycles. The bench's own one-bank runs over each bank in turn, 600 PDUs each, which it
+holds only to their first run, read 652 at depth 4, 830 and then 848 at depth 8 and 1,000 at depth 16 in the same
+study.
