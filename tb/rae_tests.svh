@@ -176,6 +176,12 @@
     for (int index = 0; index < 4; index++)
       void'(push_plen(90 + index, 16384 + random.range(-40, 200), 0, 5));
     void'(push_plen(95, 70000, 0, 1));
+    wait_sent();
+
+    // One-beat PDUs of coalescing streams whose records are within 1,024 bytes of the limit: each first beat that
+    // a rule-2 close follows is charged its trailer, and no other is
+    near_limit_rate(0);
+    near_limit_rate(2);
 
     finish_test();
     verdict();
@@ -969,6 +975,44 @@
     drain();
   endtask
 
+  // Sixteen coalescing streams, one per context bank in turn, filled to 15,500 bytes, then 1,100 one-beat PDUs
+  // round robin, about 70 a stream, so that every record closes by rule 2 inside the window. At granule 32 a
+  // trailer can take two beats, which halves the rate, so the bar there is the listed 500.
+  task automatic near_limit_rate(int granule_code);
+    int streams[$];
+    longint window_start;
+    longint window_end;
+    longint rate;
+    int bar;
+    for (int sid = 600; sid < 616; sid++)
+      streams.push_back(sid);
+    set_granule(granule_code);
+    foreach (streams[index]) begin
+      stream_write(streams[index], 1);
+      void'(push_plen(streams[index], 15500));
+    end
+    wait_sent();
+    ready_mode = 0;
+    credit_mode = 1;
+    for (int index = 0; index < 1100; index++)
+      void'(push_shaped(streams[index % streams.size()], 8'h05, 0, 0, 24, 0, 0));
+    cycles(100);
+    window_start = edge_count;
+    while (ingress_queue.size() > 0)
+      @(posedge core_clk);
+    window_end = edge_count;
+    rate = longint'(history.transfers_between(window_start + 1, window_end)) * 1000 / (window_end - window_start);
+    bar = (granule_code >= 2) ? 500 : 990;
+    $display("bench: one-beat PDUs near the record limit at granule code %0d, %0d egress beats per 1,000 cycles",
+             granule_code, rate);
+    if (rate < bar)
+      error($sformatf("one-beat PDUs near the record limit at granule code %0d gave %0d egress beats per 1,000 cycles, below %0d",
+                      granule_code, rate, bar));
+    foreach (streams[index])
+      stream_write(streams[index], 0);
+    drain();
+  endtask
+
   // Context banks: round robin over 16 streams, all on one bank, and a window entry beside a direct write
   task automatic banks_traffic(int pattern, int pdus, output longint rate);
     longint window_start;
@@ -1291,9 +1335,9 @@
   // One-beat PDUs of 16 coalescing streams whose contexts all lie in bank 0, from several starts. The rate settles
   // into a pattern set by how the forwarding window first fills, so the least of the starts is the figure. Each
   // start is a core reset, coalescing writes to the 40 streams 0 to 156 of bank 0, then the traffic after some
-  // idle cycles, with data of its own. Odd starts lead in with 48 PDUs 0 to 4 cycles apart, all inside the
-  // warm-up.
-  localparam int ONE_BANK_STARTS = 8;
+  // idle cycles, up to one reference tick, with data of its own. Odd starts lead in with 48 PDUs 0 to 4 cycles
+  // apart, all inside the warm-up.
+  localparam int ONE_BANK_STARTS = 12;
 
   task automatic one_bank_starts(output longint least);
     int streams[$];
@@ -1309,7 +1353,7 @@
       rate_reset();
       seed_value = seed_of("one-bank", seed * ONE_BANK_STARTS + start);
       random = new(seed_value);
-      gaps.push_back((start == 0) ? 0 : random.below(64));
+      gaps.push_back((start == 0) ? 0 : random.below(1000));
       if (start % 2 == 1)
         for (int index = 1; index < 48; index++)
           gaps.push_back(random.below(5));
