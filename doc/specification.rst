@@ -201,20 +201,20 @@ older than the bank, and a later drain would put the stale copy back.
 When the window is full and a write meets a read of its bank, the read yields, even when the write could have
 updated an entry in place. I0 and C1 hold for that cycle, and the I0 skid buffer catches the beat at the port. C1 can
 hold for up to three cycles in a row. No ``in_ready`` margin is kept for the window, so the depth matters only for
-runs of collisions in one bank. ``make depth-study`` at ee2caf3 gives these egress beats per 1,000 cycles, each the
+runs of collisions in one bank. ``make depth-study`` at 583c67e gives these egress beats per 1,000 cycles, each the
 mean over at least 20,000 cycles in which every stream of the traffic takes 16,384 bytes:
 
 =============================================  ===============  ===============  ================
 Traffic                                        ``FWD_DEPTH`` 4  ``FWD_DEPTH`` 8  ``FWD_DEPTH`` 16
 =============================================  ===============  ===============  ================
-mixed PDUs as ``test=workload``                990              990              990
-one-beat PDUs round robin over 16 streams      975              975              975
-one-beat PDUs, every stream in bank 0 (least   647              824              954
-of eight starts)
+mixed PDUs as ``test=workload``                993              993              993
+one-beat PDUs round robin over 16 streams      1,000            1,000            1,000
+one-beat PDUs, every stream in bank 0 (least   653              848              997
+of twelve starts)
 =============================================  ===============  ===============  ================
 
-The last two rows miss the sustained rate, and the last one also the requirement that throughput stays the same
-over the window's range. Latency and throughput describes both.
+The last row misses the sustained rate at depths 4 and 8, and the requirement that throughput stays the same over
+the window's range. Latency and throughput describes both.
 
 After a core reset a sweep writes zero to all 1,024 contexts, four banks at a time over 256 cycles, and
 ``in_ready`` stays low until it ends.
@@ -592,20 +592,19 @@ banks, with ``out_ready`` and credits held high. Each rate below is the mean ove
 cycles after the traffic starts, and long enough for every stream of the traffic to take 16,384 bytes inside it, so
 that each closes a record at the limit. For one-beat PDUs of 24 bytes on 16 streams that is the 20,000 cycles
 alone (about 19,500 PDUs at full rate, 683 per stream would do), and for the 8-byte PDUs of the one-bank case
-32,768 PDUs (2,048 per stream). Mixed PDUs (``test=rates``, granule 32, idle flushes off) give 990 at every window
-depth over 96,250 cycles and 4,075 PDUs. The figures are from ``make depth-study`` at ee2caf3, and the rest of this
-traffic runs slower:
+32,768 PDUs (2,048 per stream). Mixed PDUs (``test=rates``, granule 32, idle flushes off) give 993 at every window
+depth, and one-beat PDUs of 16 coalescing streams over the four banks 1,000 at granules 1 and 16. The figures are
+from ``make depth-study`` at 583c67e, and the rest of this traffic runs slower:
 
 +--------------------------------------------+-----------------------------+------------------------------------------+
 | Traffic                                    | Egress beats per 1,000      | Measured by                              |
 |                                            | cycles                      |                                          |
 +============================================+=============================+==========================================+
-| one-beat 8-byte PDUs of 16 coalescing      | 647 at ``FWD_DEPTH`` 4, 824 | ``test=banks +sustained``, the least of  |
-| streams, every context in bank 0, granule 1| at 8, 954 at 16             | eight starts                             |
+| one-beat 8-byte PDUs of 16 coalescing      | 653 at ``FWD_DEPTH`` 4, 848 | ``test=banks +sustained``, the least of  |
+| streams, every context in bank 0, granule 1| at 8, 997 at 16             | twelve starts                            |
 +--------------------------------------------+-----------------------------+------------------------------------------+
-| back-to-back one-beat PDUs of 16           | 975 at granule 1, 958 at    | ``test=rates``; ``test=banks +sustained``|
-| coalescing streams over the four banks     | 16, 485 at 32, at every     | gives 975 for granule 1 with idle        |
-|                                            | depth                       | flushes on                               |
+| back-to-back one-beat PDUs of 16           | 500 at granule 32, at every | ``test=rates``                           |
+| coalescing streams over the four banks     | depth                       |                                          |
 +--------------------------------------------+-----------------------------+------------------------------------------+
 
 In the first case every context read and write-back falls in one single-port bank. Nearly every write-back then
@@ -613,14 +612,15 @@ meets a read of its bank and waits in the forwarding window, and the window drai
 is idle. Once the window is full, a colliding write makes the read yield and holds I0 and C1 for a cycle. How often
 that happens depends on how many of the streams in rotation the window can hold and on how the window first fills,
 so the rate rises with ``FWD_DEPTH`` and differs between starts. Each start of the study is a core reset, coalescing
-writes to the 40 streams 0 to 156 of bank 0, 0 to 63 idle cycles and data of its own, and half of them lead in with
-48 PDUs 0 to 4 cycles apart. At ``FWD_DEPTH`` 8 the starts with a lead-in give 907 and the others 824. Other starts
-may give less than the least of these eight. Traffic spread over the four banks is not affected by the depth.
+writes to the 40 streams 0 to 156 of bank 0, up to 1,000 idle cycles (one reference tick) and data of its own, and
+half of them lead in with 48 PDUs 0 to 4 cycles apart. At ``FWD_DEPTH`` 8 the starts give 942 or 848. Other starts
+may give less than the least of these twelve. Traffic spread over the four banks is not affected by the depth.
 
-In the second case each PDU makes exactly one egress beat, yet the ingress leaves cycles empty at every granule. At
-granule 32 the pacing must also allow a two-beat trailer for every first beat (see Flow control and pacing), so the
-ingress takes a first beat only every second cycle and the egress runs half empty. ``test=rates`` holds every case to 990, and ``make depth-study`` holds the
-one-bank figure of ``test=banks`` to the same rate. The study therefore fails on both cases at every depth.
+In the second case each PDU makes exactly one egress beat, but at granule 32 the pacing must allow a two-beat
+trailer for every first beat (see Flow control and pacing), so the ingress takes a first beat only every second
+cycle and the egress runs half empty. ``test=rates`` holds every case to 990, and ``make depth-study`` holds the
+one-bank figure of ``test=banks`` to the same rate. The study therefore fails on granule 32 at every depth and on
+one-bank traffic at depths 4 and 8.
 
 Clock tree and cells
 ~~~~~~~~~~~~~~~~~~~~

@@ -512,27 +512,30 @@ check written from it can catch them. Seed 1 therefore cannot reach 26 with chec
 ``make depth-study`` (outside sign-off's bench) reads every stated rate as the mean over at least 20,000 cycles,
 from 1,000 cycles after the traffic starts and until every stream of the traffic has taken 16,384 bytes, and holds
 it to 990. In its ``banks`` run the plusarg ``sustained`` replaces the short round robin and one-bank runs of
-sign-off's bench, and the one-bank rate is the least of eight starts. At ee2caf3 (RTL of fc3b1a5) it gives these
-egress beats per 1,000 cycles:
+sign-off's bench, and the one-bank rate is the least of twelve starts. At ee2caf3 (RTL of fc3b1a5) and at 583c67e (the RTL with the
+split, idle-flush and pacing mends, runs/mend-01.rst) it gives these egress beats per 1,000 cycles:
 
-==========================================  ===============  ===============  ================
-Run                                         ``FWD_DEPTH`` 4  ``FWD_DEPTH`` 8  ``FWD_DEPTH`` 16
-==========================================  ===============  ===============  ================
-``rates``, mixed PDUs, granule 32           990              990              990
-``rates``, one-beat PDUs, granule 1         975 (fails)      975 (fails)      975 (fails)
-``rates``, one-beat PDUs, granule 16        958 (fails)      958 (fails)      958 (fails)
-``rates``, one-beat PDUs, granule 32        485 (fails)      485 (fails)      485 (fails)
-``banks``, round robin                      975 (fails)      975 (fails)      975 (fails)
-``banks``, every context in bank 0          647 (fails)      824 (fails)      954 (fails)
-==========================================  ===============  ===============  ================
+==========================================  ====================  ====================  ====================
+Run                                         ``FWD_DEPTH`` 4       ``FWD_DEPTH`` 8       ``FWD_DEPTH`` 16
+==========================================  ====================  ====================  ====================
+``rates``, mixed PDUs, granule 32           990, 993              990, 993              990, 993
+``rates``, one-beat PDUs, granule 1         975 (fails), 1,000    975 (fails), 1,000    975 (fails), 1,000
+``rates``, one-beat PDUs, granule 16        958 (fails), 1,000    958 (fails), 1,000    958 (fails), 1,000
+``rates``, one-beat PDUs, granule 32        485, 500 (both fail)  485, 500 (both fail)  485, 500 (both fail)
+``banks``, round robin                      975 (fails), 1,000    975 (fails), 1,000    975 (fails), 1,000
+``banks``, every context in bank 0          647, 653 (both fail)  824, 848 (both fail)  954 (fails), 997
+==========================================  ====================  ====================  ====================
 
-The study prints, for example:
+The first figure of each cell is ee2caf3's (eight starts of up to 63 idle cycles), the second 583c67e's (twelve
+starts of up to 1,000 idle cycles, one reference tick).
+
+At 583c67e the study prints, for example:
 
 .. code-block:: text
 
-   FWD_DEPTH 16 banks roundrobin_beats_per_kcycle 975
-   FWD_DEPTH 16 banks onebank_beats_per_kcycle 954
-   FWD_DEPTH 16 banks: one-bank traffic gave 954 egress beats per 1,000 cycles from its slowest start, below 990
+   FWD_DEPTH 8 banks roundrobin_beats_per_kcycle 1000
+   FWD_DEPTH 8 banks onebank_beats_per_kcycle 848
+   FWD_DEPTH 8 banks: one-bank traffic gave 848 egress beats per 1,000 cycles from its slowest start, below 990
 
 The one-beat rates stand in signoff/pending as ``depth-study-rates`` and the one-bank rate as
 ``depth-study-banks``. Sign-off's ``test=banks`` still reads its round robin (1,000) and one-bank traffic (654)

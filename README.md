@@ -33,8 +33,8 @@ views are typical only, so every timing figure through them is an estimate.
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained egress, mixed PDUs as `test=workload` | at least 990 beats per 1,000 cycles | 990 at every `FWD_DEPTH` over 96,250 cycles (4,075 PDUs at granule 32, idle flushes off, until each coalescing stream has taken 16,384 bytes). Sign-off's `test=workload` reads 991 over its shorter run of about 17,000 cycles | `make depth-study`, `test=rates`, ee2caf3; `make bench`, ee2caf3 |
-| Sustained egress, back-to-back one-beat PDUs of 16 coalescing streams over the four banks | at least 990 beats per 1,000 cycles | 975 at granule 1, 958 at 16 and 485 at 32, at every `FWD_DEPTH`, over 20,000 cycles (22,528 at granule 32), in which each stream takes at least 16,384 bytes. At granule 32 a trailer can take two beats and the pacing allows one for every first beat, so the ingress takes a first beat only every second cycle. The same traffic at granule 1 with idle flushes on (`test=banks`, round robin) gives 975. Listed in signoff/pending | `make depth-study`, `test=rates` and `test=banks`, ee2caf3 |
-| Throughput against window depth, one-bank contexts | unchanged over `FWD_DEPTH` 4 to 16 | 647 beats per 1,000 cycles at `FWD_DEPTH` 4, 824 at 8 and 954 at 16, each the least of eight starts (one-beat 8-byte PDUs of 16 coalescing streams, every context in bank 0, 32,768 PDUs after a warm-up of 1,000 cycles, 2,048 per stream). Every context read and write-back falls in one single-port bank, and the window drains only when that bank is idle, so the rate depends on how the window first fills. Other starts may give less. `make depth-study` holds the least to 990. Listed in signoff/pending | `make depth-study`, `test=banks +sustained`, ee2caf3 |
+| Sustained egress, back-to-back one-beat PDUs of 16 coalescing streams over the four banks | at least 990 beats per 1,000 cycles | 1,000 at granules 1 and 16 and 500 at 32, at every `FWD_DEPTH`, each over at least 20,000 cycles in which every stream takes at least 16,384 bytes (the same traffic with idle flushes on, `test=banks` round robin: 1,000). At granule 32 a trailer can take two beats and the pacing allows one for every first beat, so the ingress takes a first beat only every second cycle. Listed in signoff/pending | `make depth-study`, `test=rates` and `test=banks`, 583c67e |
+| Throughput against window depth, one-bank contexts | unchanged over `FWD_DEPTH` 4 to 16 | 653 beats per 1,000 cycles at `FWD_DEPTH` 4, 848 at 8 and 997 at 16, each the least of twelve starts (one-beat 8-byte PDUs of 16 coalescing streams, every context in bank 0, 32,768 PDUs after a warm-up of 1,000 cycles, 2,048 per stream). Every context read and write-back falls in one single-port bank, and the window drains only when that bank is idle, so the rate depends on how the window first fills. The twelve starts do not cover every start, and others may give less. `make depth-study` holds the least to 990. Listed in signoff/pending | `make depth-study`, `test=banks +sustained`, 583c67e |
 | Ingress to egress without backpressure | at most 14 cycles | 13 (worst byte of the workload) | `make bench`, d358711 |
 | Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | sign-off -34.6 ps after full-07's ECO stage, 21 endpoints (158.4 ps in all), worst `u_aligner.queue_head[1]_reg/QN` to staging bank 3's `wd_in[110]`, met before the ECO; the ingress's `ready_heavy_q_reg` at -25.1 ps (the flow's STA). Without the ECO stage (full-07n): -51.2 ps at 59 endpoints in the ingress (full-05: -57.4 ps; full-02: -121 ps) | runs/full-07.rst, 74300d0; fa375b9 |
 | Hold at SS and FF | slack at least 0 | met after full-07's ECO stage at every corner in both modes (sign-off's reports: worst +2.1 ps at FF, +8.8 ps at SS). Without the ECO stage (full-07n): -17.4 ps at SS from `in_sid[9]` to `u_ingress.skid_sid[9]_reg/D` | runs/full-07.rst, 74300d0; fa375b9 |
@@ -171,8 +171,8 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
   corner gets a max and a min model (1c81aa2), each written in a session with its one corner loaded. The
   abstract check asks for a pin on every full-height M7 strap and for supply shapes equal to the database's
   (6a6e349, doc/own_checks.rst).
-- **Rate limits.** One-bank traffic (647 at `FWD_DEPTH` 4, 824 at 8, 954 at 16) and back-to-back one-beat coalescing PDUs
-  over the four banks (975 at granule 1, 958 at 16, 485 at 32), in the targets above, signoff/pending and the
+- **Rate limits.** One-bank traffic (653 at `FWD_DEPTH` 4, 848 at 8, 997 at 16, the least of twelve starts) and
+  back-to-back one-beat coalescing PDUs at granule 32 (500), in the targets above, signoff/pending and the
   specification's Latency and throughput section.
 - **Mutants.** At seed 1 the check reaches 21 of 30 against its bar of 26. Of the nine survivors, seven are
   equivalent (four proved, three argued for traffic within the interface with run-time checks), and two change
