@@ -71,6 +71,29 @@ about 45 ps (one swapped AND operand took fc3b1a5's unit from 48.9 to 4.7 ps), s
 either mend is deeper. The near-limit table adds about 4,200 cells and 650 um2 to the ingress. No layout of the
 mended RTL has been through global route when this was written.
 
+Coverage and mutants
+--------------------
+
+``make ci-signoff`` at 583c67e: lock, design, bench and coverage pass (bench 16 of 16 items, coverage 3 of 3),
+and mutants fail at 24 of 30 caught against the bar of 26 (2 more proved equivalent; control 19 of 20). Before
+the mends (fc3b1a5) it caught 28 of 30. Seven survive:
+
+.. code-block:: text
+
+   4   rtl/rae_ingress_port.sv:91: bit 1 of 'first_rem_low | ...' stuck at 0
+   21  rtl/rae_ingress.sv:958: u_idle_flush.u_tick_sync.rst_n stuck at 1 in 'near_full_table[stream] <= 1'b0;'
+   22  rtl/rae_ingress.sv:970: 'room_valid && (room_sid == 10'(stream))' stuck at 0 (near_limit_table)
+   26  rtl/rae_ingress.sv:971: u_boundary.room_near_limit inverted (near_limit_table)
+   28  rtl/rae_ingress.sv:970: 'room_sid == 10'(stream)' stuck at 0 (near_limit_table)
+   31  rtl/rae_ingress.sv:970: u_boundary.room_sid[2] stuck at 1 (near_limit_table)
+   105 rtl/rae_stage_fifo.sv:431: 'write_pending != 4'd0' stuck at 1 (busy, idle power only)
+
+For the four in the near-limit table, ``test=long`` now ends with one-beat PDUs of 16 coalescing streams filled to
+15,500 bytes at granules 1 and 32. An RTL copy whose table takes the inverted bit gives 913 and 479 egress beats
+per 1,000 cycles there and fails, and a copy whose table is never written fails ``test=insertion`` on latency (15
+cycles). Sign-off's netlist mutants 22 and 26, run with the same bench, give 1,000 and 502 and pass; the cause of
+the difference was not found. The miss stands in signoff/pending.
+
 Not done
 --------
 
