@@ -25,6 +25,14 @@ path that the ECO's route gave new wires; it stands in signoff/pending with its 
 GDS layers, four-state reset, idle power, scan flush) and the hand-off checks (abstract, pin order, layers, eight
 Liberty models against STA) pass on the same build.
 
+**Since release 1.0.** The RTL has changed (RTL freeze, below), and no layout of the current RTL has been signed
+off, so every layout and sign-off figure below is still release 1.0's. The bench, the new tests and the rates are
+those of the current RTL at the commit that each row names. full-10 (fc3b1a5's RTL with
+9ad5692's stack script and grid, without the ECO stage) routed with one violation and reads setup -53.2 ps
+and hold +1.7 ps in the flow's final STA; no sign-off check has read it. full-11, the current RTL from a clean
+clone, reads -184.8 ps after the clock tree, against full-10's -52.7 ps, with the near-limit table's 1,024 more
+flip-flops; its global route had not finished when this was written.
+
 ## Targets and measured results
 
 Figures come from the run and commit named in each row. A target that no run has measured yet says so. The SRAM
@@ -32,10 +40,12 @@ views are typical only, so every timing figure through them is an estimate.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained egress, mixed PDUs as `test=workload` | at least 990 beats per 1,000 cycles | 990 at every `FWD_DEPTH` over 96,250 cycles (4,075 PDUs at granule 32, idle flushes off, until each coalescing stream has taken 16,384 bytes). Sign-off's `test=workload` reads 991 over its shorter run of about 17,000 cycles | `make depth-study`, `test=rates`, ee2caf3; `make bench`, ee2caf3 |
+| Sustained egress, mixed PDUs as `test=workload` | at least 990 beats per 1,000 cycles | 993 at every `FWD_DEPTH`, over at least 20,000 cycles until each coalescing stream has taken 16,384 bytes (granule 32, idle flushes off). Sign-off's `test=workload` reads 992 over its shorter run of about 17,000 cycles | `make depth-study`, `test=rates`, 583c67e; `make bench`, 2c27750 |
 | Sustained egress, back-to-back one-beat PDUs of 16 coalescing streams over the four banks | at least 990 beats per 1,000 cycles | 1,000 at granules 1 and 16 and 500 at 32, at every `FWD_DEPTH`, each over at least 20,000 cycles in which every stream takes at least 16,384 bytes (the same traffic with idle flushes on, `test=banks` round robin: 1,000). At granule 32 a trailer can take two beats and the pacing allows one for every first beat, so the ingress takes a first beat only every second cycle. Listed in signoff/pending | `make depth-study`, `test=rates` and `test=banks`, 583c67e |
 | Throughput against window depth, one-bank contexts | unchanged over `FWD_DEPTH` 4 to 16 | 653 beats per 1,000 cycles at `FWD_DEPTH` 4, 848 at 8 and 997 at 16, each the least of twelve starts (one-beat 8-byte PDUs of 16 coalescing streams, every context in bank 0, 32,768 PDUs after a warm-up of 1,000 cycles, 2,048 per stream). Every context read and write-back falls in one single-port bank, and the window drains only when that bank is idle, so the rate depends on how the window first fills. The twelve starts do not cover every start, and others may give less. `make depth-study` holds the least to 990. Listed in signoff/pending | `make depth-study`, `test=banks +sustained`, 583c67e |
-| Ingress to egress without backpressure | at most 14 cycles | 13 (worst byte of the workload) | `make bench`, d358711 |
+| Ingress to egress without backpressure | at most 14 cycles | 12 (worst byte of the workload); 13 at most in the other runs | `make bench`, `make bench-more`, 2c27750 |
+| Idle flush | closed within `flush_age` + 2 us of the last beat with no traffic, while a tick's trailers fit in a microsecond | met: slowest flush 2,013 cycles at `flush_age` 2 and 650 at 1 (1,023 records at granule 32), 2,002 under traffic (before the mend 5,875, 4,932 and 4,961) | `make flush-tests`, runs/mend-01.rst, f4cd8f5 |
+| Split at the record limit | the record closes as soon as it holds 16,384 bytes and more of the PDU follows | met when the limit falls exactly at a beat's end: trailer 11 cycles after the beat (2,011 before the mend) | `make split-tests`, runs/mend-01.rst, f4cd8f5 |
 | Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | sign-off -34.6 ps after full-07's ECO stage, 21 endpoints (158.4 ps in all), worst `u_aligner.queue_head[1]_reg/QN` to staging bank 3's `wd_in[110]`, met before the ECO; the ingress's `ready_heavy_q_reg` at -25.1 ps (the flow's STA). Without the ECO stage (full-07n): -51.2 ps at 59 endpoints in the ingress (full-05: -57.4 ps; full-02: -121 ps) | runs/full-07.rst, 74300d0; fa375b9 |
 | Hold at SS and FF | slack at least 0 | met after full-07's ECO stage at every corner in both modes (sign-off's reports: worst +2.1 ps at FF, +8.8 ps at SS). Without the ECO stage (full-07n): -17.4 ps at SS from `in_sid[9]` to `u_ingress.skid_sid[9]_reg/D` | runs/full-07.rst, 74300d0; fa375b9 |
 | Instances | about 50,000 (sign-off size check: 150,000) | 119,606 synthesized cells (sign-off's count), 132,199 placed cells in full-07's final netlist after its ECO stage | runs/full-07.rst, 74300d0 |
@@ -47,8 +57,8 @@ views are typical only, so every timing figure through them is an estimate.
 | Idle-to-full standard-cell power | at most 15% | 8.92% on full-07's final netlist with its SPEF (4.813 of 53.946 mW, every pin annotated; full-07n without the ECO stage: 8.85%) | `make own-checks`, runs/full-07.rst, 9c4864c on 74300d0's build |
 | Static IR drop | 3% per rail | sign-off on full-07 after its ECO stage: VSS 2.73% (19.1 mV), VDD 2.70% (18.9 mV), from the PSM log of its ir check; on full-07n VSS 2.73% at `clkbuf_leaf_828_clk` (228.7, 108.5) um and VDD 2.70% at `clkbuf_leaf_888_clk` (320.7, 57.5) um (full-05: 3.016%) | runs/full-07.rst, 74300d0; fa375b9 |
 | Power | (no limit) | 105.95 mW on the workload at TT (full-07 after its ECO stage, sign-off), 52.0 mW of it in the nine macros as their views give it, with typical-only SRAM views, so an estimate | runs/full-07.rst, 74300d0 |
-| Coverage | 90% of lines and branches | 99.61% of lines, 98.25% of branches, no exclusions | `signoff --only coverage`, 76e60ab |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 20 of 20 at sign-off's default draw. A second draw (seed 1) gives 21 of 30 and 20 of 20: seven of its nine survivors are equivalent (four proved), and two change the ports only within what the interface allows | `signoff --only mutants`, runs/verification_coverage.rst, 49bd995 |
+| Coverage | 90% of lines and branches | 99.63% of lines, 98.32% of branches, no exclusions | `make ci-signoff`, 583c67e |
+| Mutants | 26 of 30, 14 of 20 in control logic | 24 of 30 (2 more proved equivalent) and 19 of 20 at sign-off's default draw, against 28 of 30 before the mends (fc3b1a5). Four survivors lie in the new near-limit table's write; RTL copies of them fail the bench, sign-off's netlist mutants do not, and the cause is not found. Listed in signoff/pending | `make ci-signoff`, runs/mend-01.rst, 583c67e |
 | Scan flush | every chain shifts | pass, 8 chains, longest 2,976 flip-flops, on full-07's final netlist | `make own-checks`, runs/full-07.rst, 9c4864c on 74300d0's build |
 | Four-state reset | no unknown control output | pass in all three runs on the RTL and on full-07's final netlist after its ECO stage (and on full-07n's; full-05's netlist left `scan_out[2]` and `scan_out[4]` unknown) | `make own-checks`, runs/full-07.rst, 74300d0 |
 | Hand-off views | pins, layers and port timing equal to the final database | on full-07's final database: abstract (691 signal pins, VDD and VSS on the 120 full-height M7 straps; the 11 short row-end straps carry no pin in the database either) and pin order equal to the final pins, no layer above M7 in the GDS (56,386,737 shapes) or the abstract; the eight Liberty models' 1,994 (func) and 2,004 (shift) port arcs each within 0.03 ps of STA at SS and FF | `make handoff handoff-check`, runs/full-07.rst, 9c4864c on 74300d0's build; doc/own_checks.rst |
@@ -80,14 +90,16 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs `signoff run signoff/catamarca_rae.toml --only lock,design,bench,coverage,mutants`, the ingress equivalence
-proof against the frozen RTL (`make equiv-ingress`), the flow through placement
+It runs `signoff run signoff/catamarca_rae.toml --only lock,design,bench,coverage,mutants`, the ingress's
+assertions proven by k-induction (`make proof-ingress-lookup`), the test runs outside sign-off's twelve (`make
+bench-more`), the flow through placement
 (which fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, and `make check-floorplan`.
 
 | Target | What it does |
 |---|---|
-| `make bench` | the twelve testbench runs on the RTL |
+| `make bench` | the twelve testbench runs on the RTL that sign-off's bench runs |
+| `make bench-more`, `split-tests`, `flush-tests`, `pacing-rates` | the runs outside sign-off's bench, which takes twelve at most: a split at a beat's end, the idle-flush bound, and the pacing rates near the record limit, of two-beat PDUs and with header digests |
 | `make depth-study` | at `FWD_DEPTH` 4, 8 and 16: `test=workload`, `test=banks +sustained` (round robin and one-bank rates over a long window, the one-bank rate from eight starts) and `test=rates` (mixed PDUs and one-beat PDUs at each granule). The last two give each rate as the mean over at least 20,000 cycles and hold it to 990 beats per 1,000 cycles (fails on the round robin, on one-bank traffic at every depth and on one-beat PDUs at every granule, listed in signoff/pending) |
 | `make unit` | unit tests of single modules |
 | `make model` | the two Murphi models (outside CI) |
@@ -97,7 +109,7 @@ proof against the frozen RTL (`make equiv-ingress`), the flow through placement
 | `make release` | `signoff run signoff/catamarca_rae.toml --release` alone, on the final database already built. It stops before sign-off starts when runs/signoff.csv is untracked or has uncommitted changes, or when the database is missing |
 | `make handoff`, `handoff-check` | the hand-off views in `build/handoff/` (doc/integration.rst), and their checks against the final database (doc/own_checks.rst) |
 | `make power-sources` | regenerates signoff/power_sources.toml from the power grid |
-| `make equiv-ingress`, `ingress-depth` | the ingress unit proven equal to the frozen RTL at every output and every register that both keep (the two stream-table lookups by k-induction from reset, `formal/ingress_lookup.sby`), and its setup estimate before and after (runs/ingress-depth-01.rst, runs/ingress-depth-02.rst) |
+| `make equiv-ingress`, `proof-ingress-lookup`, `ingress-depth` | the ingress unit of fc3b1a5 (the end of the timing rework) proven equal to the frozen RTL at every output and every register that both keep; the current unit's immediate assertions (the stream-table words and lookups, the second beat's bound) by k-induction from reset (`formal/ingress_lookup.sby`); and the unit's setup estimate, frozen against current (runs/ingress-depth-01.rst, runs/ingress-depth-02.rst) |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan-swap targets on the placed database |
 | `make own-checks`, `own-checks-selftest` | Vt mix, metal stack, four-state reset, idle power, scan flush, the hand-off checks, and their self-tests |
 | `make picture` | the layout picture (cell area per bin, SRAMs by role, straps) and the staging block's global-route usage of a pass |
@@ -123,14 +135,23 @@ chains that end on reset flip-flops, a clock tree with the local gates regrouped
 repair at both corners. Synthesis keeps every register's name, so sign-off's proof against the RTL pairs them all,
 and the netlist checks (equiv, gatesim, structure, crossings) pass on the routed layout (runs/full-02.rst).
 
-**RTL freeze.** The RTL is frozen at commit d358711. Changes after it need a failing test, a review finding or a
-report line as their reason, and a new full pass. One change has followed: commits e02c433 to 804dcc2 restructure
-the ingress's in_ready and first-beat checks so that the port's late signals select among precomputed results
-in the last levels, for full-02's setup miss of 121 ps at `u_ingress.ready_light_q_reg/D` (runs/ingress-depth-01.rst).
-The unit is proven equal to the frozen one at every register and output (`make equiv-ingress`, in CI). full-04 is
-the first pass on it and gains 54 ps at global route. A second change, 9cb8b02, builds the first-beat length terms in a
-plain vector so that Icarus Verilog, which the four-state reset check runs, can compile the unit; it is proven
-equal the same way, and full-06 and full-07 are built on it.
+**RTL freeze.** The RTL was frozen at commit d358711. Changes after it need a failing test, a review finding or a
+report line as their reason, and a new full pass. These have followed:
+
+- e02c433 to 804dcc2 restructure the ingress's in_ready and first-beat checks so that the port's late signals
+  select among precomputed results in the last levels, for full-02's setup miss of 121 ps (runs/ingress-depth-01.rst),
+  and 9cb8b02 builds the first-beat length terms in a plain vector for Icarus Verilog. Release 1.0 is built on them.
+- a5bc880 and fc3b1a5 read the ingress's stream-table words at the port register's load, from a one-hot group
+  decoded in the port unit, for full-07's ingress paths (runs/ingress-depth-02.rst, runs/full-09.rst). b78e04c
+  gives every staging bank write a write register that alone drives the macro, 1230b0c loads the staging FIFO's
+  sideband read register through a clock gate, and 7a647d0 resets only the valid flags of the aligner's A5 to A7
+  control, for full-07's staging paths (runs/stage-02.rst). `make equiv-ingress` proves fc3b1a5's ingress equal to
+  the frozen one at every register and output but the four it lists.
+- 15aac01 closes a record that a beat fills exactly when more of the PDU follows, ec634b6 lets
+  the idle-flush sweep queue every due stream of a tick, and fe06b19, 4e22a35, 18b6c8d and 12c908d mend the
+  pacing's owed count (runs/mend-01.rst). Each has a test that failed before it.
+
+No full pass of these has been signed off; full-11 is the first.
 
 Closed on full-07's routed layout at sign-off (full-07n, runs/full-07.rst), at the causes that full-05 showed:
 routing (one M2 spacing in full-05), DRC (M6.AUX.3 where core M6 straps ran into the SRAM grids' straps, and
@@ -143,6 +164,20 @@ rows are gone.
 
 Open, with the figures above. Every miss stands in signoff/pending with its figure.
 
+- **Layout of the current RTL.** The RTL changes since release 1.0 have not been laid out to sign-off. full-11 is
+  a clean clone of 01e1826 (the current RTL): synthesis gave 126,436 cells, 3,970 more than full-10's on fc3b1a5,
+  most of them the ingress's near-limit table (1,024 flip-flops and its word logic), and placement read -464.1 ps
+  (TNS -813.3 ns) against full-10's -380.2 ps (TNS -183.1 ns). After the clock tree it reads -184.8 ps at
+  `u_ingress.near_limit_word[28]`, with 2,862 failing endpoints in the staging FIFO (-158.6 ps), whose logic did
+  not change; full-10 read -52.7 ps there. Whether the table's area and wiring or its paths cause this has not been
+  read. The sign-off run, the hand-off views and the own checks on the new layout are still to be made.
+- **Stack V1 end caps.** The grid's stack vias now end their M2 6 nm past the outer V1 cut in place of a longer
+  pin via in the run-time technology LEF, so the stack script only removes. full-10 routed with them (one
+  violation in the router's count); sign-off's DRC on it had not ended when this was written.
+- **Mutants after the mends.** 24 of 30 at the default draw (above), listed in signoff/pending.
+- **Port hold after routing.** full-05 to full-07 lost about 27 ps of hold at the input-capturing registers from
+  global route to the routed wires. The global-route hold repair holds those registers to a 38 ps margin since
+  7e78c89 (runs/full-09.rst); full-10's final STA reads hold +1.7 ps, and the cause of the fall has not been read.
 - **full-07 and its ECO stage.** full-07 (runs/full-07.rst) is a clean clone built at 8 threads, equal to
   full-06 byte for byte through the routed database (no violation after 22 passes). Its ECO stage ran at 74300d0:
   one round that extracts the routed wires in a session of its own, trims the port registers, repairs slew,
@@ -174,7 +209,7 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
 - **Rate limits.** One-bank traffic (653 at `FWD_DEPTH` 4, 848 at 8, 997 at 16, the least of twelve starts) and
   back-to-back one-beat coalescing PDUs at granule 32 (500), in the targets above, signoff/pending and the
   specification's Latency and throughput section.
-- **Mutants.** At seed 1 the check reaches 21 of 30 against its bar of 26. Of the nine survivors, seven are
+- **Mutants, second draw.** At release 1.0, seed 1 reached 21 of 30 against its bar of 26. Of the nine survivors, seven are
   equivalent (four proved, three argued for traffic within the interface with run-time checks), and two change
   the ports only within what the interface allows, so no check written from the specification can catch them
   (runs/verification_coverage.rst).
