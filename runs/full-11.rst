@@ -1,0 +1,23 @@
+full-11: the mended RTL from a clean clone
+==========================================
+
+full-11 is a clean clone of 01e1826, the RTL with the split, idle-flush and pacing mends (runs/mend-01.rst), run
+at six threads with ``make grt``. Synthesis gave 126,436 cells (21,993 flip-flops), 3,970 cells and 1,080
+flip-flops more than full-10's on fc3b1a5, most of them the ingress's near-limit table and its word.
+
+=============  ==========  ===========  ==========  ==========================================
+Stage          WNS (ps)    TNS (ns)     Hold (ps)   Worst units
+=============  ==========  ===========  ==========  ==========================================
+placement      -464.1      -813.3       12.3        u_ingress -464.1 (630), u_stage_fifo -287.3 (4,633)
+clock tree     -184.8      -206.7       8.4         u_ingress -184.8 (449), u_stage_fifo -158.6 (2,862)
+=============  ==========  ===========  ==========  ==========================================
+
+The worst endpoint after the clock tree is ``u_ingress.near_limit_word[28]_reg/D``. The staging FIFO's logic did
+not change from full-10, where it read -8.9 ps at one endpoint after the clock tree, yet here it fails at 2,862.
+``make check-floorplan`` on the placed database passes (47.6% of the core, 31,214 um2). Whether the table's area,
+its wiring across the ingress or its own paths cause the loss has not been read.
+
+Not done
+--------
+
+- Global route was running when this was written; no later stage has run.
