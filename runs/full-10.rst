@@ -27,9 +27,21 @@ At global route the ingress was worst, as in full-09b, and once routed the stagi
 final stage is +1.7 ps against full-07n's -17.4 ps, with the 38 ps margin at the input-capturing registers during
 global-route hold repair (7e78c89).
 
+Sign-off's DRC and routing checks on the final database (``signoff run signoff/catamarca_rae.toml --only
+drc,routing -j 4`` at 9ad5692's checkout):
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 1312 s
+           fail rules/Metal_Spacing/M2: 1 ... _021937_ and inst:u_stage_fifo.u_stage_bank2.u_macro at 215.022 95.391 um
+   PASS  drc          3 of 3 items passed, 1966 s
+           note: the deck ran on 139 of the die's 693 windows; --seed draws others
+
+So the kit's deck finds no V1.S.3 marker in its windows with the stacks' end caps and the kit's own pin via
+(full-05 had 169 there with neither), and the router's one M2 spacing is the routing miss.
+
 Not done
 --------
 
-- Sign-off's DRC and routing checks on the final database were started and had not ended when this was written,
-  so whether the end caps remove the V1.S.3 markers is not yet known.
-- No other sign-off check ran; the figures above are the flow's own.
+- No other sign-off check ran; the timing figures above are the flow's own.
+- The M2 spacing at staging bank 2's pin was not mended; the ECO stage's route would route that net again.

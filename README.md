@@ -172,8 +172,9 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
   not change; full-10 read -52.7 ps there. Whether the table's area and wiring or its paths cause this has not been
   read. The sign-off run, the hand-off views and the own checks on the new layout are still to be made.
 - **Stack V1 end caps.** The grid's stack vias now end their M2 6 nm past the outer V1 cut in place of a longer
-  pin via in the run-time technology LEF, so the stack script only removes. full-10 routed with them (one
-  violation in the router's count); sign-off's DRC on it had not ended when this was written.
+  pin via in the run-time technology LEF, so the stack script only removes. On full-10's routed database (ECO=0)
+  sign-off's drc check passes with no V1.S.3 marker in the 139 windows that the deck runs on, and its routing
+  check finds one M2 spacing at a pin of staging bank 2 (runs/full-10.rst).
 - **Mutants after the mends.** 24 of 30 at the default draw (above), listed in signoff/pending.
 - **Port hold after routing.** full-05 to full-07 lost about 27 ps of hold at the input-capturing registers from
   global route to the routed wires. The global-route hold repair holds those registers to a 38 ps margin since
