@@ -17,7 +17,13 @@ not change from full-10, where it read -8.9 ps at one endpoint after the clock t
 ``make check-floorplan`` on the placed database passes (47.6% of the core, 31,214 um2). Whether the table's area,
 its wiring across the ingress or its own paths cause the loss has not been read.
 
+Global route's setup repair ended at -127.1 ps (TNS -6.59 ns at 401 endpoints), worst again at
+``u_ingress.near_limit_word[28]_reg/D``, against full-10's -29.1 ps at the same stage. The near-limit word's paths
+are the first thing to read on this database: the word takes its 32 bits from the new table through the same
+group selection as the other two words, so the third table adds 1,024 more flip-flops to the cone of each load.
+
 Not done
 --------
 
-- Global route was running when this was written; no later stage has run.
+- Global route's hold repair was running when this was written, and the stage dies with the session; its
+  database, routing and sign-off are still to come.

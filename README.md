@@ -31,7 +31,7 @@ those of the current RTL at the commit that each row names. full-10 (fc3b1a5's R
 9ad5692's stack script and grid, without the ECO stage) routed with one violation and reads setup -53.2 ps
 and hold +1.7 ps in the flow's final STA; no sign-off check has read it. full-11, the current RTL from a clean
 clone, reads -184.8 ps after the clock tree, against full-10's -52.7 ps, with the near-limit table's 1,024 more
-flip-flops; its global route had not finished when this was written.
+flip-flops, and -127.1 ps after global route's setup repair (full-10: -29.1 ps).
 
 ## Targets and measured results
 
@@ -169,8 +169,9 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
   most of them the ingress's near-limit table (1,024 flip-flops and its word logic), and placement read -464.1 ps
   (TNS -813.3 ns) against full-10's -380.2 ps (TNS -183.1 ns). After the clock tree it reads -184.8 ps at
   `u_ingress.near_limit_word[28]`, with 2,862 failing endpoints in the staging FIFO (-158.6 ps), whose logic did
-  not change; full-10 read -52.7 ps there. Whether the table's area and wiring or its paths cause this has not been
-  read. The sign-off run, the hand-off views and the own checks on the new layout are still to be made.
+  not change; full-10 read -52.7 ps there. Global route's setup repair ended at -127.1 ps at 401 endpoints, worst
+  again at the near-limit word, against full-10's -29.1 ps (runs/full-11.rst). Whether the table's area and wiring
+  or its paths cause this has not been read. The sign-off run, the hand-off views and the own checks on the new layout are still to be made.
 - **Stack V1 end caps.** The grid's stack vias now end their M2 6 nm past the outer V1 cut in place of a longer
   pin via in the run-time technology LEF, so the stack script only removes. On full-10's routed database (ECO=0)
   sign-off's drc check passes with no V1.S.3 marker in the 139 windows that the deck runs on, and its routing
