@@ -76,6 +76,9 @@ utl::info FLW 79 "eco: [port_clocks::describe $block]"
 utl::info FLW 79 "eco: [port_clocks::trim $block eco$::env(ECO_ROUND) $::env(CTS_BUFFER) $::env(CTS_BALANCE_STEP_PS)]"
 source [file join [file dirname [info script]] port_unbuffer.tcl]
 utl::info FLW 79 "eco: [port_unbuffer::trim $block $::env(CTS_BALANCE_STEP_PS)]"
+# SRAM clock buffers onto the supply stacks (flow/supply_columns.tcl)
+source [file join [file dirname [info script]] supply_columns.tcl]
+utl::info FLW 79 "eco: [supply_columns::run $block]"
 source [file join [file dirname [info script]] sdc_check.tcl]
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
@@ -110,13 +113,13 @@ unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 clock_branches::release_tree $block
 
-# Legalize only new and resized cells
+# Legalize only new, resized and moved cells
 # Every other cell is locked, so that its wires stay as routed.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name] && [dict get $placed $name] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [dict get $placed_at $name] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -251,7 +251,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/stamps/route.sum
 eco: $(FLOW_DIR)/5_3_eco.odb
 
 $(FLOW_DIR)/stamps/eco.sum: FORCE $(FLOW_DIR)/5_2_route.odb
-	$(call content_stamp,$(FLOW_DIR)/5_2_route.odb flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/port_unbuffer.tcl flow/useful_skew.tcl flow/clock_branches.tcl $(LATE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules,$(PLACE_VT) \
+	$(call content_stamp,$(FLOW_DIR)/5_2_route.odb flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/port_unbuffer.tcl flow/supply_columns.tcl flow/useful_skew.tcl flow/clock_branches.tcl $(LATE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules,$(PLACE_VT) \
 	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_SETUP) $(REPAIR_TNS_PERCENT) $(MAX_UTILIZATION) $(DRT_END_ITERATION) $(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ECO_USEFUL_SKEW))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco.sum
