@@ -72,6 +72,27 @@ global_route -start_incremental
 # buffers and late gate copies move to an earlier leaf, as in the tree stage, on these parasitics. The
 # buffers are named by round, since a second round finds the first one's.
 source [file join [file dirname [info script]] port_clocks.tcl]
+# Scan ports count as port paths here
+# In the functional mode the cells still time SI and drive scan_out (constraints/func.sdc), so sign-off's
+# port-register check counts the chains' first and last flip-flops too. flow/port_clocks.tcl, which the
+# tree and global-route stages also use, counts only the data ports: full-12's sign-off found the first
+# flip-flop of chain 5, u_stage_fifo.bank_write_data[20]_reg, 109.9 ps after the mean behind its write
+# gate's copy. The ECO's trim counts both.
+rename port_clocks::registers port_clocks::data_registers
+proc port_clocks::registers {} {
+  set found [data_registers]
+  foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      dict set found [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      dict set found [get_full_name [$pin instance]] 1
+    }
+  }
+  return $found
+}
 utl::info FLW 79 "eco: [port_clocks::describe $block]"
 utl::info FLW 79 "eco: [port_clocks::trim $block eco$::env(ECO_ROUND) $::env(CTS_BUFFER) $::env(CTS_BALANCE_STEP_PS)]"
 source [file join [file dirname [info script]] port_unbuffer.tcl]
