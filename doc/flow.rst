@@ -141,6 +141,10 @@ between a leaf and its early port registers, one for each whole buffer delay of 
 earlier leaf nearby (``flow/port_clocks.tcl``). The global-route stage measures them again on the global routes. The
 ECO stage trims them once more on the parasitics extracted from the routed wires, before its repair, since the
 routed clock moves them again (full-04's ingress group was 34 ps early at global route).
+In the functional mode the cells still time SI and drive ``scan_out``, so sign-off also counts each chain's first
+and last flip-flop as a port register. ``flow/port_clocks.tcl`` counts only the data ports; the ECO stage adds the
+scan ports to its count (``flow/eco.tcl``), after full-12's sign-off found the first flip-flop of chain 5 109.9 ps
+after the mean behind its write gate's copy. The tree and global-route stages still count the data ports alone.
 
 ``scan_en`` reaches every scan flip-flop's and every clock gate's SE pin. The place stage buffers it like any
 other net, and the gate copies then hang on those nets wherever their original gate did. Once every copy exists,
@@ -157,6 +161,12 @@ own tree.
 
 Each SRAM's clock pin loads 25 fF, so it gets a buffer of its own beside the leaf buffer nearest its pin, fed from the
 same net. The tree uses BUFx12 on M5 wires, whose resistance the flow sets in place of the kit's clock figure.
+Two SRAMs that share a leaf get two BUFx12 beside each other and beside the leaf buffer, and their current then
+runs along the same M1 rails to the stacks. In full-12 the buffers of staging banks 0 and 1 stood 2.4 um from the
+nearest stacks, and the VSS rail under them read 21.7 mV of static drop (3.099%) where the rows around read about
+16 mV. The ECO stage therefore moves each SRAM buffer onto the nearest free place centred on a stack column
+(a VSS strap and its VDD neighbour), on a row whose rails no other clock buffer within 2 um uses
+(``flow/supply_columns.tcl``). The tree stage still places them beside the leaf.
 
 Timing repair
 -------------
