@@ -1,20 +1,20 @@
 name,figure,value
-catamarca_rae,bench_egress_beats_per_kcycle,991
+catamarca_rae,bench_egress_beats_per_kcycle,992
 catamarca_rae,bench_idle_from_ns,676
 catamarca_rae,bench_idle_to_ns,5676
-catamarca_rae,bench_max_latency_cycles,13
+catamarca_rae,bench_max_latency_cycles,12
 catamarca_rae,bench_onebank_beats_per_kcycle,654
 catamarca_rae,bench_roundrobin_beats_per_kcycle,1000
-catamarca_rae,cell_area_um2,19631.9
+catamarca_rae,cell_area_um2,20277.1
 catamarca_rae,core_area_um2,65599.1
 catamarca_rae,die_area_um2,67892
 catamarca_rae,excepted_endpoints,10
 catamarca_rae,exceptions,12
-catamarca_rae,hold_slack_ns,0.00209
+catamarca_rae,hold_slack_ns,-0.012956
 catamarca_rae,max_delays_ns,1
 catamarca_rae,period_ns,1
-catamarca_rae,power_mw,105.953
-catamarca_rae,setup_slack_ns,-0.034622
-catamarca_rae,synth_cells,119606
-catamarca_rae,timed_endpoints,93320
-catamarca_rae,wire_length_um,1.38149e+06
+catamarca_rae,power_mw,102.078
+catamarca_rae,setup_slack_ns,-0.022182
+catamarca_rae,synth_cells,126427
+catamarca_rae,timed_endpoints,98026
+catamarca_rae,wire_length_um,1.08981e+06

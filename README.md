@@ -6,34 +6,21 @@ them into TLS 1.3 records for the encrypt engine, one 32-byte beat per cycle. A 
 to the DMA. The block is hardened flat as `catamarca_rae` on ASAP7 at 1.0 GHz with metal layers M1 to M7 only,
 with nine SRAM macros.
 
-![Release 1.0, full-07 after its ECO stage: cell area per bin, the nine SRAMs by role, the supply straps; drawn by make picture](runs/full-07-layout.png)
+![full-12 after its ECO stage: cell area per bin, the nine SRAMs by role, the supply straps; drawn by make picture](runs/full-12-layout.png)
 
-**Release 1.0.** The block is **not signed off**: setup at SS in the functional mode misses by 34.6 ps, and
-that is the one open item of sign-off. Release 1.0 is built from full-07 (runs/full-07.rst, runs/release-1.0.rst),
-a clean clone of the frozen design built at 8 threads, with its ECO stage run at 74300d0. At commit 9c4864c, whose
-flow and constraints equal 74300d0's, `make -k signoff handoff THREADS=8` on that build folder ran no flow stage
-again (each stage reruns only when the content of its inputs changes), built the hand-off views and ran the own
-checks, and `signoff run` ran there twice on the same final database: with `--record` it reads SIGNOFF OPEN
-(27 checks pass, slack open), and with `--release` SIGNOFF FAIL (28 pass, slack fails), as runs/release-1.0.rst
-records. Every figure below is full-07's unless its row names
-another run, and names the run and commit it comes from.
+**Status.** The block is **not signed off**. The current layout is full-12 (runs/full-12.rst): the current RTL
+(01e1826, with every mend of the RTL freeze below) through the flow of b40f9ac, routed and taken through the ECO
+stage with no routing violation. On its final database `make record` with the pending rows of f62081e reads SIGNOFF OPEN (27 checks pass, slack open). Every
+check passes but slack: setup at SS in the functional mode misses by 22.2 ps at 5 endpoints, on paths through two
+delay cells that the ECO's hold repair added, and hold misses by 13.0 ps at FF and 2.7 ps at TT on one scan link.
+Both stand in signoff/pending. The own checks (Vt mix, GDS layers, four-state reset, idle power, scan flush,
+floorplan) and the hand-off checks (abstract, pin order, layers, eight Liberty models against STA) pass on the same
+build. Without its ECO stage (full-12n) the same layout read setup -6.4 ps and hold -8.2 ps, but also failed slew,
+the port-register band and the VSS drop; the ECO stage mended those three at their causes (runs/full-12.rst).
 
-full-07's sign-off passes every check but one: routing (no violation, open or short), DRC (none in the 139 of
-693 windows that the deck runs on), LVS, static IR (2.73%), the clock checks, signal slew, hold at every corner in
-both modes, and the netlist checks. Setup at SS misses by 34.6 ps at 21 endpoints, worst into staging bank 3 on a
-path that the ECO's route gave new wires; it stands in signoff/pending with its attempts. The own checks (Vt mix,
-GDS layers, four-state reset, idle power, scan flush) and the hand-off checks (abstract, pin order, layers, eight
-Liberty models against STA) pass on the same build.
-
-**Since release 1.0.** The RTL has changed (RTL freeze, below), and full-12 is the first layout of the current
-RTL (runs/full-12.rst). It takes full-11's synthesis of the mended RTL (126,436 cells) through e7e8874's flow, whose
-placer now weights nets by timing (runs/full-11.rst gives the cause of full-11's -464 ps placement). It routed with
-no violation in 1 h 03 min, without the ECO stage, and its final STA reads setup -6.4 ps at SS (two endpoints),
-hold -8.2 ps at FF and a slew of 400.9 ps against 320. Sign-off's full run on its final database (`make -k signoff ECO=0` at f35d12c) reads SIGNOFF FAIL: 24 checks
-pass (routing, DRC, LVS, gate-level simulation and the netlist checks among them); slack (setup -6.4 ps at SS, hold
--8.2 ps at FF), electrical (33 pins over the slew limit at SS, all loads of one buffer), clocks (one staging-FIFO
-port register 109.9 ps from the mean against 50), ir (VSS 3.099% against 3%) and record (runs/signoff.csv holds
-full-07's figures) fail. The own checks and the hand-off checks pass on it. The misses stand in signoff/pending.
+**Release 1.0** (runs/release-1.0.rst) is full-07's build of the RTL frozen before the mends, with setup open at
+-34.6 ps; its figures stay in runs/full-07.rst. Every figure below is full-12's unless its row names another run,
+and each row names the run and commit it comes from.
 
 ## Targets and measured results
 
@@ -48,23 +35,23 @@ views are typical only, so every timing figure through them is an estimate.
 | Ingress to egress without backpressure | at most 14 cycles | 12 (worst byte of the workload); 13 at most in the other runs | `make bench`, `make bench-more`, 2c27750 |
 | Idle flush | closed within `flush_age` + 2 us of the last beat with no traffic, while a tick's trailers fit in a microsecond | met: slowest flush 2,013 cycles at `flush_age` 2 and 650 at 1 (1,023 records at granule 32), 2,002 under traffic (before the mend 5,875, 4,932 and 4,961) | `make flush-tests`, runs/mend-01.rst, f4cd8f5 |
 | Split at the record limit | the record closes as soon as it holds 16,384 bytes and more of the PDU follows | met when the limit falls exactly at a beat's end: trailer 11 cycles after the beat (2,011 before the mend) | `make split-tests`, runs/mend-01.rst, f4cd8f5 |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | sign-off -34.6 ps after full-07's ECO stage, 21 endpoints (158.4 ps in all), worst `u_aligner.queue_head[1]_reg/QN` to staging bank 3's `wd_in[110]`, met before the ECO; the ingress's `ready_heavy_q_reg` at -25.1 ps (the flow's STA). Without the ECO stage (full-07n): -51.2 ps at 59 endpoints in the ingress (full-05: -57.4 ps; full-02: -121 ps) | runs/full-07.rst, 74300d0; fa375b9 |
-| Hold at SS and FF | slack at least 0 | met after full-07's ECO stage at every corner in both modes (sign-off's reports: worst +2.1 ps at FF, +8.8 ps at SS). Without the ECO stage (full-07n): -17.4 ps at SS from `in_sid[9]` to `u_ingress.skid_sid[9]_reg/D` | runs/full-07.rst, 74300d0; fa375b9 |
-| Instances | about 50,000 (sign-off size check: 150,000) | 119,606 synthesized cells (sign-off's count), 132,199 placed cells in full-07's final netlist after its ECO stage | runs/full-07.rst, 74300d0 |
-| Floorplan | 1.6:1 at 50% starting utilization; die at most 67,892 um2 | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); 49.4% of the core in full-07 at sign-off | runs/place-01.rst, runs/full-07.rst, 74300d0 |
-| Stack | M1 to M7, nothing above M7 | GDS of full-07 after its ECO stage: 56,386,737 shapes on 39 layers, none above M7 | `make own-checks`, runs/full-07.rst, 74300d0 |
-| Detailed routing | no violation, no open | full-07 after its ECO route (30 passes): no routing violation, open or short at sign-off; the kit's DRC deck finds nothing in the 139 of 693 windows it ran on; LVS clean (693 ports, 134,043 nets). full-05: 1 violation and two DRC rules | runs/full-07.rst, 74300d0 |
-| Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | after full-07's ECO stage: port registers within 47.4 ps of the mean at SS, 36.6 at TT, 38.7 at FF; clock-pin slew at TT 53.4 ps, no pin over 60 (full-07n: 47.7 ps, 52.2 ps; full-05: 61.4 ps and 87.7 ps at 32 pins) | runs/full-07.rst, 74300d0 |
-| SLVT share | at most 35% of cells | 2.03% (2,684 of 132,199 cells) on full-07's final netlist after its ECO stage (full-07n: 1.93%) | `make own-checks`, runs/full-07.rst, 74300d0 |
-| Idle-to-full standard-cell power | at most 15% | 8.92% on full-07's final netlist with its SPEF (4.813 of 53.946 mW, every pin annotated; full-07n without the ECO stage: 8.85%) | `make own-checks`, runs/full-07.rst, 9c4864c on 74300d0's build |
-| Static IR drop | 3% per rail | sign-off on full-07 after its ECO stage: VSS 2.73% (19.1 mV), VDD 2.70% (18.9 mV), from the PSM log of its ir check; on full-07n VSS 2.73% at `clkbuf_leaf_828_clk` (228.7, 108.5) um and VDD 2.70% at `clkbuf_leaf_888_clk` (320.7, 57.5) um (full-05: 3.016%) | runs/full-07.rst, 74300d0; fa375b9 |
-| Power | (no limit) | 105.95 mW on the workload at TT (full-07 after its ECO stage, sign-off), 52.0 mW of it in the nine macros as their views give it, with typical-only SRAM views, so an estimate | runs/full-07.rst, 74300d0 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | sign-off -22.2 ps after full-12's ECO stage, 5 endpoints (64.5 ps in all), worst `u_aligner.queue_head[1]_reg/QN` to `u_stage_fifo.head_word[67]_reg/D` through two HB4xp67 cells of the ECO's hold repair (78.8 and 170.3 ps). Listed in signoff/pending. Without the ECO stage (full-12n): -6.4 ps at 2 endpoints. Release 1.0 (full-07): -34.6 ps | runs/full-12.rst, f62081e |
+| Hold at SS and FF | slack at least 0 | sign-off after full-12's ECO stage: -13.0 ps at FF (4 endpoints) and -2.7 ps at TT (1), worst the scan link `u_ctx_pipe.entry_data[164]_reg` to `entry_data[413]_reg/SI`, in both modes; met at SS (+10.6 ps). Listed in signoff/pending. Without the ECO stage (full-12n): -8.2 ps at FF | runs/full-12.rst, f62081e |
+| Instances | about 50,000 (sign-off size check: 150,000) | 126,436 synthesized cells (sign-off's count), 136,663 cells in full-12's final netlist after its ECO stage | runs/full-12.rst, f62081e |
+| Floorplan | 1.6:1 at 50% starting utilization; die at most 67,892 um2 | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); 47.6% of the core placed in full-12 (`make check-floorplan`); cell area 20,277 um2 and macros 12,545 um2 at sign-off | runs/place-01.rst, runs/full-12.rst, f62081e |
+| Stack | M1 to M7, nothing above M7 | GDS of full-12 after its ECO stage: 55,532,330 shapes on 39 layers, none above M7 | `make own-checks`, runs/full-12.rst, f62081e |
+| Detailed routing | no violation, no open | full-12: no violation after the ninth pass (1 h 03 min), and after the ECO's route of every wire no violation after its fifth (1 h 03 min); at sign-off no routing violation, open or short; the kit's DRC deck finds nothing in the windows it runs on; LVS clean (693 ports, 138,445 nets) | runs/full-12.rst, f62081e |
+| Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | after full-12's ECO stage: port registers within 34.4 ps of the mean at SS, 26.8 at TT, 23.1 at FF; clock-pin slew at TT 54.7 ps, no pin over 60 (full-12n: one port register, the first of scan chain 5, 109.9 ps late at SS) | runs/full-12.rst, f62081e |
+| SLVT share | at most 35% of cells | 1.91% (2,607 of 136,663 cells) on full-12's final netlist after its ECO stage | `make own-checks`, runs/full-12.rst, f62081e |
+| Idle-to-full standard-cell power | at most 15% | 11.18% on full-12's final netlist with its SPEF (full-12n: 11.19%) | `make own-checks`, runs/full-12.rst, f62081e |
+| Static IR drop | 3% per rail | sign-off on full-12 after its ECO stage: VDD 2.52% (17.7 mV), VSS 2.51% (17.6 mV), both at `clkbuf_7_22_0_clk` (86.4, 49.3) um; full-12n: VSS 3.099% under two SRAM clock buffers between stacks | runs/full-12.rst, f62081e |
+| Power | (no limit) | 102.1 mW on the workload at TT (full-12 after its ECO stage, sign-off), of which the nine macros' typical-only views give about 52 mW, so an estimate | runs/full-12.rst, f62081e |
 | Coverage | 90% of lines and branches | 99.63% of lines, 98.32% of branches, no exclusions | `make ci-signoff`, 583c67e |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 (2 more proved equivalent) and 19 of 20 at sign-off's default draw. `test=insertion`'s near-limit closes kill the four survivors in the near-limit table's write. Its eight streams include the three whose bits the draw changed (444, 611 and 930), so a fault in another stream's bit would survive it. Survivors 4, 21 and 105 are argued in runs/verification_coverage.rst | `make ci-signoff`, runs/verification_coverage.rst, c15e4ac |
-| Scan flush | every chain shifts | pass, 8 chains, longest 2,976 flip-flops, on full-07's final netlist | `make own-checks`, runs/full-07.rst, 9c4864c on 74300d0's build |
-| Four-state reset | no unknown control output | pass in all three runs on the RTL and on full-07's final netlist after its ECO stage (and on full-07n's; full-05's netlist left `scan_out[2]` and `scan_out[4]` unknown) | `make own-checks`, runs/full-07.rst, 74300d0 |
-| Hand-off views | pins, layers and port timing equal to the final database | on full-07's final database: abstract (691 signal pins, VDD and VSS on the 120 full-height M7 straps; the 11 short row-end straps carry no pin in the database either) and pin order equal to the final pins, no layer above M7 in the GDS (56,386,737 shapes) or the abstract; the eight Liberty models' 1,994 (func) and 2,004 (shift) port arcs each within 0.03 ps of STA at SS and FF | `make handoff handoff-check`, runs/full-07.rst, 9c4864c on 74300d0's build; doc/own_checks.rst |
-| Sign-off | SIGNOFF PASS | not signed off. At 9c4864c on full-07's final database: `signoff run --record` SIGNOFF OPEN, 27 checks pass, slack open (setup -34.6 ps at SS in the functional mode, 21 endpoints, in signoff/pending); `signoff run --release` SIGNOFF FAIL, 28 pass, slack fails | runs/release-1.0.rst, 9c4864c on 74300d0's build; runs/signoff.csv |
+| Scan flush | every chain shifts | pass, 8 chains, longest 3,141 flip-flops, on full-12's final netlist | `make own-checks`, runs/full-12.rst, f62081e |
+| Four-state reset | no unknown control output | pass in all three runs on the RTL and on full-12's final netlist after its ECO stage | `make own-checks`, runs/full-12.rst, f62081e |
+| Hand-off views | pins, layers and port timing equal to the final database | on full-12's final database: abstract (691 signal pins, VDD and VSS on the full-height M7 straps of 131; the 11 short row-end straps carry no pin in the database either) and pin order equal to the final pins, no layer above M7 in the GDS (55,532,330 shapes) or the abstract; the eight Liberty models' 1,994 (func) and 2,004 (shift) port arcs within 1 ps (setup, hold) and 5 ps (delays) of STA at SS and FF | `make handoff handoff-check`, runs/full-12.rst, f62081e; doc/own_checks.rst |
+| Sign-off | SIGNOFF PASS | not signed off. `make record` on full-12's final database: SIGNOFF OPEN, 27 checks pass, slack open (setup -22.2 ps at SS, hold -13.0 ps at FF and -2.7 ps at TT, in signoff/pending) | runs/full-12.rst, f62081e; runs/signoff.csv |
 
 ## Documents
 
@@ -166,11 +153,15 @@ rows are gone.
 
 Open, with the figures above. Every miss stands in signoff/pending with its figure.
 
-- **Layout of the current RTL.** full-12 (runs/full-12.rst) is routed and run through sign-off without the ECO
-  stage, whose whole route (1 h 37 min on full-07) and a second sign-off run did not fit in the stop. Its misses
-  stand in signoff/pending with their figures. The next step is `make gds` (ECO=1) on the same build and sign-off
-  again. full-11 (runs/full-11.rst) stopped at global route: its placer never weighted a net by timing, since the
-  one reweight at 50% overflow fell inside the placer's routability passes, and it placed at -464.1 ps against
+- **Setup and hold of the current layout.** full-12's ECO stage (runs/full-12.rst) judged setup at +1.7 ps on the
+  extracted wires before its hold repair, which then added 254 delay cells for -73.4 ps at 244 endpoints (the
+  clocks that its port trim moved). Two of those cells lie on the worst path after the route of every wire, one
+  driving a 13.6 fF wire at 197 ps of slew, and the final database reads setup -22.2 ps; the hold repair's 10 ps
+  margin did not hold on one scan link (-13.0 ps at FF). Not tried: a second ECO round on these wires
+  (`ECO_ROUNDS=2` reruns the first round as well, about 2 h 30 min in all), or a hold repair that keeps its cells
+  off paths with less setup slack than the route can take away.
+- **full-11.** full-11 (runs/full-11.rst) stopped at global route: its placer never weighted a net by timing, since
+  the one reweight at 50% overflow fell inside the placer's routability passes, and it placed at -464.1 ps against
   full-12's -127.8 ps on the same netlist.
 - **Stack V1 end caps.** The grid's stack vias end their M2 6 nm past the outer V1 cut in place of a longer
   pin via in the run-time technology LEF, so the stack script only removes (9ad5692). full-10's M2 spacing at a pin
@@ -180,7 +171,8 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
   bits of eight streams only, chosen to include the three of the drawn mutants.
 - **Port hold after routing.** full-05 to full-07 lost about 27 ps of hold at the input-capturing registers from
   global route to the routed wires. The global-route hold repair holds those registers to a 38 ps margin since
-  7e78c89 (runs/full-09.rst); full-10's final STA reads hold +1.7 ps, and the cause of the fall has not been read.
+  7e78c89 (runs/full-09.rst). full-12's hold misses, with and without the ECO stage, are on internal and scan
+  paths, not at the input ports.
 - **full-07 and its ECO stage.** full-07 (runs/full-07.rst) is a clean clone built at 8 threads, equal to
   full-06 byte for byte through the routed database (no violation after 22 passes). Its ECO stage ran at 74300d0:
   one round that extracts the routed wires in a session of its own, trims the port registers, repairs slew,
