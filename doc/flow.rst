@@ -199,7 +199,7 @@ that follows gives every net new wires and clones judged on the old ones made fu
 11.5 ps on full-05b, but at a 20 ps margin full-07's routed database had 15,777 endpoints to repair, against
 418 at 10 ps, since every earlier repair leaves its endpoints just above 10 ps; the margin stays at 10 ps. The repair
 puts each delay cell at its driver and judges the nets it makes with no wire, so each new delay cell then moves to
-the centre of its loads' pins before legalization, and the old driver keeps the long wire. Between setup and hold repair, registers that sizing left short of setup get delay buffers at their clock pins
+the centre of its loads' pins before legalization, and the old driver keeps the long wire. Scan inputs at registers whose clock net the round changes (the port-register trim's delayed and pulled registers, and the registers that drive them) then get HB1xp67 delay cells at the pin until their hold slack reaches ``ECO_MOVED_HOLD_MARGIN_PS`` (40 ps), as long as their setup slack stays above ``ECO_MOVED_SETUP_FLOOR_PS`` (150 ps). The repair judges those new clock nets with no wire, and on full-12m's ECO the route then took up to 30.5 ps of hold from such links (u_ctx_pipe.entry_data[413]_reg/SI from 19.8 to -10.7 ps at FF), while over all 21,993 scan inputs it moved hold by less than 1.5 ps at the first and ninety-ninth percentiles. On full-12m's routed database this gave 110 delay cells at 59 scan inputs of 41 registers, as judged before the route; no routed result of it exists yet. Between setup and hold repair, registers that sizing left short of setup get delay buffers at their clock pins
 (``flow/useful_skew.tcl``, ``ECO_USEFUL_SKEW``), one at a time, each timed again, while a port register stays
 within 40 ps of the mean clock arrival at SS (the specification's band is 50 ps), the paths that it launches keep
 30 ps of setup slack and its D pin 12 ps of hold slack; then sizing runs once more. On full-07's routed database

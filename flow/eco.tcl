@@ -66,6 +66,19 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# The net at each flip-flop's clock pin, to find below the registers whose clock this round changes
+proc clock_nets {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set term [$inst findITerm CLK]
+    if {$term ne "NULL" && [$inst findITerm SI] ne "NULL" && [$term getNet] ne "NULL"} {
+      dict set found [$inst getName] [[$term getNet] getName]
+    }
+  }
+  return $found
+}
+set clock_nets_before [clock_nets]
+
 # Port registers against the mean on the extracted wires
 # The tree stage trims them on placement estimates, and the routed clock moves them again: full-02's
 # sign-off read 64.9 ps against 50, and full-04's global route 54 ps late. Early groups get delay
@@ -133,6 +146,83 @@ if {$::env(ECO_USEFUL_SKEW)} {
 unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 clock_branches::release_tree $block
+
+# Scan links at registers whose clock this round moved
+# The port-register trim above gives late and early registers new clock nets, and the repair judges those
+# nets with no wire. On full-12m's ECO the scan links into such registers, or out of them, lost up to
+# 30.5 ps of hold once routed (u_ctx_pipe.entry_data[413]_reg/SI from 19.8 to -10.7 ps at FF, and
+# u_desc_queue.desc_data[29] and [32] to -3.3 and -4.5 ps), while over all 21,993 scan inputs the route
+# moved hold by less than 1.5 ps at the first and ninety-ninth percentiles. So a scan input whose own
+# register or whose launching register has a new clock net gets delay cells at the pin until its hold slack
+# reaches ECO_MOVED_HOLD_MARGIN_PS, while its setup slack stays above ECO_MOVED_SETUP_FLOOR_PS; a scan input
+# has most of a period to spare in both modes (161 ps at the least in full-12m, 840 ps and more on most).
+set clock_nets_after [clock_nets]
+set moved_clock {}
+dict for {name net} $clock_nets_after {
+  if {![dict exists $clock_nets_before $name] || [dict get $clock_nets_before $name] ne $net} {
+    dict set moved_clock $name 1
+  }
+}
+# The keys are patterns: the database holds the brackets of a name escaped, and STA gives them bare.
+set scan_pins {}
+dict for {name flag} $moved_clock {
+  dict set scan_pins "$name/SI" 1
+  set outputs [get_pins -quiet $name/QN]
+  if {[llength $outputs] != 1} {
+    utl::error FLW 172 "no single QN pin at $name"
+  }
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    if {![$pin is_top_level_port] && [get_property $pin lib_pin_name] eq "SI"} {
+      dict set scan_pins [string map {[ \\[ ] \\]} [get_full_name $pin]] 1
+    }
+  }
+}
+set scan_cells 0
+set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+proc scan_short {pins} {
+  set short {}
+  dict for {pin_name flag} $pins {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      utl::error FLW 172 "no single pin $pin_name"
+    }
+    set hold [get_property $pin slack_min]
+    if {$hold < $::env(ECO_MOVED_HOLD_MARGIN_PS)} {
+      lappend short [list $pin_name $hold [get_property $pin slack_max]]
+    }
+  }
+  return $short
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set added 0
+  foreach entry [scan_short $scan_pins] {
+    lassign $entry pin_name hold setup
+    if {$setup < $::env(ECO_MOVED_SETUP_FLOOR_PS)} {
+      continue
+    }
+    set term [sta::sta_to_db_pin [get_pins $pin_name]]
+    lassign [$term getAvgXY] found x y
+    set cell [odb::dbInst_create $block $delay_master scanhold_eco$::env(ECO_ROUND)_$scan_cells]
+    set net [odb::dbNet_create $block scanhold_eco$::env(ECO_ROUND)_net$scan_cells]
+    [$cell findITerm A] connect [$term getNet]
+    $term disconnect
+    $term connect $net
+    [$cell findITerm Y] connect $net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr scan_cells
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+}
+set scan_left {}
+foreach entry [scan_short $scan_pins] {
+  lassign $entry pin_name hold setup
+  lappend scan_left "$pin_name hold [format %.1f $hold] setup [format %.1f $setup]"
+}
+utl::info FLW 92 "ECO: [dict size $moved_clock] registers with a new clock net, [dict size $scan_pins] scan inputs at them, $scan_cells delay cells; [llength $scan_left] short of the margin: [join [lrange $scan_left 0 9] {, }]"
 
 # New delay cells beside their loads
 # The repair puts a delay cell at its driver, so the driver's old wire to a distant load is then driven by

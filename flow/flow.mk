@@ -59,6 +59,10 @@ ECO_ROUNDS ?= 1
 # (runs/eco-01.rst), but at 20 ps full-07's routed database had 15,777 endpoints to repair against 418 at
 # 10 ps, since every earlier repair leaves its endpoints just above 10 ps, so it stays at 10 ps.
 ECO_HOLD_MARGIN_PS ?= 10
+# Hold margin of the scan inputs at registers whose clock net the ECO changes, and the least setup slack
+# that such an input keeps; the route moved their hold by up to 30.5 ps in full-12m (flow/eco.tcl)
+ECO_MOVED_HOLD_MARGIN_PS ?= 40
+ECO_MOVED_SETUP_FLOOR_PS ?= 150
 # Delay buffers at the clock pins of registers that still miss setup after the ECO's sizing, within the
 # port band and the slack of their own outputs and hold (flow/useful_skew.tcl)
 ECO_USEFUL_SKEW ?= 1
@@ -255,10 +259,10 @@ eco: $(FLOW_DIR)/5_3_eco.odb
 
 $(FLOW_DIR)/stamps/eco.sum: FORCE $(FLOW_DIR)/5_2_route.odb
 	$(call content_stamp,$(FLOW_DIR)/5_2_route.odb flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/port_unbuffer.tcl flow/supply_columns.tcl flow/useful_skew.tcl flow/clock_branches.tcl $(LATE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules,$(PLACE_VT) \
-	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_SETUP) $(REPAIR_TNS_PERCENT) $(MAX_UTILIZATION) $(DRT_END_ITERATION) $(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ECO_USEFUL_SKEW))
+	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_SETUP) $(REPAIR_TNS_PERCENT) $(MAX_UTILIZATION) $(DRT_END_ITERATION) $(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ECO_MOVED_HOLD_MARGIN_PS) $(ECO_MOVED_SETUP_FLOOR_PS) $(ECO_USEFUL_SKEW))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco.sum
-	$(call run_stage,eco,$(LATE_ENV) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_USEFUL_SKEW=$(ECO_USEFUL_SKEW) flow/eco.sh)
+	$(call run_stage,eco,$(LATE_ENV) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_MOVED_HOLD_MARGIN_PS=$(ECO_MOVED_HOLD_MARGIN_PS) ECO_MOVED_SETUP_FLOOR_PS=$(ECO_MOVED_SETUP_FLOOR_PS) ECO_USEFUL_SKEW=$(ECO_USEFUL_SKEW) flow/eco.sh)
 	@grep "FLW-009[12]\|FLW-0071\|FLW-0143" $(FLOW_DIR)/logs/eco.log
 
 # Threshold-voltage trim
