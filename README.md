@@ -9,8 +9,11 @@ with nine SRAM macros.
 ![full-12 after its ECO stage: cell area per bin, the nine SRAMs by role, the supply straps; drawn by make picture](runs/full-12-layout.png)
 
 **Status.** The block is **not signed off**. The RTL changed after full-12 with mend-02's idle-flush aging and
-near-limit pacing mends (runs/mend-02.rst), and full-13, the layout of the current RTL (fe8d79d), is under way
-(runs/full-13.rst); it has no sign-off yet. The last layout taken through sign-off is full-12 (runs/full-12.rst):
+near-limit pacing mends (runs/mend-02.rst). full-13, the layout of the current RTL (fe8d79d) through the flow of
+3055ffc, is routed with no violation after its ECO stage and has a GDS; the flow's final STA reads setup +0.5 ps,
+TNS 0.0 and hold +2.8 ps at its repair corners (runs/full-13.rst). Its sign-off run had not finished when these
+figures were committed, so full-13 has no sign-off figure, and no own or hand-off check has run on it.
+The last layout taken through sign-off is full-12 (runs/full-12.rst):
 the RTL of 01e1826 through the flow of b40f9ac, routed and taken through the ECO
 stage with no routing violation. On its final database `make record` with the pending rows of f62081e reads SIGNOFF OPEN (27 checks pass, slack open). Every
 check passes but slack: setup at SS in the functional mode misses by 22.2 ps at 5 endpoints, on paths through two
@@ -145,8 +148,8 @@ report line as their reason, and a new full pass. These have followed:
   whose stream has an item in flight a rule-2 trailer only within 200 bytes of the record limit (runs/mend-02.rst).
   Each has a test that failed before it.
 
-full-12 (runs/full-12.rst) is the layout of all but the last two. full-13, the layout of all of them, is under
-way (runs/full-13.rst).
+full-12 (runs/full-12.rst) is the layout of all but the last two. full-13 (runs/full-13.rst) is the layout of all
+of them, built to its GDS; its sign-off has not finished.
 
 Closed on full-07's routed layout at sign-off (full-07n, runs/full-07.rst), at the causes that full-05 showed:
 routing (one M2 spacing in full-05), DRC (M6.AUX.3 where core M6 straps ran into the SRAM grids' straps, and
@@ -159,14 +162,13 @@ rows are gone.
 
 Open, with the figures above. Every miss stands in signoff/pending with its figure.
 
-- **Setup and hold after the ECO.** The ECO's hold repair judges the nets that it makes with no wire: in full-12 a
-  delay cell put at its driver took over a 13.6 fF wire, read 78.2 ps as judged and 170.3 ps routed, and its path
-  ended at -22.2 ps. Since 97e20f4 each new delay cell moves beside its loads, which took full-12's ECO to -12.0 ps
-  and hold -10.7 ps (full-12m, runs/full-12m.rst), but that route at six threads left one M2 spacing violation at a
-  pin of staging bank 2. The trim stage (e38e4ac) then swapped eight cells to SLVT on the routed wires and read
-  0.0 ps, outside make. Hold misses left after the ECO sit on scan links with no cell between the flip-flops,
-  where the capture clock comes 65 ps late; the trim cannot mend them, and a delay cell there needs a route of
-  its two nets, which no stage does yet. Sign-off has not run on any of these trials.
+- **Setup and hold after the ECO.** The ECO's repairs judge the nets that they make with no wire. A delay cell
+  put at its driver took over a long wire in full-12 (-22.2 ps at sign-off); since 97e20f4 each moves beside its
+  loads. Scan links into or out of registers whose clock net the ECO changes lost up to 30.5 ps of hold once routed
+  (full-12m: -10.7 ps at FF); since 3055ffc they get delay cells to a 40 ps margin. The trim stage (e38e4ac) swaps
+  LVT and SLVT twins on the routed wires. On full-13 these took the ECO's routed wires from -19.7 ps to +0.5 ps of
+  setup, with hold +2.8 ps, in the flow's STA (runs/full-13.rst); sign-off has not judged them yet, and the pending
+  rows still give full-12's sign-off figures.
 - **full-11.** full-11 (runs/full-11.rst) stopped at global route: its placer never weighted a net by timing, since
   the one reweight at 50% overflow fell inside the placer's routability passes, and it placed at -464.1 ps against
   full-12's -127.8 ps on the same netlist.
