@@ -6,7 +6,7 @@ them into TLS 1.3 records for the encrypt engine, one 32-byte beat per cycle. A 
 to the DMA. The block is hardened flat as `catamarca_rae` on ASAP7 at 1.0 GHz with metal layers M1 to M7 only,
 with nine SRAM macros.
 
-![full-12 after its ECO stage: cell area per bin, the nine SRAMs by role, the supply straps; drawn by make picture](runs/full-12-layout.png)
+![full-13 after its ECO and trim stages: cell area per bin, the nine SRAMs by role, the supply straps; drawn by make picture](runs/full-13-layout.png)
 
 **Status.** The block is **not signed off**. The RTL changed after full-12 with mend-02's idle-flush aging and
 near-limit pacing mends (runs/mend-02.rst). full-13, the layout of the current RTL (fe8d79d) through the flow of
