@@ -21,6 +21,7 @@ cts        5_cts.odb                   constraints again with the tree, setup an
 grt        5_1_grt.odb                 global routing, branch gap measured, repair on its parasitics
 route      5_2_route.odb               detailed routing on M2 to M7, fill, antenna check
 eco        5_3_eco.odb                 port registers trimmed and repair on extracted parasitics, changes routed
+leaf       5_3_leaf.odb                clock leaves split at register clock pins over 60 ps at TT, other wires kept
 trim       5_4_trim.odb                threshold-voltage swaps on extracted parasitics, no wire changed
 final      6_final.odb                 DEF, Verilog, extraction (``6_final.spef``) and final timing at both corners
 gds        6_final.gds                 KLayout stream with the seven-metal layer map
@@ -199,7 +200,7 @@ that follows gives every net new wires and clones judged on the old ones made fu
 11.5 ps on full-05b, but at a 20 ps margin full-07's routed database had 15,777 endpoints to repair, against
 418 at 10 ps, since every earlier repair leaves its endpoints just above 10 ps; the margin stays at 10 ps. The repair
 puts each delay cell at its driver and judges the nets it makes with no wire, so each new delay cell then moves to
-the centre of its loads' pins before legalization, and the old driver keeps the long wire. Scan inputs at registers whose clock net the round changes (the port-register trim's delayed and pulled registers, and the registers that drive them) then get HB1xp67 delay cells at the pin until their hold slack reaches ``ECO_MOVED_HOLD_MARGIN_PS`` (40 ps), as long as their setup slack stays above ``ECO_MOVED_SETUP_FLOOR_PS`` (150 ps). The repair judges those new clock nets with no wire, and on full-12m's ECO the route then took up to 30.5 ps of hold from such links (u_ctx_pipe.entry_data[413]_reg/SI from 19.8 to -10.7 ps at FF), while over all 21,993 scan inputs it moved hold by less than 1.5 ps at the first and ninety-ninth percentiles. On full-12m's routed database this gave 110 delay cells at 59 scan inputs of 41 registers, as judged before the route; no routed result of it exists yet. Between setup and hold repair, registers that sizing left short of setup get delay buffers at their clock pins
+the centre of its loads' pins before legalization, and the old driver keeps the long wire. Scan inputs at registers whose clock net the round changes (the port-register trim's delayed and pulled registers, and the registers that drive them) then get HB1xp67 delay cells at the pin until their hold slack reaches ``ECO_MOVED_HOLD_MARGIN_PS`` (40 ps), as long as their setup slack stays above ``ECO_MOVED_SETUP_FLOOR_PS`` (150 ps). The repair judges those new clock nets with no wire, and the route then takes hold from such links: up to 30.5 ps in full-12m (u_ctx_pipe.entry_data[413]_reg/SI from 19.8 to -10.7 ps at FF), while over all 21,993 scan inputs it moved hold by less than 1.5 ps at the first and ninety-ninth percentiles (runs/full-12m.rst). In full-13 the step added 86 delay cells at 44 scan inputs of 35 registers (runs/full-13.rst). Between setup and hold repair, registers that sizing left short of setup get delay buffers at their clock pins
 (``flow/useful_skew.tcl``, ``ECO_USEFUL_SKEW``), one at a time, each timed again, while a port register stays
 within 40 ps of the mean clock arrival at SS (the specification's band is 50 ps), the paths that it launches keep
 30 ps of setup slack and its D pin 12 ps of hold slack; then sizing runs once more. On full-07's routed database
@@ -227,7 +228,22 @@ and the stage here is 74300d0's. A run that stops part way, with the session or 
 where it stopped: each round's global-route and routed databases carry a key file that hashes the stage's stamp,
 the round's number and the previous round's key.
 
-The trim stage (``flow/vt_trim.tcl``, ``TRIM``) then works on the ECO's routed wires without changing one. An
+The leaf stage (``flow/leaf_split.tcl``, ``LEAF``) then times the ECO's routed wires at TT, the corner of the
+specification's 60 ps clock-pin slew (``CLOCK_PIN_SLEW_PS``), since every other stage times SS and FF only. The
+tree builder clusters sinks by place, and the regrouping of gated flip-flops and the gate copies change what a
+leaf drives afterwards, so a leaf can keep a few sinks far from its buffer: in full-13 ``clknet_leaf_1098_clk``,
+a BUFx12 at x = 128.6 um, clocked four flip-flops at x = 84 um, which read 76.0 ps at TT, and a clock-gate copy
+had one flip-flop 45 um away at 71.7 ps (runs/full-13.rst). For each leaf net with a register clock pin over the
+limit, the sinks nearer to the slow pins' centre than to the driver move to a copy of the driver (a buffer, or a
+gate copy with the same enable and test-enable) at their centre, fed from the driver's own input net. Only the
+copies are legalized; the changed nets and the nets of cells within a micron of a copy are routed globally, and
+``flow/eco_route.tcl`` routes them in detail with every other wire kept (``ECO_ROUTE_ALL=0``). With the wires
+kept, the router can stop with DRT-1231 at a pin far from any change, as in the ECO; ``flow/leaf.sh`` then tries
+again with the named pins' nets taken up as well, up to ``LEAF_ROUTE_ATTEMPTS`` (4) attempts. A clock gate's own
+clock pin is not a register clock pin and is not looked at. With no pin over the limit the ECO's database
+passes on unchanged.
+
+The trim stage (``flow/vt_trim.tcl``, ``TRIM``) then works on the leaf stage's routed wires without changing one. An
 LVT cell and its SLVT twin share their footprint and pins, so a swap keeps every wire and the parasitics
 extracted from them. Along the worst path to each endpoint that misses setup, cells go to SLVT until the
 endpoint meets its check, and along paths that miss hold, cells go back to LVT; a swap that takes the other

@@ -67,9 +67,17 @@ ECO_MOVED_SETUP_FLOOR_PS ?= 150
 # port band and the slack of their own outputs and hold (flow/useful_skew.tcl)
 ECO_USEFUL_SKEW ?= 1
 ECO_ODB := $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_2_route.odb)
+# Clock leaves split where a register's clock pin is slower than the specification's 60 ps at TT on the
+# routed wires (flow/leaf_split.tcl); LEAF=0 leaves the ECO's database as it is
+LEAF ?= 1
+CLOCK_PIN_SLEW_PS ?= 60
+# Detailed-route attempts of the leaf stage, each taking up the nets of the pins where the last one
+# stopped with DRT-1231 (flow/leaf.sh)
+LEAF_ROUTE_ATTEMPTS ?= 4
+LEAF_ODB := $(if $(filter 1,$(LEAF)),$(FLOW_DIR)/5_3_leaf.odb,$(ECO_ODB))
 # Threshold-voltage swaps on the routed wires after the ECO (flow/vt_trim.tcl); TRIM=0 leaves them out
 TRIM ?= 1
-ROUTED_ODB := $(if $(filter 1,$(TRIM)),$(FLOW_DIR)/5_4_trim.odb,$(ECO_ODB))
+ROUTED_ODB := $(if $(filter 1,$(TRIM)),$(FLOW_DIR)/5_4_trim.odb,$(LEAF_ODB))
 
 SDC_FUNC := constraints/func.sdc
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/block.sdc
@@ -102,7 +110,7 @@ define run_stage
 	@$(FLOW_ENV) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: stack synth outline floorplan pdn power-sources ir-estimate place stitch tree cts grt route eco trim final gds picture check-floorplan congestion estimate-compare flow-clean FORCE
+.PHONY: stack synth outline floorplan pdn power-sources ir-estimate place stitch tree cts grt route eco leaf trim final gds picture check-floorplan congestion estimate-compare flow-clean FORCE
 
 # Seven-metal stack
 STACK_FILES := lef/asap7_tech_1x_201209.lef KLayout/asap7.lyt KLayout/asap7.lyp setRC.tcl openRoad/make_tracks.tcl \
@@ -265,16 +273,28 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco.sum
 	$(call run_stage,eco,$(LATE_ENV) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_MOVED_HOLD_MARGIN_PS=$(ECO_MOVED_HOLD_MARGIN_PS) ECO_MOVED_SETUP_FLOOR_PS=$(ECO_MOVED_SETUP_FLOOR_PS) ECO_USEFUL_SKEW=$(ECO_USEFUL_SKEW) flow/eco.sh)
 	@grep "FLW-009[12]\|FLW-0071\|FLW-0143" $(FLOW_DIR)/logs/eco.log
 
+# Clock leaves split at slow register clock pins (flow/leaf.sh)
+# Extraction runs in a session of its own, as in the ECO. The split's global routes are routed in detail
+# with every other wire kept; with nothing to split, the ECO's database passes on unchanged.
+leaf: $(FLOW_DIR)/5_3_leaf.odb
+
+$(FLOW_DIR)/stamps/leaf.sum: FORCE $(ECO_ODB)
+	$(call content_stamp,$(ECO_ODB) flow/eco_extract.tcl flow/leaf.sh flow/leaf_split.tcl flow/eco_route.tcl $(LATE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules,$(PLACE_VT) $(CLOCK_PIN_SLEW_PS) $(LEAF_ROUTE_ATTEMPTS) $(DRT_END_ITERATION) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(FLOW_DIR)/5_3_leaf.odb: $(FLOW_DIR)/stamps/leaf.sum
+	$(call run_stage,leaf_stage,$(LATE_ENV) LEAF_INPUT=$(ECO_ODB) LEAF_OUTPUT=$@ CLOCK_PIN_SLEW_PS=$(CLOCK_PIN_SLEW_PS) LEAF_ROUTE_ATTEMPTS=$(LEAF_ROUTE_ATTEMPTS) flow/leaf.sh)
+	@grep "FLW-018[1-6]\|FLW-0071\|FLW-0143" $(FLOW_DIR)/logs/leaf_stage.log
+
 # Threshold-voltage trim
 # Extraction runs in a session of its own, as in the ECO, since it rewrites the wires of its database.
 trim: $(FLOW_DIR)/5_4_trim.odb
 
-$(FLOW_DIR)/stamps/trim.sum: FORCE $(ECO_ODB)
-	$(call content_stamp,$(ECO_ODB) flow/eco_extract.tcl flow/vt_trim.tcl $(LATE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules,$(PLACE_VT))
+$(FLOW_DIR)/stamps/trim.sum: FORCE $(LEAF_ODB)
+	$(call content_stamp,$(LEAF_ODB) flow/eco_extract.tcl flow/vt_trim.tcl $(LATE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules,$(PLACE_VT))
 
 $(FLOW_DIR)/5_4_trim.odb: $(FLOW_DIR)/stamps/trim.sum
-	$(call run_stage,trim_extract,$(LATE_ENV) ECO_INPUT=$(ECO_ODB) ECO_SPEF=$(FLOW_DIR)/5_4_trim_before.spef $(OPENROAD) flow/eco_extract.tcl)
-	$(call run_stage,trim,$(LATE_ENV) TRIM_INPUT=$(ECO_ODB) TRIM_SPEF=$(FLOW_DIR)/5_4_trim_before.spef TRIM_OUTPUT=$@ $(OPENROAD) flow/vt_trim.tcl)
+	$(call run_stage,trim_extract,$(LATE_ENV) ECO_INPUT=$(LEAF_ODB) ECO_SPEF=$(FLOW_DIR)/5_4_trim_before.spef $(OPENROAD) flow/eco_extract.tcl)
+	$(call run_stage,trim,$(LATE_ENV) TRIM_INPUT=$(LEAF_ODB) TRIM_SPEF=$(FLOW_DIR)/5_4_trim_before.spef TRIM_OUTPUT=$@ $(OPENROAD) flow/vt_trim.tcl)
 	@grep "FLW-017[01]" $(FLOW_DIR)/logs/trim.log
 
 # Final views, extraction and final timing
@@ -290,7 +310,10 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/final.sum
 # GDS
 gds: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.tcl
+$(FLOW_DIR)/stamps/gds.sum: FORCE $(FLOW_DIR)/6_final.odb $(KIT_TECH_LEF)
+	$(call content_stamp,$(FLOW_DIR)/6_final.def flow/gds.tcl $(KIT_DIR)/asap7.lyt,$(TOP) $(PLACE_VT) $(MACROS))
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/gds.sum
 	$(call run_stage,gds,tclsh flow/gds.tcl)
 	@grep -c "ERROR" $(FLOW_DIR)/logs/gds.log | grep -qx 0 || { grep ERROR $(FLOW_DIR)/logs/gds.log | head; exit 1; }
 

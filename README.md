@@ -97,7 +97,7 @@ bench-more`), the flow through placement
 | `make depth-study` | at `FWD_DEPTH` 4, 8 and 16: `test=workload`, `test=banks +sustained` (round robin and one-bank rates over a long window, the one-bank rate from eight starts) and `test=rates` (mixed PDUs and one-beat PDUs at each granule). The last two give each rate as the mean over at least 20,000 cycles and hold it to 990 beats per 1,000 cycles (fails on the round robin, on one-bank traffic at every depth and on one-beat PDUs at every granule, listed in signoff/pending) |
 | `make unit` | unit tests of single modules |
 | `make model` | the two Murphi models (outside CI) |
-| `make synth`, `floorplan`, `pdn`, `place`, `stitch`, `tree`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage, each rerun when its inputs' content changes (doc/flow.rst) |
+| `make synth`, `floorplan`, `pdn`, `place`, `stitch`, `tree`, `cts`, `grt`, `route`, `eco`, `leaf`, `trim`, `final`, `gds` | the flow by stage, each rerun when its inputs' content changes (doc/flow.rst) |
 | `make signoff` | the flow to the GDS, then `signoff run signoff/catamarca_rae.toml` (every check, both modes) and the own checks |
 | `make record` | the flow to the GDS, then `signoff run signoff/catamarca_rae.toml --record`, which writes runs/signoff.csv |
 | `make release` | `signoff run signoff/catamarca_rae.toml --release` alone, on the final database already built. It stops before sign-off starts when runs/signoff.csv is untracked or has uncommitted changes, or when the database is missing |
