@@ -21,7 +21,8 @@ cts        5_cts.odb                   constraints again with the tree, setup an
 grt        5_1_grt.odb                 global routing, branch gap measured, repair on its parasitics
 route      5_2_route.odb               detailed routing on M2 to M7, fill, antenna check
 eco        5_3_eco.odb                 port registers trimmed and repair on extracted parasitics, changes routed
-leaf       5_3_leaf.odb                clock leaves split at register clock pins over 60 ps at TT, other wires kept
+leaf       5_3_leaf.odb                off by default (``LEAF=1``): clock leaves split at register clock pins over 60 ps
+                                       at TT, other wires kept
 trim       5_4_trim.odb                threshold-voltage swaps on extracted parasitics, no wire changed
 final      6_final.odb                 DEF, Verilog, extraction (``6_final.spef``) and final timing at both corners
 gds        6_final.gds                 KLayout stream with the seven-metal layer map
@@ -228,7 +229,7 @@ and the stage here is 74300d0's. A run that stops part way, with the session or 
 where it stopped: each round's global-route and routed databases carry a key file that hashes the stage's stamp,
 the round's number and the previous round's key.
 
-The leaf stage (``flow/leaf_split.tcl``, ``LEAF``) then times the ECO's routed wires at TT, the corner of the
+The leaf stage (``flow/leaf_split.tcl``, ``LEAF``), off by default, times the ECO's routed wires at TT, the corner of the
 specification's 60 ps clock-pin slew (``CLOCK_PIN_SLEW_PS``), since every other stage times SS and FF only. The
 tree builder clusters sinks by place, and the regrouping of gated flip-flops and the gate copies change what a
 leaf drives afterwards, so a leaf can keep a few sinks far from its buffer: in full-13 ``clknet_leaf_1098_clk``,
@@ -241,9 +242,14 @@ copies are legalized; the changed nets and the nets of cells within a micron of 
 kept, the router can stop with DRT-1231 at a pin far from any change, as in the ECO; ``flow/leaf.sh`` then tries
 again with the named pins' nets taken up as well, up to ``LEAF_ROUTE_ATTEMPTS`` (4) attempts. A clock gate's own
 clock pin is not a register clock pin and is not looked at. With no pin over the limit the ECO's database
-passes on unchanged.
+passes on unchanged. On full-13 the split made two copies and routed with no violation after its eighth pass, but
+the copies, fed from the leaf driver's input net, clock their sinks earlier than the leaf did: hold at
+FF fell from +2.8 to -20.1 ps, from ``u_ctx_pipe.sweep_address[6]_reg`` to the address of context bank 1, and the
+trim stage cannot add delay (runs/full-13.rst). The stage stays off until a copy keeps its sinks' clock arrival,
+and full-13's final database is built without it.
 
-The trim stage (``flow/vt_trim.tcl``, ``TRIM``) then works on the leaf stage's routed wires without changing one. An
+The trim stage (``flow/vt_trim.tcl``, ``TRIM``) then works on the routed wires of the ECO (or of the leaf stage)
+without changing one. An
 LVT cell and its SLVT twin share their footprint and pins, so a swap keeps every wire and the parasitics
 extracted from them. Along the worst path to each endpoint that misses setup, cells go to SLVT until the
 endpoint meets its check, and along paths that miss hold, cells go back to LVT; a swap that takes the other

@@ -68,8 +68,10 @@ ECO_MOVED_SETUP_FLOOR_PS ?= 150
 ECO_USEFUL_SKEW ?= 1
 ECO_ODB := $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_2_route.odb)
 # Clock leaves split where a register's clock pin is slower than the specification's 60 ps at TT on the
-# routed wires (flow/leaf_split.tcl); LEAF=0 leaves the ECO's database as it is
-LEAF ?= 1
+# routed wires (flow/leaf_split.tcl). Off by default: on full-13 the split's copies, fed from the leaf
+# driver's input net, clocked their sinks earlier than the leaf did, and hold at FF fell to
+# -20.1 ps at u_ctx_pipe.u_ctx_bank1.u_macro/addr_in[6] (runs/full-13.rst); LEAF=1 runs it.
+LEAF ?= 0
 CLOCK_PIN_SLEW_PS ?= 60
 # Detailed-route attempts of the leaf stage, each taking up the nets of the pins where the last one
 # stopped with DRT-1231 (flow/leaf.sh)
