@@ -2,8 +2,7 @@ full-13: the layout of mend-02's RTL
 ====================================
 
 full-13 is a clean clone of fe8d79d, the RTL with every mend of the RTL freeze including mend-02's idle-flush
-aging and near-limit pacing, taken through the flow of that commit with ``make route THREADS=8``. Its ECO stage,
-final stage and sign-off have not run yet.
+aging and near-limit pacing, taken through the flow of that commit with ``make route THREADS=8``; the stages after it are below.
 
 Synthesis gave 131,158 cells (the synthesis log's count, 29,952 um2), against 126,436 for full-12's RTL; the
 fourth stream table of mend-02 adds 1,024 flip-flops and the scan chains grew to 3,292 and 3,293 flip-flops.
@@ -50,9 +49,66 @@ SLVT in the first setup round, none was undone, and setup read +0.5 ps with hold
 Final stage (``logs/final.log``): WNS +0.5 ps, TNS 0.0 ps, hold +2.8 ps, the flow's STA on the final stage's
 extraction at both repair corners; design area 33,898 um2 (52% of the core). The GDS wrote with no error.
 
-Sign-off (``make record THREADS=14``) started on this final database at 19:15 and had not finished when this was
-written, so full-13 has no sign-off figure yet, and no own check or hand-off check has run on it. Figures that
-follow from here are the flow's, not sign-off's.
+Sign-off, own checks and hand-off checks
+----------------------------------------
+
+``make record THREADS=14`` on this final database, with the pending rows of 0dfca7f (full-12's setup row at SS
+and hold rows at FF and TT), read SIGNOFF FAIL: 26 checks passed, and two failed.
+
+- slack: every item passed in both modes at SS, TT and FF, and the three pending rows failed for having nothing
+  under them. Setup at SS in the functional mode +0.5 ps (``u_stage_fifo.fetch_bank[1]_reg/QN`` to
+  ``head_word[0]_reg/D``); hold +5.9 ps at SS, +5.4 ps at TT and +2.8 ps at FF, all at the scan link
+  ``u_ctx_pipe.entry_data[116]_reg/QN`` to ``entry_data[245]_reg/SI``; output hold +41.2 ps at FF.
+- clocks: clock-pin slew at TT 75.97 ps against 60 at 5 of 23,057 pins, worst ``u_ctx_pipe.sweep_busy_reg/CLK``,
+  in both modes. Port registers lie within 41.5 ps of the mean at SS (50 allowed), 32.3 at TT and 32.2 at FF.
+
+The other figures of that run: IR drop VDD 2.60% (18.2 mV) and VSS 2.65% (18.5 mV); power 104.2 mW on the
+workload at TT (the SRAMs' typical-only views make it an estimate); no routing violation, open or short; LVS
+clean (693 ports, 144,011 nets; the kit has no LVS deck, so the GDS's metal was traced to the cells' pins); the
+DRC deck ran on 139 of the die's 693 windows; 119,560 cells at the size check; cell area 21,121 um2; 1,127,600 um
+of wire. Equivalence, gate-level simulation, coverage, mutants, electrical, SDC and exception checks passed.
+
+The five slow pins were read again with OpenSTA at TT on the final SPEF (a script outside the repository):
+``clknet_leaf_1098_clk``, a BUFx12 at x = 128.6 um whose output slew is 19.1 ps, drives two gate copies beside it,
+one flip-flop at x = 137.6 um and four flip-flops at x = 84 um, whose clock pins read 75.7 to 76.0 ps; the fifth,
+``u_ctx_pipe.entry_data[238]_reg``, reads 71.7 ps, 45 um from its gate copy
+``g_entry[2].u_entry_gate.u_cell_leaf4``. The tree database (``5_0_tree.odb``) already had these leaves so; the
+tree stage's regrouping reaches 20 um from a leaf's buffer, so the far sinks come from the tree builder's
+clusters or the gate copies, and which one was not looked into. No stage of the flow times TT.
+
+``make -k own-checks THREADS=4`` on the same build, beside the record: Vt mix 2.42% SLVT (3,442 of 142,232
+cells), GDS 55,779,634 shapes on 39 layers with none above M7, four-state reset pass on the RTL and the netlist
+in all three runs, idle power 11.91% of full load, scan flush pass on 8 chains (longest 3,293 flip-flops), and
+the hand-off checks: abstract with 691 signal pins and 131 M7 straps equal to the database, pin order equal,
+no layer above M7 in the GDS or the abstract, and the eight Liberty models' 1,994 (func) and 2,004 (shift) port
+arcs within 1 ps and 5 ps of STA. All passed.
+
+Leaf stage trial (e4e4afe)
+--------------------------
+
+The leaf stage (``flow/leaf_split.tcl``) ran on the ECO's database with its extraction, outside make, with the
+logic of e4e4afe. It found 2 leaf nets with register clock pins over 60 ps among 23,066 at TT: it gave the four
+far flip-flops of ``clknet_leaf_1098_clk`` to a BUFx12 copy at (83.7, 17.6) um and ``entry_data[238]_reg`` to a
+clock-gate copy at (83.3, 17.8) um, each fed from its driver's input net, and took up 111 nets. The detailed route
+with the other wires kept stopped in its first attempt with DRT-1231 at ``u_ctx_pipe.entry_data[469]_reg/D``, 87
+um from the nearest copy; the second attempt, with that pin's net taken up too (2,045 nets), ended with no
+violation after its eighth pass (11,563, 1,279, 666, 27, 6, 6, 4, 0), in 15 min 51 s at eight threads, with
+1,127,520 um of wire and no antenna violation.
+
+The trim stage on it then read setup -19.9 ps and hold -20.1 ps; 13 swaps took setup to +0.4 ps, and hold stayed
+at -20.1 ps at FF, from ``u_ctx_pipe.sweep_address[6]_reg`` through the copy to
+``u_ctx_pipe.u_ctx_bank1.u_macro/addr_in[6]``, with ``entry_data[94]_reg/SI`` at -10.5 ps and four more bank 1
+inputs below zero. The copy clocks its flip-flops at 224.1 ps at FF, earlier than the leaf did, since it hangs
+on the net before the leaf's buffer: that path's hold fell by at least 22.9 ps, as it had at least the +2.8 ps
+of the whole block before. Its clock slew at TT was not measured and no sign-off ran on it. The final
+stage and the GDS of this trial were stopped, and full-13's final database was restored from the copy taken
+before the trial; the stage is off by default since 2a8c93c.
+
+Record run on the final database
+--------------------------------
+
+``make record THREADS=14`` on the restored final database, with the pending rows of 2a8c93c (the three rows
+removed and a row for the clock-pin slew at TT), read SIGNOFF OPEN: 27 checks passed and clocks is open under its pending row (the same 75.97 ps at 5 pins); slack passed all 36 items, and every other figure equals the first run's. Its figures are in runs/signoff.csv.
 
 ``make picture`` drew the final database (full-13-layout.png, generated by flow/picture.py) and the global-route
 usage: 64.7% mean over the die and 82.4% over the staging block, no cell over 100%.

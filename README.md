@@ -8,24 +8,20 @@ with nine SRAM macros.
 
 ![full-13 after its ECO and trim stages: cell area per bin, the nine SRAMs by role, the supply straps; drawn by make picture](runs/full-13-layout.png)
 
-**Status.** The block is **not signed off**. The RTL changed after full-12 with mend-02's idle-flush aging and
-near-limit pacing mends (runs/mend-02.rst). full-13, the layout of the current RTL (fe8d79d) through the flow of
-3055ffc, is routed with no violation after its ECO stage and has a GDS; the flow's final STA reads setup +0.5 ps,
-TNS 0.0 and hold +2.8 ps at its repair corners (runs/full-13.rst). Its sign-off run had not finished when these
-figures were committed, so full-13 has no sign-off figure, and no own or hand-off check has run on it.
-The last layout taken through sign-off is full-12 (runs/full-12.rst):
-the RTL of 01e1826 through the flow of b40f9ac, routed and taken through the ECO
-stage with no routing violation. On its final database `make record` with the pending rows of f62081e reads SIGNOFF OPEN (27 checks pass, slack open). Every
-check passes but slack: setup at SS in the functional mode misses by 22.2 ps at 5 endpoints, on paths through two
-delay cells that the ECO's hold repair added, and hold misses by 13.0 ps at FF and 2.7 ps at TT on one scan link.
-Both stand in signoff/pending. The own checks (Vt mix, GDS layers, four-state reset, idle power, scan flush,
-floorplan) and the hand-off checks (abstract, pin order, layers, eight Liberty models against STA) pass on the same
-build. Without its ECO stage (full-12n) the same layout read setup -6.4 ps and hold -8.2 ps, but also failed slew,
-the port-register band and the VSS drop; the ECO stage mended those three at their causes (runs/full-12.rst).
+**Status.** The block is **not signed off**. full-13 (runs/full-13.rst) is the layout of the current RTL (fe8d79d),
+with mend-02's idle-flush aging and near-limit pacing mends, through the flow of 3055ffc (ECO and trim stages), routed
+with no violation and taken to a GDS. On its final database `make record` with the pending rows of 2a8c93c reads
+SIGNOFF OPEN (27 checks pass, clocks open). Setup and hold are met in both modes at SS, TT and FF: setup +0.5 ps at SS, hold +2.8 ps at FF,
++5.4 ps at TT and +5.9 ps at SS, so the setup and hold rows are gone from signoff/pending. The one check that
+fails is the clock-pin slew at TT: 75.97 ps against 60 at 5 of 23,057 flip-flop clock pins, on a leaf whose
+buffer stands 45 um from four of its flip-flops and on a gate copy 45 um from one, as the tree stage left them; it
+stands in signoff/pending. The leaf stage that splits such leaves (2a8c93c, off by default) took hold to -20.1 ps
+on full-13, so the final database is built without it. The own checks (Vt mix, GDS layers, four-state reset, idle
+power, scan flush) and the hand-off checks pass on the same build.
 
 **Release 1.0** (runs/release-1.0.rst) is full-07's build of the RTL frozen before the mends, with setup open at
--34.6 ps; its figures stay in runs/full-07.rst. The layout figures below are full-12's unless a row names
-another run, so they do not include mend-02, and each row names the run and commit it comes from.
+-34.6 ps; its figures stay in runs/full-07.rst. The layout figures below are full-13's unless a row names
+another run, and each row names the run and commit it comes from.
 
 ## Targets and measured results
 
@@ -40,23 +36,23 @@ views are typical only, so every timing figure through them is an estimate.
 | Ingress to egress without backpressure | at most 14 cycles | 12 (worst byte of the workload); 13 at most in the other runs | `make bench`, `make bench-more`, 2c27750 |
 | Idle flush | closed between `flush_age` - 1 and `flush_age` + 2 us after the last beat with no traffic, while a tick's trailers fit in a microsecond | met: slowest flush 2,045 cycles at `flush_age` 2 and 1,034 at 1 (1,023 records at granule 32), 2,060 under traffic; earliest 1,062 cycles at `flush_age` 2 behind a long PDU (57 before the mend of mend-02), and 1,077, 2,043 and 5,113 at `flush_age` 2, 3 and 6 in random traffic | `make flush-tests`, runs/mend-02.rst, fe8d79d |
 | Split at the record limit | the record closes as soon as it holds 16,384 bytes and more of the PDU follows | met when the limit falls exactly at a beat's end: trailer 11 cycles after the beat (2,011 before the mend) | `make split-tests`, runs/mend-01.rst, f4cd8f5 |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | sign-off -22.2 ps after full-12's ECO stage, 5 endpoints (64.5 ps in all), worst `u_aligner.queue_head[1]_reg/QN` to `u_stage_fifo.head_word[67]_reg/D` through two HB4xp67 cells of the ECO's hold repair (78.8 and 170.3 ps). Listed in signoff/pending. Without the ECO stage (full-12n): -6.4 ps at 2 endpoints. Release 1.0 (full-07): -34.6 ps | runs/full-12.rst, f62081e |
-| Hold at SS and FF | slack at least 0 | sign-off after full-12's ECO stage: -13.0 ps at FF (4 endpoints) and -2.7 ps at TT (1), worst the scan link `u_ctx_pipe.entry_data[164]_reg` to `entry_data[413]_reg/SI`, in both modes; met at SS (+10.6 ps). Listed in signoff/pending. Without the ECO stage (full-12n): -8.2 ps at FF | runs/full-12.rst, f62081e |
-| Instances | about 50,000 (sign-off size check: 150,000) | 126,436 synthesized cells (sign-off's count), 136,663 cells in full-12's final netlist after its ECO stage | runs/full-12.rst, f62081e |
-| Floorplan | 1.6:1 at 50% starting utilization; die at most 67,892 um2 | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); 47.6% of the core placed in full-12 (`make check-floorplan`); cell area 20,277 um2 and macros 12,545 um2 at sign-off | runs/place-01.rst, runs/full-12.rst, f62081e |
-| Stack | M1 to M7, nothing above M7 | GDS of full-12 after its ECO stage: 55,532,330 shapes on 39 layers, none above M7 | `make own-checks`, runs/full-12.rst, f62081e |
-| Detailed routing | no violation, no open | full-12: no violation after the ninth pass (1 h 03 min), and after the ECO's route of every wire no violation after its fifth (1 h 03 min); at sign-off no routing violation, open or short; the kit's DRC deck finds nothing in the windows it runs on; LVS clean (693 ports, 138,445 nets) | runs/full-12.rst, f62081e |
-| Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | after full-12's ECO stage: port registers within 34.4 ps of the mean at SS, 26.8 at TT, 23.1 at FF; clock-pin slew at TT 54.7 ps, no pin over 60 (full-12n: one port register, the first of scan chain 5, 109.9 ps late at SS) | runs/full-12.rst, f62081e |
-| SLVT share | at most 35% of cells | 1.91% (2,607 of 136,663 cells) on full-12's final netlist after its ECO stage | `make own-checks`, runs/full-12.rst, f62081e |
-| Idle-to-full standard-cell power | at most 15% | 11.18% on full-12's final netlist with its SPEF (full-12n: 11.19%) | `make own-checks`, runs/full-12.rst, f62081e |
-| Static IR drop | 3% per rail | sign-off on full-12 after its ECO stage: VDD 2.52% (17.7 mV), VSS 2.51% (17.6 mV), both at `clkbuf_7_22_0_clk` (86.4, 49.3) um; full-12n: VSS 3.099% under two SRAM clock buffers between stacks | runs/full-12.rst, f62081e |
-| Power | (no limit) | 102.1 mW on the workload at TT (full-12 after its ECO stage, sign-off), of which the nine macros' typical-only views give about 52 mW, so an estimate | runs/full-12.rst, f62081e |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | met: sign-off +0.5 ps on full-13 (`u_stage_fifo.fetch_bank[1]_reg/QN` to `head_word[0]_reg/D`), after the trim stage took the ECO's routed wires from -19.7 ps in the flow's STA. Release 1.0 (full-07): -34.6 ps | runs/full-13.rst, 2a8c93c |
+| Hold at SS and FF | slack at least 0 | met in both modes: sign-off on full-13 +5.9 ps at SS, +5.4 ps at TT and +2.8 ps at FF, all at the scan link `u_ctx_pipe.entry_data[116]_reg` to `entry_data[245]_reg/SI` | runs/full-13.rst, 2a8c93c |
+| Instances | about 50,000 (sign-off size check: 150,000) | 131,158 synthesized cells (the synthesis log), 119,560 at sign-off's size check (buffers and ties aside), 142,232 cells in full-13's final netlist | runs/full-13.rst, 2a8c93c |
+| Floorplan | 1.6:1 at 50% starting utilization; die at most 67,892 um2 | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); cell area 21,121 um2 and macros 12,545 um2 at sign-off on full-13 | runs/place-01.rst, runs/full-13.rst, 2a8c93c |
+| Stack | M1 to M7, nothing above M7 | GDS of full-13: 55,779,634 shapes on 39 layers, none above M7 | `make own-checks`, runs/full-13.rst, 2a8c93c |
+| Detailed routing | no violation, no open | full-13: no violation after the eighth pass (54 min 53 s), and after the ECO's route of every wire no violation after its twelfth (1 h 07 min); at sign-off no routing violation, open or short; the kit's DRC deck passes in the 139 of 693 windows it runs on; LVS clean (693 ports, 144,011 nets) | runs/full-13.rst, 2a8c93c |
+| Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | port registers within 41.5 ps of the mean at SS, 32.3 at TT, 32.2 at FF; clock-pin slew at TT 75.97 ps at 5 of 23,057 pins, worst `u_ctx_pipe.sweep_busy_reg/CLK`, listed in signoff/pending | runs/full-13.rst, 2a8c93c |
+| SLVT share | at most 35% of cells | 2.42% (3,442 of 142,232 cells) on full-13's final netlist | `make own-checks`, runs/full-13.rst, 2a8c93c |
+| Idle-to-full standard-cell power | at most 15% | 11.91% on full-13's final netlist with its SPEF | `make own-checks`, runs/full-13.rst, 2a8c93c |
+| Static IR drop | 3% per rail | sign-off on full-13: VDD 2.60% (18.2 mV) at `clkbuf_7_28_0_clk`, VSS 2.65% (18.5 mV) at `clkbuf_7_92_0_clk` | runs/full-13.rst, 2a8c93c |
+| Power | (no limit) | 104.2 mW on the workload at TT (full-13, sign-off), of which the nine macros' typical-only views give a part, so an estimate | runs/full-13.rst, 2a8c93c |
 | Coverage | 90% of lines and branches | 99.63% of lines (1,897 of 1,904), 98.34% of branches (711 of 723), no exclusions | `signoff run --only ...,coverage`, fe8d79d |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 (2 more proved equivalent) and 19 of 20 at sign-off's default draw, both bars met exactly. Survivors 4, 21 and 106 are cells of the earlier draw, and 3 and 28 are new in the idle flush's pass control: an empty queue pass after an aging pass, and a queue pass one cycle longer at a group, both within the interface. `test=insertion`'s near-limit closes kill the mutants of the near-limit table's write; its eight streams include the three whose bits the draw changed (444, 611 and 930), so a fault in another stream's bit would survive it. Each survivor is argued in runs/verification_coverage.rst | `signoff run --only ...,mutants`, runs/verification_coverage.rst, fe8d79d |
-| Scan flush | every chain shifts | pass, 8 chains, longest 3,141 flip-flops, on full-12's final netlist | `make own-checks`, runs/full-12.rst, f62081e |
-| Four-state reset | no unknown control output | pass in all three runs on the RTL and on full-12's final netlist after its ECO stage | `make own-checks`, runs/full-12.rst, f62081e |
-| Hand-off views | pins, layers and port timing equal to the final database | on full-12's final database: abstract (691 signal pins, VDD and VSS on the full-height M7 straps of 131; the 11 short row-end straps carry no pin in the database either) and pin order equal to the final pins, no layer above M7 in the GDS (55,532,330 shapes) or the abstract; the eight Liberty models' 1,994 (func) and 2,004 (shift) port arcs within 1 ps (setup, hold) and 5 ps (delays) of STA at SS and FF | `make handoff handoff-check`, runs/full-12.rst, f62081e; doc/own_checks.rst |
-| Sign-off | SIGNOFF PASS | not signed off. `make record` on full-12's final database: SIGNOFF OPEN, 27 checks pass, slack open (setup -22.2 ps at SS, hold -13.0 ps at FF and -2.7 ps at TT, in signoff/pending) | runs/full-12.rst, f62081e; runs/signoff.csv |
+| Scan flush | every chain shifts | pass, 8 chains, longest 3,293 flip-flops, on full-13's final netlist | `make own-checks`, runs/full-13.rst, 2a8c93c |
+| Four-state reset | no unknown control output | pass in all three runs on the RTL and on full-13's final netlist | `make own-checks`, runs/full-13.rst, 2a8c93c |
+| Hand-off views | pins, layers and port timing equal to the final database | on full-13's final database: abstract (691 signal pins, VDD and VSS on the 131 full-height M7 straps; the 11 short row-end straps carry no pin in the database either) and pin order equal to the final pins, no layer above M7 in the GDS (55,779,634 shapes) or the abstract; the eight Liberty models' 1,994 (func) and 2,004 (shift) port arcs within 1 ps (setup, hold) and 5 ps (delays) of STA at SS and FF | `make handoff handoff-check`, runs/full-13.rst, 2a8c93c; doc/own_checks.rst |
+| Sign-off | SIGNOFF PASS | not signed off. `make record` on full-13's final database: SIGNOFF OPEN (27 checks pass, clocks open) | runs/full-13.rst, 2a8c93c; runs/signoff.csv |
 
 ## Documents
 
@@ -149,7 +145,7 @@ report line as their reason, and a new full pass. These have followed:
   Each has a test that failed before it.
 
 full-12 (runs/full-12.rst) is the layout of all but the last two. full-13 (runs/full-13.rst) is the layout of all
-of them, built to its GDS; its sign-off has not finished.
+of them, taken through sign-off.
 
 Closed on full-07's routed layout at sign-off (full-07n, runs/full-07.rst), at the causes that full-05 showed:
 routing (one M2 spacing in full-05), DRC (M6.AUX.3 where core M6 straps ran into the SRAM grids' straps, and
@@ -162,13 +158,20 @@ rows are gone.
 
 Open, with the figures above. Every miss stands in signoff/pending with its figure.
 
-- **Setup and hold after the ECO.** The ECO's repairs judge the nets that they make with no wire. A delay cell
-  put at its driver took over a long wire in full-12 (-22.2 ps at sign-off); since 97e20f4 each moves beside its
-  loads. Scan links into or out of registers whose clock net the ECO changes lost up to 30.5 ps of hold once routed
-  (full-12m: -10.7 ps at FF); since 3055ffc they get delay cells to a 40 ps margin. The trim stage (e38e4ac) swaps
-  LVT and SLVT twins on the routed wires. On full-13 these took the ECO's routed wires from -19.7 ps to +0.5 ps of
-  setup, with hold +2.8 ps, in the flow's STA (runs/full-13.rst); sign-off has not judged them yet, and the pending
-  rows still give full-12's sign-off figures.
+- **Clock-pin slew at TT.** Sign-off on full-13 reads 75.97 ps against 60 at 5 flip-flop clock pins (listed in
+  signoff/pending): four flip-flops at x = 84 um on `clknet_leaf_1098_clk`, whose BUFx12 stands at x = 128.6 um,
+  and `u_ctx_pipe.entry_data[238]_reg` 45 um from its gate copy. The tree database already had these leaves so, and
+  no stage of the flow times TT. The leaf stage (`flow/leaf_split.tcl`, `LEAF=1`) moves such sinks to a copy of the
+  leaf's driver fed from its input net and routes them with the other wires kept; on full-13 it routed clean, but
+  the copies clock their sinks earlier and hold fell to -20.1 ps at FF, so it is off until a copy keeps its sinks'
+  arrival (runs/full-13.rst).
+- **Setup and hold after the ECO.** Met at sign-off on full-13. The ECO's repairs judge the nets that they make with
+  no wire: a delay cell now moves beside its loads (97e20f4), scan links at registers whose clock net the ECO
+  changes get delay cells to a 40 ps margin (3055ffc), and the trim stage swaps LVT and SLVT twins on the routed
+  wires (e38e4ac). On full-13 the ECO's routed wires still read -19.7 ps of setup before the trim, about 20 ps
+  below the ECO's own judgement (+0.8 ps), and its hold repair added 796 delay cells (full-12: 254) against 270
+  hold misses on the routed wires before the ECO, the worst at staging-bank write inputs (-25.5 ps at FF); neither cause was looked
+  into further.
 - **full-11.** full-11 (runs/full-11.rst) stopped at global route: its placer never weighted a net by timing, since
   the one reweight at 50% overflow fell inside the placer's routability passes, and it placed at -464.1 ps against
   full-12's -127.8 ps on the same netlist.
