@@ -15,16 +15,15 @@ floorplan  2_floorplan.odb             outline, SRAM columns, pins, taps, scan f
 pdn        3_pdn.odb                   M1 rails, M7 straps, SRAM grids, then wide M6 straps on their rails
 place      4_place.odb                 port buffers, global placement, input buffers to pins, tie cells, repair
 stitch     4_stitch.odb                eight scan chains by location, ``scan_chains_placed.txt``
-tree       5_0_tree.odb                clock tree, gates regrouped and copied to leaves, SRAM clocks, chains by leaf,
-                                       balance, port registers to the mean
+tree       5_0_tree.odb                clock tree, gates regrouped and copied to leaves, SRAM clocks, leaves split to
+                                       the clock-pin slew, chains by leaf, balance, port registers to the mean
 cts        5_cts.odb                   constraints again with the tree, setup and hold repair at both corners
 grt        5_1_grt.odb                 global routing, branch gap measured, repair on its parasitics
 route      5_2_route.odb               detailed routing on M2 to M7, fill, antenna check
 eco        5_3_eco.odb                 port registers trimmed and repair on extracted parasitics, changes routed
-leaf       5_3_leaf.odb                off by default (``LEAF=1``): clock leaves split at register clock pins over 60 ps
-                                       at TT, other wires kept
 trim       5_4_trim.odb                threshold-voltage swaps on extracted parasitics, no wire changed
-final      6_final.odb                 DEF, Verilog, extraction (``6_final.spef``) and final timing at both corners
+final      6_final.odb                 DEF, Verilog, extraction (``6_final.spef``) and final timing at both corners;
+                                       clock-pin slew at TT and SS, which stops the flow over 60 ps at TT
 gds        6_final.gds                 KLayout stream with the seven-metal layer map
 =========  ==========================  ================================================================================
 
@@ -162,6 +161,26 @@ in full-05, against 60. The tree builder can also leave a flip-flop on a trunk n
 buffers, where full-05's one such register read 87.7 ps. The tree stage moves each one to the nearest leaf of its
 own tree.
 
+The specification builds the tree to meet 60 ps of clock-pin slew at SS, which covers the limit at TT. Each step
+above changes what a leaf drives, and each can leave a sink far from its leaf's driver: the builder's clusters,
+the move of trunk sinks to the nearest leaf, the regrouping, the gate copies, and the port registers' gate moves
+below. The tree stage logs, after each of these steps, how many clock pins stand more than ``CTS_LEAF_REACH_UM``
+(30 um, Manhattan) from the pin that drives them, and the farthest (``FLW-0197``). Once the leaves are complete,
+and again after the port registers' buffers and gate moves, it mends them (``flow/clock_leaves.tcl``). A leaf is
+split where one of its clock pins (a flip-flop's, an SRAM's or a clock gate's) reads over ``CLOCK_PIN_SLEW_PS``
+(60 ps) at SS, or stands beyond that reach. The sinks nearer the offending pins' centre than the driver move to a
+copy of the driver (a BUFx12, or a gate copy with the same enable and test enable) at their centre. The copy is fed
+from the driver's own input nets, so its sinks stay at the leaf's depth in the tree; the cts stage's hold repair
+follows. A split is followed by legalization and a new estimate, for up to ``CTS_LEAF_ROUNDS`` (4) rounds, and the
+stage stops with ``FLW-0196`` if a pin is still over the limit or beyond reach. Slew is judged here on placement
+estimates with the kit's own clock wire figure (51 ohm/um), not the M5 figure by which the stage times insertion
+delay, since a leaf's wires are routed on the low layers at its sinks.
+
+The final stage reads the slew at every register, SRAM and clock-gate clock pin on its extracted wires, at TT and
+at SS, each in a session with that corner's Liberty alone (``flow/clock_slew.tcl``, ``reports/clock_slew_TT.txt``
+and ``clock_slew_SS.txt``). A register or SRAM clock pin over 60 ps at TT stops the flow before the GDS, so that
+sign-off is not the first check to see it. SS and the clock gates' own pins are reported, not judged.
+
 Each SRAM's clock pin loads 25 fF, so it gets a buffer of its own beside the leaf buffer nearest its pin, fed from the
 same net. The tree uses BUFx12 on M5 wires, whose resistance the flow sets in place of the kit's clock figure.
 Two SRAMs that share a leaf get two BUFx12 beside each other and beside the leaf buffer, and their current then
@@ -229,27 +248,7 @@ and the stage here is 74300d0's. A run that stops part way, with the session or 
 where it stopped: each round's global-route and routed databases carry a key file that hashes the stage's stamp,
 the round's number and the previous round's key.
 
-The leaf stage (``flow/leaf_split.tcl``, ``LEAF``), off by default, times the ECO's routed wires at TT, the corner of the
-specification's 60 ps clock-pin slew (``CLOCK_PIN_SLEW_PS``), since every other stage times SS and FF only. The
-tree builder clusters sinks by place, and the regrouping of gated flip-flops and the gate copies change what a
-leaf drives afterwards, so a leaf can keep a few sinks far from its buffer: in full-13 ``clknet_leaf_1098_clk``,
-a BUFx12 at x = 128.6 um, clocked four flip-flops at x = 84 um, which read 76.0 ps at TT, and a clock-gate copy
-had one flip-flop 45 um away at 71.7 ps (runs/full-13.rst). For each leaf net with a register clock pin over the
-limit, the sinks nearer to the slow pins' centre than to the driver move to a copy of the driver (a buffer, or a
-gate copy with the same enable and test-enable) at their centre, fed from the driver's own input net. Only the
-copies are legalized; the changed nets and the nets of cells within a micron of a copy are routed globally, and
-``flow/eco_route.tcl`` routes them in detail with every other wire kept (``ECO_ROUTE_ALL=0``). With the wires
-kept, the router can stop with DRT-1231 at a pin far from any change, as in the ECO; ``flow/leaf.sh`` then tries
-again with the named pins' nets taken up as well, up to ``LEAF_ROUTE_ATTEMPTS`` (4) attempts. A clock gate's own
-clock pin is not a register clock pin and is not looked at. With no pin over the limit the ECO's database
-passes on unchanged. On full-13 the split made two copies and routed with no violation after its eighth pass, but
-the copies, fed from the leaf driver's input net, clock their sinks earlier than the leaf did: hold at
-FF fell from +2.8 to -20.1 ps, from ``u_ctx_pipe.sweep_address[6]_reg`` to the address of context bank 1, and the
-trim stage cannot add delay (runs/full-13.rst). The stage stays off until a copy keeps its sinks' clock arrival,
-and full-13's final database is built without it.
-
-The trim stage (``flow/vt_trim.tcl``, ``TRIM``) then works on the routed wires of the ECO (or of the leaf stage)
-without changing one. An
+The trim stage (``flow/vt_trim.tcl``, ``TRIM``) then works on the routed wires of the ECO without changing one. An
 LVT cell and its SLVT twin share their footprint and pins, so a swap keeps every wire and the parasitics
 extracted from them. Along the worst path to each endpoint that misses setup, cells go to SLVT until the
 endpoint meets its check, and along paths that miss hold, cells go back to LVT; a swap that takes the other

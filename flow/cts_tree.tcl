@@ -74,6 +74,12 @@ clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM)
 
+# Sinks beyond reach of their driver are reported after each step that changes what a leaf drives, and
+# mended once the leaves are complete (flow/clock_leaves.tcl)
+source [file join [file dirname [info script]] clock_leaves.tcl]
+set leaf_reach $::env(CTS_LEAF_REACH_UM)
+utl::info FLW 197 "tree builder: [clock_leaves::reach_summary $block $leaf_reach]"
+
 # Flip-flops left on trunk nets
 # The builder can hang a sink on a trunk net among the next level's buffers. In full-05 that flip-flop
 # (u_ingress.i0_room[9]_reg) read 87.7 ps of clock-pin slew at TT against 60. Each such sink moves to
@@ -111,6 +117,7 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 141 "[llength $moved_off_trunk] flip-flops moved from trunk nets to leaves: [join $moved_off_trunk {, }]"
+utl::info FLW 197 "trunk sinks moved: [clock_leaves::reach_summary $block $leaf_reach]"
 
 # Leaf nets of a clock net: buffers alone lead from them back to it
 proc tree_root_reaches {net root} {
@@ -231,6 +238,7 @@ dict for {gate leaves} $by_gate {
   }
 }
 utl::info FLW 70 "$moved gated flip-flops moved to leaves that clock more of their gate"
+utl::info FLW 197 "regrouping: [clock_leaves::reach_summary $block $leaf_reach]"
 
 # A group too many and too wide for the largest copy is split in two along its longer side. In full-05
 # three ICGx4 copies, each for 26 flip-flops over 33 to 48 um, read up to 66.1 ps of clock-pin slew at TT
@@ -286,6 +294,7 @@ dict for {key terms} $groups {
   }
 }
 utl::info FLW 68 "[tcl::mathop::+ {*}[dict values $copies]] gate copies at the leaves for [dict size $copies] gates, $split groups split"
+utl::info FLW 197 "gate copies: [clock_leaves::reach_summary $block $leaf_reach]"
 
 # SRAM clocks at the leaf level
 # Each SRAM gets a buffer of its own beside the leaf buffer nearest its clock pin, fed from the same
@@ -342,6 +351,11 @@ dict for {inst entry} $hung {
   incr sram_buffers
 }
 utl::info FLW 62 "$sram_buffers SRAMs buffered beside their leaves"
+utl::info FLW 197 "SRAM buffers: [clock_leaves::reach_summary $block $leaf_reach]"
+
+# Leaves mended to the clock-pin slew at SS (flow/clock_leaves.tcl), ahead of the scan order by leaf
+set_propagated_clock [all_clocks]
+utl::info FLW 198 "tree: leaves [clock_leaves::mend $block split $::env(CLOCK_PIN_SLEW_PS) $leaf_reach $::env(CTS_LEAF_ROUNDS)]"
 
 # Scan chains ordered by clock leaf
 # The stitcher orders each chain by location before the tree exists, and neighbours in a chain that hang
@@ -422,6 +436,9 @@ utl::info FLW 79 "tree: [port_clocks::describe $block]"
 utl::info FLW 79 "tree: [port_clocks::trim $block tree $::env(CTS_BUFFER) $::env(CTS_BALANCE_STEP_PS)]"
 detailed_placement
 check_placement -verbose
+utl::info FLW 197 "port registers: [clock_leaves::reach_summary $block $leaf_reach]"
+# The port registers' gate moves change what a leaf drives, so the leaves are judged again
+utl::info FLW 198 "tree: leaves after the port registers [clock_leaves::mend $block split_port $::env(CLOCK_PIN_SLEW_PS) $leaf_reach $::env(CTS_LEAF_ROUNDS)]"
 estimate_parasitics -placement
 utl::info FLW 79 "tree: [port_clocks::describe $block]"
 write_db $flow_dir/5_0_tree.odb

@@ -38,6 +38,13 @@ CTS_CLUSTER_DIAMETER_UM ?= 40
 # Gated flip-flops may move to a leaf this far away that has fewer sinks than the capacity
 CTS_REGROUP_UM ?= 20
 CTS_REGROUP_CAPACITY ?= 26
+# Clock pins are built to the specification's 60 ps at SS (CLOCK_PIN_SLEW_PS) on placement estimates with
+# the kit's clock wire figure, and no clock pin stands farther than this from its leaf's driver; the tree
+# stage splits leaves until both hold, in at most CTS_LEAF_ROUNDS rounds, and fails otherwise
+# (flow/clock_leaves.tcl)
+CTS_LEAF_REACH_UM ?= 30
+CTS_LEAF_ROUNDS ?= 4
+CLOCK_PIN_SLEW_PS ?= 60
 # Delay of one trunk buffer, by which the free-running branch is balanced to the gated tree
 CTS_BALANCE_STEP_PS ?= 23
 SETUP_MARGIN_PS ?= 0
@@ -67,19 +74,9 @@ ECO_MOVED_SETUP_FLOOR_PS ?= 150
 # port band and the slack of their own outputs and hold (flow/useful_skew.tcl)
 ECO_USEFUL_SKEW ?= 1
 ECO_ODB := $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_2_route.odb)
-# Clock leaves split where a register's clock pin is slower than the specification's 60 ps at TT on the
-# routed wires (flow/leaf_split.tcl). Off by default: on full-13 the split's copies, fed from the leaf
-# driver's input net, clocked their sinks earlier than the leaf did, and hold at FF fell to
-# -20.1 ps at u_ctx_pipe.u_ctx_bank1.u_macro/addr_in[6] (runs/full-13.rst); LEAF=1 runs it.
-LEAF ?= 0
-CLOCK_PIN_SLEW_PS ?= 60
-# Detailed-route attempts of the leaf stage, each taking up the nets of the pins where the last one
-# stopped with DRT-1231 (flow/leaf.sh)
-LEAF_ROUTE_ATTEMPTS ?= 4
-LEAF_ODB := $(if $(filter 1,$(LEAF)),$(FLOW_DIR)/5_3_leaf.odb,$(ECO_ODB))
 # Threshold-voltage swaps on the routed wires after the ECO (flow/vt_trim.tcl); TRIM=0 leaves them out
 TRIM ?= 1
-ROUTED_ODB := $(if $(filter 1,$(TRIM)),$(FLOW_DIR)/5_4_trim.odb,$(LEAF_ODB))
+ROUTED_ODB := $(if $(filter 1,$(TRIM)),$(FLOW_DIR)/5_4_trim.odb,$(ECO_ODB))
 
 SDC_FUNC := constraints/func.sdc
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/block.sdc
@@ -92,7 +89,8 @@ FLOW_ENV := TOP=$(TOP) FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PL
   PDN_M6_PITCH_UM=$(PDN_M6_PITCH_UM) PDN_M7_PITCH_UM=$(PDN_M7_PITCH_UM) PLACE_DENSITY=$(PLACE_DENSITY) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 LATE_ENV := FLOW_CORNERS="slow fast" CTS_BUFFER=$(CTS_BUFFER) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
-  CTS_CLUSTER_DIAMETER_UM=$(CTS_CLUSTER_DIAMETER_UM) CTS_REGROUP_UM=$(CTS_REGROUP_UM) CTS_REGROUP_CAPACITY=$(CTS_REGROUP_CAPACITY) CTS_BALANCE_STEP_PS=$(CTS_BALANCE_STEP_PS) SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) PORT_HOLD_MARGIN_PS=$(PORT_HOLD_MARGIN_PS) \
+  CTS_CLUSTER_DIAMETER_UM=$(CTS_CLUSTER_DIAMETER_UM) CTS_REGROUP_UM=$(CTS_REGROUP_UM) CTS_REGROUP_CAPACITY=$(CTS_REGROUP_CAPACITY) CTS_BALANCE_STEP_PS=$(CTS_BALANCE_STEP_PS) \
+  CTS_LEAF_REACH_UM=$(CTS_LEAF_REACH_UM) CTS_LEAF_ROUNDS=$(CTS_LEAF_ROUNDS) CLOCK_PIN_SLEW_PS=$(CLOCK_PIN_SLEW_PS) SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) PORT_HOLD_MARGIN_PS=$(PORT_HOLD_MARGIN_PS) \
   REPAIR_SETUP=$(REPAIR_SETUP) REPAIR_TNS_PERCENT=$(REPAIR_TNS_PERCENT) MAX_UTILIZATION=$(MAX_UTILIZATION) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) \
   DRT_END_ITERATION=$(DRT_END_ITERATION)
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
@@ -112,7 +110,7 @@ define run_stage
 	@$(FLOW_ENV) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: stack synth outline floorplan pdn power-sources ir-estimate place stitch tree cts grt route eco leaf trim final gds picture check-floorplan congestion estimate-compare flow-clean FORCE
+.PHONY: stack synth outline floorplan pdn power-sources ir-estimate place stitch tree cts grt route eco trim final gds picture check-floorplan congestion estimate-compare flow-clean FORCE
 
 # Seven-metal stack
 STACK_FILES := lef/asap7_tech_1x_201209.lef KLayout/asap7.lyt KLayout/asap7.lyp setRC.tcl openRoad/make_tracks.tcl \
@@ -227,8 +225,8 @@ LATE_SCRIPTS := flow/libs.tcl flow/sdc_check.tcl flow/port_clocks.tcl flow/timin
 tree: $(FLOW_DIR)/5_0_tree.odb
 
 $(FLOW_DIR)/stamps/tree.sum: FORCE $(FLOW_DIR)/4_stitch.odb
-	$(call content_stamp,$(FLOW_DIR)/4_stitch.odb $(FLOW_DIR)/scan_chains_placed.txt flow/cts_tree.tcl flow/clock_branches.tcl flow/test_enable_tree.tcl $(LATE_SCRIPTS),$(PLACE_VT) $(CTS_BUFFER) \
-	  $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(CTS_REGROUP_UM) $(CTS_REGROUP_CAPACITY) $(CTS_BALANCE_STEP_PS))
+	$(call content_stamp,$(FLOW_DIR)/4_stitch.odb $(FLOW_DIR)/scan_chains_placed.txt flow/cts_tree.tcl flow/clock_leaves.tcl flow/clock_branches.tcl flow/test_enable_tree.tcl $(LATE_SCRIPTS),$(PLACE_VT) $(CTS_BUFFER) \
+	  $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(CTS_REGROUP_UM) $(CTS_REGROUP_CAPACITY) $(CTS_BALANCE_STEP_PS) $(CTS_LEAF_REACH_UM) $(CTS_LEAF_ROUNDS) $(CLOCK_PIN_SLEW_PS))
 
 $(FLOW_DIR)/5_0_tree.odb: $(FLOW_DIR)/stamps/tree.sum
 	$(call run_stage,tree,$(LATE_ENV) $(OPENROAD) flow/cts_tree.tcl)
@@ -275,32 +273,20 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco.sum
 	$(call run_stage,eco,$(LATE_ENV) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_MOVED_HOLD_MARGIN_PS=$(ECO_MOVED_HOLD_MARGIN_PS) ECO_MOVED_SETUP_FLOOR_PS=$(ECO_MOVED_SETUP_FLOOR_PS) ECO_USEFUL_SKEW=$(ECO_USEFUL_SKEW) flow/eco.sh)
 	@grep "FLW-009[12]\|FLW-0071\|FLW-0143" $(FLOW_DIR)/logs/eco.log
 
-# Clock leaves split at slow register clock pins (flow/leaf.sh)
-# Extraction runs in a session of its own, as in the ECO. The split's global routes are routed in detail
-# with every other wire kept; with nothing to split, the ECO's database passes on unchanged.
-leaf: $(FLOW_DIR)/5_3_leaf.odb
-
-$(FLOW_DIR)/stamps/leaf.sum: FORCE $(ECO_ODB)
-	$(call content_stamp,$(ECO_ODB) flow/eco_extract.tcl flow/leaf.sh flow/leaf_split.tcl flow/eco_route.tcl $(LATE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules,$(PLACE_VT) $(CLOCK_PIN_SLEW_PS) $(LEAF_ROUTE_ATTEMPTS) $(DRT_END_ITERATION) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
-
-$(FLOW_DIR)/5_3_leaf.odb: $(FLOW_DIR)/stamps/leaf.sum
-	$(call run_stage,leaf_stage,$(LATE_ENV) LEAF_INPUT=$(ECO_ODB) LEAF_OUTPUT=$@ CLOCK_PIN_SLEW_PS=$(CLOCK_PIN_SLEW_PS) LEAF_ROUTE_ATTEMPTS=$(LEAF_ROUTE_ATTEMPTS) flow/leaf.sh)
-	@grep "FLW-018[1-6]\|FLW-0071\|FLW-0143" $(FLOW_DIR)/logs/leaf_stage.log
-
 # Threshold-voltage trim
 # Extraction runs in a session of its own, as in the ECO, since it rewrites the wires of its database.
 trim: $(FLOW_DIR)/5_4_trim.odb
 
-$(FLOW_DIR)/stamps/trim.sum: FORCE $(LEAF_ODB)
-	$(call content_stamp,$(LEAF_ODB) flow/eco_extract.tcl flow/vt_trim.tcl $(LATE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules,$(PLACE_VT))
+$(FLOW_DIR)/stamps/trim.sum: FORCE $(ECO_ODB)
+	$(call content_stamp,$(ECO_ODB) flow/eco_extract.tcl flow/vt_trim.tcl $(LATE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules,$(PLACE_VT))
 
 $(FLOW_DIR)/5_4_trim.odb: $(FLOW_DIR)/stamps/trim.sum
-	$(call run_stage,trim_extract,$(LATE_ENV) ECO_INPUT=$(LEAF_ODB) ECO_SPEF=$(FLOW_DIR)/5_4_trim_before.spef $(OPENROAD) flow/eco_extract.tcl)
-	$(call run_stage,trim,$(LATE_ENV) TRIM_INPUT=$(LEAF_ODB) TRIM_SPEF=$(FLOW_DIR)/5_4_trim_before.spef TRIM_OUTPUT=$@ $(OPENROAD) flow/vt_trim.tcl)
+	$(call run_stage,trim_extract,$(LATE_ENV) ECO_INPUT=$(ECO_ODB) ECO_SPEF=$(FLOW_DIR)/5_4_trim_before.spef $(OPENROAD) flow/eco_extract.tcl)
+	$(call run_stage,trim,$(LATE_ENV) TRIM_INPUT=$(ECO_ODB) TRIM_SPEF=$(FLOW_DIR)/5_4_trim_before.spef TRIM_OUTPUT=$@ $(OPENROAD) flow/vt_trim.tcl)
 	@grep "FLW-017[01]" $(FLOW_DIR)/logs/trim.log
 
 # Final views, extraction and final timing
-final: $(FLOW_DIR)/6_final.odb
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/stamps/clock_slew.passed
 
 $(FLOW_DIR)/stamps/final.sum: FORCE $(ROUTED_ODB)
 	$(call content_stamp,$(ROUTED_ODB) flow/finish.tcl $(LATE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules,$(PLACE_VT))
@@ -309,10 +295,23 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/final.sum
 	$(call run_stage,final,$(LATE_ENV) FINAL_SOURCE=$(notdir $(ROUTED_ODB)) $(OPENROAD) flow/finish.tcl)
 	@grep "FLW-0031" $(FLOW_DIR)/logs/final.log
 
+# Clock-pin slew on the final stage's extracted wires (flow/clock_slew.tcl): a register or SRAM clock pin
+# over the specification's limit at TT stops the flow here, before the GDS; SS is reported beside it.
+$(FLOW_DIR)/stamps/clock_slew.sum: FORCE $(FLOW_DIR)/6_final.odb
+	$(call content_stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/clock_slew.tcl flow/clock_leaves.tcl flow/sdc_check.tcl $(SDC_FUNC),$(PLACE_VT) $(CLOCK_PIN_SLEW_PS))
+
+$(FLOW_DIR)/stamps/clock_slew.passed: $(FLOW_DIR)/stamps/clock_slew.sum
+	@rm -f $@
+	$(call run_stage,clock_slew_SS,CLOCK_SLEW_CORNER=SS CLOCK_SLEW_FAIL=0 CLOCK_PIN_SLEW_PS=$(CLOCK_PIN_SLEW_PS) $(OPENROAD) flow/clock_slew.tcl)
+	@grep -h "FLW-0205" $(FLOW_DIR)/logs/clock_slew_SS.log
+	$(call run_stage,clock_slew_TT,CLOCK_SLEW_CORNER=TT CLOCK_SLEW_FAIL=1 CLOCK_PIN_SLEW_PS=$(CLOCK_PIN_SLEW_PS) $(OPENROAD) flow/clock_slew.tcl)
+	@grep -h "FLW-0205" $(FLOW_DIR)/logs/clock_slew_TT.log
+	@touch $@
+
 # GDS
 gds: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/stamps/gds.sum: FORCE $(FLOW_DIR)/6_final.odb $(KIT_TECH_LEF)
+$(FLOW_DIR)/stamps/gds.sum: FORCE $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/stamps/clock_slew.passed $(KIT_TECH_LEF)
 	$(call content_stamp,$(FLOW_DIR)/6_final.def flow/gds.tcl $(KIT_DIR)/asap7.lyt,$(TOP) $(PLACE_VT) $(MACROS))
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/gds.sum

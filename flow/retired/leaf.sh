@@ -1,4 +1,6 @@
 #!/bin/bash
+# Retired with flow/retired/leaf_split.tcl: the leaf stage of flow/flow.mk at 2a8c93c, outside the build and CI.
+# It ran from the repository root as flow/leaf.sh and called flow/leaf_split.tcl there.
 # Leaf stage: extraction, the split (flow/leaf_split.tcl) and the detailed route of its global routes with
 # every other wire kept (flow/eco_route.tcl, ECO_ROUTE_ALL=0)
 # With the unchanged wires kept, the router can stop with DRT-1231 at a pin far from any change (full-13's

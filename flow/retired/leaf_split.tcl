@@ -1,3 +1,11 @@
+# Post-route leaf split, the leaf stage of flow/flow.mk at 2a8c93c (LEAF=1, off by default there)
+#
+# Retired: the tree stage now splits leaves to the clock-pin slew before any repair (flow/clock_leaves.tcl),
+# and the final stage fails on a register clock pin over the limit at TT (flow/clock_slew.tcl). Neither the
+# build nor CI runs this file. At 2a8c93c it ran from flow/leaf.sh (also here) between the eco and trim
+# stages; its copies, fed from the leaf driver's input net after the ECO's hold repair, clocked their sinks
+# earlier than the leaf did, and on full-13 hold at FF fell to -20.1 ps (runs/full-13.rst).
+#
 # Clock leaves split where a register's clock pin is slower than the specification's slew
 # The tree builder clusters sinks by place, and the regrouping of gated flip-flops and the gate copies
 # then change what a leaf drives, so a leaf can end with a few sinks far from its buffer. On the routed
