@@ -655,8 +655,10 @@ Clock tree and cells
 Sign-off holds the registers on port paths within 5% of the period or 30 ps of their mean clock arrival. At 1.0 GHz
 5% is 50 ps, so we build to the tighter 30 ps. The ingress register is on ``clk_free`` while the egress and
 descriptor registers are behind the root gate, so the tree is balanced across the gate for them. Clock slew at
-register pins must stay within 60 ps at the typical corner, and we build the tree to meet 60 ps at SS, which covers
-typical with margin.
+register pins must stay within 60 ps at the typical corner. The tree is built to meet 60 ps at SS, the slower
+corner: the tree stage splits leaves until every register, SRAM and clock-gate clock pin reads at most 60 ps at SS
+on its placement estimates, and the final stage stops the flow where a register or SRAM clock pin reads over 60 ps
+at TT on the extracted wires (doc/flow.rst, Clock tree).
 
 SLVT cells may be at most 35% of cells. LVT is used first for flip-flops and clock buffers, and the placement of
 runs/place-02.rst has 210 SLVT cells of 152,388, all from electrical repair.

@@ -4,6 +4,8 @@
 # clock pin (flow/clock_leaves.tcl). Writes reports/clock_slew_CORNER.txt with the slowest pins. Where
 # CLOCK_SLEW_FAIL is 1, a register or SRAM clock pin over CLOCK_PIN_SLEW_PS stops the stage: the
 # specification's limit is 60 ps at register pins at TT. A gate's clock pin is reported, not judged.
+# CLOCK_SLEW_ODB and CLOCK_SLEW_SPEF name another database and its SPEF (default: the final stage's), and the
+# report then goes to reports/clock_slew_CORNER_NAME.txt after the database's name.
 
 set flow_dir $::env(FLOW_DIR)
 set corner $::env(CLOCK_SLEW_CORNER)
@@ -23,11 +25,17 @@ foreach vt $::env(PLACE_VT) {
 foreach macro $::env(MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
-read_db $flow_dir/6_final.odb
+set odb [expr {[info exists ::env(CLOCK_SLEW_ODB)] ? $::env(CLOCK_SLEW_ODB) : "$flow_dir/6_final.odb"}]
+set spef [expr {[info exists ::env(CLOCK_SLEW_SPEF)] ? $::env(CLOCK_SLEW_SPEF) : "$flow_dir/6_final.spef"}]
+set report $flow_dir/reports/clock_slew_$corner.txt
+if {[info exists ::env(CLOCK_SLEW_ODB)]} {
+  set report $flow_dir/reports/clock_slew_${corner}_[file rootname [file tail $odb]].txt
+}
+read_db $odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] sdc_check.tcl]
 set_propagated_clock [all_clocks]
-read_spef $flow_dir/6_final.spef
+read_spef $spef
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 
@@ -67,8 +75,8 @@ if {$registers == 0} {
   utl::error FLW 203 "no register clock pin found"
 }
 
-set channel [open $flow_dir/reports/clock_slew_$corner.txt w]
-puts $channel "Clock-pin slew at $corner on 6_final.spef, functional mode (flow/clock_slew.tcl); limit $limit ps at register pins"
+set channel [open $report w]
+puts $channel "Clock-pin slew at $corner on [file tail $spef], functional mode (flow/clock_slew.tcl); limit $limit ps at register pins"
 puts $channel "register and SRAM clock pins: $registers, worst [format %.2f $worst_register] ps, [llength $over] over $limit ps"
 puts $channel "clock-gate clock pins: $gates, worst [format %.2f $worst_gate] ps, $gates_over over $limit ps"
 puts $channel "slowest 40 pins: slew (ps), kind, pin, net"
