@@ -51,6 +51,7 @@ Aging per tick, in-flight bit    mend-02           bench         none       none
 ECO delay cells at loads, trim   full-12m          ECO           -12.0      -0.043     -10.7      none      1      none
 Layout of mend-02's RTL          full-13           sign-off      +0.5       0.0        +2.8       0         0      33,666
 Leaf split at slow clock pins    full-13-leaf      trim          +0.4       0.0        -20.1      none      0      none
+Tree split to clock-pin slew     full-14           routing       -43.3      -0.60      10.0       0         1      33,840
 ===============================  ================  ============  =========  =========  =========  ========  =====  ===========
 
 cts-01 and cts-02 ran on the place-03 netlist with hold repair only. route-01 and route-02 stopped in detailed
@@ -62,7 +63,7 @@ figures are sign-off's on the routed layout after seven routing passes: setup wi
 -1.77 ns), its TNS with them, hold at FF, sign-off's routing violations, and cell area plus macro area. full-02's
 figures are sign-off's alike, after nine routing passes. full-03 was still routing when it was recorded: its
 timing and area are the flow's at global route, and its DRC figure is the router's count after the eleventh pass.
-repair-01's figures are the placement estimate on full-04's tree database before any setup repair. full-04 was still in detailed routing when recorded: its timing and area are the flow's at global route, and its DRC figure is the router's count after the seventh pass. stage-01's DRC figure is the part of full-04's fourth-pass count that lies in the staging channel. full-05's figures are sign-off's on its routed layout without the ECO stage (full-05n in runs/full-05.rst): setup and hold at SS, TNS from the final stage, sign-off's one routing violation, and the cell area at global route. eco-01's figures are the ECO stage's own readings after its repair on full-02's routed database, before routing, and eco-02's the same on full-05b's ECO database. full-06 had finished detailed routing when recorded: its timing and area are the flow's at global route, and its DRC figure is the router's count after the last of 22 passes. full-07n's figures are sign-off's on full-07's routed layout without the ECO stage: setup and hold at SS, TNS from the final stage, the router's and the DRC deck's count (none), and the cell and macro area that sign-off's placement check gives (19,575 and 12,545 um2). full-07's figures are sign-off's on its final database after the ECO stage at 74300d0: setup and hold at SS and FF, TNS from the final stage, the router's and the DRC deck's count (none), and the cell and macro area (19,632 and 12,545 um2). full-08 ran full-07's ECO again with the routed wires of near-critical nets kept; its figure is the router's count after its 32nd pass, when it was stopped for memory, and it has no timing. release-1.0 is full-07's build, signed off again at 9c4864c (runs/release-1.0.rst). full-09's figures are the flow's at global route on full-09b (a5bc880 with the release 1.0 staging FIFO); no clone of full-09 reached detailed routing (runs/full-09.rst). full-10's figures are the flow's final STA on its routed database without the ECO stage, and its DRC figure the router's count; full-11's are the flow's after global route's setup repair, before its hold repair. full-12n's figures are sign-off's on full-12's routed layout without the ECO stage (runs/full-12.rst, at f35d12c): setup at SS, hold at FF, TNS from the final stage, the router's and the DRC deck's count (none), and the cell and macro area that sign-off's placement check gives (20,247 and 12,545 um2). full-12's are sign-off's (make record, SIGNOFF OPEN) on the same layout after its ECO stage at b40f9ac: setup at SS, hold at FF, TNS from the final stage, no routing or DRC violation, cell and macro area 20,277 and 12,545 um2. full-12m's figures are the flow's final STA on full-12's layout after the ECO of 97e20f4 (before the trim stage), and its DRC figure the router's count after its last pass. full-13's are sign-off's (make record) on its final database after the ECO and trim stages of 3055ffc: setup at SS, hold at FF, TNS from the final stage, no routing or DRC violation, cell and macro area 21,121 and 12,545 um2. full-13-leaf's are the flow's trim stage on full-13's ECO database after the leaf stage of e4e4afe (setup and hold at the repair corners), and its DRC figure the leaf route's count after its last pass; it has no sign-off (runs/full-13.rst).
+repair-01's figures are the placement estimate on full-04's tree database before any setup repair. full-04 was still in detailed routing when recorded: its timing and area are the flow's at global route, and its DRC figure is the router's count after the seventh pass. stage-01's DRC figure is the part of full-04's fourth-pass count that lies in the staging channel. full-05's figures are sign-off's on its routed layout without the ECO stage (full-05n in runs/full-05.rst): setup and hold at SS, TNS from the final stage, sign-off's one routing violation, and the cell area at global route. eco-01's figures are the ECO stage's own readings after its repair on full-02's routed database, before routing, and eco-02's the same on full-05b's ECO database. full-06 had finished detailed routing when recorded: its timing and area are the flow's at global route, and its DRC figure is the router's count after the last of 22 passes. full-07n's figures are sign-off's on full-07's routed layout without the ECO stage: setup and hold at SS, TNS from the final stage, the router's and the DRC deck's count (none), and the cell and macro area that sign-off's placement check gives (19,575 and 12,545 um2). full-07's figures are sign-off's on its final database after the ECO stage at 74300d0: setup and hold at SS and FF, TNS from the final stage, the router's and the DRC deck's count (none), and the cell and macro area (19,632 and 12,545 um2). full-08 ran full-07's ECO again with the routed wires of near-critical nets kept; its figure is the router's count after its 32nd pass, when it was stopped for memory, and it has no timing. release-1.0 is full-07's build, signed off again at 9c4864c (runs/release-1.0.rst). full-09's figures are the flow's at global route on full-09b (a5bc880 with the release 1.0 staging FIFO); no clone of full-09 reached detailed routing (runs/full-09.rst). full-10's figures are the flow's final STA on its routed database without the ECO stage, and its DRC figure the router's count; full-11's are the flow's after global route's setup repair, before its hold repair. full-12n's figures are sign-off's on full-12's routed layout without the ECO stage (runs/full-12.rst, at f35d12c): setup at SS, hold at FF, TNS from the final stage, the router's and the DRC deck's count (none), and the cell and macro area that sign-off's placement check gives (20,247 and 12,545 um2). full-12's are sign-off's (make record, SIGNOFF OPEN) on the same layout after its ECO stage at b40f9ac: setup at SS, hold at FF, TNS from the final stage, no routing or DRC violation, cell and macro area 20,277 and 12,545 um2. full-12m's figures are the flow's final STA on full-12's layout after the ECO of 97e20f4 (before the trim stage), and its DRC figure the router's count after its last pass. full-13's are sign-off's (make record) on its final database after the ECO and trim stages of 3055ffc: setup at SS, hold at FF, TNS from the final stage, no routing or DRC violation, cell and macro area 21,121 and 12,545 um2. full-13-leaf's are the flow's trim stage on full-13's ECO database after the leaf stage of e4e4afe (setup and hold at the repair corners), and its DRC figure the leaf route's count after its last pass; it has no sign-off (runs/full-13.rst). full-14's timing figures are the flow's after global route's repair on the tree of 711eda5, its DRC figure the router's count after its last pass, and its area the flow's design area with the macros; its ECO stage was running when recorded (runs/full-14.rst).
 ``signoff.csv`` holds the figures that the last committed ``signoff run --record`` wrote (generated by that
 command, through ``make record``), on full-13's final database after its ECO and trim stages (the commit that adds this sentence).
 

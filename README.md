@@ -15,9 +15,13 @@ SIGNOFF OPEN (27 checks pass, clocks open). Setup and hold are met in both modes
 +5.4 ps at TT and +5.9 ps at SS, so the setup and hold rows are gone from signoff/pending. The one check that
 fails is the clock-pin slew at TT: 75.97 ps against 60 at 5 of 23,057 flip-flop clock pins, on a leaf whose
 buffer stands 45 um from four of its flip-flops and on a gate copy 45 um from one, as the tree stage left them; it
-stands in signoff/pending. The leaf stage that splits such leaves (2a8c93c, off by default) took hold to -20.1 ps
-on full-13, so the final database is built without it. The own checks (Vt mix, GDS layers, four-state reset, idle
-power, scan flush) and the hand-off checks pass on the same build.
+stands in signoff/pending. The own checks (Vt mix, GDS layers, four-state reset, idle power, scan flush) and the
+hand-off checks pass on the same build. full-13 is the last layout to finish; its figures below come from the flow of 3055ffc.
+
+Since 711eda5 the tree stage splits clock leaves until every clock pin reads at most 60 ps at SS on its
+estimates, with no clock pin more than 30 um from its driver, and the final stage stops the flow on a register
+clock pin over 60 ps at TT on the extracted wires (doc/flow.rst, Clock tree). full-14 (runs/full-14.rst), the same
+RTL through that flow, was detailed-routed (one M2 spacing violation left at a staging-bank pin, for the ECO stage's route of every wire to take up) and reads 49.39 ps at worst at TT on its routed wires before the ECO, none over 60 (66.02 ps at SS, 80 pins over 60), where full-13 read 75.97 ps; its ECO, trim and final stages had not finished. It has no sign-off yet, so the clock-pin slew row stays in signoff/pending.
 
 **Release 1.0** (runs/release-1.0.rst) is full-07's build of the RTL frozen before the mends, with setup open at
 -34.6 ps; its figures stay in runs/full-07.rst. The layout figures below are full-13's unless a row names
@@ -42,7 +46,7 @@ views are typical only, so every timing figure through them is an estimate.
 | Floorplan | 1.6:1 at 50% starting utilization; die at most 67,892 um2 | core 323.946 x 202.5 um, die 328.266 x 206.82 um (67,892 um2, core 65,599 um2); cell area 21,121 um2 and macros 12,545 um2 at sign-off on full-13 | runs/place-01.rst, runs/full-13.rst, 2a8c93c |
 | Stack | M1 to M7, nothing above M7 | GDS of full-13: 55,779,634 shapes on 39 layers, none above M7 | `make own-checks`, runs/full-13.rst, 2a8c93c |
 | Detailed routing | no violation, no open | full-13: no violation after the eighth pass (54 min 53 s), and after the ECO's route of every wire no violation after its twelfth (1 h 07 min); at sign-off no routing violation, open or short; the kit's DRC deck passes in the 139 of 693 windows it runs on; LVS clean (693 ports, 144,011 nets) | runs/full-13.rst, 2a8c93c |
-| Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | port registers within 41.5 ps of the mean at SS, 32.3 at TT, 32.2 at FF; clock-pin slew at TT 75.97 ps at 5 of 23,057 pins, worst `u_ctx_pipe.sweep_busy_reg/CLK`, listed in signoff/pending | runs/full-13.rst, 2a8c93c |
+| Clock tree | 60 ps clock-pin slew at TT; port registers within 5% of the period of the mean | port registers within 41.5 ps of the mean at SS, 32.3 at TT, 32.2 at FF; clock-pin slew at TT 75.97 ps at 5 of 23,057 pins, worst `u_ctx_pipe.sweep_busy_reg/CLK`, listed in signoff/pending. full-14 (tree of 711eda5) before its ECO, by `flow/clock_slew.tcl` and not sign-off: 49.39 ps at TT, none over 60; 66.02 ps at SS, 80 pins over 60 | runs/full-13.rst, 2a8c93c; runs/full-14.rst |
 | SLVT share | at most 35% of cells | 2.42% (3,442 of 142,232 cells) on full-13's final netlist | `make own-checks`, runs/full-13.rst, 2a8c93c |
 | Idle-to-full standard-cell power | at most 15% | 11.91% on full-13's final netlist with its SPEF | `make own-checks`, runs/full-13.rst, 2a8c93c |
 | Static IR drop | 3% per rail | sign-off on full-13: VDD 2.60% (18.2 mV) at `clkbuf_7_28_0_clk`, VSS 2.65% (18.5 mV) at `clkbuf_7_92_0_clk` | runs/full-13.rst, 2a8c93c |
@@ -93,7 +97,7 @@ bench-more`), the flow through placement
 | `make depth-study` | at `FWD_DEPTH` 4, 8 and 16: `test=workload`, `test=banks +sustained` (round robin and one-bank rates over a long window, the one-bank rate from eight starts) and `test=rates` (mixed PDUs and one-beat PDUs at each granule). The last two give each rate as the mean over at least 20,000 cycles and hold it to 990 beats per 1,000 cycles (fails on the round robin, on one-bank traffic at every depth and on one-beat PDUs at every granule, listed in signoff/pending) |
 | `make unit` | unit tests of single modules |
 | `make model` | the two Murphi models (outside CI) |
-| `make synth`, `floorplan`, `pdn`, `place`, `stitch`, `tree`, `cts`, `grt`, `route`, `eco`, `leaf`, `trim`, `final`, `gds` | the flow by stage, each rerun when its inputs' content changes (doc/flow.rst) |
+| `make synth`, `floorplan`, `pdn`, `place`, `stitch`, `tree`, `cts`, `grt`, `route`, `eco`, `trim`, `final`, `gds` | the flow by stage, each rerun when its inputs' content changes (doc/flow.rst); the tree stage stops where a clock pin is over 60 ps at SS on its estimates, and the final stage where a register clock pin is over 60 ps at TT on the extracted wires |
 | `make signoff` | the flow to the GDS, then `signoff run signoff/catamarca_rae.toml` (every check, both modes) and the own checks |
 | `make record` | the flow to the GDS, then `signoff run signoff/catamarca_rae.toml --record`, which writes runs/signoff.csv |
 | `make release` | `signoff run signoff/catamarca_rae.toml --release` alone, on the final database already built. It stops before sign-off starts when runs/signoff.csv is untracked or has uncommitted changes, or when the database is missing |
@@ -160,11 +164,14 @@ Open, with the figures above. Every miss stands in signoff/pending with its figu
 
 - **Clock-pin slew at TT.** Sign-off on full-13 reads 75.97 ps against 60 at 5 flip-flop clock pins (listed in
   signoff/pending): four flip-flops at x = 84 um on `clknet_leaf_1098_clk`, whose BUFx12 stands at x = 128.6 um,
-  and `u_ctx_pipe.entry_data[238]_reg` 45 um from its gate copy. The tree database already had these leaves so, and
-  no stage of the flow times TT. The leaf stage (`flow/leaf_split.tcl`, `LEAF=1`) moves such sinks to a copy of the
-  leaf's driver fed from its input net and routes them with the other wires kept; on full-13 it routed clean, but
-  the copies clock their sinks earlier and hold fell to -20.1 ps at FF, so it is off until a copy keeps its sinks'
-  arrival (runs/full-13.rst).
+  and `u_ctx_pipe.entry_data[238]_reg` 45 um from its gate copy. full-14's tree stage shows the tree builder's
+  clusters as the cause: straight after `clock_tree_synthesis` 28 clock pins stood more than 30 um from their
+  driver, the farthest `u_ctx_pipe.sweep_address[6]_reg` at 47.4 um on the same leaf. The tree stage now splits
+  such leaves before any repair (711eda5). On full-14's routed wires before its ECO the worst register clock pin
+  reads 49.39 ps at TT, but 66.02 ps at SS with 80 pins over 60, where the tree stage's estimate read 59.8 ps at
+  most, so the tree meets 60 ps at SS on its estimates only (runs/full-14.rst). full-14 has not reached sign-off. The post-route leaf stage that split full-13's two leaves, and took hold at FF to -20.1 ps,
+  is kept as `flow/retired/leaf_split.tcl` and `flow/retired/leaf.sh`, outside the build and CI; it ran as the
+  `leaf` stage of 2a8c93c with `LEAF=1`.
 - **Setup and hold after the ECO.** Met at sign-off on full-13. The ECO's repairs judge the nets that they make with
   no wire: a delay cell now moves beside its loads (97e20f4), scan links at registers whose clock net the ECO
   changes get delay cells to a 40 ps margin (3055ffc), and the trim stage swaps LVT and SLVT twins on the routed
